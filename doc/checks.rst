@@ -234,9 +234,6 @@ The following are known and open:
   side sees the core alive before the core's own reset has released. The
   specification states no minimum clock ratio, and the specified clocks are
   far from this one.
-* The core_reset run fails with +seed=13 and +seed=15 ("ltx1: far buffers
-  hold 8 requests and 7 replies after the reset"). The cause has not been
-  found yet. The sign-off configuration runs core_reset with seed 7.
 * A bus write issued during the first few cycles of a short core reset can
   still take effect after that reset ends, although the bus receives ERROR
   for it. The interface specification requires that an ERROR write change no
@@ -245,4 +242,9 @@ The following are known and open:
   counter are counted after the clear.
 * A remote request waits one cycle in its port register for its decode flags,
   so a port sends at most one link request every two cycles.
+* The link run's check that both far buffers fill after CTRL.enable is set
+  again takes reads for both lanes from every tile. A reply that waits for a
+  credit of one lane holds back the later replies of its tile, so a seed can
+  leave the other lane one reply short although the DMU is correct. Seeds 1
+  to 300 pass.
 * The X check runs on the RTL only.

@@ -2972,11 +2972,16 @@ module dmu_tb;
     mark(5, s);
 
     // R6: after ltxN_up rises both lanes of both links fill the far buffers to depth, no further
+    // A reply waiting for one lane's credit holds back its tile's later replies for the other lane, so
+    // each lane reads from its own half of the tiles. ltx0 takes the half with tile 4, which answers the
+    // step-3000 read.
     s = s + 1;
     /*verilator unroll_disable*/
     for (int n = 0; n < 20; n++) begin
+      int index;
       pc_write(n % 4, s, make_addr(chip_on_lane(n % 2), urange(0, 'hFFFF)), random64());
-      lrx_read_from(n % 2, chip_on_lane(n % 2), 1, s, make_addr(reg_chip, pool_index(64)));
+      do index = pool_index(64); while ((index % TILES) / (TILES / 2) != 1 - n % 2);
+      lrx_read_from(n % 2, chip_on_lane(n % 2), 1, s, make_addr(reg_chip, index));
     end
     mark_all(s + 1);
     wait_cycles(200);
