@@ -25,7 +25,8 @@ TILE_INPUTS_floorplan = $(addprefix flow/common/,dont_use.tcl pins.tcl scan.tcl)
   $(addprefix flow/dmu_tile/,macros.tcl pdn.tcl pins.tcl scan_swap.tcl)
 TILE_INPUTS_gplace = flow/dmu_tile/global_place.tcl
 TILE_INPUTS_cts = flow/dmu_tile/cts.tcl flow/dmu_tile/post_cts.tcl
-TILE_INPUTS_abstract = flow/common/abstract.tcl
+TILE_INPUTS_route = flow/dmu_tile/global_route.tcl
+TILE_INPUTS_abstract = flow/common/abstract.tcl flow/common/tile_lef.tcl
 
 $(TILE_STAMPS)/synth.sha: $(TILE_DONT_USE)
 $(TILE_STAMPS)/floorplan.sha: $(TILE_STAMPS)/synth.done

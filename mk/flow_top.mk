@@ -1,7 +1,7 @@
 TOP_WORK := $(BUILD)/dmu_top
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/dmu_top/base
-TOP_THREADS := 8
+TOP_THREADS ?= 8
 
 # the tile is read as a module with ports only, made from its RTL, and blackboxed
 TOP_VERILOG ?= rtl/dmu_pkg.sv rtl/dmu_top.sv $(sort $(wildcard rtl/top_*.sv)) \
@@ -13,18 +13,23 @@ TOP_DONT_USE ?= $(BUILD)/cells/dont_use.txt
 # alone ($(TOP_WORK)/tile/dmu_tile.lef and .lib) can stand in before the tile is placed.
 TOP_TILE_LEF ?= $(TOP_WORK)/tile_views/dmu_tile.lef
 TOP_TILE_LIB ?= $(TOP_WORK)/tile_views/dmu_tile.lib
+TOP_TILE_FAST_LIB ?= $(TOP_TILE_LIB)
+TOP_TILE_GDS ?= $(BUILD)/dmu_tile/results/asap7/dmu_tile/base/6_final.gds
 TOP_TILE_CLOCK ?= $(TOP_WORK)/tile_views/dmu_tile_clock.txt
 TOP_TILE_SIZE ?= $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/dmu_tile/config.mk))
 TOP_TILE_PORTS ?= rtl/dmu_tile.sv
 
 # inputs of each stage besides the stage before it
-TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_WORK)/flow.sdc $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_CLOCK) $(TOP_DONT_USE) \
+# The tile's footprint and pins (its LEF) enter at synthesis. Its timing views and clock insertion enter at the
+# clock tree, which balances the top against them: placement runs against whatever views stood then, and the
+# tree, global route and repairs against the current ones.
+TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_WORK)/flow.sdc $(TOP_TILE_LEF) $(TOP_DONT_USE) \
   flow/dmu_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/dmu_top/,geometry.tcl outline.tcl pins.tcl tiles.tcl guides.tcl pdn.tcl scan_swap.tcl) \
   flow/common/scan.tcl flow/common/dont_use.tcl
 TOP_PLACE_INPUTS = flow/dmu_top/scan_stitch.tcl flow/dmu_top/place_repair.tcl
-TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl
-TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl
+TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/dmu_top/tile_clock.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
+TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
 
 # DFFHQx4 has no scan twin, so synthesis must not map to it
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -32,7 +37,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   VERILOG_FILES="$(addprefix $(CURDIR)/,$(TOP_VERILOG))" \
   SDC_FILE=$(CURDIR)/$(TOP_WORK)/flow.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints \
-  DMU_TILE_LEF=$(abspath $(TOP_TILE_LEF)) DMU_TILE_LIB=$(abspath $(TOP_TILE_LIB)) DMU_TILE_CLOCK=$(abspath $(TOP_TILE_CLOCK)) \
+  DMU_TILE_LEF=$(abspath $(TOP_TILE_LEF)) DMU_TILE_LIB=$(abspath $(TOP_TILE_LIB)) DMU_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) DMU_TILE_CLOCK=$(abspath $(TOP_TILE_CLOCK)) \
+  ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) \
   DONT_USE_CELLS="$(TOP_DONT_USE_CELLS) DFFHQx4_ASAP7_75t_*"
 TOP_DONT_USE_CELLS = $(if $(wildcard $(TOP_DONT_USE)),$(shell cat $(TOP_DONT_USE)),$(error $(TOP_DONT_USE) is missing, run make cells))
 
@@ -74,7 +80,7 @@ TOP_SLOW_LIBS = $(foreach group,AO OA INVBUF SIMPLE SEQ,$(wildcard $(FLOW_HOME)/
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 $(TOP_WORK)/tile_views/dmu_tile.lef $(TOP_WORK)/tile_views/dmu_tile.lib $(TOP_WORK)/tile_views/dmu_tile_clock.txt &: \
-  $(TOP_TILE_ODB) flow/dmu_top/tile_views.tcl constraints/flow_dmu_tile.sdc constraints/dmu_tile_ports.tcl
+  $(TOP_TILE_ODB) flow/dmu_top/tile_views.tcl flow/common/tile_lef.tcl constraints/flow_dmu_tile.sdc constraints/dmu_tile_ports.tcl
 	@mkdir -p $(TOP_WORK)/tile_views
 	SDC_WITHOUT_DRIVERS=1 DMU_TILE_ODB=$(TOP_TILE_ODB) DMU_TILE_SDC=constraints/flow_dmu_tile.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints \
 	  DMU_TILE_LIBS="$(TOP_SLOW_LIBS)" DMU_TILE_VIEWS=$(TOP_WORK)/tile_views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -98,7 +104,7 @@ top-route: top-cts
 	$(call top_stage,route,cts,,do-route)
 
 top-final: top-route
-	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),do-finish)
+	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # bump feed points for sign-off's [power] sources, from the grid of the floorplan
 top-power-sources: top-floorplan

@@ -13,4 +13,7 @@ set_clock_latency -source 0 [all_clocks]
 set design [[ord::get_db_block] getName]
 set corner $::env(ABSTRACT_CORNER)
 write_timing_model -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+
+# the same abstract as the top was placed with: M1 to M4 blocked whole, M5 apart from pins and straps
+set ::env(TILE_LEF_FILE) $::env(ABSTRACT_DIR)/$design.lef
+source [file join [file dirname [info script]] tile_lef.tcl]

@@ -50,7 +50,9 @@ export POST_PDN_TCL = $(TILE_FLOW)/pins.tcl
 export MAX_ROUTING_LAYER = M5
 
 # placement
-export PLACE_DENSITY = 0.60
+# At 0.60 the placer packed the logic against the pin edge and left the middle of the core empty
+# (tile-route-1), and detailed routing did not converge there. 0.45 spreads it over the free area.
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place.tcl
 export SCAN_CHAINS = 4
 
@@ -64,3 +66,6 @@ export TILE_SDC = $(SDC_FILE)
 
 # ps: hold inside a tile reads 4 to 6 ps worse in flat timing with the top than alone
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl

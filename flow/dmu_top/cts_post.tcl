@@ -1,8 +1,10 @@
+source [file join [file dirname [info script]] tile_clock.tcl]
+
 # port budgets follow the built tree, so the repair runs here with propagated clocks
 set ::clock_tree_built 1
 read_sdc $::env(DMU_TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
