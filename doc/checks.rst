@@ -224,6 +224,26 @@ periods after it. The mutant can be seen only if the core_clk period exceeds
 core_clk slowed to 8 ns the regs run reads STATUS[0] as 0 and the mutant reads
 1 (measured).
 
+Register run
+============
+
+Two cases of the regs run cover races between the AHB side and the core
+domain.
+
+In the first, core_rst_n falls half an ahb_hclk period before a write of
+CHIP_ID is accepted and rises two core_clk cycles later. The write must get
+ERROR, and CHIP_ID must read its reset value once the registers answer OKAY
+again. The case catches a request that the bus side launches before it sees
+the core reset and that reaches a core already out of reset.
+
+In the second, forty link replies of another epoch are sent on lrx0 back to
+back while STALE_EPOCH_COUNT is cleared. The clear is placed at the third
+core_clk edge after the AHB side raises its request, as in the interface
+specification, and the counter must then read the number of replies accepted
+at that edge or later. The replies must span the clear, with the first at
+least three cycles ahead of it. A counter that keeps the events still in its
+pipeline at the clear reads two more.
+
 Known weaknesses
 ================
 
@@ -234,12 +254,6 @@ The following are known and open:
   side sees the core alive before the core's own reset has released. The
   specification states no minimum clock ratio, and the specified clocks are
   far from this one.
-* A bus write issued during the first few cycles of a short core reset can
-  still take effect after that reset ends, although the bus receives ERROR
-  for it. The interface specification requires that an ERROR write change no
-  register.
-* Counter events that are still in the pipeline when software clears a
-  counter are counted after the clear.
 * A remote request waits one cycle in its port register for its decode flags,
   so a port sends at most one link request every two cycles.
 * The link run's check that both far buffers fill after CTRL.enable is set

@@ -140,10 +140,13 @@ Resets
 core_rst_n and ahb_hresetn are active low and may be asserted and released
 asynchronously. Each passes a two-stage synchronizer of
 DFFASRHQNx1_ASAP7_75t_R cells at the east end before it reaches any logic. The
-core reset then reaches each tile through one more register stage. The
-synchronizer flops are not scanned, and test_mode bypasses them in shift mode,
-so the tester drives the resets directly. The two resets are independent, and
-either may be asserted alone.
+core reset then reaches each tile through one more register stage. On the
+ahb_hclk side a second synchronizer behind the first clears the register
+request at once when core_rst_n falls and holds it low until four ahb_hclk
+cycles after core_rst_n rises (two in test mode). The synchronizer flops and
+the request flop are not scanned. test_mode bypasses every synchronizer but
+the request's, so the tester drives the resets directly. The two resets are
+independent, and either may be asserted alone.
 
 Scan
 ====

@@ -678,7 +678,8 @@ handshake. Offsets are byte offsets on ahb_haddr.
 
 Software changes CHIP_ID, STRIPE and ROUTE only while CTRL.enable is 0.
 SRC_MASK, EPOCH and the counters may be written at any time. A write of any
-value to a counter clears it. Writes to STATUS and LINK_STEP are ignored. A
+value to a counter clears it, and an event that occurred before the write
+is not counted after it. Writes to STATUS and LINK_STEP are ignored. A
 step field of LINK_STEP reads 0 while its valid bit is 0. The last step of a
 link transmit port counts requests and markers alike and keeps its value
 while CTRL.enable is 0.

@@ -88,6 +88,7 @@ module dmu_top
   logic core_reset_n;
   logic ahb_reset_n;
   logic core_alive;
+  logic request_allow;
   logic [TILES-1:0] tile_reset_n;
   logic [TILES-1:0] tile_up;
   logic tiles_up;
@@ -189,6 +190,17 @@ module dmu_top
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_alive)
+  );
+
+  // Bus requests wait for a second synchronizer behind core_alive, so they resume only
+  // after the bus side's own view of the core, core_ready, has returned. It is not bypassed
+  // in test mode, where the hold would otherwise end with the core reset pin and a request
+  // still waiting on the bus side could be performed by the released core.
+  dmu_reset_sync request_allow_sync (
+    .clk        (ahb_hclk),
+    .rst_n      (core_alive),
+    .test_mode  (1'b0),
+    .rst_sync_n (request_allow)
   );
 
   always_ff @(posedge core_clk) begin
@@ -467,6 +479,7 @@ module dmu_top
     .hclk            (ahb_hclk),
     .rst_n           (ahb_reset_n),
     .core_alive      (core_alive),
+    .request_allow   (request_allow),
     .hsel            (ahb_hsel),
     .haddr           (ahb_haddr),
     .htrans          (ahb_htrans),

@@ -2,6 +2,7 @@ module top_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
   input  logic        core_alive,
+  input  logic        request_allow,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -38,6 +39,7 @@ module top_ahb_slave (
   logic address_phase;
   logic mapped;
   logic unused_bus;
+  logic request_next_n;
 
   dmu_sync core_sync (
     .clk (hclk),
@@ -101,14 +103,25 @@ module top_ahb_slave (
       state <= IDLE;
       hreadyout <= 1'b0;
       hresp <= 1'b0;
-      bus_request <= 1'b0;
     end else begin
       state <= state_next;
       hreadyout <= state_next == IDLE || state_next == DONE || state_next == ERROR_LAST;
       hresp <= state_next == ERROR_FIRST || state_next == ERROR_LAST;
-      bus_request <= state_next == WAIT;
     end
   end
+
+  // The request is forced low at once by a core reset and held until two bus clocks after
+  // core_ready returns. A request launched before core_ready falls would otherwise reach a
+  // core that a short reset has already released, and write although the bus gets ERROR.
+  assign request_next_n = !(rst_n && state_next == WAIT);
+
+  DFFASRHQNx1_ASAP7_75t_R request_flop (
+    .CLK    (hclk),
+    .D      (request_next_n),
+    .RESETN (1'b1),
+    .SETN   (request_allow),
+    .QN     (bus_request)
+  );
 
   // held request and read data
   always_ff @(posedge hclk) begin

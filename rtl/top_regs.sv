@@ -146,7 +146,8 @@ module top_regs
 
   assign unused_wdata = ^bus_wdata[31:16];
 
-  // event counters with saturation
+  // Event counters with saturation. A clear also empties the counter's pipeline, so that
+  // no event seen before the clear is counted after it.
   assign clear[0] = write && bus_offset == DECODE_ERR_COUNT;
   assign clear[1] = write && bus_offset == MISROUTE_COUNT;
   assign clear[2] = write && bus_offset == STALE_EPOCH_COUNT;
@@ -158,12 +159,12 @@ module top_regs
       stale_q <= '0;
       increment <= '0;
     end else begin
-      decode_error_q <= decode_error_event;
-      misroute_q <= misroute_event;
-      stale_q <= stale_event;
-      increment[0] <= ones(8'(decode_error_q));
-      increment[1] <= ones(8'(misroute_q));
-      increment[2] <= ones(8'(stale_q));
+      decode_error_q <= clear[0] ? '0 : decode_error_event;
+      misroute_q <= clear[1] ? '0 : misroute_event;
+      stale_q <= clear[2] ? '0 : stale_event;
+      increment[0] <= clear[0] ? '0 : ones(8'(decode_error_q));
+      increment[1] <= clear[1] ? '0 : ones(8'(misroute_q));
+      increment[2] <= clear[2] ? '0 : ones(8'(stale_q));
     end
   end
 

@@ -35,8 +35,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # register bus between ahb_hclk and core_clk: a four-phase request and acknowledge
 [[crossing]]
 scheme = "synchroniser"
-from = ["ahb_slave.bus_request", "regs.bus_acknowledge"]
-reason = "request and acknowledge of the register handshake, two flops on each side"
+from = ["ahb_slave.request_flop", "regs.bus_acknowledge"]
+reason = "request and acknowledge of the register handshake, two flops on each side, the request flop named by its cell instance"
 
 [[crossing]]
 scheme = "qualified"

@@ -204,6 +204,8 @@ module dmu_tb;
   int exp_decode = 0;
   int exp_misroute = 0;
   int exp_stale = 0;
+  bit stale_log_on = 0;
+  int stale_cycles [$];
 
   // sources
   // Arrays of queues are associative, because Verilator loses the queue when a method is called on an element
@@ -919,6 +921,7 @@ module dmu_tb;
     end
     if (int'(word[RSP_EPOCH_LSB +: 2]) != reg_epoch) begin
       exp_stale = counter_inc(exp_stale);
+      if (stale_log_on) stale_cycles.push_back(cycle);
       return;
     end
     key = sw_key(int'(word[RSP_OPORT_LSB +: 2]), int'(word[RSP_SLOT_LSB +: 12]));
@@ -3165,6 +3168,48 @@ module dmu_tb;
   endtask
 
   // registers and the crossing
+  // A clear takes effect at the third core_clk edge after the bus side raises its request, one
+  // ahb_hclk edge after the write's address phase. A stale reply accepted at an earlier edge
+  // must not count after the clear, one accepted at that edge or later must.
+  task automatic clear_in_flight();
+    int value;
+    bit err;
+    int clear_cycle;
+    int counted;
+    reply_item_t reply;
+    stale_cycles.delete();
+    stale_log_on = 1;
+    for (int n = 0; n < 40; n++) begin
+      reply.word = make_reply(random64(), 12'(n), 4'(reg_chip), 2'(n), 1'(n), 2'(reg_epoch + 1));
+      reply.release_cycle = cycle;
+      lrsp_q[0].push_back(reply);
+    end
+    wait_cycles(12);
+    fork
+      reg_access(1, A_STALE, 0, value, err);
+      begin
+        wait (ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b1 && ahb_haddr == 12'(A_STALE));
+        @(posedge ahb_hclk);
+        if (ahb_hready !== 1'b1) fail("clear in flight: write not accepted at once");
+        @(posedge ahb_hclk);
+        repeat (3) @(posedge core_clk);
+        #0.1;
+        clear_cycle = cycle;
+      end
+    join
+    if (err) fail("clear in flight: write got ERROR");
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 400 && lrsp_q[0].size() > 0; n++) wait_cycles(1);
+    wait_cycles(10);
+    stale_log_on = 0;
+    counted = 0;
+    foreach (stale_cycles[k]) if (stale_cycles[k] >= clear_cycle) counted++;
+    if (stale_cycles.size() == 0 || stale_cycles[0] > clear_cycle - 3 || stale_cycles[$] < clear_cycle)
+      fail("clear in flight: the replies did not span the clear");
+    exp_stale = counted;
+    reg_expect(A_STALE, exp_stale);
+  endtask
+
   task automatic test_regs();
     int value;
     bit err;
@@ -3237,6 +3282,7 @@ module dmu_tb;
     reg_write(A_MISROUTE, 0);
     reg_write(A_STALE, 0);
     check_counters();
+    clear_in_flight();
 
     // W follows the slowest enabled source
     value = top_step();
@@ -3269,6 +3315,29 @@ module dmu_tb;
     check_registers();
     check_counters();
     reg_expect(A_LINK_STEP, 0);
+
+    // A core reset of two cycles starts half a bus clock before a write is accepted. The write
+    // gets ERROR and must not land in the core, whose reset is over before the request arrives.
+    src_pause = 1;
+    wait_cycles(2);
+    fork
+      reg_access(1, A_CHIP_ID, 'h5, value, err);
+      begin
+        wait (ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b1);
+        @(negedge ahb_hclk);
+        core_rst_n = 1'b0;
+        repeat (2) @(posedge core_clk);
+        #0.31;
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle;
+      end
+    join
+    forget_core_state();
+    src_pause = 0;
+    if (!err) fail("write during a short core reset did not get ERROR");
+    poll_okay(A_STATUS, first_okay, value);
+    if (first_okay < 0) fail("registers never answered after the short core reset");
+    check_registers();
     configure(12, 6, 'hFFFF, 3, 'h3F);
 
     // S2: the first markers after a reset with the board at step 0
