@@ -452,6 +452,14 @@ flops, queue payloads and the trace stages have no reset. The core reset
 reaches each tile through a register stage in the top, and the tile uses it
 synchronously.
 
+The bus side sees the core reset through a third synchronizer on ahb_hclk
+(core_alive), and a fourth, fed by core_alive and never bypassed, holds the
+register request low from the moment the core reset asserts until four
+ahb_hclk periods after it ends. A request launched just before the bus side
+notices a short core reset therefore never reaches the released core, and the
+access ends with ERROR and changes no register. The request flop is a
+DFFASRHQNx1_ASAP7_75t_R cell and is not scanned.
+
 A core reset alone empties every queue, clears watermarks, credits and the
 merges' last_sent, and returns the registers to their defaults. An AHB reset
 alone aborts the access in flight and changes nothing in the core. The trace

@@ -26,6 +26,7 @@ TILE_INPUTS_floorplan = $(addprefix flow/common/,dont_use.tcl pins.tcl scan.tcl)
 TILE_INPUTS_gplace = flow/dmu_tile/global_place.tcl
 TILE_INPUTS_cts = flow/dmu_tile/cts.tcl flow/dmu_tile/post_cts.tcl
 TILE_INPUTS_route = flow/dmu_tile/global_route.tcl
+TILE_INPUTS_eco = flow/common/eco.tcl
 TILE_INPUTS_abstract = flow/common/abstract.tcl flow/common/tile_lef.tcl
 
 $(TILE_STAMPS)/synth.sha: $(TILE_DONT_USE)
@@ -34,7 +35,8 @@ $(TILE_STAMPS)/gplace.sha: $(TILE_STAMPS)/floorplan.done
 $(TILE_STAMPS)/place.sha: $(TILE_STAMPS)/gplace.done
 $(TILE_STAMPS)/cts.sha: $(TILE_STAMPS)/place.done
 $(TILE_STAMPS)/route.sha: $(TILE_STAMPS)/cts.done
-$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/route.done
+$(TILE_STAMPS)/eco.sha: $(TILE_STAMPS)/route.done
+$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/eco.done
 $(TILE_STAMPS)/abstract.sha: $(TILE_STAMPS)/final.done
 
 $(TILE_STAMPS)/%.sha: FORCE
@@ -69,6 +71,13 @@ $(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.sha
 
 $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha
 	@$(TILE_ORFS) do-route
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_4_routed.odb
+	@touch $@
+
+# timing repair on the routed database, with the new cells routed alone
+$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
+	ECO_SDC=$(abspath $(shell $(TILE_ORFS) print-SDC_FILE | sed 's/^[A-Z_]*: //')) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	@touch $@
 
 $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha
@@ -88,12 +97,13 @@ $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sha
 	done
 	@touch $@
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-abstract
 tile-synth: $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-place: $(TILE_STAMPS)/place.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-route: $(TILE_STAMPS)/route.done
+tile-eco: $(TILE_STAMPS)/eco.done
 tile-final: $(TILE_STAMPS)/final.done
 tile-abstract: $(TILE_STAMPS)/abstract.done
 
@@ -148,3 +158,10 @@ tile-place-picture: $(TILE_STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TILE_RESULTS)/3_place.odb PICTURE_FILE=$(TILE_WORK)/place.png \
 	  PICTURE_WIDTH=1200 openroad -gui -no_init flow/common/picture.tcl > $(TILE_LOGS)/3_9_place_picture.log 2>&1
 	@test -s $(TILE_WORK)/place.png || { echo "no picture written"; exit 1; }
+
+# picture of the routed tile
+.PHONY: tile-final-picture
+tile-final-picture: $(TILE_STAMPS)/final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TILE_RESULTS)/6_final.odb PICTURE_FILE=$(TILE_WORK)/final.png \
+	  PICTURE_WIDTH=1200 openroad -gui -no_init flow/common/picture.tcl > $(TILE_LOGS)/6_9_final_picture.log 2>&1
+	@test -s $(TILE_WORK)/final.png || { echo "no picture written"; exit 1; }

@@ -60,7 +60,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-power-sources top-place-report
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-power-sources top-place-report
 
 $(TOP_WORK)/flow.sdc: $(TOP_SDC_SOURCE) flow/dmu_top/ocv.sdc
 	@mkdir -p $(dir $@)
@@ -100,11 +100,20 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),do-cts)
 
-top-route: top-cts
-	$(call top_stage,route,cts,,do-route)
+# The detailed router stops after a bounded number of passes, so that a route that does not
+# converge still ends with a database whose markers can be read.
+TOP_ROUTE_PASSES := 12
 
-top-final: top-route
-	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),do-finish do-gds)
+top-route: top-cts
+	$(call top_stage,route,cts,,do-route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
+
+# timing repair on the routed database, with the new cells routed alone
+top-eco: top-route
+	$(call top_stage,eco,route,flow/common/eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5)
+
+top-final: top-eco
+	$(call top_stage,final,eco,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # bump feed points for sign-off's [power] sources, from the grid of the floorplan
 top-power-sources: top-floorplan
@@ -115,3 +124,15 @@ top-power-sources: top-floorplan
 top-place-report: top-place
 	QT_QPA_PLATFORM=offscreen DMU_TOP_PICTURE=$(CURDIR)/$(TOP_WORK)/place.png \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dmu_top/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# ORFS steps with the top's settings, to resume inside a stage (ORFS_TARGETS)
+.PHONY: top-orfs
+top-orfs:
+	$(TOP_ORFS) $(ORFS_TARGETS)
+
+# picture of the routed top
+.PHONY: top-final-picture
+top-final-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=$(TOP_WORK)/final.png \
+	  PICTURE_WIDTH=1600 openroad -gui -no_init flow/common/picture.tcl > $(TOP_WORK)/final_picture.log 2>&1
+	@test -s $(TOP_WORK)/final.png || { echo "no picture written"; exit 1; }

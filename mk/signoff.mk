@@ -9,9 +9,14 @@ signoff-tile: cells
 	$(MAKE) --no-print-directory tile-final tile-abstract
 	signoff run signoff/dmu_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dmu_tile
 
-# the top reads the routed tile's abstract, not the views of its placement
+# The top reads the routed tile's timing views, one per corner, and balances its tree against the
+# routed tile's clock insertion. Its LEF is written by the same script at every tile stage, so the
+# top's synthesis and placement keep their results.
+TOP_FINAL_VIEWS = TOP_TILE_LIB=$(TILE_VIEWS)/dmu_tile_slow.lib TOP_TILE_FAST_LIB=$(TILE_VIEWS)/dmu_tile_fast.lib \
+  TOP_TILE_ODB=$(TILE_VIEWS)/6_final.odb
+
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-final TOP_TILE_LEF=$(TILE_VIEWS)/dmu_tile.lef TOP_TILE_LIB=$(TILE_VIEWS)/dmu_tile_slow.lib
+	$(MAKE) --no-print-directory top-final $(TOP_FINAL_VIEWS)
 	signoff run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dmu_top
 
 signoff-own: signoff-top

@@ -53,6 +53,10 @@ export MAX_ROUTING_LAYER = M5
 # At 0.60 the placer packed the logic against the pin edge and left the middle of the core empty
 # (tile-route-1), and detailed routing did not converge there. 0.45 spreads it over the free area.
 export PLACE_DENSITY = 0.45
+# A site of padding each side, meant to keep neighbouring cells' pins apart for access. The first
+# detailed-route pass still ended with 9,810 markers (tile-route-4), against 9,823 without it.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place.tcl
 export SCAN_CHAINS = 4
 
@@ -69,3 +73,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+# detailed route: a bounded number of passes, so that a run that does not converge still ends
+# with a complete (if dirty) database whose markers can be read and listed
+export DETAILED_ROUTE_END_ITERATION = 30

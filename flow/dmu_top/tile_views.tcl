@@ -5,9 +5,15 @@ foreach lib $::env(DMU_TILE_LIBS) {
   read_liberty $lib
 }
 read_db $::env(DMU_TILE_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# a routed tile's own extraction where it has one, else the placement estimate
+set spef [file rootname $::env(DMU_TILE_ODB)].spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(DMU_TILE_SDC)
