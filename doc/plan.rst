@@ -805,6 +805,34 @@ registers on either side of a tile boundary see at most 50 ps of skew.
 ahb_hclk enters beside core_clk and drives only the register interface at the
 east end.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 56717d0. Its last changes came from the known-weakness list: the bus
+request is held through a short core reset so that a write answered with ERROR changes no
+register, and a counter clear empties the counter's event pipeline. Any later RTL change needs a
+reason from a timing or sign-off report, a review or a failing test, and is listed here with that
+reason and its commit. The testbench, coverage and mutants run in CI on every landing.
+
+The outline that joins the specification's limits at freeze follows from the tile sized for 53%
+utilization and the floorplan of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - dmu_tile
+     - 137.16
+     - 97.20
+     - 13,332
+   * - dmu_top (die)
+     - 592.056
+     - 294.84
+     - 174,562
+
 Verification
 ============
 

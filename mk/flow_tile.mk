@@ -36,7 +36,7 @@ $(TILE_STAMPS)/place.sha: $(TILE_STAMPS)/gplace.done
 $(TILE_STAMPS)/cts.sha: $(TILE_STAMPS)/place.done
 $(TILE_STAMPS)/route.sha: $(TILE_STAMPS)/cts.done
 $(TILE_STAMPS)/eco.sha: $(TILE_STAMPS)/route.done
-$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/eco.done
+$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/$(if $(filter 1,$(TILE_ECO)),eco,route).done
 $(TILE_STAMPS)/abstract.sha: $(TILE_STAMPS)/final.done
 
 $(TILE_STAMPS)/%.sha: FORCE
@@ -74,7 +74,10 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_4_routed.odb
 	@touch $@
 
-# timing repair on the routed database, with the new cells routed alone
+# Timing repair on the routed database, with the new cells routed alone. Its detailed route went
+# over the whole tile again at the pace of the first (tile-eco-1), so the stage runs only on request.
+TILE_ECO ?= 0
+
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
 	ECO_SDC=$(abspath $(shell $(TILE_ORFS) print-SDC_FILE | sed 's/^[A-Z_]*: //')) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
@@ -163,5 +166,5 @@ tile-place-picture: $(TILE_STAMPS)/place.done
 .PHONY: tile-final-picture
 tile-final-picture: $(TILE_STAMPS)/final.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TILE_RESULTS)/6_final.odb PICTURE_FILE=$(TILE_WORK)/final.png \
-	  PICTURE_WIDTH=1200 openroad -gui -no_init flow/common/picture.tcl > $(TILE_LOGS)/6_9_final_picture.log 2>&1
+	  PICTURE_WIDTH=800 openroad -gui -no_init flow/common/picture.tcl > $(TILE_LOGS)/6_9_final_picture.log 2>&1
 	@test -s $(TILE_WORK)/final.png || { echo "no picture written"; exit 1; }

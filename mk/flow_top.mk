@@ -101,19 +101,23 @@ top-cts: top-place
 	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),do-cts)
 
 # The detailed router stops after a bounded number of passes, so that a route that does not
-# converge still ends with a database whose markers can be read.
-TOP_ROUTE_PASSES := 12
+# converge still ends with a database whose markers can be read. The first pass over the top took
+# about 50 minutes on 12 threads (top-route-1), and one pass is what a session leaves room for.
+TOP_ROUTE_PASSES := 1
 
 top-route: top-cts
 	$(call top_stage,route,cts,,do-route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
 
-# timing repair on the routed database, with the new cells routed alone
+# Timing repair on the routed database, with the new cells routed alone. On the tile its detailed
+# route went over the whole block again (tile-eco-1), so the stage runs only on request (TOP_ECO=1).
+TOP_ECO ?= 0
+
 top-eco: top-route
 	$(call top_stage,eco,route,flow/common/eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5)
 
-top-final: top-eco
-	$(call top_stage,final,eco,$(TOP_FINAL_INPUTS),do-finish do-gds)
+top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
+	$(call top_stage,final,$(if $(filter 1,$(TOP_ECO)),eco,route),$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # bump feed points for sign-off's [power] sources, from the grid of the floorplan
 top-power-sources: top-floorplan

@@ -90,6 +90,66 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 7b8120e
+   * - tile-route-4
+     - dmu_tile
+     - detailed route, 30 passes, density 0.45 and one site of padding
+     - +8.2 at global route
+     - 0
+     - +10.0 at global route (10 ps margin)
+     - 0
+     - 2 router markers
+     - 6,722 (52%)
+     - 4cb862d
+   * - tile-eco-1
+     - dmu_tile
+     - timing ECO on the routed database, stopped in its detailed route
+     - +52.6 extracted
+     - 0
+     - -6.3 extracted, 11 buffers added
+     - \-
+     - \-
+     - \-
+     - 4cb862d
+   * - signoff-tile-1
+     - dmu_tile
+     - whole sign-off run on the routed tile
+     - +35.5
+     - 0
+     - -6.3 (1 endpoint)
+     - \-
+     - clean (KLayout), LVS clean
+     - \-
+     - 4cb862d
+   * - top-place-5
+     - dmu_top
+     - placement of the frozen RTL
+     - +0.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 112,795 (67%)
+     - 56717d0
+   * - top-cts-1
+     - dmu_top
+     - clock trunk, tile H-tree, tree and repair
+     - -48.2
+     - -2.2
+     - +11.3 (15 ps margin)
+     - \-
+     - \-
+     - 113,066
+     - 4cb862d
+   * - top-grt-1
+     - dmu_top
+     - global route and repair
+     - -92.4
+     - -5.3
+     - -18.1 (15 ps margin)
+     - 0 after 30 extra passes
+     - \-
+     - 113,465
+     - 4cb862d
    * - bench-1
      - dmu_top
      - signoff lock, design, bench
@@ -118,7 +178,10 @@ The records below give the cause and fix of each.
    tile_outline
    tile_scan_order
    tile_route_1
+   tile_route_4
+   signoff_tile_1
    top_spine
    top_tile_views
+   top_route_1
    bench_cell_models
    mutants_1

@@ -45,3 +45,14 @@ still had 2,016, and the run finished. Most first-pass markers were on M2 (end-o
 
 The passes after the fifth worked on the same two markers without removing them, at three to five
 minutes each. A limit of 30 passes bounds that time.
+
+Timing ECO (tile-eco-1)
+=======================
+
+The routed tile was extracted (OpenRCX, 20,493 nets) in the ECO stage (flow/common/eco.tcl):
+setup +52.6 ps at the slow corner, hold -6.3 ps at the fast one, with 53 endpoints under the 10 ps
+margin. Global route had left hold at +10.0 ps, so extraction took about 16 ps from the
+estimate. The repair inserted 11 hold buffers and touched 125 nets. Detailed routing then
+started a full first pass over the tile instead of the touched nets alone (20% after 10 minutes,
+12 GB), so the run was stopped and the stage is off by default (TILE_ECO=1 runs it). The final
+stage and the sign-off run read the routed database without the ECO.

@@ -23,3 +23,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[82]"]
+reason = "the reply error bit: only the top's error responder answers with an error, so every tile drives it low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile takes its reset registered from the top and has no synchronizer to bypass, so test_mode is kept only for the common port list"

@@ -8,6 +8,12 @@ returns through a reply crossbar to four slot-write ports or to a link. Register
 The block is implemented in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) on the approved cell list, as two
 levels: `dmu_tile` (hardened once, placed eight times) and `dmu_top`.
 
+![dmu_tile routed](doc/figures/dmu_tile_final.png)
+
+*dmu_tile after routing (run tile-route-4): the four SRAMs in two stacks at the west and east
+edges with their pins facing the logic, and the tile pins along the south edge. Drawn by
+`make tile-final-picture`.*
+
 ![dmu_top at global placement](doc/figures/dmu_top_place.png)
 
 *dmu_top at global placement with the eight tiles (top row R0, bottom row MX) and the hub at the
@@ -15,28 +21,38 @@ spine's middle, placement density overlaid (run top-place-3).*
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model, Murphi models, constraints and
-both levels' flows through placement have landed, and the CI test passes on a clean checkout. The
-tile has been taken through clock tree and global route, but its detailed routing has not yet
-converged (runs/tile_route_1.rst). The top has been placed with views of the tile's clock-tree
-database, at -0.5 ps of setup slack. Nothing has been routed to GDS, no whole `signoff run` has been made at either level, and
-the RTL is not frozen. Open items stand in `signoff/pending` and in doc/checks.rst (known
-weaknesses). Each figure below names its run; runs/README.rst gives each run's commit.
+The design is **not signed off**. The RTL is frozen at commit 56717d0 (see below). The tile has
+been taken to GDS and through a whole `signoff run`; the top has been taken through its clock tree
+and global route and one pass of detailed routing. Open items stand in `signoff/pending`, in
+doc/checks.rst (known weaknesses) and in the table below. Each figure names its run, and
+runs/README.rst gives each run's commit. The figures below come from commit 4cb862d and the
+working tree that became the commit carrying this README.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +30 ps at global route, +70 ps at placement | tile-route-1 |
-| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -0.5 ps at placement (one scan input into tile[4]), -134 ps before the repair after legalization | top-place-4, top-place-3 |
-| hold at FF | slack >= 0 | not measured on a routed layout | |
-| unloaded local read latency | at most 12 cycles | 11 | bench test=latency |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | bench test=workload |
-| tile utilization (routed, no fill) | 53% | 52% at global route (design area 6,694 um2 over a 12,830 um2 core) | tile-route-1 |
+| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +35.5 ps, extracted | signoff-tile-1 |
+| core_clk, tile, hold at FF and TT | slack >= 0 | -6.3 ps at FF, -2.0 ps at TT, 1 of 14,256 endpoints (a scan hop) | signoff-tile-1 |
+| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -92.4 ps at global route (trace input), -48.2 ps after the clock tree | top-grt-1, top-cts-1 |
+| core_clk, top, hold | slack >= 0 | about -3 ps at global route (scan input of tile[7]) | top-grt-1 |
+| skew across a tile boundary | within 50 ps | top registers 868.0 ps, tile registers 879.9 ps mean clock arrival (11.9 ps) | top-cts-1 |
+| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-1 bench |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-tile-1 bench |
+| tile utilization (routed, no fill) | 53% | 52% (6,722 um2 over 12,830 um2) | tile-route-4 |
 | channels between tiles | at most 12 um | 11.0 um (10.8 um set, rounded to the tile grid) | top-place-2 |
-| static IR drop per rail | 0.5% tile, 2.5% top | not run | |
-| approved cells only | 0 unapproved | 0 at synthesis at both levels | cell count at synthesis |
-| SLVT share | at most 25% | tile 15.9%, top 23.4% at synthesis | cell count at synthesis |
-| cells | about 211,000 (plan) | 168,864 at synthesis (8 x 17,427 + 29,448) | synthesis |
-| outline | about 2:1 | 592.1 x 294.8 um (2.01:1) | top-place-3 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile passes the sign-off command's ir check; top not run | signoff-tile-1 |
+| DRC and LVS | clean | tile clean in both; 2 M4 spacing markers in the router's check at the SRAM stacks | signoff-tile-1 |
+| approved cells only | 0 unapproved | 0 in the routed tile | cell count, tile-route-4 |
+| SLVT share | at most 25% | tile 10.9% routed, top 23.4% at synthesis | cell count |
+| cells | about 211,000 (plan) | tile 20,115 routed; 168,864 at synthesis (8 x 17,427 + 29,448) | tile-route-4, synthesis |
+| outline | about 2:1 | 592.1 x 294.8 um (2.01:1); tile 137.16 x 97.20 um | top-place-3 |
+
+### RTL freeze
+
+The RTL is frozen at commit 56717d0. That commit made the last changes that the runs and the
+known-weakness list called for: a short core reset can no longer let a bus write that receives
+ERROR change a register, and a counter clear also empties the counter's event pipeline. A later
+RTL change needs a reason from a report, a review or a failing test, and is recorded with that
+reason in doc/plan.rst. CI runs the testbench, coverage and mutants on every landing.
 
 ## Tools
 
@@ -48,9 +64,13 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
 
     make test                 # the CI test: function checks, tile through placement, early sign-off
     make model                # Murphi models (outside CI)
-    make tile-final           # tile to GDS
-    make top-place            # top through placement
+    make tile-abstract        # tile to GDS, then its LEF and a timing view per corner
+    make top-final            # top to GDS with the eight tiles
+    make signoff              # both levels from a clean checkout to GDS, the sign-off command, own checks
     signoff run signoff/dmu_tile.toml --out build/signoff/dmu_tile
+
+The timing ECO stage on a routed database (flow/common/eco.tcl) runs only with TILE_ECO=1 or
+TOP_ECO=1, because its detailed route went over the whole tile again (runs/tile_route_4.rst).
 
 `build/` is scratch and is never committed. Every result is rebuilt from the committed files.
 
