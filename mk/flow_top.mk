@@ -101,9 +101,9 @@ top-cts: top-place
 	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),do-cts)
 
 # The detailed router stops after a bounded number of passes, so that a route that does not
-# converge still ends with a database whose markers can be read. The first pass over the top took
-# about 50 minutes on 12 threads (top-route-1), and one pass is what a session leaves room for.
-TOP_ROUTE_PASSES := 1
+# converge still ends with a database whose markers can be read. The limit names the last pass,
+# counted from 0: a limit of 1 went on into a second pass (top-route-1).
+TOP_ROUTE_PASSES := 30
 
 top-route: top-cts
 	$(call top_stage,route,cts,,do-route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)

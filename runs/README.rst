@@ -150,6 +150,26 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - 113,465
      - 4cb862d
+   * - signoff-tile-2
+     - dmu_tile
+     - whole sign-off run with --record, after the pending list and [[allow]] entries
+     - +35.5
+     - 0
+     - -6.3 (1 endpoint)
+     - \-
+     - clean (KLayout), LVS clean
+     - \-
+     - 7aeefb5
+   * - top-route-1
+     - dmu_top
+     - detailed route, stopped in its second pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,574 router markers after the first pass
+     - \-
+     - 7aeefb5
    * - bench-1
      - dmu_top
      - signoff lock, design, bench

@@ -22,25 +22,29 @@ spine's middle, placement density overlaid (run top-place-3).*
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 56717d0 (see below). The tile has
-been taken to GDS and through a whole `signoff run`; the top has been taken through its clock tree
-and global route and one pass of detailed routing. Open items stand in `signoff/pending`, in
+been taken to GDS and through a whole `signoff run` (signoff-tile-2: SIGNOFF OPEN, 24 checks
+passed, including DRC, LVS, equivalence, crossings, IR and the netlist bench runs; open are one
+hold endpoint, two slew pins, unbuffered scan outputs and two M4 spacing markers). The top has
+been taken through its clock tree and global route; its detailed route did not finish
+(top-route-1: 29,574 markers after the first pass, which took 73 minutes on 12 threads), so the
+top has no GDS, no sign-off run and no flat timing yet. Open items stand in `signoff/pending`, in
 doc/checks.rst (known weaknesses) and in the table below. Each figure names its run, and
-runs/README.rst gives each run's commit. The figures below come from commit 4cb862d and the
-working tree that became the commit carrying this README.
+runs/README.rst gives each run's commit.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +35.5 ps, extracted | signoff-tile-1 |
-| core_clk, tile, hold at FF and TT | slack >= 0 | -6.3 ps at FF, -2.0 ps at TT, 1 of 14,256 endpoints (a scan hop) | signoff-tile-1 |
+| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +35.5 ps, extracted | signoff-tile-2 |
+| core_clk, tile, hold at FF and TT | slack >= 0 | -6.3 ps at FF, -2.0 ps at TT, 1 of 14,256 endpoints (a scan hop) | signoff-tile-2 |
 | core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -92.4 ps at global route (trace input), -48.2 ps after the clock tree | top-grt-1, top-cts-1 |
 | core_clk, top, hold | slack >= 0 | about -3 ps at global route (scan input of tile[7]) | top-grt-1 |
 | skew across a tile boundary | within 50 ps | top registers 868.0 ps, tile registers 879.9 ps mean clock arrival (11.9 ps) | top-cts-1 |
-| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-1 bench |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-tile-1 bench |
+| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-2 bench |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-tile-2 bench |
 | tile utilization (routed, no fill) | 53% | 52% (6,722 um2 over 12,830 um2) | tile-route-4 |
 | channels between tiles | at most 12 um | 11.0 um (10.8 um set, rounded to the tile grid) | top-place-2 |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile passes the sign-off command's ir check; top not run | signoff-tile-1 |
-| DRC and LVS | clean | tile clean in both; 2 M4 spacing markers in the router's check at the SRAM stacks | signoff-tile-1 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile passes the sign-off command's ir check; top not run | signoff-tile-2 |
+| DRC and LVS | clean | tile clean in both; 2 M4 spacing markers in the sign-off routing check at the SRAM stacks; top not routed | signoff-tile-2 |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains, and through all 36 top chains on the top's clock-tree netlist with the routed tile inside | scan-shift-tile, scan-shift-top-full |
 | approved cells only | 0 unapproved | 0 in the routed tile | cell count, tile-route-4 |
 | SLVT share | at most 25% | tile 10.9% routed, top 23.4% at synthesis | cell count |
 | cells | about 211,000 (plan) | tile 20,115 routed; 168,864 at synthesis (8 x 17,427 + 29,448) | tile-route-4, synthesis |
