@@ -37,7 +37,7 @@ runs/README.rst gives each run's commit.
 | core_clk, tile, hold at FF and TT | slack >= 0 | -6.3 ps at FF, -2.0 ps at TT, 1 of 14,256 endpoints (a scan hop) | signoff-tile-2 |
 | core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -92.4 ps at global route (trace input), -48.2 ps after the clock tree | top-grt-1, top-cts-1 |
 | core_clk, top, hold | slack >= 0 | about -3 ps at global route (scan input of tile[7]) | top-grt-1 |
-| skew across a tile boundary | within 50 ps | top registers 868.0 ps, tile registers 879.9 ps mean clock arrival (11.9 ps) | top-cts-1 |
+| skew across a tile boundary | within 50 ps | top registers 868.0 ps, tile registers 879.9 ps mean clock arrival (11.9 ps), about 866.6 ps with the routed tile's views | top-cts-1, runs/top_route_1.rst |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-2 bench |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-tile-2 bench |
 | tile utilization (routed, no fill) | 53% | 52% (6,722 um2 over 12,830 um2) | tile-route-4 |
