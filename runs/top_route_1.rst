@@ -70,7 +70,7 @@ Detailed route (top-route-1)
 ============================
 
 A first detailed route with up to 12 passes was stopped in its first pass, because the remaining
-passes could not end within the session, and restarted on 12 threads with the pass limit at 1,
+passes could not end in the time available, and restarted on 12 threads with the pass limit at 1,
 meant as one pass. Pin access took 8 minutes and the first pass 73 minutes, and it ended with
 29,574 markers::
 
@@ -85,11 +85,11 @@ meant as one pass. Pin access took 8 minutes and the first pass 73 minutes, and 
     [INFO DRT-0267] cpu time = 12:16:37, elapsed time = 01:12:53, memory = 22114.19 (MB), peak = 25585.91 (MB)
 
 The router then started a second pass: the limit names the last pass counted from 0. That pass
-could not end within the session either, so the run was stopped and no routed top database was
+could not end in the time available either, so the run was stopped and no routed top database was
 written. The top therefore has no GDS, final netlist or sign-off run yet.
 
 Two thirds of the markers are on M2 to M4 (M2 alone 15,163), the same kinds as in the tile's first
 pass, where three more passes took 9,810 markers to 17. The tile needed 30 passes and two hours on
 8 threads; the top's first pass alone took 73 minutes on 12. A top route to convergence needs a
-session of its own, or a lighter M2 load: the global route's adjustments that helped the tile
+run of several hours, or a lighter M2 load: the global route's adjustments that helped the tile
 (M2 0.50, M3 0.40) are not yet set for the top.
