@@ -10,7 +10,10 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with SDC_WITHOUT_DRIVERS=1, because write_timing_model counts the clock port's driver into every arc.
+if {!([info exists ::env(SDC_WITHOUT_DRIVERS)] && $::env(SDC_WITHOUT_DRIVERS))} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # derates
@@ -25,6 +28,14 @@ set sram [get_lib_cells -quiet */fakeram_256x64]
 if {[llength $sram]} {
     set_timing_derate -early -cell_delay 0.90 $sram
     set_timing_derate -late -cell_delay 1.10 $sram
+}
+
+# tile reply error bit
+# A tile ties rsp_data[82] low, because only the top's error responder answers with ERROR, so the tile's
+# timing view has no arc from that pin. Holding it at 0 tells the timer why the registers behind it get no check.
+set tile_error_bits [get_pins -of_objects [get_cells -filter "ref_name == dmu_tile" *] -filter "name == rsp_data\[82\]"]
+if {[llength $tile_error_bits]} {
+    set_case_analysis 0 $tile_error_bits
 }
 
 proc port_budget {direction reference max ports} {

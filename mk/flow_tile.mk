@@ -27,6 +27,7 @@ TILE_INPUTS_gplace = flow/dmu_tile/global_place.tcl
 TILE_INPUTS_cts = flow/dmu_tile/cts.tcl flow/dmu_tile/post_cts.tcl
 TILE_INPUTS_route = flow/dmu_tile/global_route.tcl
 TILE_INPUTS_eco = flow/common/eco.tcl
+TILE_INPUTS_vt = flow/common/vt_swap.tcl
 TILE_INPUTS_abstract = flow/common/abstract.tcl flow/common/tile_lef.tcl
 
 $(TILE_STAMPS)/synth.sha: $(TILE_DONT_USE)
@@ -36,7 +37,8 @@ $(TILE_STAMPS)/place.sha: $(TILE_STAMPS)/gplace.done
 $(TILE_STAMPS)/cts.sha: $(TILE_STAMPS)/place.done
 $(TILE_STAMPS)/route.sha: $(TILE_STAMPS)/cts.done
 $(TILE_STAMPS)/eco.sha: $(TILE_STAMPS)/route.done
-$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/$(if $(filter 1,$(TILE_ECO)),eco,route).done
+$(TILE_STAMPS)/vt.sha: $(TILE_STAMPS)/$(if $(filter 1,$(TILE_ECO)),eco,route).done
+$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/vt.done
 $(TILE_STAMPS)/abstract.sha: $(TILE_STAMPS)/final.done
 
 $(TILE_STAMPS)/%.sha: FORCE
@@ -81,6 +83,15 @@ TILE_ECO ?= 0
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
 	ECO_SDC=$(abspath $(shell $(TILE_ORFS) print-SDC_FILE | sed 's/^[A-Z_]*: //')) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_4_eco.odb
+	@touch $@
+
+# Threshold-voltage swaps for the last hold and slew misses, on extracted parasitics. A swap keeps
+# the layout of the cell, so no wire changes.
+$(TILE_STAMPS)/vt.done: $(TILE_STAMPS)/vt.sha
+	ECO_SDC=$(abspath $(shell $(TILE_ORFS) print-SDC_FILE | sed 's/^[A-Z_]*: //')) \
+	  VT_SOURCE=$(if $(filter 1,$(TILE_ECO)),5_4_eco.odb,5_4_routed.odb) VT_HOLD_MARGIN=5 VT_SETUP_MARGIN=10 \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/vt_swap.tcl) RUN_LOG_NAME_STEM=5_5_vt
 	@touch $@
 
 $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha
@@ -88,11 +99,16 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha
 	@touch $@
 
 # One session a corner: with both loaded, the fast view takes the slow
-# clock-to-output. The constraints leave out set_driving_cell here, which
+# clock-to-output. The typical view is written too, so that the top's typical corner
+# does not stand in with the slow one. The constraints leave out set_driving_cell here, which
 # would count the clock port's driver into every arc.
 $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sha
-	for corner in slow fast; do \
-	  libs=$$($(TILE_ORFS) print-$${corner^^}_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	for corner in slow fast typical; do \
+	  case $$corner in \
+	    typical) names="TC_NLDM_LIB_FILES ADDITIONAL_LIBS" ;; \
+	    *) names=$${corner^^}_LIB_FILES ;; \
+	  esac; \
+	  libs=$$(for name in $$names; do $(TILE_ORFS) print-$$name | sed 's/^[A-Z_]*: //'; done); \
 	  SDC_WITHOUT_DRIVERS=1 ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" \
 	    ABSTRACT_SDC=$$($(TILE_ORFS) print-SDC_FILE | sed 's/^[A-Z_]*: //') ABSTRACT_DIR=$(TILE_RESULTS) \
 	    $(TILE_OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(TILE_LOGS)/7_abstract_$$corner.log; \
@@ -100,13 +116,14 @@ $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sha
 	done
 	@touch $@
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-vt tile-final tile-abstract
 tile-synth: $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-place: $(TILE_STAMPS)/place.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-route: $(TILE_STAMPS)/route.done
 tile-eco: $(TILE_STAMPS)/eco.done
+tile-vt: $(TILE_STAMPS)/vt.done
 tile-final: $(TILE_STAMPS)/final.done
 tile-abstract: $(TILE_STAMPS)/abstract.done
 

@@ -103,7 +103,7 @@ top-cts: top-place
 # The detailed router stops after a bounded number of passes, so that a route that does not
 # converge still ends with a database whose markers can be read. The limit names the last pass,
 # counted from 0: a limit of 1 went on into a second pass (top-route-1).
-TOP_ROUTE_PASSES := 30
+TOP_ROUTE_PASSES := 9
 
 top-route: top-cts
 	$(call top_stage,route,cts,,do-route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
@@ -118,6 +118,23 @@ top-eco: top-route
 
 top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
 	$(call top_stage,final,$(if $(filter 1,$(TOP_ECO)),eco,route),$(TOP_FINAL_INPUTS),do-finish do-gds)
+
+# hand-off views of the routed top: its abstract and a timing model per corner, one session a corner,
+# with the routed tile's view of the same corner
+.PHONY: top-abstract
+top-abstract: top-final
+	set -eo pipefail; for corner in slow fast typical; do \
+	  case $$corner in \
+	    slow) names=WC_NLDM_LIB_FILES ;; \
+	    fast) names=BC_NLDM_LIB_FILES ;; \
+	    typical) names=TC_NLDM_LIB_FILES ;; \
+	  esac; \
+	  libs="$$($(TOP_ORFS) print-$$names | sed 's/^[A-Z_]*: //') $(TILE_VIEWS)/dmu_tile_$$corner.lib"; \
+	  SDC_WITHOUT_DRIVERS=1 ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" \
+	    ABSTRACT_SDC=constraints/dmu_top_func.sdc ABSTRACT_DIR=$(TOP_RESULTS) \
+	    openroad -exit -no_init -threads $(TOP_THREADS) flow/common/abstract.tcl 2>&1 \
+	    | tee $(TOP_WORK)/logs/asap7/dmu_top/base/7_abstract_$$corner.log; \
+	done
 
 # bump feed points for sign-off's [power] sources, from the grid of the floorplan
 top-power-sources: top-floorplan

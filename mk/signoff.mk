@@ -16,7 +16,7 @@ TOP_FINAL_VIEWS = TOP_TILE_LIB=$(TILE_VIEWS)/dmu_tile_slow.lib TOP_TILE_FAST_LIB
   TOP_TILE_ODB=$(TILE_VIEWS)/6_final.odb
 
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-final $(TOP_FINAL_VIEWS)
+	$(MAKE) --no-print-directory top-final top-abstract $(TOP_FINAL_VIEWS)
 	signoff run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dmu_top
 
 signoff-own: signoff-top

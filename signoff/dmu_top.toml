@@ -15,8 +15,7 @@ model = ["tb/fakeram_256x64_model.sv"]
 name = "dmu_tile"
 lef = "build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile.lef"
 gds = "build/dmu_tile/results/asap7/dmu_tile/base/6_final.gds"
-# the tile's views are written at the slow and fast corners only, so the typical role reads the slow one
-lib = { slow = "build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_slow.lib", fast = "build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_fast.lib", typical = "build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_slow.lib" }
+lib = { slow = "build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_slow.lib", fast = "build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_fast.lib", typical = "build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_typical.lib" }
 
 [[mode]]
 name = "func"

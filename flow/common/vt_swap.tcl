@@ -1,0 +1,125 @@
+# Threshold-voltage swaps on the routed database. The three flavours of a cell share one layout,
+# so a swap changes no wire and needs no new route, only a new GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(VT_SOURCE) 5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics of the routed wires, given to each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_5_vt.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_vt.spef
+}
+
+set hold_margin [expr { $::env(VT_HOLD_MARGIN) * 1e-12 }]
+set setup_margin [expr { $::env(VT_SETUP_MARGIN) * 1e-12 }]
+
+# flavours from slowest to fastest, the approved cells only
+set flavours {R L SL}
+
+proc flavour_step { master step } {
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] } {
+    return ""
+  }
+  set index [expr { [lsearch $::flavours $flavour] + $step }]
+  if { $index < 0 || $index >= [llength $::flavours] } {
+    return ""
+  }
+  set name ${stem}[lindex $::flavours $index]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return ""
+    }
+  }
+  set cell [get_lib_cells -quiet */$name]
+  if { [llength $cell] == 0 } {
+    return ""
+  }
+  return [lindex $cell 0]
+}
+
+proc worst_slack { delay args } {
+  set worst 1.0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+    set worst [expr { min($worst, [$path slack]) }]
+  }
+  return $worst
+}
+
+proc summary { label } {
+  puts "vt_swap $label: setup [format %.1f [expr { [worst_slack max] * 1e12 }]] ps,\
+    hold [format %.1f [expr { [worst_slack min] * 1e12 }]] ps"
+}
+summary before
+
+# hold: a slower flavour on the launching cell, as long as its own setup paths keep the margin
+set pairs {}
+foreach path [find_timing_paths -path_delay min -slack_max $::env(VT_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+  lappend pairs [list [get_full_name [get_cells -of_objects [get_property $path startpoint]]] [get_full_name [get_property $path endpoint]]]
+}
+set swapped 0
+set done {}
+foreach pair $pairs {
+  lassign $pair name endpoint
+  if { $name in $done } {
+    continue
+  }
+  lappend done $name
+  set inst [get_cells $name]
+  while { [worst_slack min -to [get_pins $endpoint]] < $hold_margin } {
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set slower [flavour_step $master -1]
+    if { $slower eq "" } {
+      puts "vt_swap hold: $name ($master) has no slower flavour"
+      break
+    }
+    replace_cell $inst $slower
+    set setup [worst_slack max -through [get_pins -of_objects $inst -filter "direction == output"]]
+    if { $setup < $setup_margin } {
+      replace_cell $inst [get_lib_cells */$master]
+      puts "vt_swap hold: $name stays $master, setup would drop to [format %.1f [expr { $setup * 1e12 }]] ps"
+      break
+    }
+    puts "vt_swap hold: $name $master -> [get_name $slower]"
+    incr swapped
+  }
+}
+
+# slew: a faster flavour on the driver of each pin over its limit
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $report "\n"] {
+  if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if { $name ni $drivers } {
+        lappend drivers $name
+      }
+    }
+  }
+}
+foreach name $drivers {
+  set inst [get_cells $name]
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  set faster [flavour_step $master 1]
+  if { $faster eq "" } {
+    puts "vt_swap slew: $name ($master) has no faster flavour"
+    continue
+  }
+  replace_cell $inst $faster
+  puts "vt_swap slew: $name $master -> [get_name $faster]"
+  incr swapped
+}
+
+puts "vt_swap: $swapped swaps"
+summary after
+report_check_types -max_slew -max_capacitance -violators
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
