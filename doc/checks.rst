@@ -262,3 +262,9 @@ The following are known and open:
   leave the other lane one reply short although the DMU is correct. Seeds 1
   to 300 pass.
 * The X check runs on the RTL only.
+* The timing ECO stage (flow/common/eco.tcl, off by default) writes its
+  database from the session that ran the parasitic extraction. Extraction
+  reorders the routed wires, and in the first version of the threshold-voltage
+  stage, which did the same, the GDS lost three M2 segments (sign-off's lvs
+  gds/wires). The threshold-voltage stage now writes its swaps into a fresh copy
+  of the routed database; the ECO stage has not been changed.

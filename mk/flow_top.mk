@@ -136,9 +136,9 @@ top-abstract: top-final
 	    | tee $(TOP_WORK)/logs/asap7/dmu_top/base/7_abstract_$$corner.log; \
 	done
 
-# bump feed points for sign-off's [power] sources, from the grid of the floorplan
+# bump feed points for sign-off's [power] sources, from the grid of the floorplan; the file is committed
 top-power-sources: top-floorplan
-	DMU_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb DMU_TOP_SOURCES=$(TOP_WORK)/power_sources.toml \
+	DMU_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb DMU_TOP_SOURCES=signoff/dmu_top.power.toml \
 	  openroad -no_init -exit -threads $(TOP_THREADS) flow/dmu_top/power_sources.tcl
 
 # congestion, timing and a picture of the placed top

@@ -1,4 +1,4 @@
-include = ["signoff/dmu_top.limits.toml", "signoff/dmu_top.ports.toml"]
+include = ["signoff/dmu_top.limits.toml", "signoff/dmu_top.ports.toml", "signoff/dmu_top.power.toml"]
 design = "design.json"
 patience = 3
 

@@ -57,6 +57,8 @@ proc summary { label } {
 }
 summary before
 
+set swaps [dict create]
+
 # hold: a slower flavour on the launching cell, as long as its own setup paths keep the margin
 set pairs {}
 foreach path [find_timing_paths -path_delay min -slack_max $::env(VT_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
@@ -79,9 +81,11 @@ foreach pair $pairs {
       break
     }
     replace_cell $inst $slower
+    dict set ::swaps [[sta::sta_to_db_inst $inst] getName] [get_name $slower]
     set setup [worst_slack max -through [get_pins -of_objects $inst -filter "direction == output"]]
     if { $setup < $setup_margin } {
       replace_cell $inst [get_lib_cells */$master]
+      dict set ::swaps [[sta::sta_to_db_inst $inst] getName] $master
       puts "vt_swap hold: $name stays $master, setup would drop to [format %.1f [expr { $setup * 1e12 }]] ps"
       break
     }
@@ -114,6 +118,7 @@ foreach name $drivers {
     continue
   }
   replace_cell $inst $faster
+  dict set ::swaps [[sta::sta_to_db_inst $inst] getName] [get_name $faster]
   puts "vt_swap slew: $name $master -> [get_name $faster]"
   incr swapped
 }
@@ -121,5 +126,21 @@ foreach name $drivers {
 puts "vt_swap: $swapped swaps"
 summary after
 report_check_types -max_slew -max_capacitance -violators
-write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# Extraction reorders the routed wires, and the GDS writer then dropped segments of a few nets
+# (sign-off's lvs gds/wires). The swaps therefore go into a fresh copy of the routed database.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/$::env(VT_SOURCE)
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swaps {
+  set inst [$routed_block findInst $name]
+  set new_master [$routed findMaster $master]
+  if { $inst eq "NULL" || $new_master eq "NULL" } {
+    error "vt_swap: cannot swap $name to $master in the routed database"
+  }
+  if { [[$inst getMaster] getName] ne $master } {
+    $inst swapMaster $new_master
+  }
+}
+odb::write_db $routed $::env(RESULTS_DIR)/5_route.odb

@@ -70,11 +70,14 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
     make model                # Murphi models (outside CI)
     make tile-abstract        # tile to GDS, then its LEF and a timing view per corner
     make top-final            # top to GDS with the eight tiles
+    make top-abstract         # the top's LEF and a timing view per corner
     make signoff              # both levels from a clean checkout to GDS, the sign-off command, own checks
     signoff run signoff/dmu_tile.toml --out build/signoff/dmu_tile
 
-The timing ECO stage on a routed database (flow/common/eco.tcl) runs only with TILE_ECO=1 or
-TOP_ECO=1, because its detailed route went over the whole tile again (runs/tile_route_4.rst).
+The tile's routed database goes through threshold-voltage swaps (flow/common/vt_swap.tcl) before
+its final stage. A swap keeps the cell's layout, so no wire changes. The timing ECO stage with
+repair and a new detailed route (flow/common/eco.tcl) runs only with TILE_ECO=1 or TOP_ECO=1,
+because its detailed route went over the whole tile again (runs/tile_route_4.rst).
 
 `build/` is scratch and is never committed. Every result is rebuilt from the committed files.
 
