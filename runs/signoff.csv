@@ -12,7 +12,7 @@ dmu_tile,core_area_um2,12830.4
 dmu_tile,die_area_um2,13332
 dmu_tile,excepted_endpoints,0
 dmu_tile,exceptions,4
-dmu_tile,hold_slack_ns,-0.006319
+dmu_tile,hold_slack_ns,0.005618
 dmu_tile,period_ns,0.909
 dmu_tile,power_mw,29.0254
 dmu_tile,setup_slack_ns,0.035491
