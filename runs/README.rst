@@ -142,9 +142,9 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 4cb862d
    * - top-grt-1
      - dmu_top
-     - global route and repair
-     - -92.4
-     - -5.3
+     - global route and repair (-92.4 ps and -5.3 ns by the repair's own last estimate)
+     - -480.5
+     - -23.3
      - -18.1 (15 ps margin)
      - 0 after 30 extra passes
      - \-
@@ -170,6 +170,26 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 29,574 router markers after the first pass
      - \-
      - 7aeefb5
+   * - tile-vt-1
+     - dmu_tile
+     - threshold-voltage swaps on tile-route-4 (20 cells), final and views
+     - +52.6 (flow, RCX)
+     - 0
+     - +5.3 (flow, RCX)
+     - \-
+     - \-
+     - \-
+     - 8fb07f9
+   * - signoff-tile-3
+     - dmu_tile
+     - whole sign-off run with --record
+     - +35.5
+     - 0
+     - +5.6
+     - \-
+     - DRC and LVS clean, 2 M4 markers in the routing check
+     - \-
+     - 8fb07f9
    * - bench-1
      - dmu_top
      - signoff lock, design, bench
@@ -199,6 +219,7 @@ The records below give the cause and fix of each.
    tile_scan_order
    tile_route_1
    tile_route_4
+   tile_vt_1
    signoff_tile_1
    top_spine
    top_tile_views

@@ -1,0 +1,115 @@
+===========================================================
+Top detailed route and the placement of the trace stages
+===========================================================
+
+Detailed route (top-route-2)
+============================
+
+The top's detailed route ran again from the global route of top-grt-1, on 14 threads with a limit
+of 10 passes (pass limit 9, counted from 0), so that the run ends with a database whatever its
+markers. The first pass repeated top-route-1 exactly (29,574 markers in 68 minutes). The passes
+then went as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Minutes
+     - Markers after it
+   * - 0
+     - 68
+     - 29,574
+   * - 1
+     - 79
+     - 6,826
+   * - 2
+     - PASS2_MIN
+     - PASS2_MARKERS
+
+PASSES_TEXT
+
+Timing at the end of the global route
+=====================================
+
+The record of top-grt-1 gave -92.4 ps of setup slack. That was the repair's own estimate at the end
+of its setup phase, before its hold phase and the last incremental global route. The stage's report
+after that route, and a timing session on 5_1_grt.odb with the global route's parasitics, read::
+
+    worst slack max -480.5
+    tns max -23265.3
+    slew violations 180
+    setup violators 453
+
+The failing endpoints fall into a few groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+   * - trace_pipe.first[*] (trace stage 1)
+     - 209
+     - -480.5
+   * - port[*].port_in.head[*]
+     - 75
+     - -359.8
+   * - port[*].port_in.skid[*]
+     - 54
+     - -256.6
+   * - port[*].port_in.link_word[*]
+     - 83
+     - -190.8
+   * - clock-gate enables and credit counters in the hub
+     - 10
+     - -136.9
+   * - trace_out, tile lane_data, wm_step and scan_in pins
+     - 13
+     - -56.2
+
+The worst path runs from trace_in[313] through one BUFx16f at the west edge and 534 ps of wire
+(77.5 fF, 1.6 ns of slew at the far end) to trace_pipe.first[313] in the middle of the spine. Two causes add up.
+The repair after the global route starts with buffer removal and took out 134 buffers, which left
+long input wires with a single driver. And trace stage 1 was not at the west end at all: the
+global placer ignores a region whose cells are not in a group, so guides.tcl's regions had no
+effect, and the 384 stage-1 flops sat at x = 245 to 407 um in every top placement so far.
+
+Fixes, tried on a copy of the top (top-place-6 onwards)
+=======================================================
+
+The flow now moves each trace-stage flop, with the chain of buffers and inverters between it and
+its port, to its region after global placement (flow/dmu_top/trace_stages.tcl); the regions as
+groups made the global placer diverge (GPL-0305). The repair at global route no longer removes
+buffers (SKIP_BUFFER_REMOVAL), and the global route takes the tile's layer adjustments (M2 0.50,
+M3 0.40, above 0.25). The top is built against the routed tile's views from the clock tree on.
+The run used 2 to 3 threads at low priority beside the detailed route above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold (ps, 15 ps margin)
+   * - top-place-6
+     - placement and repair
+     - -1.8 (one tile scan_in)
+     - -0.002
+     - \-
+   * - top-cts-2
+     - clock tree and repair
+     - -55.7
+     - -0.47 (29 endpoints)
+     - -13.6
+   * - top-grt-2
+     - global route and repair
+     - GRT2_WNS
+     - GRT2_TNS
+     - GRT2_HOLD
+
+top-place-6 moved 384 flops and 1,008 repeaters of stage 1 to x = 1.08 to 13.08 um and 384 flops
+and 1,079 repeaters of stage 2 to x = 578.98 to 590.98 um. Against top-place-5 (+0.1 ps with the
+stages in the middle), the port paths of the trace bus are now short and the 570 um between the
+stages has a whole cycle. The tree of top-cts-2 balanced the top's registers to 844.7 ps against
+854.0 ps in the tiles (routed tile views, 295.0 ps inside the tile), with two delay buffers.
