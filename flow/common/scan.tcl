@@ -224,6 +224,19 @@ proc scan_stitch { flops port_pairs record } {
       }
       lappend names [scan_json_string [$inst getName]]
     }
+    # an output port that the flow has not buffered yet gets its own buffer, placed at the port
+    if { [string match *dbBTerm* $tail] } {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "[string map {[ _ ] {}} $out_port]_buffer"]
+      set box [$tail getBBox]
+      set core [$block getCoreArea]
+      set x [expr { max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$box xMin])) }]
+      set y [expr { max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$box yMin])) }]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "[string map {[ _ ] {}} $out_port]_buffered"]
+      [$buffer findITerm Y] connect $previous
+    }
     $tail connect $previous
 
     # every SDFH returns QN, so the chain inverts once per flop
@@ -231,6 +244,8 @@ proc scan_stitch { flops port_pairs record } {
 \"length\": $length, \"inversions\": $length,\n     \"flops\": \[[join $names {, }]\]}"
     utl::info FLW 907 "Chain $chain: $in_port to $out_port, $length flops."
   }
+
+  global_connect
 
   set out [open $record w]
   puts $out "{\"chains\": \[\n[join $entries ",\n"]\n\]}"

@@ -54,6 +54,12 @@ export POST_DETAIL_PLACE_TCL = $(DMU_TOP_FLOW)/place_repair.tcl
 export MAX_ROUTING_LAYER = M7
 export HOLD_BUF_CELL = HB1xp67_ASAP7_75t_R
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(DMU_TOP_FLOW)/global_route.tcl
+# Buffer removal in the repair after global route left long input wires with one driver at the port
+# (top-grt-1: 180 slew misses, trace_in to trace stage 1 at -480 ps after the last incremental route).
+export SKIP_BUFFER_REMOVAL = 1
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

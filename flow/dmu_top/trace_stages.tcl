@@ -1,0 +1,79 @@
+# trace stages at the spine's ends
+# The global placer left the regions of the two trace stages unused (top-place-5 put stage 1 at x = 245
+# to 407 um), and with the regions as groups it diverged (GPL-0305). Each stage flop is therefore moved
+# after global placement to its region, level with its own trace port, together with an inverter or
+# buffer that stands between it and the port, and legalized with the rest.
+proc trace_is_repeater { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc trace_other_side { inst iterm } {
+  foreach other [$inst getITerms] {
+    if { $other ne $iterm && [$other isSignal] && [$other getNet] ne "NULL" } {
+      return [$other getNet]
+    }
+  }
+  return "NULL"
+}
+
+# the port of a stage flop's pin, directly or through one repeater: {port_y repeater}
+proc trace_port { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return {}
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr { ([$box yMin] + [$box yMax]) / 2 }] {}]
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if { $other eq $iterm || ![trace_is_repeater $inst] } {
+      continue
+    }
+    set far [trace_other_side $inst $other]
+    if { $far eq "NULL" } {
+      continue
+    }
+    foreach bterm [$far getBTerms] {
+      set box [$bterm getBBox]
+      return [list [expr { ([$box yMin] + [$box yMax]) / 2 }] $inst]
+    }
+  }
+  return {}
+}
+
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  if { ![string match trace_stage_* [$region getName]] } {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set moved 0
+  set repeaters 0
+  foreach inst [$region getRegionInsts] {
+    set y [lindex [$inst getLocation] 1]
+    set repeater {}
+    foreach name {D QN Q} {
+      set iterm [$inst findITerm $name]
+      if { $iterm eq "NULL" } {
+        continue
+      }
+      set found [trace_port $iterm]
+      if { $found ne {} } {
+        lassign $found y repeater
+      }
+    }
+    set height [[$inst getMaster] getHeight]
+    set y [expr { max([$box yMin], min([$box yMax] - $height, $y)) }]
+    set x [expr { ([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2 }]
+    $inst setLocation $x $y
+    incr moved
+    if { $repeater ne {} } {
+      $repeater setLocation $x [expr { $y + $height <= [$box yMax] - $height ? $y + $height : $y - $height }]
+      incr repeaters
+    }
+  }
+  puts "dmu_top trace stages: [$region getName], $moved flops and $repeaters repeaters moved to x\
+    [ord::dbu_to_microns [$box xMin]] to [ord::dbu_to_microns [$box xMax]] um"
+}
