@@ -9,36 +9,37 @@ proc trace_is_repeater { inst } {
 
 proc trace_other_side { inst iterm } {
   foreach other [$inst getITerms] {
-    if { $other ne $iterm && [$other isSignal] && [$other getNet] ne "NULL" } {
+    if { $other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" } {
       return [$other getNet]
     }
   }
   return "NULL"
 }
 
-# the port of a stage flop's pin, directly or through one repeater: {port_y repeater}
+# the port of a stage flop's pin, directly or through a chain of repeaters: {port_y repeaters}
 proc trace_port { iterm } {
   set net [$iterm getNet]
-  if { $net eq "NULL" } {
-    return {}
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [expr { ([$box yMin] + [$box yMax]) / 2 }] {}]
-  }
-  foreach other [$net getITerms] {
-    set inst [$other getInst]
-    if { $other eq $iterm || ![trace_is_repeater $inst] } {
-      continue
-    }
-    set far [trace_other_side $inst $other]
-    if { $far eq "NULL" } {
-      continue
-    }
-    foreach bterm [$far getBTerms] {
+  set repeaters {}
+  while { $net ne "NULL" && [llength $repeaters] < 6 } {
+    foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      return [list [expr { ([$box yMin] + [$box yMax]) / 2 }] $inst]
+      return [list [expr { ([$box yMin] + [$box yMax]) / 2 }] $repeaters]
     }
+    set next "NULL"
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if { $other eq $iterm || $inst in $repeaters || ![trace_is_repeater $inst] } {
+        continue
+      }
+      set far [trace_other_side $inst $other]
+      if { $far ne "NULL" } {
+        lappend repeaters $inst
+        set iterm [lindex [lsearch -all -inline -not [$inst getITerms] $other] 0]
+        set next $far
+        break
+      }
+    }
+    set net $next
   }
   return {}
 }
@@ -53,7 +54,7 @@ foreach region [$block getRegions] {
   set repeaters 0
   foreach inst [$region getRegionInsts] {
     set y [lindex [$inst getLocation] 1]
-    set repeater {}
+    set repeaters_found {}
     foreach name {D QN Q} {
       set iterm [$inst findITerm $name]
       if { $iterm eq "NULL" } {
@@ -61,7 +62,7 @@ foreach region [$block getRegions] {
       }
       set found [trace_port $iterm]
       if { $found ne {} } {
-        lassign $found y repeater
+        lassign $found y repeaters_found
       }
     }
     set height [[$inst getMaster] getHeight]
@@ -69,8 +70,11 @@ foreach region [$block getRegions] {
     set x [expr { ([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2 }]
     $inst setLocation $x $y
     incr moved
-    if { $repeater ne {} } {
-      $repeater setLocation $x [expr { $y + $height <= [$box yMax] - $height ? $y + $height : $y - $height }]
+    set offset $height
+    foreach repeater $repeaters_found {
+      set y_repeater [expr { $y + $offset <= [$box yMax] - $height ? $y + $offset : $y - $offset }]
+      $repeater setLocation $x $y_repeater
+      incr offset $height
       incr repeaters
     }
   }
