@@ -28,17 +28,22 @@ foreach mterm [$master getMTerms] {
 }
 lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] origin lines step
 set phase [expr { ($origin - $pin_offset) % $step }]
-set bottom [expr { ([$core yMax] - 2 * $height - $phase) / $step * $step + $phase }]
+
+# A gap of whole M4 tracks, about 1 um, keeps the wire to the top pin of the lower SRAM (read_data[0])
+# clear of the upper one. Abutting, they left two M4 spacing markers (signoff-tile-2).
+set gap [expr { int(ceil(1.0 * $dbu / $step)) * $step }]
+set bottom [expr { ([$core yMax] - 2 * $height - $gap - $phase) / $step * $step + $phase }]
 
 set width [expr { double([$master getWidth]) / $dbu }]
 set west [expr { double([$core xMin]) / $dbu }]
 set east [expr { double([$core xMax]) / $dbu - $width }]
+set upper [expr { double($bottom + $height + $gap) / $dbu }]
 set bottom [expr { double($bottom) / $dbu }]
-set top [expr { $bottom + 2.0 * $height / $dbu }]
+set top [expr { $upper + double($height) / $dbu }]
 set slots [list \
-  [list $west [expr { $bottom + double($height) / $dbu }] MY] \
+  [list $west $upper MY] \
   [list $west $bottom MY] \
-  [list $east [expr { $bottom + double($height) / $dbu }] R0] \
+  [list $east $upper R0] \
   [list $east $bottom R0]]
 
 foreach sram $srams slot $slots {
