@@ -55,7 +55,8 @@ export MAX_ROUTING_LAYER = M7
 export HOLD_BUF_CELL = HB1xp67_ASAP7_75t_R
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(DMU_TOP_FLOW)/global_route.tcl
+# The platform's layer adjustment of 0.25 stays. The tile's M2 0.50 and M3 0.40 left the top's hub with
+# 890 overflowing cells after 15 extra passes (top-grt-2a), where 0.25 had needed 30 passes to none.
 # Buffer removal in the repair after global route left long input wires with one driver at the port
 # (top-grt-1: 180 slew misses, trace_in to trace stage 1 at -480 ps after the last incremental route).
 export SKIP_BUFFER_REMOVAL = 1
