@@ -170,6 +170,46 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 29,574 router markers after the first pass
      - \-
      - 7aeefb5
+   * - top-route-2
+     - dmu_top
+     - detailed route from top-grt-1 on 14 threads, stopped in pass 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,574, 6,826 and 5,553 router markers after passes 0 to 2
+     - \-
+     - cb20417
+   * - top-place-6
+     - dmu_top
+     - placement with the trace stages at the spine's ends, against the routed tile's views
+     - -1.8
+     - -0.002
+     - \-
+     - \-
+     - \-
+     - \-
+     - 005fa1f
+   * - top-cts-2
+     - dmu_top
+     - clock tree and repair, no buffer removal
+     - -55.7
+     - -0.47
+     - -13.6 (15 ps margin)
+     - \-
+     - \-
+     - \-
+     - 005fa1f
+   * - top-grt-2a
+     - dmu_top
+     - global route with M2 0.50 and M3 0.40, stopped
+     - \-
+     - \-
+     - \-
+     - 890 cells after 15 extra passes
+     - \-
+     - \-
+     - 5afa434
    * - tile-vt-1
      - dmu_tile
      - threshold-voltage swaps on tile-route-4 (20 cells), final and views
@@ -224,5 +264,6 @@ The records below give the cause and fix of each.
    top_spine
    top_tile_views
    top_route_1
+   top_route_2
    bench_cell_models
    mutants_1

@@ -23,10 +23,23 @@ then went as follows:
      - 79
      - 6,826
    * - 2
-     - PASS2_MIN
-     - PASS2_MARKERS
+     - 46
+     - 5,553
 
-PASSES_TEXT
+The markers after pass 2, by kind and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    115      0    126      0      4      0
+    EOL                  0    334      0    133      0    116      0     12      0      1
+    Metal Spacing       38    138      0    609      0    181      0     21      0    125
+    Recheck              7    143      0    127      0     20      0      3      0      3
+    Short                0    541     16    184      2    193      1      5      0     13
+    eolKeepOut           0   1290      0    429      0    565      0     54      0      3
+
+Pass 2 removed only a fifth of the markers, where the tile's second pass had removed more than half.
+At that pace the seven passes left would have run past the session, so the route was stopped in
+pass 3 and wrote no database. Its global route had the trace stages in the hub and long input wires
+without repeaters (below), so the next route starts from a new placement instead.
 
 Timing at the end of the global route
 =====================================
@@ -83,6 +96,12 @@ groups made the global placer diverge (GPL-0305). The repair at global route no 
 buffers (SKIP_BUFFER_REMOVAL), and the global route takes the tile's layer adjustments (M2 0.50,
 M3 0.40, above 0.25). The top is built against the routed tile's views from the clock tree on.
 The run used 2 to 3 threads at low priority beside the detailed route above.
+
+The tile's layer adjustments did not carry over. With M2 at 0.50 and M3 at 0.40, the global route
+of the top (top-grt-2a) still had 1,387, 1,051 and 890 overflowing cells after 5, 10 and 15 extra
+passes, all in and around the hub (for example at x = 320, y = 182 um, horizontal, request lanes of
+source 5), where 0.25 on every layer had ended with none after 30. It was stopped, and the top keeps
+the platform's 0.25 (top-grt-2).
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 # trace stages at the spine's ends
 # The global placer left the regions of the two trace stages unused (top-place-5 put stage 1 at x = 245
 # to 407 um), and with the regions as groups it diverged (GPL-0305). Each stage flop is therefore moved
-# after global placement to its region, level with its own trace port, together with an inverter or
-# buffer that stands between it and the port, and legalized with the rest.
+# after global placement to its region, level with its own trace port, together with the inverters and
+# buffers that stand between it and the port, and legalized with the rest.
 proc trace_is_repeater { inst } {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -80,4 +80,8 @@ foreach region [$block getRegions] {
   }
   puts "dmu_top trace stages: [$region getName], $moved flops and $repeaters repeaters moved to x\
     [ord::dbu_to_microns [$box xMin]] to [ord::dbu_to_microns [$box xMax]] um"
+
+  # The region goes once its flops have moved. With the regions still in the database, the detailed
+  # placement after the global route's repair failed on nine new repeaters (DPL-0036, top-grt-2b).
+  odb::dbRegion_destroy $region
 }
