@@ -12,8 +12,10 @@ are derived in the plan.
 Hand-off views
 ==============
 
-Every view is built by the Makefile from the routed database of its level.
-The tile's views are used inside the top and are handed over for reference.
+Every view is built by the Makefile from the routed database of its level
+(make tile-abstract and make top-abstract). The tile's views are used inside
+the top and are handed over for reference. The top has not been routed yet,
+so its views do not exist at this commit.
 
 .. list-table::
    :header-rows: 1

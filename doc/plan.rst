@@ -619,6 +619,14 @@ unit, err_rsp and the reply crossbar. The lane broadcast runs from the hub to
 both ends of the spine. The register block and the crossing sit at the east
 end, trace stage 1 at the west end and trace stage 2 at the east end.
 
+The global placer does not honour a region whose cells are not in a group, and
+with the trace regions as groups it diverged. The flow therefore moves each
+trace-stage flop after global placement into a 12 um wide band at its end of
+the spine, level with its port, together with the buffers and inverters
+between the flop and the port. Each stage's 384 wires to the port are then a
+few micrometres long, and the 570 um between the two stages has a whole clock
+cycle.
+
 .. list-table::
    :header-rows: 1
 

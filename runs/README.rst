@@ -210,6 +210,36 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 5afa434
+   * - top-grt-2b
+     - dmu_top
+     - global route with the platform's adjustment; repair's detailed placement failed (DPL-0036)
+     - \-
+     - \-
+     - \-
+     - 0 after 12 extra passes
+     - \-
+     - \-
+     - b86f6ae
+   * - top-grt-2c
+     - dmu_top
+     - as top-grt-2b with the trace regions removed by a script; the same DPL-0036
+     - \-
+     - \-
+     - \-
+     - 0 after 12 extra passes
+     - \-
+     - \-
+     - b86f6ae, regions removed by hand
+   * - top-grt-2
+     - dmu_top
+     - global route without the incremental repair (SKIP_INCREMENTAL_REPAIR=1)
+     - -228.5
+     - -34.1
+     - -82.1 (no hold repair)
+     - 0 after 12 extra passes
+     - \-
+     - \-
+     - b86f6ae, regions removed by hand
    * - tile-vt-1
      - dmu_tile
      - threshold-voltage swaps on tile-route-4 (20 cells), final and views

@@ -101,7 +101,16 @@ The tile's layer adjustments did not carry over. With M2 at 0.50 and M3 at 0.40,
 of the top (top-grt-2a) still had 1,387, 1,051 and 890 overflowing cells after 5, 10 and 15 extra
 passes, all in and around the hub (for example at x = 320, y = 182 um, horizontal, request lanes of
 source 5), where 0.25 on every layer had ended with none after 30. It was stopped, and the top keeps
-the platform's 0.25 (top-grt-2).
+the platform's 0.25. With it, the global route of top-grt-2b ended with no overflow after 12 extra
+passes (M2 40%, M3 17%, M4 37%, M5 27%, M6 15%, M7 6%; 1.69 m of wire), against 30 passes for
+top-grt-1. The repair's detailed placement then failed on nine new repeaters of repair_design (wire32547 to
+wire32623, DPL-0036), and the stage wrote no database. The two trace regions, which had done their
+work, were still in the database, so they were removed from the clock-tree database by a short
+script and the stage was run again (top-grt-2c). It failed on the same nine repeaters, so the
+regions are not the cause; where repair_design put those repeaters is not known yet, because the
+failing stage writes no database. The flow removes the regions after the move all the same
+(commit ef5c7f8). A last run of the stage without the incremental repair (SKIP_INCREMENTAL_REPAIR,
+top-grt-2) gives the global route's timing of the new placement.
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +131,28 @@ the platform's 0.25 (top-grt-2).
      - -0.47 (29 endpoints)
      - -13.6
    * - top-grt-2
-     - global route and repair
-     - GRT2_WNS
-     - GRT2_TNS
-     - GRT2_HOLD
+     - global route without the incremental repair
+     - -228.5
+     - -34.1
+     - -82.1 (not repaired)
 
 top-place-6 moved 384 flops and 1,008 repeaters of stage 1 to x = 1.08 to 13.08 um and 384 flops
 and 1,079 repeaters of stage 2 to x = 578.98 to 590.98 um. Against top-place-5 (+0.1 ps with the
 stages in the middle), the port paths of the trace bus are now short and the 570 um between the
 stages has a whole cycle. The tree of top-cts-2 balanced the top's registers to 844.7 ps against
 854.0 ps in the tiles (routed tile views, 295.0 ps inside the tile), with two delay buffers.
+
+top-grt-2 was read with the global route's parasitics in a timing session on its 5_1_grt.odb::
+
+    worst slack max -228.5
+    tns max -34052.3
+    slew violations 557
+    setup violators 585
+
+No trace-stage path fails any more. The worst groups are the port stages' input registers
+(port[*].port_in.link_word at -228.5 ps, skid at -172.6 ps, head at -168.3 ps, 342 endpoints),
+whose inputs come from the cluster ports on the south edge and the link ports on the north edge,
+across a tile row, and the reply crossbar's route and head registers (-166.6 ps). These figures
+are before any repair at global route, so they are not comparable with top-grt-1's, and the slew
+misses are the repair's to fix. The repair itself stops with DPL-0036 (top-grt-2b, top-grt-2c),
+which is the next item for the top, ahead of its detailed route.

@@ -81,7 +81,6 @@ foreach region [$block getRegions] {
   puts "dmu_top trace stages: [$region getName], $moved flops and $repeaters repeaters moved to x\
     [ord::dbu_to_microns [$box xMin]] to [ord::dbu_to_microns [$box xMax]] um"
 
-  # The region goes once its flops have moved. With the regions still in the database, the detailed
-  # placement after the global route's repair failed on nine new repeaters (DPL-0036, top-grt-2b).
+  # the region has no further use once its flops have moved
   odb::dbRegion_destroy $region
 }

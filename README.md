@@ -14,36 +14,54 @@ levels: `dmu_tile` (hardened once, placed eight times) and `dmu_top`.
 edges with their pins facing the logic, and the tile pins along the south edge. Drawn by
 `make tile-final-picture`.*
 
-![dmu_top at global placement](doc/figures/dmu_top_place.png)
+![dmu_top after placement](doc/figures/dmu_top_place.png)
 
-*dmu_top at global placement with the eight tiles (top row R0, bottom row MX) and the hub at the
-spine's middle, placement density overlaid (run top-place-3).*
+*dmu_top after placement with the eight tiles (top row R0, bottom row MX), the hub at the spine's
+middle and the two trace stages at its ends, placement density overlaid (run top-place-6). Drawn by
+flow/dmu_top/place_report.tcl.*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 56717d0 (see below). The tile has
-been taken to GDS and through a whole `signoff run` (signoff-tile-2: SIGNOFF OPEN, 24 checks
-passed, including DRC, LVS, equivalence, crossings, IR and the netlist bench runs; open are one
-hold endpoint, two slew pins, unbuffered scan outputs and two M4 spacing markers). The top has
-been taken through its clock tree and global route; its detailed route did not finish
-(top-route-1: 29,574 markers after the first pass, which took 73 minutes on 12 threads), so the
-top has no GDS, no sign-off run and no flat timing yet. Open items stand in `signoff/pending`, in
-doc/checks.rst (known weaknesses) and in the table below. Each figure names its run, and
-runs/README.rst gives each run's commit.
+The design is **not signed off**. The RTL is frozen at commit 56717d0 (see below).
+
+The tile (`dmu_tile`) is routed to GDS and has been through a whole `signoff run`
+(signoff-tile-3, flow of commit 8fb07f9). Setup and hold are met at every corner after
+threshold-voltage swaps on the routed database, and DRC, LVS, IR, power, clocks, equivalence,
+crossings and the netlist bench runs pass. Two findings stay open: the four scan outputs are
+driven without a port buffer, and two M4 spacing markers remain where the SRAMs of each stack
+meet. The flow fixes both since commits 50bd392 and 5afa434 (a buffer at each scan output when the
+chains are stitched, and a gap of whole M4 tracks between stacked SRAMs). Both pass the floorplan
+and scan-shift checks on a placed tile, but the tile has not been routed with them.
+
+The top (`dmu_top`) has no routed database yet, so it has no GDS, no sign-off run and no flat
+timing. top-route-2 ran three detailed-route passes (29,574, 6,826 and 5,553 markers, 3 hours 20 minutes on
+14 threads) and was stopped because it could not converge within the session. Its global route
+(top-grt-1) ended at -480.5 ps: trace stage 1 sat in the hub, 250 um from its ports, because the
+placer ignored its region, and the repair had removed the repeaters of long input wires. The flow
+now moves both trace stages to the spine's ends after global placement and keeps repeaters. A
+rebuild of the top with these changes and the routed tile's views met timing after placement
+(-1.8 ps, top-place-6) and reached global route with no overflow. Its repair there stops with
+DPL-0036 on nine new repeaters (top-grt-2b, top-grt-2c), so it was read without that repair
+(top-grt-2): -228.5 ps, all on port inputs into the hub's port stages and on reply-crossbar
+registers, with no trace-stage path among the failures. The rebuilt top has not been detail-routed.
+
+Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and in the table below.
+Each figure names its run, and runs/README.rst gives each run's commit.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +35.5 ps, extracted | signoff-tile-2 |
-| core_clk, tile, hold at FF and TT | slack >= 0 | -6.3 ps at FF, -2.0 ps at TT, 1 of 14,256 endpoints (a scan hop) | signoff-tile-2 |
-| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -92.4 ps at global route (trace input), -48.2 ps after the clock tree | top-grt-1, top-cts-1 |
-| core_clk, top, hold | slack >= 0 | about -3 ps at global route (scan input of tile[7]) | top-grt-1 |
-| skew across a tile boundary | within 50 ps | top registers 868.0 ps, tile registers 879.9 ps mean clock arrival (11.9 ps), about 866.6 ps with the routed tile's views | top-cts-1, runs/top_route_1.rst |
-| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-2 bench |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-tile-2 bench |
+| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +35.5 ps, extracted | signoff-tile-3 |
+| core_clk, tile, hold at FF and TT | slack >= 0 | +5.6 ps at FF, +15.6 ps at TT | signoff-tile-3 |
+| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -55.7 ps after the tree; -228.5 ps at global route without its repair; -480.5 ps at global route before the trace stages moved | top-cts-2, top-grt-2, top-grt-1 |
+| core_clk, top, hold | slack >= 0 | +1.4 ps after the tree (-13.6 ps against the flow's 15 ps margin) | top-cts-2 |
+| skew across a tile boundary | within 50 ps | top registers 844.7 ps, tile registers 854.0 ps mean clock arrival (9.3 ps), against the routed tile's views | top-cts-2 |
+| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-3 bench |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-tile-3 bench |
 | tile utilization (routed, no fill) | 53% | 52% (6,722 um2 over 12,830 um2) | tile-route-4 |
 | channels between tiles | at most 12 um | 11.0 um (10.8 um set, rounded to the tile grid) | top-place-2 |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile passes the sign-off command's ir check; top not run | signoff-tile-2 |
-| DRC and LVS | clean | tile clean in both; 2 M4 spacing markers in the sign-off routing check at the SRAM stacks; top not routed | signoff-tile-2 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.40% (VDD) and 0.41% (VSS); top not run | signoff-tile-3 |
+| DRC and LVS | clean | tile clean in both; 2 M4 spacing markers in the sign-off routing check at the SRAM stacks; top not routed | signoff-tile-3 |
+| tile slew | at most 0.32 ns | 0.280 ns | signoff-tile-3 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains, and through all 36 top chains on the top's clock-tree netlist with the routed tile inside | scan-shift-tile, scan-shift-top-full |
 | approved cells only | 0 unapproved | 0 in the routed tile | cell count, tile-route-4 |
 | SLVT share | at most 25% | tile 10.9% routed, top 23.4% at synthesis | cell count |
