@@ -34,15 +34,15 @@ chains are stitched, and a gap of whole M4 tracks between stacked SRAMs). Both p
 and scan-shift checks on a placed tile, but the tile has not been routed with them.
 
 The top (`dmu_top`) has no routed database yet, so it has no GDS, no sign-off run and no flat
-timing. top-route-2 ran three detailed-route passes (29,574, 6,826 and 5,553 markers, 3 hours 20 minutes on
-14 threads) and was stopped because it could not converge within the session. Its global route
+timing. top-route-2 ran three detailed-route passes (29,574, 6,826 and 5,553 markers, 3 hours 20 minutes
+on 14 threads) and was stopped because it could not converge within the session. Its global route
 (top-grt-1) ended at -480.5 ps: trace stage 1 sat in the hub, 250 um from its ports, because the
 placer ignored its region, and the repair had removed the repeaters of long input wires. The flow
 now moves both trace stages to the spine's ends after global placement and keeps repeaters. A
-rebuild of the top with these changes and the routed tile's views met timing after placement
-(-1.8 ps, top-place-6) and reached global route with no overflow. Its repair there stops with
+rebuild of the top with these changes and the routed tile's views came within 1.8 ps of timing
+after placement (top-place-6) and reached global route with no overflow. Its repair there stops with
 DPL-0036 on nine new repeaters (top-grt-2b, top-grt-2c), so it was read without that repair
-(top-grt-2): -228.5 ps, all on port inputs into the hub's port stages and on reply-crossbar
+(top-grt-2): -228.5 ps, mostly on port inputs into the hub's port stages and on reply-crossbar
 registers, with no trace-stage path among the failures. The rebuilt top has not been detail-routed.
 
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and in the table below.
