@@ -29,6 +29,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix flow/dmu_top/,geometry.tcl outline.tcl pins.t
   flow/common/scan.tcl flow/common/dont_use.tcl
 TOP_PLACE_INPUTS = flow/dmu_top/scan_stitch.tcl flow/dmu_top/trace_stages.tcl flow/dmu_top/place_repair.tcl
 TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/dmu_top/tile_clock.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
+TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
 
 # DFFHQx4 has no scan twin, so synthesis must not map to it
@@ -106,7 +107,7 @@ top-cts: top-place
 TOP_ROUTE_PASSES := 9
 
 top-route: top-cts
-	$(call top_stage,route,cts,,do-route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
+	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),do-route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
 
 # Timing repair on the routed database, with the new cells routed alone. On the tile its detailed
 # route went over the whole block again (tile-eco-1), so the stage runs only on request (TOP_ECO=1).
