@@ -29,7 +29,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix flow/dmu_top/,geometry.tcl outline.tcl pins.t
   flow/common/scan.tcl flow/common/dont_use.tcl
 TOP_PLACE_INPUTS = flow/dmu_top/scan_stitch.tcl flow/dmu_top/trace_stages.tcl flow/dmu_top/place_repair.tcl
 TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/dmu_top/tile_clock.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
-TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl
+TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
 
 # DFFHQx4 has no scan twin, so synthesis must not map to it

@@ -60,8 +60,10 @@ export HOLD_BUF_CELL = HB1xp67_ASAP7_75t_R
 # Buffer removal in the repair after global route left long input wires with one driver at the port
 # (top-grt-1: 180 slew misses, trace_in to trace stage 1 at -480 ps after the last incremental route).
 export SKIP_BUFFER_REMOVAL = 1
-# repeaters that the repair puts over a tile need a longer reach of the detailed placer (DPL-0036, top-grt-2c)
+# cells that the repairs put over a tile are moved off it before each detailed placement (DPL-0036,
+# top-grt-2c), and slew and capacitance are repaired once more after the last one (top-grt-3)
 export PRE_GLOBAL_ROUTE_TCL = $(DMU_TOP_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DMU_TOP_FLOW)/grt_post.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,46 +1,112 @@
-# before global route: reach of the detailed placer in the stage's repairs
-# The repair at global route puts repeaters along the wires from the edge ports across a tile row to
-# the spine. One that lands over a tile is more than the detailed placer's default reach (500 sites,
-# 100 rows: 27 um either way) from a free row, and the stage stopped with DPL-0036 on nine of them
-# (top-grt-2b, top-grt-2c). A tile is 137 um wide and 97 um high, so from any point over it a
-# channel, the spine or the edge margin lies within 69 um across and 49 um up or down. The stage's
-# detailed placements therefore get a reach of 80 um across and 60 um up or down, and each call
-# first lists the cells that stand over a tile.
+# before global route: cells that the stage's repairs put over a tile
+# The repair at global route puts repeaters and hold buffers along the wires from the edge ports across
+# a tile row to the spine. One that lands over a tile is more than the detailed placer's default reach
+# (500 sites, 100 rows: 27 um either way) from a free row, and the stage stopped with DPL-0036 on nine
+# of them (top-grt-2b, top-grt-2c). With a longer reach alone, the placer moved hold buffers from over a
+# tile 70 um sideways into a channel, and their wires then broke the slew limit (810 ps, top-grt-3).
+# Each detailed placement of the stage therefore first moves every cell that stands over a tile to
+# just outside the tile edge that adds the least wire to its nets (usually the spine or the edge
+# margin, for a wire that crosses the tile row), and then legalizes with a reach of 80 um across and
+# 60 um up or down: from any point over a tile (137 x 97 um), a channel, the spine or the edge margin
+# lies within 69 um across and 49 um up or down.
 if { [info commands ::dmu_detailed_placement_stock] eq "" } {
   rename ::detailed_placement ::dmu_detailed_placement_stock
 }
 
-proc ::dmu_cells_over_tiles { } {
-  set block [ord::get_db_block]
+proc ::dmu_tile_boxes { block } {
   set boxes {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
-      lappend boxes [$inst getBBox]
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set over {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [$master isBlock] || ![$inst isPlaced] } {
+  return $boxes
+}
+
+# wire of the nets of a cell, as the sum of their bounding boxes' half perimeters, with the cell at x y
+proc ::dmu_wire_at { inst x y } {
+  set total 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND} } {
       continue
     }
-    set x [expr { ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 }]
-    set y [expr { ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 }]
-    foreach box $boxes {
-      if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
-        lappend over [format "%s %s (%.2f, %.2f)" [$inst getName] [$master getName] \
-          [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        break
+    set xs [list $x]
+    set ys [list $y]
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if { $other_inst eq $inst } {
+        continue
       }
+      set box [$other_inst getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    incr total [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
+  }
+  return $total
+}
+
+# moves each placed cell that stands over a tile off it; returns one line for each
+proc ::dmu_move_off_tiles { } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes [::dmu_tile_boxes $block]
+  set step [ord::microns_to_dbu 0.6]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set x [expr { [$box xMin] + $width / 2 }]
+    set y [expr { [$box yMin] + $height / 2 }]
+    foreach tile $boxes {
+      lassign $tile x0 y0 x1 y1
+      if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
+        continue
+      }
+      # centres just outside each edge, inside the core
+      set best ""
+      foreach point [list [list $x [expr { $y0 - $height / 2 - $step }]] [list $x [expr { $y1 + $height / 2 + $step }]] \
+        [list [expr { $x0 - $width / 2 - $step }] $y] [list [expr { $x1 + $width / 2 + $step }] $y]] {
+        lassign $point px py
+        if { $px - $width / 2 < [$core xMin] || $px + $width / 2 > [$core xMax] \
+          || $py - $height / 2 < [$core yMin] || $py + $height / 2 > [$core yMax] } {
+          continue
+        }
+        set wire [::dmu_wire_at $inst $px $py]
+        if { $best eq "" || $wire < [lindex $best 0] } {
+          set best [list $wire $px $py]
+        }
+      }
+      if { $best ne "" } {
+        lassign $best wire px py
+        $inst setLocation [expr { $px - $width / 2 }] [expr { $py - $height / 2 }]
+        lappend moved [format "%s %s (%.2f, %.2f) -> (%.2f, %.2f)" [$inst getName] [$master getName] \
+          [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
+      }
+      break
     }
   }
-  return $over
+  return $moved
 }
 
 proc ::detailed_placement { args } {
-  set over [::dmu_cells_over_tiles]
-  puts "dmu_top: [llength $over] cells over a tile before detailed placement"
-  foreach line $over {
+  set moved [::dmu_move_off_tiles]
+  puts "dmu_top: [llength $moved] cells moved off a tile before detailed placement"
+  foreach line $moved {
     puts "dmu_top:   $line"
   }
   if { [lsearch -exact $args -max_displacement] < 0 } {
