@@ -213,6 +213,21 @@ proc scan_stitch { flops port_pairs record } {
 
     lassign [lindex $port_pairs $chain] in_port out_port
     lassign [scan_open_feedthrough $in_port $out_port] head tail
+    # An input port that had no load when the flow buffered the ports gets its own buffer, placed at
+    # the port: tile-route-5 left scan_in[2] on a flop's SI with no buffer between (electrical).
+    if { [$head getBTerms] != "" } {
+      set in_bterm [$block findBTerm $in_port]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "[string map {[ _ ] {}} $in_port]_buffer"]
+      set box [$in_bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr { max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$box xMin])) }]
+      set y [expr { max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$box yMin])) }]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $head
+      set head [odb::dbNet_create $block "[string map {[ _ ] {}} $in_port]_buffered"]
+      [$buffer findITerm Y] connect $head
+    }
     set previous $head
     set names {}
     foreach inst $order {
