@@ -8,3 +8,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
+
+# the repair's threshold-voltage moves may leave cells off the approved list
+source $::env(DMU_ROOT)/flow/common/approved.tcl
+dmu_restore_approved

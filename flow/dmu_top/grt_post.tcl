@@ -2,7 +2,10 @@
 # The stage's last detailed placement moves the cells that its timing repair put over a tile (grt_pre.tcl),
 # and the stage does not repair the moved cells' wires again: after top-grt-3 a hold buffer's net had
 # 810 ps of slew against the limit of 320 ps. One more repair_design, with the cells it puts over a tile
-# moved off in the same way, and an incremental global route of the nets that changed.
+# moved off in the same way, and an incremental global route of the nets that changed. Before it, cells that
+# the stage's threshold-voltage moves put on a master off the approved list go back to an approved flavour.
+source $::env(DMU_ROOT)/flow/common/approved.tcl
+dmu_restore_approved
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
