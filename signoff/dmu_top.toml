@@ -66,3 +66,29 @@ reason = "bus reset, synchronised to ahb_hclk"
 scheme = "static"
 from = ["tile[*].tile.rsp_data[82]"]
 reason = "the reply error bit, which a tile ties low because only the top's error responder answers with ERROR"
+
+# inputs that the interface specification leaves unread, and outputs it holds constant
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "every register access is a 32-bit word access and ahb_hsize is ignored (interface specification, AHB-Lite port list), so the byte bits of the offset are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 15 (ROUTE[15:0] is the widest; interface specification, registers), and a write to a counter clears it whatever the data"
+
+[[allow]]
+what = "unread_input"
+names = ["pc0_data[34]", "pc0_data[35]", "pc0_data[36]", "pc0_data[37]", "pc0_data[38]", "pc0_data[39]", "pc1_data[34]", "pc1_data[35]", "pc1_data[36]", "pc1_data[37]", "pc1_data[38]", "pc1_data[39]", "pc2_data[34]", "pc2_data[35]", "pc2_data[36]", "pc2_data[37]", "pc2_data[38]", "pc2_data[39]", "pc3_data[34]", "pc3_data[35]", "pc3_data[36]", "pc3_data[37]", "pc3_data[38]", "pc3_data[39]"]
+reason = "origin_chip [37:34] and origin_port [39:38] of a cluster request are overwritten with CHIP_ID and the port number, and the values the cluster drives there are ignored (interface specification, request word)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]"]
+reason = "no register field reads back in bits 30 to 28 (the highest, LINK_STEP, uses [27:16] and [31]); interface specification, registers"
