@@ -268,3 +268,24 @@ The following are known and open:
   stage, which did the same, the GDS lost three M2 segments (sign-off's lvs
   gds/wires). The threshold-voltage stage now writes its swaps into a fresh copy
   of the routed database; the ECO stage has not been changed.
+* The flat timing of top-final-1 (slow corner, function mode) reports a clock
+  skew of 300 to 430 ps on some paths across each tile boundary, from OpenSTA's
+  clk_skew of the worst path into each endpoint. On the worst setup path into
+  tile 3 (-212.2 ps) the launching top register is clocked at 826.7 ps and the
+  capturing tile register at 823.8 ps, so that path is balanced and its loss is
+  in the data path (a BUFx3 driving 59.9 fF to the tile pin, 879 ps of slew
+  into the tile's input hold buffer). The paths behind the large skew figures
+  have not been read, so whether the tree or the check's figure is wrong is
+  open.
+* At the top, sign-off's gatesim simulates the tiles as RTL, and from a random
+  start (seed 2) and from all ones the tile's assertion array_slot_free
+  (tile_bank_pipe.sv) fires in cycle 0 (signoff-top-1). Its disable iff on the
+  tile's reset does not help, presumably because the register stage that
+  carries the core reset from the top to each tile starts released; this has
+  not been confirmed in the waveform. The tile's own gatesim, on its netlist without
+  assertions, passes. The assertion or the reset register's start needs a
+  change in the RTL, which the freeze admits with this failing check as its
+  reason; it has not been made.
+* flow/common/picture.tcl draws only the tiles' outlines at the top (the
+  standard cells do not show at that size); the committed picture of the
+  routed top is the one that the flow's final report writes.

@@ -14,8 +14,10 @@ Hand-off views
 
 Every view is built by the Makefile from the routed database of its level
 (make tile-abstract and make top-abstract). The tile's views are used inside
-the top and are handed over for reference. The top has not been routed yet,
-so its views do not exist at this commit.
+the top and are handed over for reference. The top's views were first written
+from top-final-1 (runs/top_route_3.rst), a top whose detailed route was stopped
+after two passes with 7,710 router markers open and whose timing misses; they
+show the form of the hand-off and are not sign-off quality.
 
 .. list-table::
    :header-rows: 1

@@ -260,6 +260,96 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - DRC and LVS clean, 2 M4 markers in the routing check
      - \-
      - 8fb07f9
+   * - top-grt-3
+     - dmu_top
+     - global route with repair; detailed placements with an 80 x 60 um reach
+     - -293.8
+     - -13.2
+     - -25.9 at the repair's end (15 ps margin)
+     - 0 after 12 extra passes
+     - \-
+     - \-
+     - 217fc49, regions removed by hand
+   * - top-grt-3b
+     - dmu_top
+     - top-grt-3 with the closing repair of grt_post.tcl run in a session of its own
+     - -177.0
+     - -5.1
+     - -25.7
+     - \-
+     - \-
+     - \-
+     - 1d4d2a1 (hooks), on top-grt-3
+   * - top-route-3
+     - dmu_top
+     - detailed route, 2 passes (pass limit 1), 14 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,794 and 7,710 router markers after passes 0 and 1
+     - \-
+     - 1d4d2a1, on top-grt-3b
+   * - top-final-1
+     - dmu_top
+     - final stage and GDS with the tile of signoff-tile-3
+     - -248.5 (flow, RCX)
+     - -7.6
+     - 210 hold violators (flow)
+     - \-
+     - 7,710 router markers
+     - 113,982 (68%)
+     - 1d4d2a1, on top-route-3
+   * - tile-route-5
+     - dmu_tile
+     - rebuilt from the floorplan with scan-output buffers and the M4 gap; route, vt, final, views
+     - +49.4 (flow, RCX)
+     - 0
+     - +5.1 (flow, RCX)
+     - 0
+     - 0 router markers after 5 passes
+     - 6,710 (52%)
+     - 217fc49 (tile flow of d7712e3)
+   * - signoff-tile-4
+     - dmu_tile
+     - whole sign-off run with --record
+     - +48.8
+     - 0
+     - +3.2
+     - \-
+     - DRC, LVS and routing rules clean; ir, clocks and electrical fail
+     - \-
+     - 217fc49, on tile-route-5
+   * - signoff-top-1
+     - dmu_top
+     - whole sign-off run but drc, with --record; FAIL (gatesim, structure, routing, ir, lvs, slack, clocks, electrical, levels)
+     - -297.8
+     - -31.9
+     - -27.7
+     - \-
+     - 7,204 rule markers, 577 LVS shorts; drc run separately
+     - \-
+     - 1d4d2a1, on top-final-1
+   * - signoff-top-1b
+     - dmu_top
+     - --only structure with the [[allow]] entries
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5c9ddbe, on top-final-1
+   * - flat-timing-1
+     - both
+     - make flat-timing on top-final-1 with the tile of signoff-tile-3; FAIL
+     - -461.3
+     - -251.7
+     - -104.4 (fast, func)
+     - \-
+     - \-
+     - \-
+     - 1d4d2a1, on top-final-1
    * - bench-1
      - dmu_top
      - signoff lock, design, bench
@@ -290,10 +380,12 @@ The records below give the cause and fix of each.
    tile_route_1
    tile_route_4
    tile_vt_1
+   tile_route_5
    signoff_tile_1
    top_spine
    top_tile_views
    top_route_1
    top_route_2
+   top_route_3
    bench_cell_models
    mutants_1

@@ -7,15 +7,36 @@ dmu_tile,bench_enable_to_ready_cycles,4
 dmu_tile,bench_link_read_latency_cycles,10
 dmu_tile,bench_read_latency_cycles,11
 dmu_tile,bench_req_per_kcycle,6000
-dmu_tile,cell_area_um2,3875.51
+dmu_tile,cell_area_um2,3864.08
 dmu_tile,core_area_um2,12830.4
 dmu_tile,die_area_um2,13332
 dmu_tile,excepted_endpoints,0
 dmu_tile,exceptions,4
-dmu_tile,hold_slack_ns,0.005618
+dmu_tile,hold_slack_ns,0.003227
 dmu_tile,period_ns,0.909
-dmu_tile,power_mw,29.0254
-dmu_tile,setup_slack_ns,0.035491
+dmu_tile,power_mw,28.939
+dmu_tile,setup_slack_ns,0.048833
 dmu_tile,synth_cells,17427
 dmu_tile,timed_endpoints,28704
-dmu_tile,wire_length_um,226124
+dmu_tile,wire_length_um,224378
+dmu_top,bench_ahb_reset_to_ready_cycles,4
+dmu_top,bench_core_reset_to_register_cycles,44
+dmu_top,bench_cycles,2901
+dmu_top,bench_enable_to_link_up_cycles,4
+dmu_top,bench_enable_to_ready_cycles,4
+dmu_top,bench_link_read_latency_cycles,10
+dmu_top,bench_read_latency_cycles,11
+dmu_top,bench_req_per_kcycle,6000
+dmu_top,cell_area_um2,6985.99
+dmu_top,core_area_um2,167873
+dmu_top,die_area_um2,174562
+dmu_top,excepted_endpoints,2270
+dmu_top,exceptions,13
+dmu_top,hold_slack_ns,-0.027676
+dmu_top,max_delays_ns,14.909
+dmu_top,period_ns,0.909
+dmu_top,power_mw,271.712
+dmu_top,setup_slack_ns,-0.297808
+dmu_top,synth_cells,29158
+dmu_top,timed_endpoints,46198
+dmu_top,wire_length_um,1.59719e+06

@@ -10,63 +10,79 @@ levels: `dmu_tile` (hardened once, placed eight times) and `dmu_top`.
 
 ![dmu_tile routed](doc/figures/dmu_tile_final.png)
 
-*dmu_tile after routing (run tile-route-4): the four SRAMs in two stacks at the west and east
+*dmu_tile after routing (run tile-route-5): the four SRAMs in two stacks at the west and east
 edges with their pins facing the logic, and the tile pins along the south edge. Drawn by
 `make tile-final-picture`.*
 
+![dmu_top routed](doc/figures/dmu_top_final_routing.png)
+
+*dmu_top after its first detailed route (run top-final-1): the eight tiles, the spine between the
+two rows, the cluster and link ports on the south and north edges wired across the middle tiles,
+and the router's 7,710 open markers (white crosses) in the hub at the spine's middle. Drawn by the
+flow's final report (OpenROAD-flow-scripts' final images).*
+
 ![dmu_top after placement](doc/figures/dmu_top_place.png)
 
-*dmu_top after placement with the eight tiles (top row R0, bottom row MX), the hub at the spine's
-middle and the two trace stages at its ends, placement density overlaid (run top-place-6). Drawn by
+*dmu_top after placement, placement density overlaid (run top-place-6). Drawn by
 flow/dmu_top/place_report.tcl.*
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 56717d0 (see below).
 
-The tile (`dmu_tile`) is routed to GDS and has been through a whole `signoff run`
-(signoff-tile-3, flow of commit 8fb07f9). Setup and hold are met at every corner after
-threshold-voltage swaps on the routed database, and DRC, LVS, IR, power, clocks, equivalence,
-crossings and the netlist bench runs pass. Two findings stay open: the four scan outputs are
-driven without a port buffer, and two M4 spacing markers remain where the SRAMs of each stack
-meet. The flow fixes both since commits 50bd392 and 5afa434 (a buffer at each scan output when the
-chains are stitched, and a gap of whole M4 tracks between stacked SRAMs). Both pass the floorplan
-and scan-shift checks on a placed tile, but the tile has not been routed with them.
+Both levels now have a routed database, a GDS and a whole `signoff run`; neither passes.
 
-The top (`dmu_top`) has no routed database yet, so it has no GDS, no sign-off run and no flat
-timing. top-route-2 ran three detailed-route passes (29,574, 6,826 and 5,553 markers, 3 hours 20 minutes
-on 14 threads) and was stopped because it could not converge within the session. Its global route
-(top-grt-1) ended at -480.5 ps: trace stage 1 sat in the hub, 250 um from its ports, because the
-placer ignored its region, and the repair had removed the repeaters of long input wires. The flow
-now moves both trace stages to the spine's ends after global placement and keeps repeaters. A
-rebuild of the top with these changes and the routed tile's views came within 1.8 ps of timing
-after placement (top-place-6) and reached global route with no overflow. Its repair there stops with
-DPL-0036 on nine new repeaters (top-grt-2b, top-grt-2c), so it was read without that repair
-(top-grt-2): -228.5 ps, mostly on port inputs into the hub's port stages and on reply-crossbar
-registers, with no trace-stage path among the failures. The rebuilt top has not been detail-routed.
+The tile (`dmu_tile`) was rebuilt with a port buffer at each scan output and a gap of whole M4
+tracks between stacked SRAMs (tile-route-5, flow of commit 217fc49; detailed route clean after 5
+passes). Its whole run (signoff-tile-4) confirms both fixes: the routing rules are clean and the
+scan outputs are buffered. Setup (+48.8 ps at SS), hold (+3.2 ps at FF), slew, DRC, LVS, power,
+equivalence, crossings and the netlist bench runs pass. Three new findings fail it: scan_in[2]
+has no port buffer, VDD drops 0.640% (limit 0.5%) at the clock tree's delay buffers beside the
+east SRAM stack, and the flop that ends scan chain 1 is clocked 71.5 ps early as a port register.
+The flow buffers unbuffered scan inputs since commit 1645a0c; the other two have no fix yet.
+
+The top (`dmu_top`) was routed for the first time (top-route-3, commit 1d4d2a1), from a rebuild
+with the trace stages at the spine's ends, against the tile of signoff-tile-3. Its global-route
+repair had stopped with DPL-0036 on repeaters placed over a tile; the flow now moves such cells
+off the tile before each detailed placement. The detailed route was limited to two passes so
+that the top reached a GDS and a sign-off run in the session, and left 7,710 router markers,
+nearly all in the hub's middle. Its whole run (signoff-top-1, drc in a run of its own) fails
+routing, lvs (577 shorts), slack (setup -297.8 ps, hold -27.7 ps), clocks, electrical, ir (2.547%
+VDD, 3.011% VSS against 2.5%), gatesim (a tile assertion fires in cycle 0 from a random start),
+structure and levels; 19 checks pass, among them bench, coverage, mutants, equivalence, rtl,
+crossings, grid, power (271.7 mW) and the constraint checks. The structure items are now listed
+with reasons from the interface specification, and that check then passes (signoff-top-1b).
+Flat timing has run on the routed levels and fails (setup -461.3 ps, hold -104.4 ps). The
+scan-shift check passes through all 36 chains of the routed top, and the routed-layout check
+passes.
+
+Die and tile outlines from the 53% tile utilization and the floorplan: the die is 592.056 x
+294.840 um (174,562 um2, 2.008:1), a tile 137.16 x 97.20 um (13,332 um2), with 11.016 um channels
+(routed-checks on top-final-1).
 
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and in the table below.
 Each figure names its run, and runs/README.rst gives each run's commit.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +35.5 ps, extracted | signoff-tile-3 |
-| core_clk, tile, hold at FF and TT | slack >= 0 | +5.6 ps at FF, +15.6 ps at TT | signoff-tile-3 |
-| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -55.7 ps after the tree; -228.5 ps at global route without its repair; -480.5 ps at global route before the trace stages moved | top-cts-2, top-grt-2, top-grt-1 |
-| core_clk, top, hold | slack >= 0 | +1.4 ps after the tree (-13.6 ps against the flow's 15 ps margin) | top-cts-2 |
-| skew across a tile boundary | within 50 ps | top registers 844.7 ps, tile registers 854.0 ps mean clock arrival (9.3 ps), against the routed tile's views | top-cts-2 |
-| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-3 bench |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-tile-3 bench |
-| tile utilization (routed, no fill) | 53% | 52% (6,722 um2 over 12,830 um2) | tile-route-4 |
-| channels between tiles | at most 12 um | 11.0 um (10.8 um set, rounded to the tile grid) | top-place-2 |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.40% (VDD) and 0.41% (VSS); top not run | signoff-tile-3 |
-| DRC and LVS | clean | tile clean in both; 2 M4 spacing markers in the sign-off routing check at the SRAM stacks; top not routed | signoff-tile-3 |
-| tile slew | at most 0.32 ns | 0.280 ns | signoff-tile-3 |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains, and through all 36 top chains on the top's clock-tree netlist with the routed tile inside | scan-shift-tile, scan-shift-top-full |
-| approved cells only | 0 unapproved | 0 in the routed tile | cell count, tile-route-4 |
-| SLVT share | at most 25% | tile 10.9% routed, top 23.4% at synthesis | cell count |
-| cells | about 211,000 (plan) | tile 20,115 routed; 168,864 at synthesis (8 x 17,427 + 29,448) | tile-route-4, synthesis |
-| outline | about 2:1 | 592.1 x 294.8 um (2.01:1); tile 137.16 x 97.20 um | top-place-3 |
+| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +48.8 ps, extracted | signoff-tile-4 |
+| core_clk, tile, hold at FF, TT and SS | slack >= 0 | +3.2 ps at FF, +16.1 ps at TT, +18.4 ps at SS | signoff-tile-4 |
+| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -297.8 ps, 837 endpoints (port inputs into the hub's port stages); flat with the tile netlists -461.3 ps | signoff-top-1, flat-timing-1 |
+| core_clk, top, hold | slack >= 0 | -27.7 ps at FF, 59 endpoints (hub to tile inputs); flat -104.4 ps | signoff-top-1, flat-timing-1 |
+| skew across a tile boundary | within 50 ps | 9.3 ps by the tree against the tile views (top-cts-2); the flat check reads 209 to 429 ps, not yet explained, while the worst setup path into tile 3 is balanced to 2.9 ps | top-cts-2, flat-timing-1 |
+| port-register clock skew (sign-off clocks) | 45.5 ps | tile 71.5 ps (1 flop, fails); top 68.5 ps (fails) | signoff-tile-4, signoff-top-1 |
+| unloaded local read latency | at most 12 cycles | 11 | signoff-top-1 bench |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-top-1 bench |
+| tile utilization (routed, no fill) | 53% | 52% (6,710 um2) | tile-route-5 |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.640% VDD (fails), 0.421% VSS; top 2.547% VDD, 3.011% VSS (fail) | signoff-tile-4, signoff-top-1 |
+| DRC and LVS | clean | tile clean in both; top 577 LVS shorts and 7,204 routing-rule markers, top DRC deck not finished | signoff-tile-4, signoff-top-1 |
+| slew | at most 0.32 ns | tile 0.284 ns; top 176 pins over at SS (worst 0.449 ns) | signoff-tile-4, signoff-top-1 |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains and through all 36 chains of the routed top | scan-shift-tile on tile-route-5, scan-shift-top-full on top-final-1 |
+| approved cells only | 0 unapproved | tile 0; top 5 SDFHx2_ASAP7_75t_SL from repair (the flow now swaps them back, commit 5a67e80) | cell count, tile-route-5, top-final-1 |
+| SLVT share | at most 25% | tile 10.9%, top 12.2% (routed) | cell count, tile-route-5, top-final-1 |
+| cells | about 211,000 (plan) | 205,914: top 44,994 and 8 x 20,115 (tile of tile-route-4); tile-route-5 has 20,021 | cell count, top-final-1 |
+| outline | about 2:1 | 592.056 x 294.840 um (2.008:1, 174,562 um2); tile 137.16 x 97.20 um | routed-checks, top-final-1 |
 
 ### RTL freeze
 
