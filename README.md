@@ -30,7 +30,10 @@ flow/dmu_top/place_report.tcl.*
 
 The design is **not signed off**. The RTL is frozen at commit 56717d0 (see below).
 
-Both levels now have a routed database, a GDS and a whole `signoff run`; neither passes.
+Both levels now have a routed database, a GDS and a whole `signoff run`; neither passes. The
+figures come from runs of the flow at commits 217fc49 (tile) and 1d4d2a1 (top). Later commits change
+the flow without a new run of it: 1645a0c (a buffer at each unbuffered scan input) and 5a67e80
+(cells off the approved list swapped back after the top's repairs).
 
 The tile (`dmu_tile`) was rebuilt with a port buffer at each scan output and a gap of whole M4
 tracks between stacked SRAMs (tile-route-5, flow of commit 217fc49; detailed route clean after 5
