@@ -64,28 +64,28 @@ Die and tile outlines from the 53% tile utilization and the floorplan: the die i
 (routed-checks on top-final-1).
 
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and in the table below.
-Each figure names its run, and runs/README.rst gives each run's commit.
+Each figure names its run and the commit of the flow that made it; runs/README.rst gives every run.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +48.8 ps, extracted | signoff-tile-4 |
-| core_clk, tile, hold at FF, TT and SS | slack >= 0 | +3.2 ps at FF, +16.1 ps at TT, +18.4 ps at SS | signoff-tile-4 |
-| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -297.8 ps, 837 endpoints (port inputs into the hub's port stages); flat with the tile netlists -461.3 ps | signoff-top-1, flat-timing-1 |
-| core_clk, top, hold | slack >= 0 | -27.7 ps at FF, 59 endpoints (hub to tile inputs); flat -104.4 ps | signoff-top-1, flat-timing-1 |
-| skew across a tile boundary | within 50 ps | 9.3 ps by the tree against the tile views (top-cts-2); the flat check reads 209 to 429 ps, not yet explained, while the worst setup path into tile 3 is balanced to 2.9 ps | top-cts-2, flat-timing-1 |
-| port-register clock skew (sign-off clocks) | 45.5 ps | tile 71.5 ps (1 flop, fails); top 68.5 ps (fails) | signoff-tile-4, signoff-top-1 |
-| unloaded local read latency | at most 12 cycles | 11 | signoff-top-1 bench |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-top-1 bench |
-| tile utilization (routed, no fill) | 53% | 52% (6,710 um2) | tile-route-5 |
-| channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.640% VDD (fails), 0.421% VSS; top 2.547% VDD, 3.011% VSS (fail) | signoff-tile-4, signoff-top-1 |
-| DRC and LVS | clean | tile clean in both; top 577 LVS shorts and 7,204 routing-rule markers, top DRC deck not finished | signoff-tile-4, signoff-top-1 |
-| slew | at most 0.32 ns | tile 0.284 ns; top 176 pins over at SS (worst 0.449 ns) | signoff-tile-4, signoff-top-1 |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains and through all 36 chains of the routed top | scan-shift-tile on tile-route-5, scan-shift-top-full on top-final-1 |
-| approved cells only | 0 unapproved | tile 0; top 5 SDFHx2_ASAP7_75t_SL from repair (the flow now swaps them back, commit 5a67e80) | cell count, tile-route-5, top-final-1 |
-| SLVT share | at most 25% | tile 10.9%, top 12.2% (routed) | cell count, tile-route-5, top-final-1 |
-| cells | about 211,000 (plan) | 205,914: top 44,994 and 8 x 20,115 (tile of tile-route-4); tile-route-5 has 20,021 | cell count, top-final-1 |
-| outline | about 2:1 | 592.056 x 294.840 um (2.008:1, 174,562 um2); tile 137.16 x 97.20 um | routed-checks, top-final-1 |
+| target (specification) | limit | measured | run | commit |
+|---|---|---|---|---|
+| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +48.8 ps, extracted | signoff-tile-4 | 217fc49 |
+| core_clk, tile, hold at FF, TT and SS | slack >= 0 | +3.2 ps at FF, +16.1 ps at TT, +18.4 ps at SS | signoff-tile-4 | 217fc49 |
+| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -297.8 ps, 837 endpoints (port inputs into the hub's port stages); flat with the tile netlists -461.3 ps | signoff-top-1, flat-timing-1 | 1d4d2a1 |
+| core_clk, top, hold | slack >= 0 | -27.7 ps at FF, 59 endpoints (hub to tile inputs); flat -104.4 ps | signoff-top-1, flat-timing-1 | 1d4d2a1 |
+| skew across a tile boundary | within 50 ps | 9.3 ps by the tree against the tile views (top-cts-2); the flat check reads 209 to 429 ps, not yet explained, while the worst setup path into tile 3 is balanced to 2.9 ps | top-cts-2, flat-timing-1 | 005fa1f, 1d4d2a1 |
+| port-register clock skew (sign-off clocks) | 45.5 ps | tile 71.5 ps (1 flop, fails); top 68.5 ps (fails) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
+| unloaded local read latency | at most 12 cycles | 11 | signoff-top-1 bench | 1d4d2a1 |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-top-1 bench | 1d4d2a1 |
+| tile utilization (routed, no fill) | 53% | 52% (6,710 um2) | tile-route-5 | 217fc49 |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 | 1d4d2a1 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.640% VDD (fails), 0.421% VSS; top 2.547% VDD, 3.011% VSS (fail) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
+| DRC and LVS | clean | tile clean in both; top 577 LVS shorts and 7,204 routing-rule markers, top DRC deck not finished | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
+| slew | at most 0.32 ns | tile 0.284 ns; top 176 pins over at SS (worst 0.449 ns) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains and through all 36 chains of the routed top | scan-shift-tile on tile-route-5, scan-shift-top-full on top-final-1 | 217fc49, 1d4d2a1 |
+| approved cells only | 0 unapproved | tile 0; top 5 SDFHx2_ASAP7_75t_SL from repair (the flow now swaps them back, commit 5a67e80) | cell count, tile-route-5, top-final-1 | 217fc49, 1d4d2a1 |
+| SLVT share | at most 25% | tile 10.9%, top 12.2% (routed) | cell count, tile-route-5, top-final-1 | 217fc49, 1d4d2a1 |
+| cells | about 211,000 (plan) | 205,914: top 44,994 and 8 x 20,115 (tile of tile-route-4); tile-route-5 has 20,021 | cell count, top-final-1 | 1d4d2a1 |
+| outline | about 2:1 | 592.056 x 294.840 um (2.008:1, 174,562 um2); tile 137.16 x 97.20 um | routed-checks, top-final-1 | 1d4d2a1 |
 
 ### RTL freeze
 
