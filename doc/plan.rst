@@ -549,11 +549,14 @@ on every side for the pins and is 137.16 x 97.20 um.
      - tile-route-1
    * - routed tile
      - 12,830 um2
-     - not measured
-     - not measured
-     -
+     - 6,710 um2
+     - 52%
+     - tile-route-5
 
-The target applies to the routed tile, whose figure has not been measured yet.
+The target applies to the routed tile: 52% (tile-route-5; 52.39% by the
+routed-layout check on the tile of tile-route-4), one point under the 53% that
+the core was sized for. With it the die is 592.056 x 294.840 um (174,562 um2,
+2.008:1) with 11.016 um channels (routed checks on top-final-1).
 
 The SRAMs stand in two stacks of two (84 um high), flush with the west and
 east core edges and against the edge away from the spine. The west stack is
