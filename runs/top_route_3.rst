@@ -214,4 +214,11 @@ accesses only, htrans[1] alone deciding a transfer, no writable field above bit 
 fields of cluster requests overwritten, no field in read-data bits 30 to 28). They are now listed
 with those reasons under [[allow]] in signoff/dmu_top.toml, and `--only structure` on the same
 database then passes, 7 of 7 (signoff-top-1b). The drc run was stopped after 59 of 360 windows
-on 4 jobs and started again on 13; see the pending list for where it stands.
+on 4 jobs and started again on 13 jobs, which took 49 minutes. It found the GDS equal to the database
+(every wire, via, pin and cell) and 2,638 markers in 19 rules on the 360 of the die's 1,800 windows
+that the deck ran, among them 1,252 M6.W.2 (over-wide M6), 370 M4.AUX.3 (M4 bends), 344 M4.S.1,
+286 M4.S.2 and 160 V7.M7.EN.1; 179,936 markers in 17 rules that stock blocks break too are not
+judged. The M4 markers and most of the others lie at the router's open markers in the hub (1,689 of
+the 2,638 at x = 250 to 375 um), but the M6.W.2 and V7.M7.EN.1 markers are spread over the whole
+die, over the tiles too, so they have another source, most likely the top grid's M6 and M7 shapes;
+it has not been read.

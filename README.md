@@ -79,7 +79,7 @@ Each figure names its run and the commit of the flow that made it; runs/README.r
 | tile utilization (routed, no fill) | 53% | 52% (6,710 um2) | tile-route-5 | 217fc49 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 | 1d4d2a1 |
 | static IR drop per rail | 0.5% tile, 2.5% top | tile 0.640% VDD (fails), 0.421% VSS; top 2.547% VDD, 3.011% VSS (fail) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
-| DRC and LVS | clean | tile clean in both; top 577 LVS shorts and 7,204 routing-rule markers, top DRC deck not finished | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
+| DRC and LVS | clean | tile clean in both; top 2,638 DRC markers in 19 rules (360 of 1,800 windows), 577 LVS shorts, 7,204 routing-rule markers | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
 | slew | at most 0.32 ns | tile 0.284 ns; top 176 pins over at SS (worst 0.449 ns) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains and through all 36 chains of the routed top | scan-shift-tile on tile-route-5, scan-shift-top-full on top-final-1 | 217fc49, 1d4d2a1 |
 | approved cells only | 0 unapproved | tile 0; top 5 SDFHx2_ASAP7_75t_SL from repair (the flow now swaps them back, commit 5a67e80) | cell count, tile-route-5, top-final-1 | 217fc49, 1d4d2a1 |
