@@ -50,7 +50,7 @@ repair had stopped with DPL-0036 on repeaters placed over a tile; the flow now m
 off the tile before each detailed placement. The detailed route was limited to two passes so
 that the top reached a GDS and a sign-off run in the session, and left 7,710 router markers,
 nearly all in the hub's middle. Its whole run (signoff-top-1, drc in a run of its own) fails
-routing, lvs (577 shorts), slack (setup -297.8 ps, hold -27.7 ps), clocks, electrical, ir (2.547%
+routing, drc (2,638 markers in 19 rules on a fifth of the die), lvs (577 shorts), slack (setup -297.8 ps, hold -27.7 ps), clocks, electrical, ir (2.547%
 VDD, 3.011% VSS against 2.5%), gatesim (a tile assertion fires in cycle 0 from a random start),
 structure and levels; 19 checks pass, among them bench, coverage, mutants, equivalence, rtl,
 crossings, grid, power (271.7 mW) and the constraint checks. The structure items are now listed
