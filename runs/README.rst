@@ -280,6 +280,16 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 1d4d2a1 (hooks), on top-grt-3
+   * - top-grt-4
+     - dmu_top
+     - global-route stage with the hooks of 5a67e80 from top-cts-2; the closing hook stopped with EST-0104, no database
+     - -166.6 (before the closing hook)
+     - -2.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5a67e80, regions removed by hand
    * - top-route-3
      - dmu_top
      - detailed route, 2 passes (pass limit 1), 14 threads

@@ -222,3 +222,23 @@ judged. The M4 markers and most of the others lie at the router's open markers i
 the 2,638 at x = 250 to 375 um), but the M6.W.2 and V7.M7.EN.1 markers are spread over the whole
 die, over the tiles too, so they have another source, most likely the top grid's M6 and M7 shapes;
 it has not been read.
+
+The whole global-route stage with the committed hooks (top-grt-4)
+=================================================================
+
+While the sign-off ran, the global-route stage ran again from the clock-tree database of top-cts-2
+with the hooks of commit 5a67e80 (cells moved off the tiles before each detailed placement, the
+closing repair, the swap back to approved cells), on 4 threads in a separate work folder, 82
+minutes. The move took 106 cells off the tiles after repair_design and 268 after repair_timing,
+and the stage's report before its closing hook read::
+
+    worst slack max -166.59
+    tns max -1968.78
+    max slew violation count 45
+
+against -293.8 ps, -13.2 ns and 187 slew pins for the same stage with the longer reach alone
+(top-grt-3). The closing hook then swapped the 5 SDFHx2_ASAP7_75t_SL flops back to
+SDFHx2_ASAP7_75t_L and stopped in the following repair_design with EST-0104 (inconsistent
+parasitics state), so the stage wrote no database. The swap now comes after the closing repair
+(commit of this record); in that order the hook ran clean on the database of top-grt-3b (1 slew
+violation repaired, -177.0 ps, 5 cells swapped). The stage has not been run whole again.
