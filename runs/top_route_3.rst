@@ -240,5 +240,5 @@ against -293.8 ps, -13.2 ns and 187 slew pins for the same stage with the longer
 (top-grt-3). The closing hook then swapped the 5 SDFHx2_ASAP7_75t_SL flops back to
 SDFHx2_ASAP7_75t_L and stopped in the following repair_design with EST-0104 (inconsistent
 parasitics state), so the stage wrote no database. The swap now comes after the closing repair
-(commit of this record); in that order the hook ran clean on the database of top-grt-3b (1 slew
+(commit b544ee9); in that order the hook ran clean on the database of top-grt-3b (1 slew
 violation repaired, -177.0 ps, 5 cells swapped). The stage has not been run whole again.

@@ -32,8 +32,10 @@ The design is **not signed off**. The RTL is frozen at commit 56717d0 (see below
 
 Both levels now have a routed database, a GDS and a whole `signoff run`; neither passes. The
 figures come from runs of the flow at commits 217fc49 (tile) and 1d4d2a1 (top). Later commits change
-the flow without a new run of it: 1645a0c (a buffer at each unbuffered scan input) and 5a67e80
-(cells off the approved list swapped back after the top's repairs).
+the flow without a new run of it: 1645a0c (a buffer at each unbuffered scan input), 5a67e80 and
+b544ee9 (cells off the approved list swapped back after the top's repairs). The top's global-route
+stage with these hooks ran once (top-grt-4: -166.6 ps and 45 slew pins before its closing hook, which
+then stopped on an order fault that b544ee9 fixes).
 
 The tile (`dmu_tile`) was rebuilt with a port buffer at each scan output and a gap of whole M4
 tracks between stacked SRAMs (tile-route-5, flow of commit 217fc49; detailed route clean after 5
