@@ -96,7 +96,7 @@ The markers after pass 1, by kind and layer::
     eolKeepOut           0   1785      0    578      0    706      0     48      0     34      0     32
 
 As in top-route-2, M2 and M3 carry most of them (eolKeepOut and shorts on M2, spacing on M3).
-The route is not clean: it is the database that the issue's first full pass asks for, with every
+The route is not clean: it is a first full pass to GDS and sign-off, with every
 remaining violation known, not a routed top to sign off.
 
 Final stage (top-final-1)
