@@ -23,3 +23,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 137.16 x 97.20 um, sized for the 53% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13340

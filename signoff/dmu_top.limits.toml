@@ -82,3 +82,8 @@ min = 5400
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 592.06 x 294.84 um (about 2:1), eight tiles of the frozen outline with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 174600
