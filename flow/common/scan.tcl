@@ -170,6 +170,79 @@ proc scan_sweep { net keep } {
   }
 }
 
+# whether a net reaches an output port other than a scan port, through at most depth single-input cells
+proc scan_reaches_port { net depth } {
+  foreach bterm [$net getBTerms] {
+    if { ![string match scan_* [$bterm getName]] } {
+      return 1
+    }
+  }
+  if { $depth == 0 } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set outputs {}
+    set inputs 0
+    foreach pin [[$iterm getInst] getITerms] {
+      if { [$pin isOutputSignal] } {
+        lappend outputs $pin
+      } elseif { [$pin isInputSignal] } {
+        incr inputs
+      }
+    }
+    if { $inputs != 1 || [llength $outputs] != 1 } {
+      continue
+    }
+    set next [[lindex $outputs 0] getNet]
+    if { $next != "NULL" && [scan_reaches_port $next [expr { $depth - 1 }]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# whether a net is driven from an input port other than a scan port, through at most depth single-input cells
+proc scan_from_port { net depth } {
+  foreach bterm [$net getBTerms] {
+    if { ![string match scan_* [$bterm getName]] && [$bterm getIoType] == "INPUT" } {
+      return 1
+    }
+  }
+  set driver [scan_driver $net]
+  if { $depth == 0 || $driver == "NULL" } {
+    return 0
+  }
+  set inputs {}
+  foreach pin [[$driver getInst] getITerms] {
+    if { [$pin isInputSignal] } {
+      lappend inputs $pin
+    }
+  }
+  if { [llength $inputs] != 1 || [[lindex $inputs 0] getNet] == "NULL" } {
+    return 0
+  }
+  return [scan_from_port [[lindex $inputs 0] getNet] [expr { $depth - 1 }]]
+}
+
+# A chain's last flop drives its scan output, which makes it a port register. Ending the chain at a
+# flop that already captures from an input port or drives an output port adds none. tile-route-5
+# ended chain 1 at a reply slot behind its own clock gate, clocked 71.5 ps ahead of the port
+# registers (signoff-tile-4).
+proc scan_end_at_port { order } {
+  for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
+    set output [[[lindex $order $index] findITerm QN] getNet]
+    set input [[[lindex $order $index] findITerm D] getNet]
+    if { ($output != "NULL" && [scan_reaches_port $output 2]) || ($input != "NULL" && [scan_from_port $input 2]) } {
+      set flop [lindex $order $index]
+      return [concat [lreplace $order $index $index] [list $flop]]
+    }
+  }
+  return $order
+}
+
 proc scan_json_string { text } {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
@@ -208,7 +281,7 @@ proc scan_stitch { flops port_pairs record } {
   set entries {}
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set length [expr { $count / $chains + ($chain < $count % $chains ? 1 : 0) }]
-    set order [lrange $all $start [expr { $start + $length - 1 }]]
+    set order [scan_end_at_port [lrange $all $start [expr { $start + $length - 1 }]]]
     incr start $length
 
     lassign [lindex $port_pairs $chain] in_port out_port
@@ -257,7 +330,7 @@ proc scan_stitch { flops port_pairs record } {
     # every SDFH returns QN, so the chain inverts once per flop
     lappend entries "    {\"scan_in\": [scan_json_string $in_port], \"scan_out\": [scan_json_string $out_port],\
 \"length\": $length, \"inversions\": $length,\n     \"flops\": \[[join $names {, }]\]}"
-    utl::info FLW 907 "Chain $chain: $in_port to $out_port, $length flops."
+    utl::info FLW 907 "Chain $chain: $in_port to $out_port, $length flops, ending at [[lindex $order end] getName]."
   }
 
   global_connect

@@ -35,10 +35,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# core = (3,427 um2 cells after the scan swap x 1.15 growth + 43 um2 taps + 4 x 702.24 um2 SRAM)
-# / 0.53 = 12,817 um2, drawn as 135.00 x 95.04 um (2,500 sites by 352 rows) inside a 1.08 um margin
-export DIE_AREA = 0 0 137.16 97.20
-export CORE_AREA = 1.08 1.08 136.08 96.12
+# core = 6,710 um2 of cells and SRAMs in the routed tile (tile-route-5) / 0.53 = 12,660 um2, drawn
+# as 135.00 x 93.69 um (2,500 sites by 347 rows) inside a 1.08 um margin. The first estimate,
+# (3,427 um2 cells x 1.15 growth + 43 um2 taps + 4 x 702.24 um2 SRAM) / 0.53, gave 352 rows.
+export DIE_AREA = 0 0 137.16 95.85
+export CORE_AREA = 1.08 1.08 136.08 94.77
 # The flow repairs timing here before it sets the approved list itself.
 export PRE_FLOORPLAN_TCL = $(TILE_ROOT)/flow/common/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macros.tcl
