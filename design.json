@@ -4,6 +4,7 @@
     "rtl/dmu_pkg.sv",
     "rtl/dmu_clock_gate.sv",
     "rtl/dmu_reset_sync.sv",
+    "rtl/dmu_reset_stage.sv",
     "rtl/dmu_sram.sv",
     "rtl/dmu_sync.sv",
     "rtl/dmu_tile.sv",

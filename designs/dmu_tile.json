@@ -37,6 +37,7 @@
     "top": "dmu_tb",
     "files": [
       "rtl/dmu_reset_sync.sv",
+      "rtl/dmu_reset_stage.sv",
       "rtl/dmu_sync.sv",
       "rtl/dmu_top.sv",
       "rtl/top_ahb_slave.sv",

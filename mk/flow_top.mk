@@ -5,7 +5,7 @@ TOP_THREADS ?= 8
 
 # the tile is read as a module with ports only, made from its RTL, and blackboxed
 TOP_VERILOG ?= rtl/dmu_pkg.sv rtl/dmu_top.sv $(sort $(wildcard rtl/top_*.sv)) \
-  rtl/dmu_sync.sv rtl/dmu_reset_sync.sv rtl/dmu_clock_gate.sv $(TOP_WORK)/tile/dmu_tile.sv
+  rtl/dmu_sync.sv rtl/dmu_reset_sync.sv rtl/dmu_reset_stage.sv rtl/dmu_clock_gate.sv $(TOP_WORK)/tile/dmu_tile.sv
 TOP_SDC_SOURCE ?= constraints/flow_dmu_top.sdc
 TOP_DONT_USE ?= $(BUILD)/cells/dont_use.txt
 

@@ -203,8 +203,14 @@ module dmu_top
     .rst_sync_n (request_allow)
   );
 
-  always_ff @(posedge core_clk) begin
-    tile_reset_n <= {TILES{core_reset_n}};
+  // A tile's reset is asserted with the synchronized core reset, not a clock later, so a tile
+  // is in reset from the first edge of a core reset whatever state its flops start in.
+  for (genvar t = 0; t < TILES; t++) begin : tile_reset
+    dmu_reset_stage stage (
+      .clk         (core_clk),
+      .rst_n       (core_reset_n),
+      .rst_stage_n (tile_reset_n[t])
+    );
   end
 
   always_ff @(posedge core_clk) begin
