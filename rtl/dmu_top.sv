@@ -118,8 +118,8 @@ module dmu_top
   logic [SOURCES-1:0] error_request;
   logic [SOURCES-1:0][RSP_W-1:0] error_word;
   logic [SOURCES-1:0] error_take;
-  logic [SOURCES-1:0] head_valid;
-  logic [SOURCES-1:0][STEP_W-1:0] head_step;
+  logic [SOURCES-1:0] wait_valid;
+  logic [SOURCES-1:0][STEP_W-1:0] wait_step;
   logic [SOURCES-1:0] decode_error_event;
   logic [SOURCES-1:0] request_misroute_event;
 
@@ -268,8 +268,8 @@ module dmu_top
       .error_request      (error_request[j]),
       .error_word         (error_word[j]),
       .error_take         (error_take[j]),
-      .head_valid         (head_valid[j]),
-      .head_step          (head_step[j]),
+      .wait_valid         (wait_valid[j]),
+      .wait_step          (wait_step[j]),
       .decode_error_event (decode_error_event[j]),
       .misroute_event     (request_misroute_event[j])
     );
@@ -287,8 +287,8 @@ module dmu_top
     .running         (config_enable),
     .accepting       (running),
     .source_mask     (source_mask),
-    .head_valid      (head_valid),
-    .head_step       (head_step),
+    .wait_valid      (wait_valid),
+    .wait_step       (wait_step),
     .last_sent       (last_sent),
     .last_sent_valid (last_sent_valid),
     .accept_enable   (accept_enable),

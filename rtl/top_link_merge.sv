@@ -42,8 +42,9 @@ module top_link_merge
     .ok     (credit_ok)
   );
 
-  // A head is sent when its step is the least over the enabled cluster ports. least is one
-  // cycle old, and the head must have waited since then, which request already requires.
+  // A request is sent when its step is the least over the enabled cluster ports. least is one
+  // cycle old, and a port raises request only for a step that the watermark saw in the cycle
+  // before (top_port_in, decoded_early).
   assign candidate = request & least;
   assign can_send = credit_ok && !hold;
 

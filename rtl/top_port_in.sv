@@ -32,8 +32,8 @@ module top_port_in
   output logic [RSP_W-1:0]      error_word,
   input  logic                  error_take,
 
-  output logic                  head_valid,
-  output logic [STEP_W-1:0]     head_step,
+  output logic                  wait_valid,
+  output logic [STEP_W-1:0]     wait_step,
 
   output logic                  decode_error_event,
   output logic                  misroute_event
@@ -41,40 +41,52 @@ module top_port_in
 
   localparam bit CLUSTER = SOURCE < CLUSTER_PORTS;
   localparam int ADDR_W = OCHIP_LSB - ADDR_LSB;
-  localparam int MASK_W = PAYLOAD_LSB - MASK_LSB;
-  localparam int PAYLOAD_W = REQ_W - PAYLOAD_LSB;
+  localparam int EPOCH_LSB = PAYLOAD_LSB + SLOT_W;
   localparam int INDEX_W = 16;
   localparam int BANK_W = TW_OCHIP_LSB - TW_BANK_LSB;
   localparam int ROW_W = TW_BANK_LSB - TW_ROW_LSB;
 
+  // port register (head) and its skid entry
   logic [REQ_W-1:0] head;
+  logic head_valid;
   logic [REQ_W-1:0] skid;
   logic skid_valid;
   logic accept;
-  logic leave;
   logic load_head;
+  logic head_leave;
   logic head_clk;
   logic skid_clk;
 
   logic [1:0] op;
+  logic [STEP_W-1:0] head_step;
   logic [ADDR_W-1:0] addr;
-  logic [MASK_W-1:0] mask;
-  logic [PAYLOAD_W-1:0] payload;
-  logic [3:0] origin_chip;
-  logic [1:0] origin_port;
-  logic [EPOCH_W-1:0] read_epoch;
   logic is_mark;
   logic is_read;
+  logic [REQ_W-1:0] filled;
 
   logic home;
   logic [INDEX_W-1:0] index;
   logic decode_error;
 
-  logic flags_valid;
-  logic remote_q;
-  logic decode_error_q;
+  // what leaves from the head, and the decode stage behind it
+  logic head_local;
+  logic head_send;
+  logic head_pass;
+  logic to_decode;
+
+  logic [REQ_W-1:0] decoded;
+  logic decoded_valid;
+  logic decoded_remote;
+  logic decoded_error;
+  logic decoded_early;
+  logic decoded_read;
+  logic [STEP_W-1:0] decoded_step;
+  logic decoded_send;
+  logic decoded_leave;
+  logic decoded_clk;
 
   logic local_ok;
+  logic [REQ_W-1:0] local_word;
   logic [TILES-1:0] tile_select;
   logic [BANK_W-1:0] bank;
   logic [ROW_W-1:0] row;
@@ -85,7 +97,7 @@ module top_port_in
   // from flops.
   assign in_ready = accept_enable && !skid_valid;
   assign accept = in_valid && in_ready;
-  assign load_head = leave || !head_valid;
+  assign load_head = head_leave || !head_valid;
 
   // the head is clocked only when a word is there to load
   dmu_clock_gate head_gate (
@@ -130,24 +142,22 @@ module top_port_in
   assign op = head[OP_LSB +: 2];
   assign head_step = head[STEP_LSB +: STEP_W];
   assign addr = head[ADDR_LSB +: ADDR_W];
-  assign mask = head[MASK_LSB +: MASK_W];
   assign is_mark = op == OP_MARK;
   assign is_read = op == OP_READ;
 
+  // A cluster request takes CHIP_ID and the port number as its origin and, for a READ, EPOCH
+  // as its epoch. A link request keeps what it came with.
   if (CLUSTER) begin : cluster_fill
     logic unused_origin;
+    logic [EPOCH_W-1:0] read_epoch;
 
     assign unused_origin = ^head[OCHIP_LSB +: 6];
-    assign origin_chip = chip_id;
-    assign origin_port = 2'(SOURCE);
-    assign read_epoch = is_read ? epoch : head[PAYLOAD_LSB + SLOT_W +: EPOCH_W];
+    assign read_epoch = is_read ? epoch : head[EPOCH_LSB +: EPOCH_W];
+    assign filled = {head[REQ_W-1:EPOCH_LSB + EPOCH_W], read_epoch, head[MASK_LSB +: EPOCH_LSB - MASK_LSB],
+                     2'(SOURCE), chip_id, head[OCHIP_LSB-1:0]};
   end else begin : link_fill
-    assign origin_chip = head[OCHIP_LSB +: 4];
-    assign origin_port = head[OPORT_LSB +: 2];
-    assign read_epoch = head[PAYLOAD_LSB + SLOT_W +: EPOCH_W];
+    assign filled = head;
   end
-
-  assign payload = {head[REQ_W-1:PAYLOAD_LSB + SLOT_W + EPOCH_W], read_epoch, head[PAYLOAD_LSB +: SLOT_W]};
 
   // owner chip and local index
   always_comb begin
@@ -165,35 +175,67 @@ module top_port_in
     end
   end
 
-  // decode flags, valid one cycle after the head loads
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flags_valid <= 1'b0;
-    end else begin
-      flags_valid <= head_valid && !load_head;
-    end
+  // Decode stage. A request that does not leave from the head moves in here with its flags, so
+  // the head is free for the next one. The watermark follows the older of the two requests, so
+  // the head may leave ahead of the decode stage only at the same step, or the watermark would
+  // end below a step that has already left.
+  assign decoded_step = decoded[STEP_LSB +: STEP_W];
+  assign decoded_read = decoded[OP_LSB +: 2] == OP_READ;
+  assign head_pass = !decoded_valid || decoded_step == head_step;
+  assign to_decode = head_valid && !is_mark && !head_local && (!decoded_valid || decoded_leave);
+  assign head_leave = head_send || (head_valid && is_mark && head_pass) || to_decode;
+
+  dmu_clock_gate decoded_gate (
+    .clk       (clk),
+    .enable    (to_decode),
+    .scan_en   (scan_en),
+    .gated_clk (decoded_clk)
+  );
+
+  always_ff @(posedge decoded_clk) begin
+    decoded <= filled;
+    decoded_remote <= !home;
+    decoded_error <= decode_error;
   end
 
   always_ff @(posedge clk) begin
-    remote_q <= !home;
-    decode_error_q <= decode_error;
+    if (!rst_n) begin
+      decoded_valid <= 1'b0;
+    end else begin
+      decoded_valid <= to_decode || (decoded_valid && !decoded_leave);
+    end
   end
+
+  // The merges take the least step from a register that the watermark loads from the older
+  // request, so a request that moves in behind one of another step waits a cycle for it.
+  always_ff @(posedge clk) begin
+    decoded_early <= to_decode && !head_pass;
+  end
+
+  assign wait_valid = head_valid || decoded_valid;
+  assign wait_step = decoded_valid ? decoded_step : head_step;
 
   // tile, bank and row
   if (TILES == 8) begin : eight
     // Local requests leave in their first cycle here, straight from the head, to keep the
     // read latency at 11 cycles.
     assign decode_error = |index[15:13];
-    assign local_ok = head_valid && !is_mark && home && !decode_error;
+    assign head_local = home && !decode_error;
+    assign local_ok = head_valid && !is_mark && head_local && head_pass;
+    assign local_word = filled;
     assign bank = index[4:3];
     assign row = index[12:5];
+    assign lane_load = head_valid;
+    assign head_send = |lane_send;
+    assign decoded_send = 1'b0;
 
     for (genvar t = 0; t < TILES; t++) begin : tile
       assign tile_select[t] = index[2:0] == 3'(t);
     end
   end else begin : six
-    // The index is divided by 6 over two cycles: residues of the high parts of index/2 in
-    // the first, quotient bits in the second, so local requests wait one cycle for the flags.
+    // The index is divided by 6 over two cycles: residues of the high parts of index/2 from the
+    // head, registered with the decode stage, and quotient bits there, so local requests leave
+    // from the decode stage.
     localparam int HALF_W = 12;
 
     logic [HALF_W-1:0] half;
@@ -201,11 +243,13 @@ module top_port_in
     logic [4:0][HALF_W-1:0][1:0] suffix;
     logic [10:0][1:0] residue;
     logic [10:1][1:0] residue_q;
+    logic [9:0] half_q;
     logic [TILES-1:0] tile_q;
     logic [9:0] quotient;
 
     assign decode_error = |index[15:13] || (index[12] && index[11]);
     assign half = index[12:1];
+    assign head_local = 1'b0;
 
     // bit k of half weighs 2^k, which is 1 or 2 modulo 3
     for (genvar k = 0; k < HALF_W; k++) begin : weight
@@ -235,32 +279,36 @@ module top_port_in
     end
 
     // A valid index is below 6144, so the quotient has 10 bits and needs residues 10 to 1.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge decoded_clk) begin
       for (int k = 1; k <= 10; k++) begin
         residue_q[k] <= residue[k];
       end
       for (int t = 0; t < TILES; t++) begin
         tile_q[t] <= {residue[0], index[0]} == 3'(t);
       end
+      half_q <= half[9:0];
     end
 
     // long division by 3 from the registered residues
     for (genvar k = 0; k < 10; k++) begin : divide
-      assign quotient[k] = residue_q[k + 1] == 2'd2 || (residue_q[k + 1] == 2'd1 && half[k]);
+      assign quotient[k] = residue_q[k + 1] == 2'd2 || (residue_q[k + 1] == 2'd1 && half_q[k]);
     end
 
-    assign local_ok = head_valid && flags_valid && !is_mark && !remote_q && !decode_error_q;
+    assign local_ok = decoded_valid && !decoded_remote && !decoded_error;
+    assign local_word = decoded;
     assign tile_select = tile_q;
     assign bank = quotient[1:0];
     assign row = quotient[9:2];
+    assign lane_load = decoded_valid;
+    assign head_send = 1'b0;
+    assign decoded_send = |lane_send;
   end
 
   // tile lanes
   assign lane_send = {TILES{local_ok}} & tile_select & lane_credit_ok;
-  assign lane_load = head_valid;
-  assign lane_word = {payload, mask, origin_port, origin_chip, bank, row, head_step, op};
+  assign lane_word = {local_word[REQ_W-1:OCHIP_LSB], bank, row, local_word[STEP_LSB +: STEP_W], local_word[OP_LSB +: 2]};
 
-  // link merges
+  // link merges, from the decode stage
   if (CLUSTER) begin : link_side
     logic [3:0] owner;
     logic link_q;
@@ -273,11 +321,11 @@ module top_port_in
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge decoded_clk) begin
       link_q <= route[owner];
     end
 
-    assign link_ready = head_valid && flags_valid && !is_mark && remote_q;
+    assign link_ready = decoded_valid && !decoded_early && decoded_remote;
     assign link_request[0] = link_ready && !link_q;
     assign link_request[1] = link_ready && link_q;
   end else begin : no_link
@@ -287,24 +335,25 @@ module top_port_in
     assign link_request = '0;
   end
 
-  assign link_word = {payload, mask, origin_port, origin_chip, addr, head_step, op};
+  assign link_word = decoded;
 
-  // A read that fails decode or is misrouted waits for an error reply entry, and such a
-  // write is dropped.
+  // A read that fails decode or is misrouted waits in the decode stage for an error reply
+  // entry, and such a write is dropped.
   if (CLUSTER) begin : cluster_error
-    assign error_case = head_valid && flags_valid && !is_mark && !remote_q && decode_error_q;
+    assign error_case = decoded_valid && !decoded_remote && decoded_error;
   end else begin : link_error
-    assign error_case = head_valid && flags_valid && !is_mark && (remote_q || decode_error_q);
+    assign error_case = decoded_valid && (decoded_remote || decoded_error);
   end
 
-  assign error_request = error_case && is_read;
-  assign drop = error_case && !is_read;
-  assign error_word = {read_epoch, 1'b1, origin_port, origin_chip, head[PAYLOAD_LSB +: SLOT_W], 64'd0};
-  assign decode_error_event = (drop || error_take) && !remote_q;
-  assign misroute_event = !CLUSTER && (drop || error_take) && remote_q;
+  assign error_request = error_case && decoded_read;
+  assign drop = error_case && !decoded_read;
+  assign error_word = {decoded[EPOCH_LSB +: EPOCH_W], 1'b1, decoded[OPORT_LSB +: 2], decoded[OCHIP_LSB +: 4],
+                       decoded[PAYLOAD_LSB +: SLOT_W], 64'd0};
+  assign decode_error_event = (drop || error_take) && !decoded_remote;
+  assign misroute_event = !CLUSTER && (drop || error_take) && decoded_remote;
 
-  // A marker is consumed here, and its step reaches the watermark through head_step.
-  assign leave = |lane_send || |link_take || (head_valid && is_mark) || error_take || drop;
+  // A marker is consumed at the head, and its step reaches the watermark through wait_step.
+  assign decoded_leave = |link_take || error_take || drop || decoded_send;
 
   function automatic logic [1:0] add_three(input logic [1:0] a, input logic [1:0] b);
     logic [2:0] sum;
@@ -312,7 +361,12 @@ module top_port_in
     return sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
   endfunction
 
-  single_exit: assert property (@(posedge clk) disable iff (!rst_n)
-    32'(|lane_send) + 32'(|link_take) + 32'(head_valid && is_mark) + 32'(error_take) + 32'(drop) <= 1);
+  head_single_exit: assert property (@(posedge clk) disable iff (!rst_n)
+    32'(head_send) + 32'(head_valid && is_mark && head_pass) + 32'(to_decode) <= 1);
+
+  decoded_single_exit: assert property (@(posedge clk) disable iff (!rst_n)
+    32'(|link_take) + 32'(error_take) + 32'(drop) + 32'(decoded_send) <= 1);
+
+  take_requested: assert property (@(posedge clk) disable iff (!rst_n) (link_take & ~link_request) == '0);
 
 endmodule

@@ -8,8 +8,8 @@ module top_watermark
   input  logic                                 accepting,
   input  logic [SOURCES-1:0]                   source_mask,
 
-  input  logic [SOURCES-1:0]                   head_valid,
-  input  logic [SOURCES-1:0][STEP_W-1:0]       head_step,
+  input  logic [SOURCES-1:0]                   wait_valid,
+  input  logic [SOURCES-1:0][STEP_W-1:0]       wait_step,
   input  logic [LINK_PORTS-1:0][STEP_W-1:0]    last_sent,
   input  logic [LINK_PORTS-1:0]                last_sent_valid,
 
@@ -54,14 +54,16 @@ module top_watermark
   logic [STEP_W-1:0] candidate;
   logic candidate_valid;
 
-  // The effective step is the waiting request's step, else the step of the last request or
-  // marker that left. mark follows the head, so it holds that step once the head has gone.
+  // The effective step is the step of the oldest request waiting in the input stage, else the
+  // step of the last request or marker that left. mark follows that step, and the input stage
+  // lets a request leave ahead of an older one only at the same step, so mark holds the step of
+  // the last request or marker once the input stage is empty.
   for (genvar j = 0; j < SOURCES; j++) begin : source
-    assign effective[j] = head_valid[j] ? head_step[j] : mark[j];
+    assign effective[j] = wait_valid[j] ? wait_step[j] : mark[j];
   end
 
-  assign effective_valid = head_valid | seen;
-  assign counted = enabled | head_valid;
+  assign effective_valid = wait_valid | seen;
+  assign counted = enabled | wait_valid;
 
   // signed differences between every pair of sources
   for (genvar i = 0; i < SOURCES; i++) begin : first
@@ -202,15 +204,15 @@ module top_watermark
       accept_enable <= '0;
     end else begin
       enabled <= source_mask & (enabled | {SOURCES{!running}} | apply);
-      seen <= head_valid | (apply & start_seen) | (~apply & seen & source_mask);
+      seen <= wait_valid | (apply & start_seen) | (~apply & seen & source_mask);
       accept_enable <= {SOURCES{accepting}} & enabled;
     end
   end
 
   for (genvar j = 0; j < SOURCES; j++) begin : watermark
     always_ff @(posedge clk) begin
-      if (head_valid[j]) begin
-        mark[j] <= head_step[j];
+      if (wait_valid[j]) begin
+        mark[j] <= wait_step[j];
       end else if (apply[j]) begin
         mark[j] <= j < CLUSTER_PORTS ? greatest : start_link;
       end

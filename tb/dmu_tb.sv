@@ -2749,8 +2749,58 @@ module dmu_tb;
     if (check_rotation(4, -1, "ltx0 replies") < total - 8)
       fail("link rotation: too few replies met another source");
     drain("link rotation");
+    remote_stream();
     check_counters();
     check_status();
+  endtask
+
+  // A cluster port streams remote writes to ltx0, whose far end frees each entry and returns its credit at once, so
+  // the lane always holds a credit. The port must take and send one request per cycle.
+  task automatic remote_stream();
+    int s;
+    int count;
+    int chip;
+    int accepted;
+    int sent;
+    int rate;
+    full_rates();
+    chip = chip_on_lane(0);
+
+    // A request that follows one of a lower step waits until W_c has reached its own step: pc1 to pc3 stay at s while
+    // pc0 sends writes at s and s + 1 back to back, and the lane may carry s + 1 only once they have passed it.
+    s = top_step() + 1;
+    /*verilator unroll_disable*/
+    for (int p = 1; p < 4; p++) mark(p, s);
+    wait_cycles(20);
+    pc_write(0, s, make_addr(chip, urange(0, 'hFFFF)), random64());
+    pc_write(0, s + 1, make_addr(chip, urange(0, 'hFFFF)), random64());
+    pc_write(0, s + 1, make_addr(chip, urange(0, 'hFFFF)), random64());
+    wait_cycles(30);
+    if (fwd_q[0].size() != 2)
+      fail($sformatf("link stream: %0d of pc0's two writes at step %0d wait for pc1 to pc3, expected both",
+                     fwd_q[0].size(), s + 1));
+    /*verilator unroll_disable*/
+    for (int p = 1; p < 4; p++) mark(p, s + 1);
+    expect_forwarded(0, "link stream: pc0's writes were not sent once the other cluster ports passed their step");
+
+    // The other cluster ports mark the stream's last step first, so W_c follows pc0, whose steps rise every 64 writes.
+    count = 1400;
+    s = top_step() + 1;
+    /*verilator unroll_disable*/
+    for (int p = 1; p < 4; p++) mark(p, s + count / 64);
+    wait_cycles(20);
+    accepted = accepted_source[0];
+    /*verilator unroll_disable*/
+    for (int n = 0; n < count; n++) pc_write(0, s + n / 64, make_addr(chip, urange(0, 'hFFFF)), random64());
+    while (accepted_source[0] == accepted) @(posedge core_clk);
+    wait_cycles(50);
+    sent = lane_requests[0];
+    wait_cycles(1000);
+    rate = lane_requests[0] - sent;
+    $display("FIGURE remote_req_per_kcycle %0d", rate);
+    if (rate < 950) fail($sformatf("link stream: %0d remote requests per 1000 cycles from one cluster port, goal 950",
+                                   rate));
+    drain("link stream");
   endtask
 
   task automatic test_errors();
