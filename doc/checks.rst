@@ -85,8 +85,8 @@ Reset X check
 
 The RTL of dmu_top with eight tiles is simulated in Icarus with four-state
 values. Every flop starts unknown, and so does the SRAM array, whose model
-writes plainly. The synchronizer cells and the clock gate have models of their
-own. Both clocks run at their function periods. Concurrent assertions are left
+writes plainly. The synchronizer and tile reset cells and the clock gate have
+models of their own. Both clocks run at their function periods. Concurrent assertions are left
 out, since Icarus does not support them.
 
 Both resets are asserted 1 ns into the run and held for 20 core_clk cycles and
@@ -224,6 +224,32 @@ periods after it. The mutant can be seen only if the core_clk period exceeds
 core_clk slowed to 8 ns the regs run reads STATUS[0] as 0 and the mutant reads
 1 (measured).
 
+Three more mutants of the top survive, and none of them changes the ports in
+any run. The command's proof that a mutant changes no output cuts out cell
+instances, so it takes the reset of each tile, which comes from a
+DFFASRHQNx1_ASAP7_75t_R cell in dmu_reset_stage, as a free input. Before that
+stage was a cell, the proof settled the first two below as equivalent (run
+rtl-changes-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no run can see it
+   * - tile_up of one tile stuck at 1
+     - Every tile takes its reset from an identical stage on the same
+       synchronized reset, so the tiles' tile_up outputs are equal in every
+       cycle, and tiles_up is their AND.
+   * - tile_credit in rsp_xbar without its reset
+     - The register can hold a credit pulse only after the first edge of a
+       core reset. The tile samples it at the next edge, and its reset stage
+       was set at once by the same reset, so the tile is still in reset then.
+   * - the clock of one tile's reset stage inverted
+     - That tile leaves reset one core_clk edge before the others. In that
+       cycle every input from the top still holds its reset value, so the
+       tile only raises tile_up early, and tiles_up waits for the others.
+
 Register run
 ============
 
@@ -254,8 +280,6 @@ The following are known and open:
   side sees the core alive before the core's own reset has released. The
   specification states no minimum clock ratio, and the specified clocks are
   far from this one.
-* A remote request waits one cycle in its port register for its decode flags,
-  so a port sends at most one link request every two cycles.
 * The link run's check that both far buffers fill after CTRL.enable is set
   again takes reads for both lanes from every tile. A reply that waits for a
   credit of one lane holds back the later replies of its tile, so a seed can
@@ -277,15 +301,11 @@ The following are known and open:
   into the tile's input hold buffer). The paths behind the large skew figures
   have not been read, so whether the tree or the check's figure is wrong is
   open.
-* At the top, sign-off's gatesim simulates the tiles as RTL, and from a random
-  start (seed 2) and from all ones the tile's assertion array_slot_free
-  (tile_bank_pipe.sv) fires in cycle 0 (signoff-top-1). Its disable iff on the
-  tile's reset does not help, presumably because the register stage that
-  carries the core reset from the top to each tile starts released; this has
-  not been confirmed in the waveform. The tile's own gatesim, on its netlist without
-  assertions, passes. The assertion or the reset register's start needs a
-  change in the RTL, which the freeze admits with this failing check as its
-  reason; it has not been made.
+* The routed top (top-final-1) predates the fix of the tile reset stage, so
+  sign-off's gatesim on its final netlist still fails in cycle 0 from a random
+  start and from all ones, as in signoff-top-1. On the synthesized top of the
+  fixed RTL every run passes from every start (rtl-changes-1). The final
+  netlist is judged again when the top is next routed.
 * flow/common/picture.tcl draws only the tiles' outlines at the top (the
   standard cells do not show at that size); the committed picture of the
   routed top is the one that the flow's final report writes.

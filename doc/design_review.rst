@@ -5,7 +5,9 @@ Urukan-DMU design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets. Findings R1
 to R13 come from that review, S1 to S4 from a second review of the plan, and
-M1 to M3 from model checking of the step-ordering protocol.
+M1 to M3 from model checking of the step-ordering protocol. F1 and F2 were
+found after the RTL freeze, F1 by sign-off and F2 as a known weakness, and
+each was fixed by an RTL change that the plan lists under the freeze.
 Every fix is now part of the plan or the interface specification. Testbench
 runs are named as the bench's +test argument.
 
@@ -172,3 +174,26 @@ runs are named as the bench's +test argument.
      - The step-ordering contract of the interface specification counts the
        last step sent on each link transmit port as live.
      - no testbench run, as it is a contract on the sources
+   * - F1
+     - The top powers up with core_rst_n low and its flops at random or all
+       ones. The register that carries the core reset to each tile starts
+       released and takes the reset only at the first edge, so at that edge
+       the tile runs on random state, and array_slot_free or no_overflow fires
+       in cycle 0 (sign-off gatesim of the top, 0 of 24).
+     - high
+     - The tile reset stage is a DFFASRHQNx1_ASAP7_75t_R per tile, set at
+       once by the synchronized core reset and released one core_clk cycle
+       after it.
+     - every run from random and all-ones starts (sign-off gatesim, and the
+       RTL bench from the same starts in run rtl-changes-1)
+   * - F2
+     - pc0 streams remote writes to ltx0, which always holds a credit. Each
+       request waits a cycle in the head for its decode flags, so the port
+       sends 500 requests per 1000 cycles instead of one per cycle.
+     - medium
+     - A decode stage behind the head takes remote and failed requests with
+       their flags. A request in it may go to a merge only if its step was
+       the port's effective step in the cycle before, and a request or MARK
+       leaves the head ahead of it only at the same step.
+     - link (FIGURE remote_req_per_kcycle, at least 950, and a request behind
+       one of a lower step held until the other cluster ports pass its step)

@@ -440,6 +440,16 @@ payload[11:0], the origin fields of the request, err 1 and epoch
 payload[13:12], and it is routed like any reply. A dropped or failed request
 still counts as having left its source's input stage for step ordering.
 
+While a request port is enabled, its ready falls only when the port register
+and its skid entry both hold a request. A port therefore takes one request per
+cycle, local or remote, while its requests can leave. A local request needs a
+credit for its tile's queue, a remote request a credit of its link transmit
+port and W_c at its own step, and a failed READ an entry in the error-reply
+unit. A remote request that directly follows a remote or failed request of
+another step on the same port leaves a cycle later than it otherwise could. A
+request or MARK that follows a waiting remote or failed request of another
+step waits until that request has left.
+
 Replies
 =======
 
@@ -821,8 +831,9 @@ core_clk.
    * - core_rst_n
      - in
      - 1
-     - core reset, active low, used synchronously, already synchronized and
-       registered in the top
+     - core reset, active low, used synchronously, asserted by the top as soon
+       as its synchronized core reset is and released one core_clk cycle
+       after it
    * - scan_en
      - in
      - 1

@@ -103,6 +103,21 @@ misrouted requests are counted in status registers. A READ among them still
 gets a reply with its error bit set, produced by the error-reply unit, so that
 its slot is written. A WRITE among them is dropped.
 
+Each source's input stage is the port register (the head), its skid entry and
+a decode stage behind the head. The head is decoded in the cycle after it
+loads. With eight tiles a local request leaves from the head in that cycle,
+and a MARK is consumed there. Every other request moves into the decode stage
+with its decode flags, so the head takes the next request at once. From the
+decode stage a remote request goes to a link merge and a failed READ to the
+error-reply unit, and a failed WRITE is dropped. A port therefore takes one
+request per cycle, local or remote, while what lies behind it can take them.
+With six tiles every request passes the decode stage, because the division
+needs the second cycle.
+
+A request or MARK may leave the head ahead of the request in the decode stage
+only when both have the same step. The watermark follows the older of the two,
+so it would otherwise fall back below a step that had already left.
+
 Step ordering
 =============
 
@@ -127,11 +142,11 @@ wm_j is the step of the last request or MARK that left the source's input
 stage, whether into a tile lane, into a link merge, as a consumed MARK or as a
 dropped request. Reset clears every v_j.
 
-The effective step e_j of a source is the step of the request that waits in
-its input stage if there is one, and wm_j otherwise. e_j is valid when v_j is
-set or a request waits. A waiting request must count, or a cluster port whose
-head waits for a link merge can hold that merge's watermark below the head's
-step forever.
+The effective step e_j of a source is the step of the oldest request that
+waits in its input stage if there is one, and wm_j otherwise. e_j is valid
+when v_j is set or a request waits. A waiting request must count, or a cluster
+port whose request waits for a link merge can hold that merge's watermark
+below the request's step forever.
 
 The global watermark W is the least e_j over the sources that SRC_MASK
 enables. It is valid only when the e_j of every enabled source is valid. The
@@ -157,9 +172,16 @@ Link merge
 
 Each link transmit port has a merge that carries the remote-owned requests
 that ROUTE sends to it. The merge's watermark W_c is the least e_j over the
-enabled cluster ports. The merge sends the head of cluster port p when that
-head is routed to this port, its step equals W_c, the lane is free and a
-request credit is held. Heads of equal step are taken in rotating order.
+enabled cluster ports. The merge sends the request in the decode stage of
+cluster port p when that request is routed to this port, its step equals W_c,
+the lane is free and a request credit is held. Requests of equal step are
+taken in rotating order.
+
+The merge finds the least step in a register that the watermark unit loads
+each cycle, so it can send a request only if its step was the port's
+effective step in the cycle before. A request that enters the decode stage
+behind one of another step therefore waits one cycle, and a port streams one
+remote request per cycle as long as the step stays the same.
 
 The merge keeps last_sent, the step that it sent last, and a valid bit that
 reset clears. It sends MARK(W_c) when W_c is valid, last_sent is not valid or
@@ -245,7 +267,8 @@ Top units
      - Function
      - Estimate (cells)
    * - port_in (6)
-     - input register, decode, origin and epoch fill, MARK handling
+     - input register, decode and decode stage, origin and epoch fill, MARK
+       handling
      - 2,500
    * - req_lanes
      - lane registers for each source, broadcast to every tile, lane credit
@@ -272,7 +295,8 @@ Top units
      - two stages of 384 flops and their port buffers
      - 1,600
    * - clocks and resets
-     - reset synchronizers, clock-gate and synchronizer wrappers
+     - reset synchronizers, tile reset stages, clock-gate and synchronizer
+       wrappers
      - 200
    * - Total
      -
@@ -410,6 +434,13 @@ The goal is at least 5,400, which is 90% of the ports' peak. The same run gives
 the activity for power. With 6 tiles every tile would carry a full load, so the
 goal would then be at risk.
 
+A cluster port sends remote requests at the same rate. In the link run pc0
+streams remote writes to ltx0, whose far end returns every credit at once,
+with steps advancing every 64 writes and the other cluster ports already past
+the stream's last step. The run prints FIGURE remote_req_per_kcycle, the
+requests that ltx0 carries per 1000 cycles, and fails under 950. It reads 984,
+one cycle being lost at each change of step (`Link merge`_).
+
 Clocks, resets and modes
 ========================
 
@@ -449,8 +480,11 @@ through a two-stage synchronizer of DFFASRHQNx1_ASAP7_75t_R cells behind a
 wrapper. In shift mode test_mode bypasses the synchronizers. Control state has
 a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Data
 flops, queue payloads and the trace stages have no reset. The core reset
-reaches each tile through a register stage in the top, and the tile uses it
-synchronously.
+reaches each tile through a register stage in the top, one
+DFFASRHQNx1_ASAP7_75t_R cell per tile behind a wrapper, which the synchronized
+core reset sets at once and which releases one core_clk cycle after it. A tile
+is therefore in reset from the first core_clk edge at which core_rst_n is low,
+whatever state its flops start in, and it uses the reset synchronously.
 
 The bus side sees the core reset through a third synchronizer on ahb_hclk
 (core_alive), and a fourth, fed by core_alive and never bypassed, holds the
@@ -469,7 +503,8 @@ the full behaviour.
 The design has full scan and clock gating throughout. Chains never mix
 clocks, so no lock-up latch is needed. Each tile has four chains on core_clk.
 The top has three chains on core_clk and one on ahb_hclk, so scan_in and
-scan_out are 4 x TILES + 4 bits wide. Reset synchronizer flops are not scanned.
+scan_out are 4 x TILES + 4 bits wide. Reset synchronizer and tile reset flops
+are not scanned.
 Clock gates are ICG cells whose SE pin is scan_en. SRAMs, clock gates and
 synchronizers sit behind wrappers.
 
@@ -825,6 +860,31 @@ register, and a counter clear empties the counter's event pipeline. Any later RT
 reason from a timing or sign-off report, a review or a failing test, and is listed here with that
 reason and its commit. The testbench, coverage and mutants run in CI on every landing.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Reason
+     - Commit
+   * - The tile reset stage in dmu_top is set at once by the synchronized
+       core reset and released on core_clk (dmu_reset_stage), where it was a
+       plain register.
+     - Sign-off's gatesim of the top (signoff-top-1) read 0 of 24. From a
+       random start and from all ones the stage started released while
+       core_rst_n was low, so the tiles ran their first edge on random state
+       and the assertion array_slot_free fired in cycle 0 (run rtl-changes-1).
+     - 65409fc
+   * - top_port_in has a decode stage behind the head. Remote and failed
+       requests move into it with their flags and leave from there, so the
+       head takes the next request at once.
+     - A cluster port sent at most one link request every two cycles, because
+       its decode flags were valid a cycle after the head loaded and the head
+       waited for them (a known weakness in doc/checks.rst). A valid/ready port
+       must take one request per cycle while the lane has credit. The link
+       run measured 500 remote requests per 1000 cycles (run rtl-changes-1).
+     - 7e6d00b
+
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:
 
@@ -899,9 +959,10 @@ the model.
 
 The testbench runs cover the latency, the sustained workload, masked-write
 hazards, cross-source step order, link traffic with credits, markers and
-ltxN_up, decode errors, each reset alone in mid-traffic with an access in the
-first cycle after it ends, register access across the crossing, a walk over
-the whole local capacity, and random mixed traffic. Every
+ltxN_up, a remote stream from one cluster port at full rate, decode errors,
+each reset alone in mid-traffic with an access in the first cycle after it
+ends, register access across the crossing, a walk over the whole local
+capacity, and random mixed traffic. Every
 counterexample found by the models becomes a test. Figures that rest on the
 SRAM's typical-only view or on an abstract are marked as estimates.
 

@@ -380,6 +380,17 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 8d5c1e6 (top), 7e95cd9 (tile)
+   * - rtl-changes-1
+     - both
+     - signoff lock, design, bench, coverage, mutants; gatesim and the early checks on the
+       synthesized top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 65409fc and 7e6d00b, against fa66dba
 
 The records below give the cause and fix of each.
 
@@ -399,3 +410,4 @@ The records below give the cause and fix of each.
    top_route_3
    bench_cell_models
    mutants_1
+   rtl_changes_1

@@ -28,7 +28,8 @@ flow/dmu_top/place_report.tcl.*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 56717d0 (see below).
+The design is **not signed off**. The RTL is frozen at commit 56717d0, with two changes made
+since (see below).
 
 Both levels now have a routed database, a GDS and a whole `signoff run`; neither passes. The
 figures come from runs of the flow at commits 217fc49 (tile) and 1d4d2a1 (top). Later commits change
@@ -53,7 +54,7 @@ off the tile before each detailed placement. The detailed route was limited to t
 that the top reached a GDS and a sign-off run in the session, and left 7,710 router markers,
 nearly all in the hub's middle. Its whole run (signoff-top-1, drc in a run of its own) fails
 routing, drc (2,638 markers in 19 rules on a fifth of the die), lvs (577 shorts), slack (setup -297.8 ps, hold -27.7 ps), clocks, electrical, ir (2.547%
-VDD, 3.011% VSS against 2.5%), gatesim (a tile assertion fires in cycle 0 from a random start),
+VDD, 3.011% VSS against 2.5%), gatesim (a tile assertion fires in cycle 0 from a random start, fixed in the RTL since),
 structure and levels; 19 checks pass, among them bench, coverage, mutants, equivalence, rtl,
 crossings, grid, power (271.7 mW) and the constraint checks. The structure items are now listed
 with reasons from the interface specification, and that check then passes (signoff-top-1b).
@@ -96,6 +97,14 @@ known-weakness list called for: a short core reset can no longer let a bus write
 ERROR change a register, and a counter clear also empties the counter's event pipeline. A later
 RTL change needs a reason from a report, a review or a failing test, and is recorded with that
 reason in doc/plan.rst. CI runs the testbench, coverage and mutants on every landing.
+
+Two changes have been made since, both checked in run rtl-changes-1. The register that carries the
+core reset to each tile is now set at once by the synchronized core reset (commit 65409fc), so the
+tiles are in reset from the first edge whatever their flops start in. Before, the top's gatesim
+failed every run because a tile assertion fired in cycle 0. Each request port has a decode stage
+behind its port register (commit 7e6d00b), so a cluster port sends a remote request every cycle
+(984 per 1000 cycles in the link run, against 500 before), and the local read still takes 11
+cycles. The routed top (top-final-1) predates both changes.
 
 ## Tools
 
