@@ -103,7 +103,7 @@ Results
      - 12 of 12 (each passes from seeds 1 to 3 and ones)
 
 The gatesim runs used ``signoff run signoff/dmu_top.toml --only gatesim -j 3`` on a top
-synthesized in the build folder (``make top-synth`` against the placed tile of the shared build),
+synthesized in the build folder (``make top-synth`` against the placed tile of tile-route-5),
 once for each commit. The run printed ``OPEN gatesim 12 of 13 items passed`` after the change and
 ``0 of 13`` before, the thirteenth item being
 ``error final/build: files.odb: there is no file build/dmu_top/results/asap7/dmu_top/base/6_final.odb``,
