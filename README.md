@@ -111,12 +111,29 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
     make top-final            # top to GDS with the eight tiles
     make top-abstract         # the top's LEF and a timing view per corner
     make signoff              # both levels from a clean checkout to GDS, the sign-off command, own checks
+    make views VIEWS_TILE_RUN=... VIEWS_TOP_RUN=...   # hand-off views of both levels, checked
     signoff run signoff/dmu_tile.toml --out build/signoff/dmu_tile
 
 The tile's routed database goes through threshold-voltage swaps (flow/common/vt_swap.tcl) before
 its final stage. A swap keeps the cell's layout, so no wire changes. The timing ECO stage with
 repair and a new detailed route (flow/common/eco.tcl) runs only with TILE_ECO=1 or TOP_ECO=1,
 because its detailed route went over the whole tile again (runs/tile_route_4.rst).
+
+### Views
+
+`make views` takes both levels through their flow and abstracts as far as their stamps require,
+then writes the hand-off views into `build/views` and checks them. Each level gets its GDS, LEF,
+Liberty at the slow, fast and typical corners, the netlist without and with physical cells, the
+SPEF, the SDC of each mode and its cell count; `build/views/cells` holds the cell list and
+`manifest.tsv` names every file with its run, commit and sha256. The runs are named on the command
+line, and the commits default to the checkout's:
+
+    make views VIEWS_TILE_RUN=tile-route-6 VIEWS_TOP_RUN=top-final-2
+
+`make views-write` writes the views of the databases as they stand under `build/`, with no flow
+stage run, and `make views-check` checks them again (manifest, GDS, LEF, cell counts).
+`make views-check-bad` must fail on a bad manifest and LEF. The integration notes describe each
+view and who reads it.
 
 `build/` is scratch and is never committed. Every result is rebuilt from the committed files.
 
