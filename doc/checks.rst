@@ -4,8 +4,9 @@ Checks
 
 Four checks of the project stand beside sign-off. The scan-shift check
 simulates the scan chains of a laid-out netlist, since sign-off does not trace
-chains. The X check simulates the RTL of dmu_top from an unknown state and
-requires every control output to be known once reset has been applied. Flat
+chains. The X check simulates the RTL and the final netlists from an unknown
+state and requires every control output to be known once reset has been
+applied. Flat
 timing times dmu_top with the tile's netlist in every tile, which sign-off
 leaves out, and the routed-layout check measures the tile's utilization, the
 channels and the outline.
@@ -123,10 +124,46 @@ The target xcheck runs it on the RTL. The target xcheck-bad removes the reset
 of CTRL.enable in a copy of the RTL under build and must fail with unknown
 outputs after reset.
 
-The check leaves out the netlists. In RTL an unknown condition of an if
-statement takes the else branch, so an unknown that a gate-level simulation
-would carry can be lost here. Data outputs, requests, other register settings
-and a reset of one domain alone are not exercised.
+The same bench runs on the final netlists. The target xcheck-top-netlist reads
+the top's final netlist with the tile's final netlist in every tile, and
+xcheck-tile-netlist reads the tile's alone under a bench of its own
+(tests/xcheck/dmu_tile_xcheck_tb.sv). The tile bench holds core_rst_n low for
+20 core_clk cycles with every input at 0, then samples lane_credit, rsp_valid
+and tile_up at each falling edge for 100 cycles and requires tile_up to read 1
+at the end. Cells are simulated by the kit's Verilog models, read where the
+platform installs them (asap7sc7p5t_*_RVT_*.v, with their flop and latch
+primitives). The kit models the RVT cells only, so each LVT or SLVT master
+becomes a module of its own name around the RVT model, written under build.
+The SRAM is sign-off's model (tb/fakeram_256x64_model.sv). Timing checks and
+path delays of the models are not used. The target xcheck-netlist-bad connects
+every load of core_rst_n inside a copy of the tile's netlist to a net that
+nothing drives, and must fail with tile_up unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Target
+     - Netlists
+     - Result
+   * - xcheck-tile-netlist
+     - dmu_tile of tile-route-5
+     - PASS, 100 cycles
+   * - xcheck-top-netlist
+     - dmu_top of top-final-1, tiles of tile-route-5
+     - PASS, 220 and 281 core_clk cycles
+   * - xcheck-top-netlist
+     - dmu_top of top-final-1, tiles of signoff-tile-3
+     - PASS
+   * - xcheck-netlist-bad
+     - dmu_tile of tile-route-5, core_rst_n cut
+     - FAIL as required, 201 unknown samples
+
+In RTL an unknown condition of an if statement takes the else branch, so an
+unknown that a gate-level simulation would carry can be lost there. The
+netlist runs carry it, pessimistically where a cell's model does. Data
+outputs, requests, other register settings and a reset of one domain alone
+are not exercised at either level.
 
 Flat timing
 ===========
@@ -261,7 +298,6 @@ The following are known and open:
   credit of one lane holds back the later replies of its tile, so a seed can
   leave the other lane one reply short although the DMU is correct. Seeds 1
   to 300 pass.
-* The X check runs on the RTL only.
 * The timing ECO stage (flow/common/eco.tcl, off by default) writes its
   database from the session that ran the parasitic extraction. Extraction
   reorders the routed wires, and in the first version of the threshold-voltage

@@ -16,7 +16,8 @@ SCAN_TOP_ARGS := --top dmu_top --chains $(SCAN_TOP_RESULTS)/scan_chains_core.jso
   --chains $(SCAN_TOP_RESULTS)/scan_chains_ahb.json --pass-through scan_in:scan_out \
   --clock core_clk --clock ahb_hclk --hold core_rst_n=1 --hold ahb_hresetn=1
 
-.PHONY: scan-shift-tile scan-shift-top scan-shift-top-full scan-shift-bad xcheck xcheck-bad
+.PHONY: scan-shift-tile scan-shift-top scan-shift-top-full scan-shift-bad xcheck xcheck-bad \
+  xcheck-netlists xcheck-tile-netlist xcheck-top-netlist xcheck-netlist-bad
 
 scan-shift-tile:
 	@$(call scan_database,$(SCAN_TILE_RESULTS)); \
@@ -62,4 +63,30 @@ xcheck-bad:
 	  echo "xcheck-bad: the unreset register failed the check as expected"; \
 	else \
 	  echo "xcheck-bad: expected unknown outputs after reset, the check returned $$status"; exit 1; \
+	fi
+
+# final netlists with the kit's cell models and the SRAM model of sign-off
+XCHECK_TILE_NETLIST ?= $(SCAN_TILE_RESULTS)/6_final.v
+XCHECK_TOP_NETLIST ?= $(SCAN_TOP_RESULTS)/6_final.v
+XCHECK_TILE_ARGS := --bench tests/xcheck/dmu_tile_xcheck_tb.sv --top dmu_tile_xcheck_tb --design dmu_tile
+
+xcheck-netlists: xcheck-tile-netlist xcheck-top-netlist
+
+xcheck-tile-netlist:
+	python3 scripts/xcheck.py --work $(BUILD)/xcheck/tile_netlist --netlist $(XCHECK_TILE_NETLIST) $(XCHECK_TILE_ARGS)
+
+# the tiles as their own netlist
+xcheck-top-netlist:
+	python3 scripts/xcheck.py --work $(BUILD)/xcheck/top_netlist --netlist $(XCHECK_TOP_NETLIST) --netlist $(XCHECK_TILE_NETLIST)
+
+# core_rst_n reaches nothing inside a copy of the tile's netlist
+xcheck-netlist-bad:
+	@mkdir -p $(BUILD)/xcheck/tile_cut; \
+	python3 scripts/xcheck.py --work $(BUILD)/xcheck/tile_cut --netlist $(XCHECK_TILE_NETLIST) $(XCHECK_TILE_ARGS) \
+	  --cut dmu_tile:core_rst_n > $(BUILD)/xcheck/tile_cut/check.log 2>&1; status=$$?; \
+	cat $(BUILD)/xcheck/tile_cut/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^XCHECK FAIL .* after reset: tile_up = x' $(BUILD)/xcheck/tile_cut/check.log; then \
+	  echo "xcheck-netlist-bad: the tile without its reset failed the check as expected"; \
+	else \
+	  echo "xcheck-netlist-bad: expected unknown outputs after reset, the check returned $$status"; exit 1; \
 	fi

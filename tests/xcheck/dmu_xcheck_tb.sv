@@ -40,7 +40,12 @@ module dmu_xcheck_tb;
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(AHB_HALF) ahb_hclk = ~ahb_hclk;
 
+  // a netlist has its parameters fixed
+`ifdef XCHECK_NETLIST
+  dmu_top dut (
+`else
   dmu_top #(.TILES(TILES)) dut (
+`endif
     .core_clk        (core_clk),
     .ahb_hclk        (ahb_hclk),
     .core_rst_n      (core_rst_n),
