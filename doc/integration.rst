@@ -2,152 +2,184 @@
 Urukan-DMU integration notes
 ==============================
 
-The DMU is delivered as one hard macro, dmu_top, which contains TILES placed
-instances of the hardened tile dmu_tile. With eight tiles the macro is
-592.056 x 294.84 um. The chip instantiates dmu_top alone. The macro routes on
-M1 to M7, and its supply pins are on M9. The ports, registers and
-reset behaviour are specified in the interface specification, and the sizes
-are derived in the plan.
+The DMU is delivered as one hard macro, dmu_top, which contains eight placed
+instances of the hardened tile dmu_tile. The chip instantiates dmu_top alone.
+The macro is 592.056 x 294.840 um, routes its signals on M1 to M7 and has its
+supply pins on M9. The tile is 137.16 x 97.20 um, routes on M1 to M5 and has
+its supply pins on M5. The ports, registers and reset behaviour are specified
+in the interface specification, and the sizes are derived in the plan.
 
-Hand-off views
-==============
+Unless a table names another run, the figures below come from the top of run
+top-final-1 (flow commit 1d4d2a1) and the tile of run tile-route-5 (flow
+commit 217fc49). The top of top-final-1 was built against the tile of
+signoff-tile-3, which is the one its GDS contains. Neither level is signed off
+(see `Known weaknesses and open items`_).
 
-Every view is built by the Makefile from the routed database of its level
-(make tile-abstract and make top-abstract). The tile's views are used inside
-the top and are handed over for reference. The top's views were first written
-from top-final-1 (runs/top_route_3.rst), a top whose detailed route was stopped
-after two passes with 7,710 router markers open and whose timing misses; they
-show the form of the hand-off and are not sign-off quality.
+Outline and pins
+================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 14 50
-
-   * - View
-     - dmu_tile
-     - dmu_top
-     - Notes
-   * - GDS
-     - yes
-     - yes
-     - the top's GDS contains the tiles
-   * - LEF abstract
-     - yes
-     - yes
-     - pins, supply pins and obstructions up to M9 for the top
-   * - Liberty
-     - SS, FF, TT
-     - SS, FF, TT
-     - one timing model per corner, written from an SDC without the clock
-       port's driving cell, in one session per corner
-   * - Verilog netlist
-     - yes
-     - yes
-     - the final netlist after ECOs, the top's with the tiles as instances
-   * - SPEF
-     - yes
-     - yes
-     - one extraction set, as the kit provides
-   * - SDC
-     - func, shift
-     - func, shift
-     - the constraints that sign-off used
-   * - cell-list count
-     - yes
-     - yes
-     - instances against the approved list and the SLVT share
-
-The SS corner is 0.63 V and 100 C. The FF and TT corners are the kit's.
-
-Pins
-====
+Every pin lies on the die edge. The pins of a group are in bit order, bit 0
+first, from west to east on the north and south edges and from south to north
+on the west and east edges. The table is read from the LEF of top-final-1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 10 24
+   :widths: 10 46 8 12 24
 
    * - Edge
-     - Pins, west to east or south to north
+     - Pins, in order along the edge
      - Layer
-     - Span
+     - Pitch (um)
+     - Centres (um)
    * - south
      - pc0 (valid, ready, data), sw0 (valid, err, slot, data), then pc1, sw1,
-       pc2, sw2, pc3 and sw3 alike, on a 0.336 um pitch
+       pc2, sw2, pc3 and sw3 alike
      - M5
-     - x = 153.360 to 438.696 um
+     - 0.336
+     - x = 167.196 to 424.908
    * - north
-     - lrx0 (request lane, reply lane), ltx0 (ltx0_up, request lane, reply
-       lane), then lrx1 and ltx1 alike, on a 0.336 um pitch
+     - lrx0 (req_valid, req_ready, req_data, rsp_valid, rsp_ready, rsp_data),
+       ltx0 (up, req_valid, req_credit, req_data, rsp_valid, rsp_credit,
+       rsp_data), then lrx1 and ltx1 alike
      - M5
-     - x = 153.360 to 438.696 um
+     - 0.336
+     - x = 160.812 to 431.292
    * - north, east end
-     - AHB-Lite ports, scan and test ports, resets, then ahb_hclk and core_clk
-       easternmost, on a 0.24 um pitch
+     - ahb_hrdata, ahb_hresp, ahb_hreadyout, ahb_hready, ahb_hwdata,
+       ahb_haddr, ahb_hsize, ahb_hwrite, ahb_htrans, ahb_hsel, scan_out,
+       scan_in, scan_en, test_mode, ahb_hresetn, core_rst_n, ahb_hclk,
+       core_clk
      - M5
-     - x = 546.872 to 586.872 um
+     - 0.240
+     - x = 547.308 to 586.428
    * - west
-     - trace_in, bit 0 southmost, on a 0.144 um pitch
+     - trace_in[0] to trace_in[383]
      - M4
-     - spine, y = 102.33 to 192.51 um
+     - 0.192
+     - y = 110.652 to 184.188
    * - east
-     - trace_out, bit 0 southmost, on a 0.144 um pitch
+     - trace_out[0] to trace_out[383]
      - M4
-     - spine, y = 102.33 to 192.51 um
+     - 0.192
+     - y = 110.652 to 184.188
 
-Every bus has bit 0 first in the order of its edge. The pins of each group are
-centred on the span shown.
-
-The trace bus passes straight through the block. trace_in[i] and trace_out[i]
-lie at the same height, three M4 tracks apart, with the 384 pins centred on the
-spine at y = 147.42 um. This is the neighbours' pin order, so the bus needs no
-crossing on either side. If a neighbour's pitch or offset differs, the pins
+The trace bus passes straight through the block in the neighbours' pin order.
+trace_in[i] and trace_out[i] lie at the same height, so bit i leaves the west
+neighbour and enters the east neighbour on one M4 track with no crossing. The
+pitch is four M4 tracks. If a neighbour's pitch or offset differs, the pins
 move to the neighbour's figures and the bus keeps its order.
 
-Supplies
-========
+The tile's pins are all on its south edge (its pin edge), on M5. Top-row tiles
+are placed R0 and bottom-row tiles MX, so every pin edge faces the spine.
+
+Supplies and IR drop
+====================
 
 The macro has one supply pair, VDD and VSS. Its supply pins are the M9 straps,
-1.6 um wide, with the straps of one rail on a 12.8 um pitch and the two rails
-alternating. Every bump pad of 16 um therefore has at least one strap of its
-rail under it, and most have two, wherever the chip's bump grid falls.
+1.6 um wide, 46 per rail, with the straps of one rail on a 12.8 um pitch and
+the two rails alternating. A bump pad of 16 um therefore has at least one
+strap of its rail under it wherever the chip's bump grid falls. The top's M8
+straps join the tiles' M5 straps by stacked vias. The top's grid is being
+redesigned, so strap figures may change with the next top run.
 
-The static IR drop is signed off with the supply fed at points along the M9
-straps under each pad. Until the chip's bump map is given, the model places the
-pads of each rail on a 50 um grid measured from the macro's lower-left corner,
-with VDD pads centred at (25 + 50i, 25 + 50j) um and VSS pads centred at
-(50 + 50i, 50 + 50j) um. That gives 72 VDD pads and 55 VSS pads with eight
-tiles. Each pad feeds every M9 strap of its rail under it at four points, 2, 6,
-10 and 14 um along the pad. The chip's bump map replaces these points when it
-is known.
+Until the chip's bump map is given, sign-off feeds each rail at points along
+the M9 straps under a modelled pad grid. The table below is generated from
+those feed points (make doc-bumps) and follows them when they change.
 
-The drop limit is 3% of the supply per rail, shared as 0.5% inside each tile
-and 2.5% from the bumps to the tile pins and the top's cells. The chip's own
-drop to the bumps is outside this budget.
+.. include:: bumps.inc
+
+The static drop limit is 3% of the supply per rail, split between the levels.
+The drops of the two levels add, and the chip's own drop to the bumps lies
+outside this budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - Share
+     - From and to
+     - Limit
+     - Measured
+   * - chip
+     - package and chip grid to the bumps
+     - outside the 3%
+     - not known to the block
+   * - dmu_top
+     - bumps to the tile pins and the spine's cells
+     - 2.5%
+     - 2.547% VDD, 3.011% VSS, tiles included (signoff-top-1, fails)
+   * - dmu_tile
+     - M5 pins to the tile's cells
+     - 0.5%
+     - 0.640% VDD, 0.421% VSS (signoff-tile-4, fails on VDD)
+
+Each SRAM counts 3 mW at full rate, 12 mW per tile. Sign-off's power at the
+top is 271.7 mW (signoff-top-1).
 
 Clocks
 ======
 
-core_clk and ahb_hclk enter at the east end of the north edge. core_clk runs
-as a trunk along the spine to each tile's clock pin, at the middle of the
-tile's pin edge, and to the spine's leaf clusters. The top's tree is balanced
-against the tiles' insertion delay, so registers on either side of a tile
+Both clocks enter at the east end of the north edge. core_clk runs as a trunk
+along the spine to each tile's clock pin, at the middle of the tile's pin
+edge, and to the spine's leaf clusters. The top's tree is balanced against
+the tiles' insertion delay, so that registers on either side of a tile
 boundary see at most 50 ps of skew. ahb_hclk drives only the register
-interface at the east end. The two clocks are asynchronous and meet only in the
-register block's handshake.
+interface at the east end. The two clocks are asynchronous and meet only in
+the register block's handshake.
 
-The Liberty model of dmu_top gives the insertion delay from each clock pin to
-the registers, and the chip's tree should be balanced against it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - func
+     - shift
+     - Insertion delay from the pin, least to greatest (ps)
+   * - core_clk
+     - 0.909 ns
+     - 10 ns
+     - SS 674.3 / 630.8, TT 513.3 / 517.2, FF 423.3 / 450.6
+   * - ahb_hclk
+     - 4.0 ns
+     - 10 ns
+     - SS 92.0 / 130.6, TT 70.8 / 106.0, FF 58.5 / 92.1
+   * - tile core_clk
+     - 0.909 ns
+     - 10 ns
+     - SS 192.1 / 305.0, TT 142.7 / 222.5, FF 113.7 / 177.3 (tile-route-5)
+
+The delays are the rising-edge min_clock_tree_path and max_clock_tree_path
+arcs of the Liberty views. For core_clk at SS the top's view states a least
+delay above its greatest (see `Known weaknesses and open items`_). The chip's
+tree must deliver each clock so that its own registers on the block's port
+paths are clocked at the block's mean insertion delay. The block assumes
+27 ps of setup and 8 ps of hold uncertainty at its pins, which must cover the
+chip's skew and jitter to those registers. Inside the block, sign-off holds
+the port registers within 45.5 ps (5% of the period) of their mean.
 
 Resets
 ======
 
-core_rst_n and ahb_hresetn are active low and may be asserted and released
-asynchronously. Each passes a two-stage synchronizer of
-DFFASRHQNx1_ASAP7_75t_R cells at the east end before it reaches any logic. The
-core reset then reaches each tile through one more register stage. On the
-ahb_hclk side a second synchronizer behind the first clears the register
-request at once when core_rst_n falls and holds it low until four ahb_hclk
-cycles after core_rst_n rises (two in test mode). The synchronizer flops and
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Active
+     - Handling inside the block
+   * - core_rst_n
+     - low
+     - asserted asynchronously, released through two DFFASRHQNx1_ASAP7_75t_R
+       stages on core_clk, then one register stage in the top before each
+       tile, where it acts synchronously
+   * - ahb_hresetn
+     - low
+     - asserted asynchronously, released through two DFFASRHQNx1_ASAP7_75t_R
+       stages on ahb_hclk
+
+On the ahb_hclk side a third synchronizer sees the core reset, and a fourth
+holds the register request low from the moment core_rst_n falls until four
+ahb_hclk cycles after it rises (two in test mode). The synchronizer flops and
 the request flop are not scanned. test_mode bypasses every synchronizer but
 the request's, so the tester drives the resets directly. The two resets are
 independent, and either may be asserted alone.
@@ -155,47 +187,107 @@ independent, and either may be asserted alone.
 Scan
 ====
 
-The block has full scan with clock gating, in 4 x TILES + 4 chains (36 with
-eight tiles). The bit map of scan_in and scan_out is given in the interface
-specification. In shift mode scan_en and test_mode are 1 and both clocks run
-at 10 ns (100 MHz). A chain never mixes clocks, so there are no lock-up
-latches. Clock gates are ICG cells whose SE pin is scan_en, so they are open
-during shift. A tile chain holds about 1,700 flops by the estimate of the
-plan.
-
-Constraints
-===========
-
-Both modes use the same drivers, loads and port budgets. Every input is driven
-by BUFx4_ASAP7_75t_R and every output loaded with 5 fF. Port delays count from
-the mean clock arrival at the port registers. Cell and net delays take a 5%
-derate each way, and the SRAM, which has a typical view only, takes 10%.
+The block has full scan with clock gating. Chains never mix clocks, so there
+are no lock-up latches. Clock gates are ICG cells whose SE pin is scan_en.
+In shift mode scan_en and test_mode are 1 and both clocks run at 10 ns. The
+lengths are those that the scan-shift check traced through the routed top of
+top-final-1, with the routed tile of tile-route-5 in every tile.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 22 16 38
+
+   * - scan_in and scan_out bits
+     - Chains
+     - Clock
+     - Flops per chain
+   * - [4t+3:4t], t = 0 to 7
+     - chains 0 to 3 of tile t
+     - core_clk
+     - 1,737, 1,737, 1,737 and 1,736
+   * - [34:32]
+     - the top's three chains
+     - core_clk
+     - 2,783 or 2,784
+   * - [35]
+     - the top's chain
+     - ahb_hclk
+     - 65
+
+That is 36 chains, and the longest needs 2,784 shift cycles.
+
+Port budgets
+============
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with
+5 fF. Port delays count from the mean clock arrival at the block's port
+registers, and each budget is the part of the cycle the chip may take outside
+the block (the maximum delay, with a minimum of 0). The figures are those of
+constraints/dmu_top_ports.tcl. Sign-off holds them at least as large as
+signoff/dmu_top.limits.toml and signoff/dmu_top.ports.toml require, in both
+modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
 
    * - Ports
      - Clock
-     - Input and output delay
-   * - pcN_valid, pcN_data, pcN_ready
+     - Input delay (ps)
+     - Output delay (ps)
+   * - pcN_valid, pcN_data; pcN_ready
      - core_clk
-     - 320 ps
-   * - swN_*
+     - 320
+     - 320
+   * - swN_valid, swN_err, swN_slot, swN_data
      - core_clk
-     - 360 ps
-   * - lrx*, ltx*
+     - \-
+     - 360
+   * - lrxN_*_valid, lrxN_*_data, ltxN_*_credit; lrxN_*_ready,
+       ltxN_*_valid, ltxN_*_data, ltxN_up
      - core_clk
-     - 450 ps
-   * - trace_in, trace_out
+     - 450
+     - 450
+   * - trace_in; trace_out
      - core_clk
-     - 500 ps
-   * - ahb_*
+     - 500
+     - 500
+   * - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata,
+       ahb_hready; ahb_hreadyout, ahb_hresp, ahb_hrdata
      - ahb_hclk
-     - 1.6 ns
-   * - scan_in, scan_out
-     - the chain's clock
-     - a tenth of its period
+     - 1,600
+     - 1,600
+   * - scan_in[34:0]; scan_out[34:0]
+     - core_clk
+     - a tenth of the period
+     - a tenth of the period
+   * - scan_in[35]; scan_out[35]
+     - ahb_hclk
+     - a tenth of the period
+     - a tenth of the period
+
+The tile's ports are internal to dmu_top. Each is launched or captured by a
+register in the top's hub, and the tile keeps 382 ps of the cycle after the
+top's 500 ps and the uncertainty (constraints/dmu_tile_ports.tcl and
+signoff/dmu_tile.ports.toml).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Tile ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - lane_valid, lane_data, wm_step, wm_valid, rsp_credit, core_rst_n,
+       scan_in
+     - 500
+     - \-
+   * - rsp_valid, rsp_data, lane_credit, tile_up, scan_out
+     - \-
+     - 500
+
+Modes and exceptions
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +302,129 @@ derate each way, and the SRAM, which has a typical view only, takes 10%.
      - core_clk and ahb_hclk 10 ns. scan_en and test_mode are 1 by case
        analysis.
 
-Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Paths
-between the two clocks are bounded by a maximum delay of one core_clk period
-(909 ps), without clock latency and with no hold check, because the handshake's
-synchronizers absorb any phase. Each reset input is bounded the same way to
-one period of its own clock. Timing is signed off at SS with OCV and maximum
-RC, and hold also at FF with minimum RC. Every exception in the SDC carries a
-written reason.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Cell and
+net delays take a 5% derate each way, and the SRAM, which has a typical view
+only, takes 10% on its cell delays. Paths between the two clocks are bounded
+by a maximum delay of one core_clk period (909 ps), without clock latency and
+with no hold check, because the handshake's synchronizers absorb any phase.
+Each reset input is bounded the same way to one period of its own clock.
+Timing is signed off at SS with OCV, and hold also at FF and TT. Every
+exception in the SDC carries a written reason.
+
+Hand-off views
+==============
+
+make views builds every view of both levels from the final databases of the
+flow and the committed files into build/views, and checks them (README,
+section Views). The folder holds a manifest (manifest.tsv) that names each
+file, the run and commit it comes from, how it was made and its sha256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File (LEVEL is dmu_tile or dmu_top)
+     - Contents
+   * - LEVEL.gds
+     - the final GDS of the flow. The top's contains the full layout of
+       dmu_tile, placed eight times. fakeram_256x64 is an empty cell in both,
+       because the kit has only a LEF for it, so the chip's GDS merge must
+       supply the memory's layout.
+   * - LEVEL.lef
+     - the abstract: signal pins, supply pins on M5 (tile) or M9 (top), and
+       obstructions. The tile's blocks M1 to M4 whole and M5 apart from its
+       pins and straps; the top's blocks every layer whole.
+   * - LEVEL_slow.lib, _fast.lib, _typical.lib
+     - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
+       25 C), written from the routed database and its SPEF in one session
+       per corner. The tile's models time the SRAM by its typical-only view at
+       every corner, with the 10% derate. The top's models contain the tiles
+       through the tile's models of the same corner.
+   * - LEVEL.v
+     - the logical netlist, without taps, fill and decap. Tie cells stay,
+       because they drive logic.
+   * - LEVEL_physical.v
+     - every instance, with supply connections
+   * - LEVEL.spef
+     - the flow's extraction. The kit has one set of RC rules, so the same
+       file serves every corner. The top's leaves the tiles out; their SPEF is
+       read at each tile instance.
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
+     - the mode's committed SDC as read on the final database with all three
+       corners, written back as plain SDC by OpenSTA. The port budgets refer
+       to one register clock pin near the mean arrival. The written file is
+       read again, and its slacks must equal those of the committed one.
+   * - LEVEL_cells.txt, dmu_top_block_cells.txt, cells/
+     - the approved cell list made from the installed Liberty, and each
+       level's count against it
+
+The tile's LEF, Liberty and GDS are the views that the top's flow and its
+sign-off read, so the top's run is their use. The top's views are read by
+nothing in the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Read by
+   * - dmu_tile LEF
+     - the top's flow from synthesis to the final stage; sign-off of the top
+       (macros, placement, routing)
+   * - dmu_tile Liberty
+     - the top's clock tree and repairs (slow and fast), the top's timing
+       views (each corner), sign-off timing of the top (each corner)
+   * - dmu_tile GDS
+     - the top's final stage, which merges it into the top's GDS; sign-off
+       drc and lvs of the top through that GDS
+   * - dmu_tile netlist and SPEF
+     - flat timing, the scan-shift check and the X check of the top
+   * - SDC
+     - sign-off timing reads the committed constraints of each mode; the
+       written files are checked against them by make views
+   * - dmu_top LEF, Liberty, GDS, SPEF
+     - the chip
+
+The cell counts of the views of tile-route-5 and top-final-1, against the
+approved list made from the installed Liberty. The block's count takes the
+tile of tile-route-5 in all eight tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+     - SLVT share
+     - Unapproved
+   * - dmu_tile
+     - 20,021
+     - 8,050
+     - 9,781
+     - 2,190
+     - 10.9%
+     - 0
+   * - dmu_top, own cells
+     - 44,994
+     - 19,346
+     - 20,159
+     - 5,489
+     - 12.2%
+     - 5 (SDFHx2_ASAP7_75t_SL)
+   * - dmu_top with the tiles
+     - 205,162
+     - 83,746
+     - 98,407
+     - 23,009
+     - 11.2%
+     - 5
+
+The SLVT share may be at most 25% and no cell may be unapproved, so the top's
+count fails. The logical netlists leave out 1,271 taps, 19,194 fill and
+25,503 decap cells of the tile, and 11,676 taps, 31,603 fill and 167,422
+decap cells of the top.
 
 Software bring-up
 =================
@@ -249,11 +457,72 @@ reads STATUS and LINK_STEP before the source sends. The source must send
 nothing below the start value that these give, as set out in the interface
 specification's section Sources enabled while running.
 
-What is estimated
-=================
+Known weaknesses and open items
+===============================
 
 The SRAM has a typical-only Liberty view, which is derated by 10% at every
 corner. Its read data is taken as 240 ps after the clock. Each SRAM counts
 3 mW at full rate for power and IR drop. Figures that rest on these, on the
-tiles' abstracts in the top's timing or on the bump model above are estimates
-and are marked so in the run records.
+tiles' abstracts in the top's timing or on the bump model above are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - the top's tile
+     - top-final-1 contains the tile of signoff-tile-3, not the rebuilt tile
+       of tile-route-5, so its GDS fails the views check that the tile inside
+       it equals the delivered tile. The views must be built again once the
+       top is routed against the final tile.
+   * - SRAM layout
+     - fakeram_256x64 is an empty cell in both GDS (no layout in the kit)
+   * - top abstract
+     - the LEF obstructs M9 over the whole die, its supply pins included, so
+       the supply straps can be reached only from above (the bumps)
+   * - core_clk insertion delay
+     - the top's SS view states a least delay (674.3 ps) above its greatest
+       (630.8 ps); the cause has not been read
+   * - dmu_tile: electrical, port_buffers
+     - scan_in[2] has no port buffer (signoff-tile-4); the flow buffers it
+       since commit 1645a0c, and the tile has not been routed again
+   * - dmu_tile: ir, VDD
+     - 0.640% against 0.5% at the clock tree's delay buffers beside the east
+       SRAM stack (signoff-tile-4); no fix tried yet
+   * - dmu_tile: clocks, port_skew
+     - the last flop of scan chain 1 is clocked 71.5 ps early against a limit
+       of 45.5 ps (signoff-tile-4); the cause has not been found
+   * - dmu_top: routing, lvs, drc
+     - the detailed route of top-route-3 was stopped after two passes with
+       7,710 router markers, which give 577 LVS shorts, 7,204 rule markers and
+       most of the 2,638 DRC markers (signoff-top-1); the hub's M2 and M3 load
+       has to come down before more passes
+   * - dmu_top: slack
+     - setup -297.8 ps at SS on the port inputs into the hub's port stages,
+       hold -27.7 ps at FF (signoff-top-1)
+   * - dmu_top: clocks
+     - port-register skew 68.5 ps at SS against 45.5 ps, and clock slew up
+       to 204.1 ps on link_merge registers in a channel (signoff-top-1)
+   * - dmu_top: electrical, slew
+     - 176 pins over 0.32 ns at SS (signoff-top-1)
+   * - dmu_top: ir
+     - 2.547% VDD and 3.011% VSS against 2.5% inside the two middle tiles of
+       the south row (signoff-top-1); no stronger top grid has been tried
+   * - dmu_top: gatesim
+     - a tile assertion fires in cycle 0 from a random start, where the top's
+       simulation runs the tiles as RTL (signoff-top-1); the fix needs an RTL
+       change under the freeze
+   * - dmu_top: levels
+     - the tile's own run does not pass (signoff-tile-3 and signoff-tile-4)
+   * - flat timing
+     - fails in all four sessions (flat-timing-1), and reads 209 to 429 ps
+       of skew across the tile boundaries that the worst path does not show
+   * - tile utilization
+     - 52% against the specification's 53% (tile-route-5)
+   * - unapproved cells at the top
+     - five SDFHx2_ASAP7_75t_SL flops in top-final-1; the flow swaps them
+       back since commit 5a67e80, with no routed top built since
+
+signoff/pending holds each open row with its full reason, and the section
+Known weaknesses of the checks describes those of the design and its checks.
