@@ -10,7 +10,8 @@ scan_newest = $$(ls -t $(foreach stage,$(SCAN_STAGES),$(1)/$(stage).odb) 2>/dev/
 scan_database = db=$(call scan_newest,$(1)); \
   if [ -z "$$db" ]; then echo "FAIL no placed or routed database under $(1)"; exit 1; fi
 
-SCAN_SHIFT := python3 scripts/scan_shift.py --model tests/scan/fakeram_256x64.v --hold scan_en=1 --hold test_mode=1
+SCAN_THREADS ?= 2
+SCAN_SHIFT = python3 scripts/scan_shift.py --threads $(SCAN_THREADS) --model tests/scan/fakeram_256x64.v --hold scan_en=1 --hold test_mode=1
 SCAN_TILE_ARGS := --top dmu_tile --chains $(SCAN_TILE_RECORD) --clock core_clk --hold core_rst_n=1
 SCAN_TOP_ARGS := --top dmu_top --chains $(SCAN_TOP_RESULTS)/scan_chains_core.json \
   --chains $(SCAN_TOP_RESULTS)/scan_chains_ahb.json --pass-through scan_in:scan_out \

@@ -336,11 +336,11 @@ def run(command, log, cwd=None, timeout=None):
         sys.exit(f"{tail}\nFAIL {os.path.basename(command[0])} returned {result.returncode} (see {log})")
 
 
-def write_netlist(database, netlist, work):
+def write_netlist(database, netlist, work, threads):
     stem = os.path.join(work, "write_" + os.path.splitext(os.path.basename(netlist))[0])
     with open(stem + ".tcl", "w") as handle:
         handle.write(f"read_db {{{os.path.abspath(database)}}}\nwrite_verilog {{{os.path.abspath(netlist)}}}\n")
-    run(["openroad", "-exit", "-no_init", "-threads", "2", stem + ".tcl"], stem + ".log")
+    run(["openroad", "-exit", "-no_init", "-threads", str(threads), stem + ".tcl"], stem + ".log")
     print(f"{netlist} written from {database}")
 
 
@@ -633,7 +633,7 @@ int main(int argc, char** argv) {{
         handle.write(main)
 
 
-def simulate(sources, work, timeout):
+def simulate(sources, work, timeout, threads):
     sources = [os.path.abspath(source) for source in sources]
     trace = os.path.join(work, "observed.txt")
     if os.path.exists(trace):
@@ -641,7 +641,7 @@ def simulate(sources, work, timeout):
     build = os.path.abspath(os.path.join(work, "obj"))
     shutil.rmtree(build, ignore_errors=True)
     command = ["verilator", "--cc", "--exe", "--build", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "scan_tb", "-j", "2", "--x-initial", "unique", "-fno-dfg",
+               "--top-module", "scan_tb", "-j", str(threads), "--x-initial", "unique", "-fno-dfg",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--Mdir", build, "-o", "scan_sim"] + sources + [os.path.abspath(os.path.join(work, "scan_main.cpp"))]
     run(command, os.path.join(work, "build.log"), timeout=timeout)
@@ -702,6 +702,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.work, exist_ok=True)
@@ -710,7 +711,7 @@ def main():
     if args.db:
         if not os.path.exists(args.db):
             sys.exit(f"FAIL database {args.db} is missing")
-        write_netlist(args.db, args.netlist, args.work)
+        write_netlist(args.db, args.netlist, args.work, args.threads)
     for path in [args.netlist] + args.chains + args.model:
         if not os.path.exists(path):
             sys.exit(f"FAIL {path} is missing")
@@ -741,7 +742,7 @@ def main():
                 sys.exit(f"FAIL netlist {source} of {cell} is missing")
             if source.endswith(".odb"):
                 source = os.path.join(args.work, f"{cell}.v")
-                write_netlist(given[0], source, args.work)
+                write_netlist(given[0], source, args.work, args.threads)
             block_modules += list(parse_verilog(source).values())
             block_sources.append(source)
         else:
@@ -828,7 +829,7 @@ def main():
     harness(top, chains, args.clock, holds, cycles, stimulus, args.work)
     sources = [library, shells] + args.model + block_sources + [netlist_path, os.path.join(args.work, "scan_tb.v")]
     simulated = time.time()
-    observed = simulate(sources, args.work, args.timeout)
+    observed = simulate(sources, args.work, args.timeout, args.threads)
     print(f"verilator: built and shifted {cycles} cycles in {time.time() - simulated:.1f} s")
     if len(observed) != cycles:
         failures.append(f"the simulation wrote {len(observed)} of {cycles} cycles")
