@@ -8,7 +8,8 @@ TILE_CTS_BUFFERS := $(BUILD)/cells/cts_buffers.txt
 
 # The platform sets its own list, so the approved one goes on the command line.
 # DFFHQx4 has no scan twin, which leaves DFFHQN for the flops.
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's stage targets depend on their order, so its make runs one job even under make -j.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE_WORK)) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(shell cat $(TILE_DONT_USE)) DFFHQx4_ASAP7_75t_*' \
   CTS_BUF_LIST='$(shell cat $(TILE_CTS_BUFFERS))'

@@ -32,8 +32,9 @@ TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/common/
 TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/approved.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
 
-# DFFHQx4 has no scan twin, so synthesis must not map to it
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# DFFHQx4 has no scan twin, so synthesis must not map to it.
+# ORFS's stage targets depend on their order, so its make runs one job even under make -j.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/dmu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) \
   VERILOG_FILES="$(addprefix $(CURDIR)/,$(TOP_VERILOG))" \
