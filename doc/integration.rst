@@ -64,9 +64,9 @@ on the west and east edges. The table is read from the LEF of top-final-1.
      - y = 110.652 to 184.188
 
 The trace bus passes straight through the block in the neighbours' pin order.
-trace_in[i] and trace_out[i] lie at the same height, so bit i leaves the west
-neighbour and enters the east neighbour on one M4 track with no crossing. The
-pitch is four M4 tracks. If a neighbour's pitch or offset differs, the pins
+trace_in[i] and trace_out[i] lie at the same height, so bit i arrives from the
+west neighbour and leaves for the east neighbour on the same M4 track, with no
+crossing on either side. The pitch is four M4 tracks. If a neighbour's pitch or offset differs, the pins
 move to the neighbour's figures and the bus keeps its order.
 
 The tile's pins are all on its south edge (its pin edge), on M5. Top-row tiles
@@ -190,8 +190,9 @@ Scan
 The block has full scan with clock gating. Chains never mix clocks, so there
 are no lock-up latches. Clock gates are ICG cells whose SE pin is scan_en.
 In shift mode scan_en and test_mode are 1 and both clocks run at 10 ns. The
-lengths are those that the scan-shift check traced through the routed top of
-top-final-1, with the routed tile of tile-route-5 in every tile.
+scan-shift check traced the tile's chains in tile-route-5 and all 36 chains
+of the top in top-final-1, with the tile of signoff-tile-3 in every tile,
+where each tile chain held 1,736 or 1,737 flops.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +205,7 @@ top-final-1, with the routed tile of tile-route-5 in every tile.
    * - [4t+3:4t], t = 0 to 7
      - chains 0 to 3 of tile t
      - core_clk
-     - 1,737, 1,737, 1,737 and 1,736
+     - 1,737, 1,737, 1,737 and 1,736 (tile-route-5)
    * - [34:32]
      - the top's three chains
      - core_clk
@@ -369,7 +370,9 @@ nothing in the project.
    * - View
      - Read by
    * - dmu_tile LEF
-     - the top's flow from synthesis to the final stage; sign-off of the top
+     - the top's flow from synthesis to the final stage, as the equal copy
+       that flow/dmu_top/tile_views.tcl writes with the same script; sign-off
+       of the top, which requires it to be the LEF the layout was made with
        (macros, placement, routing)
    * - dmu_tile Liberty
      - the top's clock tree and repairs (slow and fast), the top's timing
@@ -378,7 +381,9 @@ nothing in the project.
      - the top's final stage, which merges it into the top's GDS; sign-off
        drc and lvs of the top through that GDS
    * - dmu_tile netlist and SPEF
-     - flat timing, the scan-shift check and the X check of the top
+     - the X check of the top (the final netlist); flat timing and the top's
+       scan-shift check write the same netlist from the tile's final
+       database, and flat timing reads the SPEF at each tile
    * - SDC
      - sign-off timing reads the committed constraints of each mode; the
        written files are checked against them by make views
@@ -525,4 +530,4 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
        back since commit 5a67e80, with no routed top built since
 
 signoff/pending holds each open row with its full reason, and the section
-Known weaknesses of the checks describes those of the design and its checks.
+Known weaknesses of Checks describes those of the design and its checks.

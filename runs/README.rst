@@ -360,6 +360,16 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 1d4d2a1, on top-final-1
+   * - views-1
+     - both
+     - make views-write on tile-route-5 and top-final-1; views-check FAIL (the top's tile, the top's 5 unapproved flops)
+     - -357.1 (top, func, flow SPEF)
+     - \-
+     - -29.1 (top, FF)
+     - \-
+     - \-
+     - \-
+     - 3c55e7d (views of 0c4b668)
    * - bench-1
      - dmu_top
      - signoff lock, design, bench
@@ -399,3 +409,4 @@ The records below give the cause and fix of each.
    top_route_3
    bench_cell_models
    mutants_1
+   views_1

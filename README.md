@@ -61,6 +61,11 @@ Flat timing has run on the routed levels and fails (setup -461.3 ps, hold -104.4
 scan-shift check passes through all 36 chains of the routed top, and the routed-layout check
 passes.
 
+The hand-off views of both levels were written from tile-route-5 and top-final-1 (views-1). Their
+check fails on two points: the top's GDS holds the tile of signoff-tile-3 rather than the delivered
+one, and the top has 5 unapproved flops. The X check passes on the final netlists of both levels
+(the top with the routed tile's netlist in every tile).
+
 Die and tile outlines from the 53% tile utilization and the floorplan: the die is 592.056 x
 294.840 um (174,562 um2, 2.008:1), a tile 137.16 x 97.20 um (13,332 um2), with 11.016 um channels
 (routed-checks on top-final-1).
