@@ -2,14 +2,14 @@
 Checks
 ======
 
-Four checks of the project stand beside sign-off. The scan-shift check
+Five checks of the project stand beside sign-off. The scan-shift check
 simulates the scan chains of a laid-out netlist, since sign-off does not trace
 chains. The X check simulates the RTL and the final netlists from an unknown
 state and requires every control output to be known once reset has been
 applied. Flat
 timing times dmu_top with the tile's netlist in every tile, which sign-off
 leaves out, and the routed-layout check measures the tile's utilization, the
-channels and the outline.
+channels and the outline. The views check reads the hand-off views.
 
 Scan shift
 ==========
@@ -241,6 +241,29 @@ area, without fill and decap, which is the figure report_design_area gives.
 The target routed-checks-bad narrows the utilization band to 0.1 points and
 the channel limit to 10 um, and must fail on both. The check leaves out the
 gaps between rows, which hold the spine, and the edge margins.
+
+Views
+=====
+
+The target views-check reads the folder that views-write fills (build/views).
+Every file of the manifest must exist with its sha256, and every file in the
+folder must be listed. The top cell of each GDS must be the level's own, and
+the only cells without layout may be fakeram_256x64's. The top's GDS must
+place dmu_tile eight times, and its dmu_tile cell must equal the delivered
+tile's GDS, compared by a digest of the cell's own shapes and instances. Each
+LEF must name the level, have a pin with a shape for every port of the
+logical netlist and no other signal pin, have VDD and VSS on the level's
+supply layer alone (M5 for the tile, M9 for the top), obstruct every layer up
+to the level's top routing layer (M5, M7) and have the GDS cell's size. Each
+cell count must end in PASS.
+
+views-write itself fails when the SDC of a mode, read back in a fresh
+session, gives other slacks than the committed SDC at any corner. The target
+views-check-bad runs the manifest check on tests/cases/views_bad, with a
+wrong checksum, a missing file and an unlisted one, and the LEF check on a LEF
+with a port missing, VSS on M4 and M5 open, and must see all six failures.
+The check leaves out the Liberty views (their corner and SRAM derate are
+stated in the manifest), the SPEF and the physical netlist.
 
 Mutation survivors
 ==================

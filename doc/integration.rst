@@ -226,7 +226,8 @@ registers, and each budget is the part of the cycle the chip may take outside
 the block (the maximum delay, with a minimum of 0). The figures are those of
 constraints/dmu_top_ports.tcl. Sign-off holds them at least as large as
 signoff/dmu_top.limits.toml and signoff/dmu_top.ports.toml require, in both
-modes.
+modes. In the first column the inputs come before the semicolon and the
+outputs after it.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +335,7 @@ file, the run and commit it comes from, how it was made and its sha256.
    * - LEVEL.lef
      - the abstract: signal pins, supply pins on M5 (tile) or M9 (top), and
        obstructions. The tile's blocks M1 to M4 whole and M5 apart from its
-       pins and straps; the top's blocks every layer whole.
+       pins and straps. The top's blocks every layer whole.
    * - LEVEL_slow.lib, _fast.lib, _typical.lib
      - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
        25 C), written from the routed database and its SPEF in one session
@@ -348,8 +349,8 @@ file, the run and commit it comes from, how it was made and its sha256.
      - every instance, with supply connections
    * - LEVEL.spef
      - the flow's extraction. The kit has one set of RC rules, so the same
-       file serves every corner. The top's leaves the tiles out; their SPEF is
-       read at each tile instance.
+       file serves every corner. The top's leaves the tiles out, and their SPEF
+       is read at each tile instance.
    * - LEVEL_func.sdc, LEVEL_shift.sdc
      - the mode's committed SDC as read on the final database with all three
        corners, written back as plain SDC by OpenSTA. The port budgets refer
@@ -371,22 +372,22 @@ nothing in the project.
      - Read by
    * - dmu_tile LEF
      - the top's flow from synthesis to the final stage, as the equal copy
-       that flow/dmu_top/tile_views.tcl writes with the same script; sign-off
-       of the top, which requires it to be the LEF the layout was made with
-       (macros, placement, routing)
+       that flow/dmu_top/tile_views.tcl writes with the same script, and
+       sign-off of the top, which requires it to be the LEF the layout was
+       made with (macros, placement, routing)
    * - dmu_tile Liberty
      - the top's clock tree and repairs (slow and fast), the top's timing
        views (each corner), sign-off timing of the top (each corner)
    * - dmu_tile GDS
-     - the top's final stage, which merges it into the top's GDS; sign-off
+     - the top's final stage, which merges it into the top's GDS, and sign-off
        drc and lvs of the top through that GDS
    * - dmu_tile netlist and SPEF
-     - the X check of the top (the final netlist); flat timing and the top's
-       scan-shift check write the same netlist from the tile's final
-       database, and flat timing reads the SPEF at each tile
+     - the X check of the top reads the final netlist. Flat timing and the
+       top's scan-shift check write the same netlist from the tile's final
+       database, and flat timing reads the SPEF at each tile.
    * - SDC
-     - sign-off timing reads the committed constraints of each mode; the
-       written files are checked against them by make views
+     - sign-off timing reads the committed constraints of each mode, and make
+       views checks the written files against them
    * - dmu_top LEF, Liberty, GDS, SPEF
      - the chip
 
@@ -488,21 +489,21 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
        the supply straps can be reached only from above (the bumps)
    * - core_clk insertion delay
      - the top's SS view states a least delay (674.3 ps) above its greatest
-       (630.8 ps); the cause has not been read
+       (630.8 ps). The cause has not been read.
    * - dmu_tile: electrical, port_buffers
-     - scan_in[2] has no port buffer (signoff-tile-4); the flow buffers it
+     - scan_in[2] has no port buffer (signoff-tile-4). The flow buffers it
        since commit 1645a0c, and the tile has not been routed again
    * - dmu_tile: ir, VDD
      - 0.640% against 0.5% at the clock tree's delay buffers beside the east
-       SRAM stack (signoff-tile-4); no fix tried yet
+       SRAM stack (signoff-tile-4). No fix has been tried yet.
    * - dmu_tile: clocks, port_skew
      - the last flop of scan chain 1 is clocked 71.5 ps early against a limit
-       of 45.5 ps (signoff-tile-4); the cause has not been found
+       of 45.5 ps (signoff-tile-4). The cause has not been found.
    * - dmu_top: routing, lvs, drc
      - the detailed route of top-route-3 was stopped after two passes with
        7,710 router markers, which give 577 LVS shorts, 7,204 rule markers and
-       most of the 2,638 DRC markers (signoff-top-1); the hub's M2 and M3 load
-       has to come down before more passes
+       most of the 2,638 DRC markers (signoff-top-1). The hub's M2 and M3 load
+       has to come down before more passes.
    * - dmu_top: slack
      - setup -297.8 ps at SS on the port inputs into the hub's port stages,
        hold -27.7 ps at FF (signoff-top-1)
@@ -513,11 +514,11 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
      - 176 pins over 0.32 ns at SS (signoff-top-1)
    * - dmu_top: ir
      - 2.547% VDD and 3.011% VSS against 2.5% inside the two middle tiles of
-       the south row (signoff-top-1); no stronger top grid has been tried
+       the south row (signoff-top-1). No stronger top grid has been tried.
    * - dmu_top: gatesim
      - a tile assertion fires in cycle 0 from a random start, where the top's
-       simulation runs the tiles as RTL (signoff-top-1); the fix needs an RTL
-       change under the freeze
+       simulation runs the tiles as RTL (signoff-top-1). The fix needs an RTL
+       change under the freeze.
    * - dmu_top: levels
      - the tile's own run does not pass (signoff-tile-3 and signoff-tile-4)
    * - flat timing
@@ -526,8 +527,8 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
    * - tile utilization
      - 52% against the specification's 53% (tile-route-5)
    * - unapproved cells at the top
-     - five SDFHx2_ASAP7_75t_SL flops in top-final-1; the flow swaps them
-       back since commit 5a67e80, with no routed top built since
+     - five SDFHx2_ASAP7_75t_SL flops in top-final-1. The flow swaps them
+       back since commit 5a67e80, and no routed top has been built since.
 
 signoff/pending holds each open row with its full reason, and the section
 Known weaknesses of Checks describes those of the design and its checks.

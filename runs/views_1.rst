@@ -129,7 +129,7 @@ with -j 2 (top 15.3 min, tile 5.3 min). The flow lane has 2 threads: its short c
 tile's synthesis (1.6 min), then floorplan (1.8 min) and global placement (6.2 min) and their
 checks (0.7 min). Placement (4.4 min) and the tile's early sign-off then run side by side on one
 thread each, and so do the scan-shift checks and the top's synthesis and early sign-off (6.1 min).
-The lanes ended 10 s apart. Every check ran and passed as before; no step was dropped or changed.
+The lanes ended 10 s apart. Every check ran and passed as before, and no step was dropped or changed.
 
 .. list-table::
    :header-rows: 1
@@ -142,13 +142,13 @@ The lanes ended 10 s apart. Every check ran and passed as before; no step was dr
      - Total
    * - before
      - fa66dba
-     - THREADS=4, SIGNOFF_CORES=4; the top's synthesis on 8
+     - THREADS=4, SIGNOFF_CORES=4, the top's synthesis on 8
      - 12.1 min
      - 21.0 min, after the function checks
      - 33 min 27 s
    * - after
      - 43ddedf
-     - THREADS=4, SIGNOFF_CORES=4; 2 for each lane, 1 for each side step
+     - THREADS=4, SIGNOFF_CORES=4, 2 for each lane and 1 for each side step
      - 20.7 min
      - 20.9 min, beside the function checks
      - 20 min 52 s
