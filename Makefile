@@ -10,4 +10,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: test model cells synth place route final abstract signoff"
+	@echo "targets: test model cells synth place route final abstract signoff views"

@@ -369,7 +369,7 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - \-
-     - 3c55e7d (views of 0c4b668)
+     - 5c0818d
    * - bench-1
      - dmu_top
      - signoff lock, design, bench

@@ -11,7 +11,8 @@ flow stage ran. The databases are not the final ones, and the target will run ag
     make views-check
     make views-check-bad
 
-views-write took 12 min 17 s on 2 threads, most of it in the eight OpenSTA sessions that write
+The manifest was written at commit 5c0818d. views-write took 11 min 33 s on 2 threads (12 min 17 s
+in a first pass with the same scripts before they were committed), most of it in the eight OpenSTA sessions that write
 each mode's SDC and read it back (about 1.5 min a session for the tile and 2 min for the top). Every
 written SDC timed exactly as the committed one at all three corners. The slacks are those of the
 flow's SPEF with the tile's views of tile-route-5 inside the top, not sign-off's:
