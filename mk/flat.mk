@@ -7,7 +7,7 @@ FLAT_TILE_SPEF ?= $(FLAT_TILE_RESULTS)/6_final.spef
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
 FLAT_ESTIMATE ?=
 FLAT_CORE_PERIOD ?=
-FLAT_THREADS := 4
+FLAT_THREADS ?= 2
 FLAT_LIBS = $$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/dmu_tile/config.mk \
   WORK_HOME=$(CURDIR)/$(FLAT_WORK)/orfs print-$$(echo $(1) | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')
 
@@ -39,7 +39,7 @@ flat-timing: flat-netlists
 	@failed=0; for corner in slow fast; do for mode in func shift; do \
 	  log=$(FLAT_WORK)/$${corner}_$${mode}.log; \
 	  $(call flat_session,$$corner,$$mode,$$log); status=$$?; \
-	  grep -E '^(FAIL|FLAT TIMING|setup WNS|hold WNS|parasitics|tile |[^ ]+\.tile )' $$log; \
+	  grep -E '^(FAIL|FLAT TIMING|setup WNS|hold WNS|parasitics|port budgets|top registers|tile |[^ ]+\.tile )' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -qE '^FLAT TIMING (PASS|ESTIMATE) ' $$log; then failed=1; fi; \
 	done; done; \
 	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, logs in $(FLAT_WORK)"; exit 1; fi; \

@@ -84,9 +84,36 @@ if {[llength $unlinked]} {
 }
 
 # constraints
-# Set before the SDC, so the port budgets are taken at the mean arrival of the propagated tree.
+# The SDC places its port budgets at the register nearest the mean clock arrival. The tiles' registers
+# must not count, because the top's own flow and sign-off see the tiles through their views: with them the
+# reference moved into a tile and every port budget 104 ps later. Their clock roots are cut while it is read.
+set tile_clock_roots {}
+foreach tile $tiles {
+    set roots {}
+    set net [string map {[ \\[ ] \\]} [get_full_name $tile]]/core_clk
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend roots $pin
+        }
+    }
+    if {![llength $roots]} {
+        puts "FAIL link: no clock load inside [get_full_name $tile]"
+        exit 1
+    }
+    lappend tile_clock_roots {*}$roots
+}
+set_disable_timing $tile_clock_roots
 set ::clock_tree_built 1
 read_sdc $constraints
+unset_disable_timing $tile_clock_roots
+foreach reference [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $reference ,] clock pin
+    if {[string match "tile\\\[*" $pin]} {
+        puts "FAIL constraints: the $clock port budgets are taken at $pin inside a tile"
+        exit 1
+    }
+    puts "port budgets of $clock at $pin"
+}
 # A shorter core_clk period stands in for a broken layout in the check's own failure test.
 if {[info exists ::env(FLAT_CORE_PERIOD)] && $::env(FLAT_CORE_PERIOD) ne ""} {
     create_clock -name core_clk -period $::env(FLAT_CORE_PERIOD) [get_ports core_clk]
@@ -130,10 +157,46 @@ if {$hold_wns < 0} {
     fail "hold" "WNS [ps $hold_wns] ps"
 }
 
+# register clock arrivals
+# Skew is read without OCV, as the mean of the early and the late arrival at each register's clock pin.
+# The tile figure is the mean over a tile's registers less the mean over the top's, the balance that the
+# top's tree is built to.
+array set latency {}
+set top_latencies {}
+set unclocked 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set instance [get_cells -of_objects $pin]
+    set cell [get_property $instance ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+    # a register that the mode's constants cut off from core_clk has no arrival
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+        incr unclocked
+        continue
+    }
+    set value [expr {($late + $early) / 2.0}]
+    set name [get_full_name $instance]
+    set latency($name) $value
+    if {![regexp {^tile\[\d+\]\.tile/} $name]} {
+        lappend top_latencies $value
+    }
+}
+if {![llength $top_latencies]} {
+    fail "clocks" "no top register is clocked by core_clk"
+    set top_mean 0.0
+} else {
+    set top_mean [expr {[tcl::mathop::+ {*}$top_latencies] / [llength $top_latencies]}]
+    puts [format "top registers: %d, mean clock arrival %.1f ps; %d registers without a core_clk arrival" \
+              [llength $top_latencies] $top_mean $unclocked]
+}
+
 # tile boundaries
-# The skew of a crossing is read on the worst path into each endpoint, from a register and not a port.
+# Every endpoint reached through a tile's pins is read on its worst path, at both sides. Skew counts
+# register pairs only: a clock gate's enable check is timed at the gate, ahead of its own subtree.
+# A hold buffer is an instance that repair_timing named hold<N>, in the top or in a tile.
 set boundary {}
-puts [format "%-14s %12s %12s %10s %10s" tile "setup ps" "hold ps" endpoints "skew ps"]
+puts [format "%-14s %9s %9s %9s %9s %9s %9s %9s" tile "setup ps" "hold ps" endpoints "balance" "skew ps" "over" "padded"]
 foreach tile $tiles {
     set name [get_full_name $tile]
     set pins {}
@@ -143,11 +206,20 @@ foreach tile $tiles {
         }
     }
     lappend boundary {*}$pins
+    set tile_latencies {}
+    foreach instance [array names latency "[string map {[ \\[ ] \\]} $name]/*"] {
+        lappend tile_latencies $latency($instance)
+    }
+    set balance [expr {[llength $tile_latencies] ? [tcl::mathop::+ {*}$tile_latencies] / [llength $tile_latencies] - $top_mean : 0.0}]
     set worst(max) ""
     set worst(min) ""
     set skew 0.0
     set skew_path ""
+    set over 0
+    set padded 0
+    set hold_paths 0
     set endpoints 0
+    array unset paired
     foreach side {max min} {
         foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1000000 \
                          -endpoint_path_count 1 -sort_by_slack] {
@@ -157,23 +229,55 @@ foreach tile $tiles {
             if {$worst($side) eq "" || $slack < $worst($side)} {
                 set worst($side) $slack
             }
+            set path_pins [[$end path] pins]
+            if {$side eq "min"} {
+                set top_hold 0
+                set tile_hold 0
+                foreach pin $path_pins {
+                    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+                    set instance [get_full_name [get_cells -of_objects $pin]]
+                    if {![regexp {(^|/)hold\d+$} $instance]} continue
+                    if {[string first "$name/" $instance] == 0} {
+                        incr tile_hold
+                    } else {
+                        incr top_hold
+                    }
+                }
+                incr hold_paths
+                if {$top_hold && $tile_hold} {
+                    incr padded
+                }
+            }
             set start [[[$end path] start_path] pin]
-            if {[[$start instance] liberty_cell] eq "NULL"} continue
-            set value [sta::time_sta_ui [$end clk_skew]]
+            if {[$end is_gated_clock] || [$start is_top_level_port] || [[$end pin] is_top_level_port]} continue
+            set launch [get_full_name [get_cells -of_objects $start]]
+            set capture [get_full_name [get_cells -of_objects [$end pin]]]
+            if {![info exists latency($launch)] || ![info exists latency($capture)] || [info exists paired($launch,$capture)]} continue
+            set paired($launch,$capture) 1
+            set value [expr {$latency($capture) - $latency($launch)}]
+            if {abs($value) > $skew_limit} {
+                incr over
+            }
             if {abs($value) > abs($skew)} {
                 set skew $value
-                set skew_path "[get_full_name $start] to [get_full_name [$end pin]] ($side)"
+                set skew_path "$launch to $capture"
             }
         }
     }
     set setup [expr {$worst(max) eq "" ? "-" : [ps $worst(max)]}]
     set hold [expr {$worst(min) eq "" ? "-" : [ps $worst(min)]}]
-    puts [format "%-14s %12s %12s %10d %10.1f" $name $setup $hold $endpoints $skew]
+    puts [format "%-14s %9s %9s %9d %9.1f %9.1f %9d %9s" $name $setup $hold $endpoints $balance $skew $over "$padded/$hold_paths"]
     if {!$endpoints} {
         fail "boundary $name" "no constrained path crosses it"
     }
-    if {abs($skew) > $skew_limit} {
-        fail "skew $name" [format "%.1f ps over the %.0f ps limit, %s" $skew $skew_limit $skew_path]
+    if {!$hold_paths} {
+        fail "boundary $name" "no hold path crosses it"
+    }
+    if {![array size paired]} {
+        fail "skew $name" "no register pair crosses it"
+    } elseif {abs($skew) > $skew_limit} {
+        fail "skew $name" [format "%.1f ps over the %.0f ps limit, %s, %d register pairs over, tile registers %.1f ps after the top's" \
+                               $skew $skew_limit $skew_path $over $balance]
     }
 }
 
