@@ -32,3 +32,19 @@ check-cells-bad: $(APPROVED_FILE)
 count-cells: $(APPROVED_FILE)
 	@test -n "$(NETLIST)" || { echo "count-cells: give NETLIST=path"; exit 1; }
 	$(CELL_COUNT) $(NETLIST) $(if $(TOP),--top $(TOP)) $(addprefix --macro ,$(MACROS))
+
+# repair_timing against the dont-use list on a ring of four flops, all LVT, and with one flop already
+# on an SLVT master that the list excludes
+VT_CASE := tests/cases/vt_swap_dont_use
+vt_case_libs = $$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/dmu_tile/config.mk \
+  WORK_HOME=$(CURDIR)/$(CELL_DIR)/orfs print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
+
+.PHONY: vt-swap-case
+vt-swap-case: $(DONT_USE_FILE)
+	@mkdir -p $(CELL_DIR)/vt_swap; for netlist in vt_ring vt_ring_seeded; do \
+	  log=$(CELL_DIR)/vt_swap/$$netlist.log; \
+	  NETLIST=$$netlist.v PERIOD=200 SLOW_LIBS="$(call vt_case_libs,SLOW)" FAST_LIBS="$(call vt_case_libs,FAST)" \
+	    DONT_USE_CELLS="$(CELL_DONT_USE) DFFHQx4_ASAP7_75t_*" \
+	    openroad -exit -no_init -threads 1 $(VT_CASE)/vt_ring.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
+	  echo "$$netlist: $$(grep '^master SDFH' $$log | sed 's/^master //' | tr '\n' ' ')"; \
+	done
