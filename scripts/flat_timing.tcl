@@ -163,16 +163,15 @@ if {$hold_wns < 0} {
 # top's tree is built to.
 array set latency {}
 set top_latencies {}
-set unclocked 0
+set unclocked {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
     set instance [get_cells -of_objects $pin]
     set cell [get_property $instance ref_name]
     if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
-    # a register that the mode's constants cut off from core_clk has no arrival
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
-        incr unclocked
+        lappend unclocked [get_full_name $pin]
         continue
     }
     set value [expr {($late + $early) / 2.0}]
@@ -182,13 +181,17 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         lappend top_latencies $value
     }
 }
+# In shift mode, with SE held high by scan_en, OpenSTA passes only the falling edge through the kit's
+# clock gates, whose GCLK arcs carry when conditions, and the registers behind them get no rising edge.
+if {[llength $unclocked]} {
+    fail "clocks" "[llength $unclocked] core_clk registers get no rising clock edge, first [lrange $unclocked 0 2]"
+}
 if {![llength $top_latencies]} {
     fail "clocks" "no top register is clocked by core_clk"
     set top_mean 0.0
 } else {
     set top_mean [expr {[tcl::mathop::+ {*}$top_latencies] / [llength $top_latencies]}]
-    puts [format "top registers: %d, mean clock arrival %.1f ps; %d registers without a core_clk arrival" \
-              [llength $top_latencies] $top_mean $unclocked]
+    puts [format "top registers: %d, mean clock arrival %.1f ps" [llength $top_latencies] $top_mean]
 }
 
 # tile boundaries
