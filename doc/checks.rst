@@ -138,23 +138,40 @@ SLVT, with the SRAM's view), links dmu_top with the tile's netlist in all
 eight tiles and reads the top's SDC of one mode. The top's SPEF is read whole
 and the tile's SPEF once for each tile, under the tile's instance path. Clocks
 are propagated. The target flat-timing runs one session for each corner (slow,
-fast) and mode (func, shift).
+fast) and mode (func, shift) on FLAT_THREADS threads (2 unless given).
+
+The SDC places its port budgets at the register whose clock arrives nearest
+the mean of the design's registers. In a flat netlist the tiles' 55,576
+registers would move that reference into a tile, 104 ps later than the
+top's own mean, and every port path would lose that much against the top's
+flow and sign-off, which see the tiles through their views. The tiles' clock
+roots are therefore disabled while the SDC is read, and the log names the
+register that each clock's budgets are taken at. A reference inside a tile
+fails the session.
+
+Skew is read without OCV. The latency of a register is the mean of its early
+and late clock arrival. For every endpoint reached through a tile's pins, the
+worst setup and the worst hold path are read, and a path between two
+registers gives the capture latency less the launch latency. Paths from or to
+ports and the enable checks of clock gates are left out, because a gate sits
+ahead of its own subtree by design. Each tile's line also gives the balance,
+which is the mean latency of the tile's registers less that of the top's,
+the figure the top's tree is built to, and the number of crossing hold paths
+that hold buffers pad on both sides of the boundary (instances that
+repair_timing named hold<N>, in the top and in the tile).
 
 A session fails on any of the following:
 
 * a missing netlist, SPEF, SDC or Liberty file,
-* a cell that does not link,
+* a cell that does not link, or a tile without a clock load,
+* a core_clk register that gets no rising clock edge,
 * SPEF on fewer than 95% of the drivers,
+* a port budget taken at a register inside a tile,
 * negative setup or hold slack anywhere in the design,
-* a tile boundary that no constrained path crosses,
-* a skew over 50 ps between the registers of a path that crosses a tile
+* a tile boundary that no constrained path or no hold path crosses, or
+  across which no register pair is read,
+* a skew over 50 ps between the two registers of a path that crosses a tile
   boundary.
-
-Each session also reports setup and hold WNS and TNS, the worst slack through
-each tile's pins, and the worst crossing paths with both clock paths
-expanded. The skew is the clock skew that OpenSTA gives for the worst path into each
-endpoint reached through a tile's pins, so other launch registers of the same
-endpoint are not measured. Paths from ports are left out of the skew.
 
 With FLAT_ESTIMATE=1 no SPEF is read and wires have no load. Such a run
 applies the same rules but ends in ESTIMATE, never in PASS. The target
@@ -175,11 +192,49 @@ tile netlist, and setup with core_clk at 200 ps.
      - 1 for a run without parasitics
    * - FLAT_CORE_PERIOD
      - core_clk period in ps in place of the SDC's
+   * - FLAT_THREADS
+     - OpenSTA threads of each session
 
 The check leaves out crosstalk, the SRAM's fast view (the kit has a typical
 one only, derated by the SDC) and every corner other than SS and FF. The fast
 session reads the same single SPEF as the slow one, because the flow extracts
 one corner.
+
+Flat and hierarchical figures
+-----------------------------
+
+The hierarchical reference (hier-ref-1) is the same top netlist and SPEF with
+the tile's Liberty view in place of its netlist, read with the same SDC. On
+top-final-1 (flat-timing-2) the two agree on port paths and on the clock arrival at every
+tile pin. They differ at the tile boundary for two measured reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Flat against hierarchical
+     - Cause
+   * - port paths, slow func
+     - setup -355.2 against -357.1 ps, hold +23.4 against +22.6 ps
+     - budgets taken at another top register near the same mean
+   * - setup into a tile
+     - lower by 28 ps (pin slew under 100 ps) up to 209 ps (over 600 ps)
+     - the view's checks are scalar, taken at no input slew
+   * - hold into a tile
+     - higher by 28 ps at the median at SS, lower by 12.1 ps into tile 1's
+       lane_data[459] at FF (-39.8 against -27.7 ps)
+     - the same at the data pin, and at core_clk the view takes no slew
+       (8.5 ps) and its own pin capacitance (2.7 ps)
+   * - clock inside a tile
+     - registers 216 to 336 ps after the pin, mean 306 ps
+     - the view gives 201 to 332 ps and no mean
+
+The view's checks do not follow the slew at the tile pin, and the view sets
+no slew limit on its inputs, so neither the top's repair nor sign-off sees a
+slow edge into a tile. In top-final-1 lane_data[362] reaches tile 3 with
+913 ps of slew (a BUFx3 drives the pin of three tiles over 60 fF), and the
+tile's input hold buffer then takes 372 ps.
 
 Routed layout
 =============
@@ -268,15 +323,25 @@ The following are known and open:
   stage, which did the same, the GDS lost three M2 segments (sign-off's lvs
   gds/wires). The threshold-voltage stage now writes its swaps into a fresh copy
   of the routed database; the ECO stage has not been changed.
-* The flat timing of top-final-1 (slow corner, function mode) reports a clock
-  skew of 300 to 430 ps on some paths across each tile boundary, from OpenSTA's
-  clk_skew of the worst path into each endpoint. On the worst setup path into
-  tile 3 (-212.2 ps) the launching top register is clocked at 826.7 ps and the
-  capturing tile register at 823.8 ps, so that path is balanced and its loss is
-  in the data path (a BUFx3 driving 59.9 fF to the tile pin, 879 ps of slew
-  into the tile's input hold buffer). The paths behind the large skew figures
-  have not been read, so whether the tree or the check's figure is wrong is
-  open.
+* The flat timing of top-final-1 (flat-timing-2) fails on skew across every
+  tile boundary: the tiles' registers sit 82 to 88 ps (tiles 2, 3, 6 and 7)
+  and 182 to 184 ps (tiles 0, 1, 4 and 5) after the top's at the slow corner,
+  and register pairs reach 252 ps. The tree was balanced to 9.3 ps on
+  placement estimates (top-cts-2) and not again after routing. Its two
+  halves now reach the tile pins at 558 and 655 ps: the routed net from
+  tile_clock_0 has 5.7 kOhm to one branch and 4.0 kOhm to the other, with
+  449 ps of slew at tile_clock_0_0.
+* The tile's timing view takes its setup and hold checks at no input slew and
+  gives its inputs no slew limit, so the hierarchical setup into a tile is
+  up to 288 ps better than flat timing on slow lane wires (tile 3's
+  lane_data[362], +76.0 ps hierarchical, -212.2 ps flat).
+* Both shift sessions fail on clocks. With scan_en holding SE high, OpenSTA
+  passes only the falling edge through the kit's clock gates, whose falling
+  arc from CLK to GCLK carries a when condition, so 58,889 of the 60,696
+  core_clk registers get no rising edge (flat-timing-2, slow shift). The
+  shift figures of flat-timing-1 left those registers out. Sign-off reads a
+  copy of the kit's sequential Liberty without that condition, whereas the
+  flat check reads the kit's own.
 * At the top, sign-off's gatesim simulates the tiles as RTL, and from a random
   start (seed 2) and from all ones the tile's assertion array_slot_free
   (tile_bank_pipe.sv) fires in cycle 0 (signoff-top-1). Its disable iff on the

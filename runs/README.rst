@@ -360,6 +360,26 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 1d4d2a1, on top-final-1
+   * - hier-ref-1
+     - dmu_top
+     - OpenSTA on top-final-1's netlist and SPEF with the tile's Liberty views, the same SDC
+     - -357.1
+     - -89.7
+     - -27.7 (fast, func)
+     - \-
+     - \-
+     - \-
+     - \-, the session of runs/flat_timing_2.rst, on top-final-1
+   * - flat-timing-2
+     - both
+     - make flat-timing with port budgets at the top's registers and skew on register pairs; FAIL
+     - -355.2
+     - -91.5
+     - -39.8 (fast, func)
+     - \-
+     - \-
+     - \-
+     - 5628fdc, on top-final-1
    * - bench-1
      - dmu_top
      - signoff lock, design, bench
@@ -397,5 +417,6 @@ The records below give the cause and fix of each.
    top_route_1
    top_route_2
    top_route_3
+   flat_timing_2
    bench_cell_models
    mutants_1

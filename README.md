@@ -57,7 +57,9 @@ VDD, 3.011% VSS against 2.5%), gatesim (a tile assertion fires in cycle 0 from a
 structure and levels; 19 checks pass, among them bench, coverage, mutants, equivalence, rtl,
 crossings, grid, power (271.7 mW) and the constraint checks. The structure items are now listed
 with reasons from the interface specification, and that check then passes (signoff-top-1b).
-Flat timing has run on the routed levels and fails (setup -461.3 ps, hold -104.4 ps). The
+Flat timing has run on the routed levels and fails (flat-timing-2: setup -355.2 ps, hold -39.8 ps,
+252.8 ps of skew across the tile boundaries). Its port paths now agree with the top's timing through
+the tile views; the rest of the difference is the views' and the clock tree's (runs/flat_timing_2.rst). The
 scan-shift check passes through all 36 chains of the routed top, and the routed-layout check
 passes.
 
@@ -72,9 +74,9 @@ Each figure names its run and the commit of the flow that made it; runs/README.r
 |---|---|---|---|---|
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +48.8 ps, extracted | signoff-tile-4 | 217fc49 |
 | core_clk, tile, hold at FF, TT and SS | slack >= 0 | +3.2 ps at FF, +16.1 ps at TT, +18.4 ps at SS | signoff-tile-4 | 217fc49 |
-| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -297.8 ps, 837 endpoints (port inputs into the hub's port stages); flat with the tile netlists -461.3 ps | signoff-top-1, flat-timing-1 | 1d4d2a1 |
-| core_clk, top, hold | slack >= 0 | -27.7 ps at FF, 59 endpoints (hub to tile inputs); flat -104.4 ps | signoff-top-1, flat-timing-1 | 1d4d2a1 |
-| skew across a tile boundary | within 50 ps | 9.3 ps by the tree against the tile views (top-cts-2); the flat check reads 209 to 429 ps, not yet explained, while the worst setup path into tile 3 is balanced to 2.9 ps | top-cts-2, flat-timing-1 | 005fa1f, 1d4d2a1 |
+| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -297.8 ps, 837 endpoints (port inputs into the hub's port stages); flat with the tile netlists -355.2 ps, through the views -357.1 ps with the same SPEF | signoff-top-1, flat-timing-2, hier-ref-1 | 1d4d2a1 |
+| core_clk, top, hold | slack >= 0 | -27.7 ps at FF, 59 endpoints (hub to tile inputs); flat -39.8 ps on the same path into tile 1 | signoff-top-1, flat-timing-2 | 1d4d2a1 |
+| skew across a tile boundary | within 50 ps | 9.3 ps by the tree on placement estimates (top-cts-2); routed, the tiles' registers sit 82 to 184 ps after the top's at SS and register pairs reach 252.8 ps, in flat timing and through the views alike | top-cts-2, flat-timing-2 | 005fa1f, 1d4d2a1 |
 | port-register clock skew (sign-off clocks) | 45.5 ps | tile 71.5 ps (1 flop, fails); top 68.5 ps (fails) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-top-1 bench | 1d4d2a1 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-top-1 bench | 1d4d2a1 |
@@ -84,7 +86,7 @@ Each figure names its run and the commit of the flow that made it; runs/README.r
 | DRC and LVS | clean | tile clean in both; top 2,638 DRC markers in 19 rules (360 of 1,800 windows), 577 LVS shorts, 7,204 routing-rule markers | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
 | slew | at most 0.32 ns | tile 0.284 ns; top 176 pins over at SS (worst 0.449 ns) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains and through all 36 chains of the routed top | scan-shift-tile on tile-route-5, scan-shift-top-full on top-final-1 | 217fc49, 1d4d2a1 |
-| approved cells only | 0 unapproved | tile 0; top 5 SDFHx2_ASAP7_75t_SL from repair (the flow now swaps them back, commit 5a67e80) | cell count, tile-route-5, top-final-1 | 217fc49, 1d4d2a1 |
+| approved cells only | 0 unapproved | tile 0; top 5 SDFHx2_ASAP7_75t_SL, 2 from the placement stage's repair, which runs without the dont-use list, and 3 more at global route, where repair_timing takes an excluded master once the design holds one (the flow now swaps them back, commit 5a67e80) | cell count, tile-route-5, top-final-1 | 217fc49, 1d4d2a1 |
 | SLVT share | at most 25% | tile 10.9%, top 12.2% (routed) | cell count, tile-route-5, top-final-1 | 217fc49, 1d4d2a1 |
 | cells | about 211,000 (plan) | 205,914: top 44,994 and 8 x 20,115 (tile of tile-route-4); tile-route-5 has 20,021 | cell count, top-final-1 | 1d4d2a1 |
 | outline | about 2:1 | 592.056 x 294.840 um (2.008:1, 174,562 um2); tile 137.16 x 97.20 um | routed-checks, top-final-1 | 1d4d2a1 |
