@@ -40,22 +40,38 @@ while { [llength $nodes] > 1 } {
   set nodes $parents
 }
 
-proc tile_clock_build { node master name input_net } {
+# A branch gets a repeater every 60 um on its way to the next node, as the trunk does. With one buffer
+# at each node, the routed branches from the root reached 5.7 and 4.0 kOhm and 449 ps of slew, and
+# the two halves of the tiles were clocked 100 ps apart (flat-timing-2).
+proc tile_clock_build { node master name input_net from } {
   lassign $node x y children
-  set net [clock_chain $name $master $input_net [list [list $x $y]] {}]
+  lassign $from from_x from_y
+  set step [ord::microns_to_dbu 60]
+  set length [expr { abs($x - $from_x) + abs($y - $from_y) }]
+  set points {}
+  for { set travel $step } { $travel < $length } { incr travel $step } {
+    set along [expr { min($travel, abs($x - $from_x)) }]
+    set rise [expr { $travel - $along }]
+    lappend points [list [expr { $from_x + ($x > $from_x ? $along : -$along) }] \
+      [expr { $from_y + ($y > $from_y ? $rise : -$rise) }]]
+  }
+  lappend points [list $x $y]
+  set net [clock_chain $name $master $input_net $points {}]
   set index 0
   foreach child $children {
     if { [llength $child] == 3 } {
-      tile_clock_build $child $master ${name}_$index $net
+      tile_clock_build $child $master ${name}_$index $net [list $x $y]
     } else {
       $child connect $net
     }
     incr index
   }
 }
-set trunk_net [[[$block findInst $::dmu_clock_trunk_end] findITerm Y] getNet]
+set trunk_end [$block findInst $::dmu_clock_trunk_end]
+set trunk_net [[$trunk_end findITerm Y] getNet]
 set roots [lsearch -all -inline -not [lmap iterm [$trunk_net getITerms] {expr {[$iterm isOutputSignal] ? {} : $iterm}}] {}]
-tile_clock_build [lindex $nodes 0] $buffer_master tile_clock $trunk_net
+lassign [[$trunk_end findITerm Y] getAvgXY] found trunk_x trunk_y
+tile_clock_build [lindex $nodes 0] $buffer_master tile_clock $trunk_net [list $trunk_x $trunk_y]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
