@@ -158,3 +158,52 @@ top-final-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=$(TOP_WORK)/final.png \
 	  PICTURE_WIDTH=1600 openroad -gui -no_init flow/common/picture.tcl > $(TOP_WORK)/final_picture.log 2>&1
 	@test -s $(TOP_WORK)/final.png || { echo "no picture written"; exit 1; }
+
+# The top's grid rebuilt on a routed database, so that the ir check can read a new grid before the
+# top is routed again (the check extracts the signal nets for power, so a placed database will not
+# do). The signal routes stay and overlap the new straps. Not a stage of the flow: nothing reads it.
+TOP_REGRID_IN ?= $(TOP_RESULTS)/6_final.odb
+TOP_REGRID_OUT ?= $(TOP_WORK)/grid/6_final_grid.odb
+
+.PHONY: top-regrid
+top-regrid:
+	@mkdir -p $(dir $(TOP_REGRID_OUT))
+	DMU_REGRID_PDN=flow/dmu_top/pdn.tcl DMU_REGRID_IN=$(TOP_REGRID_IN) DMU_REGRID_OUT=$(TOP_REGRID_OUT) \
+	  openroad -no_init -exit -threads $(TOP_THREADS) flow/dmu_top/regrid.tcl
+
+# The kit's deck on a window of the grid across the north-east corner of tile 5, the channel to tile 6
+# and the spine. The deck's M1 and V1 enclosure rules take most of its time, about 2 s per um2.
+# The bad case builds the old grid of tests/cases/pdn_stacked.tcl (M5 to M8 via stacks under the wide
+# M8 straps) on the same floorplan, and must fail.
+TOP_GRID_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+TOP_GRID_WINDOW ?= 284 95 304 125
+TOP_GRID_GDS_FILES = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) $(abspath $(TOP_TILE_GDS))
+TOP_GRID_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(abspath $(TOP_TILE_LEF))
+
+# arguments: database, work folder, prefix of the deck's step ("!" where it must fail)
+define top_grid_drc
+	@mkdir -p $(2)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(TOP_GRID_LEFS) --reference-dir $(2) --map-files
+	echo 'read_db $(1); write_def $(2)/grid.def' > $(2)/def.tcl
+	openroad -no_init -exit -threads $(TOP_THREADS) $(2)/def.tcl > $(2)/def.log 2>&1
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=dmu_top -rd in_def=$(2)/grid.def -rd in_files="$(TOP_GRID_GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(2)/grid.gds -rd tech_file=$(2)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1
+	$(PYTHON_EXE) scripts/grid_drc.py --gds $(2)/grid.gds --top dmu_top --window $(TOP_GRID_WINDOW) \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --work $(2) > $(2)/result.txt 2>&1; \
+	  status=$$?; cat $(2)/result.txt; $(3) test $$status -eq 0
+endef
+
+.PHONY: top-grid-drc top-grid-drc-bad
+top-grid-drc:
+	$(call top_grid_drc,$(TOP_GRID_ODB),$(TOP_WORK)/grid_drc,)
+
+top-grid-drc-bad:
+	@mkdir -p $(TOP_WORK)/grid_drc_bad
+	DMU_REGRID_PDN=tests/cases/pdn_stacked.tcl DMU_REGRID_IN=$(TOP_RESULTS)/2_3_floorplan_tapcell.odb \
+	  DMU_REGRID_OUT=$(TOP_WORK)/grid_drc_bad/stacked.odb \
+	  openroad -no_init -exit -threads $(TOP_THREADS) flow/dmu_top/regrid.tcl > $(TOP_WORK)/grid_drc_bad/regrid.log 2>&1
+	$(call top_grid_drc,$(TOP_WORK)/grid_drc_bad/stacked.odb,$(TOP_WORK)/grid_drc_bad,!)
+	grep -q "markers of grid rules" $(TOP_WORK)/grid_drc_bad/result.txt
