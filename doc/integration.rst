@@ -107,18 +107,18 @@ Supplies
 ========
 
 The macro has one supply pair, VDD and VSS. Its supply pins are the M9 straps,
-1.6 um wide, with the straps of one rail on a 12.8 um pitch and the two rails
-alternating. Every bump pad of 16 um therefore has at least one strap of its
-rail under it, and most have two, wherever the chip's bump grid falls.
+2.0 um wide, with the straps of one rail on a 6.4 um pitch and the two rails
+alternating. Every bump pad of 16 um therefore has at least two straps of its
+rail under it, wherever the chip's bump grid falls.
 
 The static IR drop is signed off with the supply fed at points along the M9
 straps under each pad. Until the chip's bump map is given, the model places the
-pads of each rail on a 50 um grid measured from the macro's lower-left corner,
-with VDD pads centred at (25 + 50i, 25 + 50j) um and VSS pads centred at
-(50 + 50i, 50 + 50j) um. That gives 72 VDD pads and 55 VSS pads with eight
-tiles. Each pad feeds every M9 strap of its rail under it at four points, 2, 6,
-10 and 14 um along the pad. The chip's bump map replaces these points when it
-is known.
+pads of each rail on a 50 um grid, 12 columns by 6 rows, with the VSS array
+offset from the VDD array by 25 um in x and y and both centred on the macro:
+VDD pads are centred at (8.528 + 50i, 9.920 + 50j) um and VSS pads at
+(33.528 + 50i, 34.920 + 50j) um, 72 of each. Each pad feeds every M9 strap of
+its rail under it at five points, 0, 4, 8, 12 and 16 um along the pad. The
+chip's bump map replaces these points when it is known.
 
 The drop limit is 3% of the supply per rail, shared as 0.5% inside each tile
 and 2.5% from the bumps to the tile pins and the top's cells. The chip's own

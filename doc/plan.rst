@@ -711,34 +711,36 @@ The tracks at the cut follow from the spine and tile heights as drawn.
      - 1,502
    * - M6 in the spine (90.18 um at 0.064 um)
      - 1,409
-     - 30%
-     - 986
+     - 9%
+     - 1,288
    * - M6 over both tile rows (194.40 um at 0.064 um)
      - 3,037
-     - 30%
-     - 2,126
+     - 9%
+     - 2,776
    * - Total
      - 6,324
      -
-     - 4,614
+     - 5,566
 
-The losses are the vias of the power grid, and the percentages are estimates.
-M4 loses about one track in five to the vias from the M2 rails up to the M5
-straps. M6 loses the band under each M8 strap (1.6 um in every 5.4 um) to the
-stacked vias from M5 to M8.
+The losses are the power grid. M4 loses about one track in five to the vias
+from the M2 rails up to the M5 straps, an estimate. M6 loses the band of one
+strap pair in every 10.41 um (Grid, below). Until the grid was redrawn in run
+top-grid-1, M6 lost about 30% to the stacked vias from M5 to M8 under every M8
+strap (1.6 um in every 5.4 um), an estimate that this table carried before.
 
 The plan put the lanes, replies and control (about 1,060 wires) in the spine,
 at 56% of the 1,908 usable tracks of a 69.12 um spine, and the trace bus on M6
-over the tiles next to the spine. In run top-place-2 the trace bus routes in
-the spine instead, because the stacked vias under the M8 straps interrupt
-about 30% of the M6 tracks over the tiles (an estimate, not measured). The
-1,706 nets in the spine at the west cut take about 69% of the 2,488 usable
-spine tracks at 90.18 um.
+over the tiles next to the spine. In run top-place-2 the trace bus routed in
+the spine instead, because the stacked vias of the old grid interrupted the M6
+tracks over the tiles. The 1,706 nets in the spine at the west cut take about
+61% of the 2,790 usable spine tracks at 90.18 um (M4 and M6). With the redrawn
+grid the M6 tracks between the strap pairs over the tiles are free of vias, and
+the 2,776 of them can carry the trace bus (384 wires) at 14%.
 
 The cluster and slot-write buses (768 wires) and the link buses (806 wires)
 reach the hub vertically on M7 over the two middle columns and the middle
-channel. That span is 285.34 um, or 4,458 M7 tracks, so each bus group uses
-less than a fifth of it.
+channel. That span is 285.34 um, or 4,458 M7 tracks, of which the M7 straps
+take 19%. The two bus groups together use 44% of the 3,611 that are left.
 
 Timing across the tile boundary
 -------------------------------
@@ -776,34 +778,102 @@ Grid
      - 0.12 um
      - 5.4 um
    * - Top
+     - M6 straps
+     - horizontal
+     - 0.288 um
+     - 10.41 um
+   * - Top
+     - M7 straps
+     - vertical
+     - 0.288 um
+     - 5.4 um
+   * - Top
      - M8 straps
      - horizontal
      - 1.6 um
-     - 10.8 um
+     - 5.205 um
    * - Top
      - M9 straps
      - vertical
-     - 1.6 um
-     - 12.8 um
+     - 2.0 um
+     - 6.4 um
 
 VDD and VSS alternate on each layer. The M5 straps are the tile's supply pins.
 A rail's M5 pitch is under a third of the SRAM width (16.72 um), so at least
 three straps of each rail cross every SRAM and meet its M4 supply stripes. The
-top joins each tile's straps to M8 by stacked vias where an M8 strap of the
-same rail crosses them, and the spine and channels have their own M5 straps,
-joined the same way. The M9 straps are the top's supply pins.
+spine and channels have their own M5 straps. Every layer of the top joins the
+next one up where straps of the same rail cross, with arrays of small cuts, and
+no via stack skips a layer. The M9 straps are the top's supply pins.
+
+The M6 and M7 straps are 0.288 um wide, the width of the kit's wide supply
+vias, which lies under the 0.64 um that M6 and M7 allow across their direction
+and is an odd multiple of the 32 nm minimum. M8 and M9 carry power only and
+are limited to 2 um. Wide M8 straps need 1 um between them, so an M8 pair takes
+half of its 5.205 um period.
+
+The M6 and M8 periods are laid from the middle rows of the two tile rows (y =
+53.73 and 241.11 um), 187.38 um apart, which is 18 periods of 10.41 um for M6
+and 36 of 5.205 um for M8. An M6 pair and an M8 pair straddle each middle row,
+VDD below and VSS above, so every tile pin has cuts up to its rail's M6 strap
+0.19 um from its middle, and an M8 strap of its rail passes 1.3 um from it. The
+flow derives the period from the tile placement.
+
+Each tile pin meets the M6 straps of its rail every 10.41 um, through 8 cuts
+(two columns of four under a 0.288 um strap). Each M6-to-M7 crossing has 16
+cuts, each M7-to-M8 crossing 84 and each M8-to-M9 crossing 252.
+
+The grid takes these routing tracks from the top's signal layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps in a period
+     - Blocked band
+     - Tracks lost
+   * - M6 (0.064 um tracks)
+     - one pair in 10.41 um
+     - 0.848 um (0.672 um of metal and 0.088 um each side)
+     - 14 of 163, or 9%
+   * - M7 (0.064 um tracks)
+     - one strap of each rail in 5.4 um
+     - 2 x 0.464 um
+     - 16 of 84, or 19%
+
+A 32 nm wire keeps 0.072 um from a wide strap, so a strap blocks its width and
+0.088 um on each side. Between the pairs the M6 tracks over the tiles have no
+vias, because nothing on M6 or M7 lands on a tile pin except under a strap.
 
 The chip feeds the block through bump pads of 16 um on a 50 um pitch for each
-rail. A rail's M9 pitch of 12.8 um is under the pad width, so at least one M9
-strap of that rail lies under every pad wherever the chip's bump grid falls,
-and two under most. The feed is modelled as source points along those straps
-under each pad. The integration notes give the points.
+rail. The chip's bump map is not known at this level, so the model uses two
+equal arrays of 12 x 6 pads, VSS offset from VDD by half a pitch in x and y,
+centred on the block (VDD from 8.528, 9.920 um). A rail's M9 pitch of 6.4 um is
+under the pad width, so at least two M9 straps of that rail lie under every
+pad wherever the chip's bump grid falls. The feed is modelled as source points
+every 4 um along those straps under each pad. The integration notes give the
+points.
 
 Static IR drop is at most 3% of the supply per rail. The two levels' drops
 add, so the limit is shared as 0.5% inside the tile, from its M5 pins to its
 cells, and 2.5% in the top, from the bumps to the tile pins and the spine's
 cells. Each SRAM counts 3 mW at full rate, which is 12 mW per tile, or
 0.90 W/mm2 over the tile's die. The workload run gives the rest of the power.
+
+The two figures that sign-off reads split the drop in exactly that way. The
+tile's check feeds the tile at its M5 pins as ideal sources, so its figure is
+the drop from the pins to its cells. The top's check reads the tile as its
+abstract, which has pins and no grid, and draws each instance's power (29.03 mW
+in signoff-top-1, the tile's own run) at the tile's supply pins. It puts that
+current at the middle of each M5 pin (about 1.7 mA on each of the 25 pins of a
+rail), so the top's figure runs from the bumps to the tile pins and holds none
+of the tile's own drop. It does hold the M5 pin from its middle to the top's
+nearest cut, which is why the M6 and M8 pairs straddle the middle rows.
+
+At 0.7 V the top draws 388 mA per rail (271.7 mW, signoff-top-1), 41.5 mA of
+it in each tile, so each of the 72 bumps of a rail carries about 5.4 mA. The
+2.5% share is 17.5 mV. With this grid rebuilt on the routed database of
+top-final-1 the drop is 1.272% on VDD and 1.130% on VSS (run top-ir-2), where
+the old grid gave 2.547% and 3.011% (signoff-top-1).
 
 Clock distribution
 ------------------

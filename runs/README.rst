@@ -350,6 +350,36 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 5c9ddbe, on top-final-1
+   * - top-grid-1
+     - dmu_top
+     - synthesis and floorplan with the redrawn grid (M6 and M7 straps, M6 and M8 laid from the tile rows' middles, 72 bumps per rail); the kit's deck on a window across tile 5's corner, the channel and the spine
+     - \-
+     - \-
+     - \-
+     - \-
+     - no marker of a grid rule on the window (the old grid on it: 19 M6.W.2)
+     - \-
+     - 9cbbb26
+   * - top-ir-1
+     - dmu_top
+     - --only ir on top-final-1's clock-tree database with the new grid; stopped, extraction found no routed net
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9cbbb26
+   * - top-ir-2
+     - dmu_top
+     - --only ir on top-final-1's routed database with the new grid rebuilt on it; 1.272% VDD, 1.130% VSS (limit 2.5%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9cbbb26
    * - flat-timing-1
      - both
      - make flat-timing on top-final-1 with the tile of signoff-tile-3; FAIL
@@ -397,5 +427,6 @@ The records below give the cause and fix of each.
    top_route_1
    top_route_2
    top_route_3
+   top_grid
    bench_cell_models
    mutants_1

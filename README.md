@@ -61,6 +61,12 @@ Flat timing has run on the routed levels and fails (setup -461.3 ps, hold -104.4
 scan-shift check passes through all 36 chains of the routed top, and the routed-layout check
 passes.
 
+The top's grid has since been redrawn (top-grid-1, commit 9cbbb26). The old grid's via stacks
+from M5 to M8 caused the M6.W.2 and V7.M7.EN.1 markers, and the new one has M6 and M7 straps of
+legal width, no marker of a grid rule on the windows checked with the kit's deck, and 72 bumps per
+rail. Rebuilt on top-final-1's routed database it drops 1.272% on VDD and 1.130% on VSS
+(top-ir-2). No top has been routed with it yet.
+
 Die and tile outlines from the 53% tile utilization and the floorplan: the die is 592.056 x
 294.840 um (174,562 um2, 2.008:1), a tile 137.16 x 97.20 um (13,332 um2), with 11.016 um channels
 (routed-checks on top-final-1).
@@ -80,7 +86,7 @@ Each figure names its run and the commit of the flow that made it; runs/README.r
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-top-1 bench | 1d4d2a1 |
 | tile utilization (routed, no fill) | 53% | 52% (6,710 um2) | tile-route-5 | 217fc49 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 | 1d4d2a1 |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.640% VDD (fails), 0.421% VSS; top 2.547% VDD, 3.011% VSS (fail) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.640% VDD (fails), 0.421% VSS; top 2.547% VDD, 3.011% VSS (fail); redrawn top grid on the same routed database 1.272% VDD, 1.130% VSS | signoff-tile-4, signoff-top-1, top-ir-2 | 217fc49, 1d4d2a1, 9cbbb26 |
 | DRC and LVS | clean | tile clean in both; top 2,638 DRC markers in 19 rules (360 of 1,800 windows), 577 LVS shorts, 7,204 routing-rule markers | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
 | slew | at most 0.32 ns | tile 0.284 ns; top 176 pins over at SS (worst 0.449 ns) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains and through all 36 chains of the routed top | scan-shift-tile on tile-route-5, scan-shift-top-full on top-final-1 | 217fc49, 1d4d2a1 |
