@@ -68,9 +68,13 @@ either.
 The ir check needs a routed database: on top-final-1's clock-tree database it stopped with
 "extraction found no routed net" (top-ir-1). top-ir-2 therefore ran on top-final-1's routed
 database with the old grid removed and the new one built by `make top-regrid` (the signal routes
-were kept and overlap the new M6 and M7 straps, which the ir check does not read), with the tile at
-29.03 mW as in signoff-top-1 and the bumps of the committed signoff/dmu_top.power.toml::
+were kept and overlap the new M6 and M7 straps, which the ir check does not read). Its
+configuration was a copy of signoff/dmu_top.toml in the build folder with files.odb pointed at that
+database, the bumps of the committed signoff/dmu_top.power.toml, and power.macro_mw.dmu_tile =
+29.03, the tile's power that signoff-top-1 used, because this build folder holds no run of the
+tile's sign-off::
 
+    make top-regrid TOP_THREADS=3 TOP_REGRID_IN=build/dmu_top/grid/6_final_top_final_1.odb
     signoff run build/scratch/ir_grid1.toml --only ir -j 3 --out build/signoff/top-ir-2
     pass drop/VDD 1.2716 % (at most 2.5), 8.9 mV at tile[1].tile (223.29, 241.11)
     pass drop/VSS 1.1301 % (at most 2.5), 7.91 mV at tile[5].tile (220.59, 53.731)
