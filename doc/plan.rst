@@ -808,8 +808,8 @@ no via stack skips a layer. The M9 straps are the top's supply pins.
 The M6 and M7 straps are 0.288 um wide, the width of the kit's wide supply
 vias, which lies under the 0.64 um that M6 and M7 allow across their direction
 and is an odd multiple of the 32 nm minimum. M8 and M9 carry power only and
-are limited to 2 um. Wide M8 straps need 1 um between them, so an M8 pair takes
-half of its 5.205 um period.
+are limited to 2 um. Wide M8 straps need 1 um between them, so VDD and VSS
+alternate every 2.6 um and cover 61% of M8.
 
 The M6 and M8 periods are laid from the middle rows of the two tile rows (y =
 53.73 and 241.11 um), 187.38 um apart, which is 18 periods of 10.41 um for M6
@@ -841,8 +841,8 @@ The grid takes these routing tracks from the top's signal layers.
      - 16 of 84, or 19%
 
 A 32 nm wire keeps 0.072 um from a wide strap, so a strap blocks its width and
-0.088 um on each side. Between the pairs the M6 tracks over the tiles have no
-vias, because nothing on M6 or M7 lands on a tile pin except under a strap.
+0.088 um on each side. Between the pairs the M6 tracks over the tiles are free
+of vias.
 
 The chip feeds the block through bump pads of 16 um on a 50 um pitch for each
 rail. The chip's bump map is not known at this level, so the model uses two
