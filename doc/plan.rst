@@ -841,7 +841,9 @@ The grid takes these routing tracks from the top's signal layers.
      - 16 of 84, or 19%
 
 A 32 nm wire keeps 0.072 um from a wide strap, so a strap blocks its width and
-0.088 um on each side. Between the pairs the M6 tracks over the tiles are free
+0.088 um on each side. M7 straps at 10.8 um per rail would halve M7's loss, but
+the tile current would then run up to 5.4 um along the M6 strap, and the drop
+rose from 1.272% to 1.743% on VDD (run top-ir-3). Between the pairs the M6 tracks over the tiles are free
 of vias.
 
 The chip feeds the block through bump pads of 16 um on a 50 um pitch for each

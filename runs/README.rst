@@ -380,6 +380,16 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 9cbbb26
+   * - top-ir-3
+     - dmu_top
+     - as top-ir-2 with M7 straps at 10.8 um per rail (not committed); 1.743% VDD, 1.570% VSS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9cbbb26 with the M7 pitch changed
    * - flat-timing-1
      - both
      - make flat-timing on top-final-1 with the tile of signoff-tile-3; FAIL

@@ -82,6 +82,16 @@ tile's sign-off::
 The total power read was the same 0.272 W. The worst points are still the tiles' pin middles; the
 channel cells beside tile 1 read 3.6 mV.
 
+top-ir-3 repeated top-ir-2 with the M7 straps at 10.8 um per rail instead of 5.4 um (a variant of
+pdn.tcl in the build folder, not committed), which would leave M7 twice the tracks::
+
+    pass drop/VDD 1.7434 % (at most 2.5), 12.2 mV at tile[0].tile (75.114, 241.11)
+    pass drop/VSS 1.5696 % (at most 2.5), 11 mV at tile[5].tile (220.59, 53.731)
+
+The tile current then runs up to 5.4 um along the 0.288 um M6 strap to the nearest M7 strap, and
+the drop rises by about 3 mV on each rail. The committed grid keeps 5.4 um, for the margin the top
+will need when its own logic is repaired and routed again.
+
 .. list-table::
    :header-rows: 1
 
