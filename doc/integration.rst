@@ -76,15 +76,18 @@ Supplies and IR drop
 ====================
 
 The macro has one supply pair, VDD and VSS. Its supply pins are the M9 straps,
-1.6 um wide, 46 per rail, with the straps of one rail on a 12.8 um pitch and
-the two rails alternating. A bump pad of 16 um therefore has at least one
-strap of its rail under it wherever the chip's bump grid falls. The top's M8
-straps join the tiles' M5 straps by stacked vias. The top's grid is being
-redesigned, so strap figures may change with the next top run.
+2.0 um wide, with the straps of one rail on a 6.4 um pitch and the two rails
+alternating. Every bump pad of 16 um therefore has at least two straps of its
+rail under it, wherever the chip's bump grid falls.
 
-Until the chip's bump map is given, sign-off feeds each rail at points along
-the M9 straps under a modelled pad grid. The table below is generated from
-those feed points (make doc-bumps) and follows them when they change.
+The static IR drop is signed off with the supply fed at points along the M9
+straps under each pad. Until the chip's bump map is given, the model places the
+pads of each rail on a 50 um grid, 12 columns by 6 rows, with the VSS array
+offset from the VDD array by 25 um in x and y and both centred on the macro.
+Each pad feeds every M9 strap of its rail under it at five points, 0, 4, 8, 12
+and 16 um along the pad. The chip's bump map replaces these points when it is
+known. The table below is generated from the feed points (make doc-bumps),
+with the first pad centre of each rail.
 
 .. include:: bumps.inc
 

@@ -13,7 +13,7 @@ def main():
 
     text = open(args.power).read()
     summary = re.search(r"^# bump feed points of (\w+): (.*)$", text, re.M)
-    pitch = re.search(r"^# (\d+) um pads on a (\d+) um pitch per rail \((.*?)\), points every (\d+) um", text, re.M)
+    pitch = re.search(r"^# (\d+) um pads on a (\d+) um pitch per rail,? \(?(.*?)\)?, points every (\d+) um", text, re.M)
     if not summary or not pitch:
         sys.exit(f"FAIL {args.power} has no summary lines of make top-power-sources")
     pads = {name: (int(count), int(points)) for name, count, points in re.findall(r"(\w+): (\d+) pads, (\d+) points", summary[2])}
