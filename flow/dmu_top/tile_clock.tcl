@@ -40,13 +40,14 @@ while { [llength $nodes] > 1 } {
   set nodes $parents
 }
 
-# A branch gets a repeater every 60 um on its way to the next node, as the trunk does. With one buffer
-# at each node, the routed branches from the root reached 5.7 and 4.0 kOhm and 449 ps of slew, and
-# the two halves of the tiles were clocked 100 ps apart (flat-timing-2).
+# A branch gets a repeater every 90 um on its way to the next node. With one buffer at each node, the
+# routed branches from the root reached 5.7 and 4.0 kOhm and 449 ps of slew, and the two halves of
+# the tiles were clocked 100 ps apart (flat-timing-2). At 60 um, as on the trunk, the tiles came
+# 105 ps after the top's registers, which then took four delay buffers.
 proc tile_clock_build { node master name input_net from } {
   lassign $node x y children
   lassign $from from_x from_y
-  set step [ord::microns_to_dbu 60]
+  set step [ord::microns_to_dbu 90]
   set length [expr { abs($x - $from_x) + abs($y - $from_y) }]
   set points {}
   for { set travel $step } { $travel < $length } { incr travel $step } {
