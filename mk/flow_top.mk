@@ -63,7 +63,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-power-sources top-place-report
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-power-sources top-place-report
 
 $(TOP_WORK)/flow.sdc: $(TOP_SDC_SOURCE) flow/dmu_top/ocv.sdc
 	@mkdir -p $(dir $@)
@@ -108,8 +108,13 @@ top-cts: top-place
 # counted from 0: a limit of 1 went on into a second pass (top-route-1).
 TOP_ROUTE_PASSES := 9
 
-top-route: top-cts
-	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),do-route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
+# The global route with its repairs takes over an hour, so it keeps a stamp of its own and a
+# detailed route that is stopped starts again from its database.
+top-grt: top-cts
+	$(call top_stage,grt,cts,$(TOP_ROUTE_INPUTS),do-grt)
+
+top-route: top-grt
+	$(call top_stage,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
 
 # Timing repair on the routed database, with the new cells routed alone. On the tile its detailed
 # route went over the whole block again (tile-eco-1), so the stage runs only on request (TOP_ECO=1).
