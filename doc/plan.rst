@@ -665,6 +665,49 @@ between the flop and the port. Each stage's 384 wires to the port are then a
 few micrometres long, and the 570 um between the two stages has a whole clock
 cycle.
 
+Placement of the hub
+--------------------
+
+The placer puts the top's logic, guided by the soft blockages in the channels
+and the trace stages' bands. It gathers the hub at the middle of the spine
+(72% of the logic outside the trace bands within x = 240 to 360 um in run
+top-place-6), and the routed top left 6,732 of its 7,204 routing-rule markers
+at x = 250 to 375 um (top-route-3).
+
+A placement from the data flow was tried and is kept as an option of the flow
+(make top-place DMU_PLACE_PLAN=1, flow/dmu_top/place_plan.tcl). It holds the
+flops and clock gates of each unit in a box beside the pins or tile pins that
+the unit serves during global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Box in the spine
+   * - port[0..3].port_in, reply slot ports 0 to 3
+     - south edge, over pc0 to pc3 and sw0 to sw3
+   * - port[4..5].port_in, link replies, merges, reply ports 4 and 5
+     - north edge, under lrx0, lrx1, ltx0 and ltx1
+   * - reply buffer, lane credits and valid bits of tile t
+     - at tile t's reply pins, on its row's side
+   * - lane registers, watermark, err_rsp
+     - middle, between the two sides
+   * - ahb_slave, regs
+     - north-east, under the bus pins
+
+It spreads the cells but not the routing (run top-place-7). At global route the
+hub's usage stays at 83% against 59.5% on the rest of the spine, with 11
+overflows, and setup at placement falls from -1.8 ps to -840.7 ps, because the
+loops between the credit counters or reply buffers at the tiles and the port
+stages or arbiters cross the spine twice in a cycle. The lane broadcast and the
+replies cross the hub's sides wherever their ends stand: 1,413 wires cross each
+side of the hub (612 lane words, 344 replies, 384 trace bits and 73 others),
+which is 51% of the 2,790 usable M4 and M6 tracks of the spine. A register
+stage per half of the spine on the lanes or the replies cuts those nets but
+does not remove them, so it would not lower that count. Of the crossing wires
+only the trace bus has a place outside the spine, on M6 over the tile rows,
+where the redrawn grid leaves 91% of the tracks.
+
 .. list-table::
    :header-rows: 1
 

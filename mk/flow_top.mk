@@ -29,6 +29,16 @@ TOP_FLOORPLAN_INPUTS = $(addprefix flow/dmu_top/,geometry.tcl outline.tcl pins.t
   flow/common/scan.tcl flow/common/dont_use.tcl
 TOP_PLACE_INPUTS = flow/dmu_top/scan_stitch.tcl flow/dmu_top/trace_stages.tcl flow/dmu_top/place_repair.tcl \
   flow/common/dont_use.tcl flow/common/approved.tcl
+# Units held in boxes at their pins through global placement, on request (DMU_PLACE_PLAN=1). It spread
+# the cells but not the hub's wiring, and setup at placement fell to -840.7 ps (top-place-7), so the
+# placer is left to place them by default.
+DMU_PLACE_PLAN ?= 0
+ifeq ($(DMU_PLACE_PLAN),1)
+TOP_PLACE_INPUTS += flow/dmu_top/place_plan.tcl flow/dmu_top/place_ports.tcl
+TOP_PLACE_PLAN_ARGS = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/place_plan.tcl \
+  POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/place_ports.tcl GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+  DMU_PLAN_EDGE_GAP=1.08 DMU_PLAN_REPLY_HALF=25.0 DMU_PLAN_MIDDLE_HALF=30.0 DMU_PLAN_PIN_DENSITY=0.75
+endif
 TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/common/approved.tcl flow/dmu_top/tile_clock.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
 TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/approved.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
@@ -42,7 +52,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(CURDIR)/$(TOP_WORK)/flow.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints \
   DMU_TILE_LEF=$(abspath $(TOP_TILE_LEF)) DMU_TILE_LIB=$(abspath $(TOP_TILE_LIB)) DMU_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) DMU_TILE_CLOCK=$(abspath $(TOP_TILE_CLOCK)) \
   ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) \
-  DONT_USE_CELLS="$(TOP_DONT_USE_CELLS) DFFHQx4_ASAP7_75t_*"
+  DONT_USE_CELLS="$(TOP_DONT_USE_CELLS) DFFHQx4_ASAP7_75t_*" $(TOP_PLACE_PLAN_ARGS)
 TOP_DONT_USE_CELLS = $(if $(wildcard $(TOP_DONT_USE)),$(shell cat $(TOP_DONT_USE)),$(error $(TOP_DONT_USE) is missing, run make cells))
 
 # A stage runs again only when the content of its inputs (scripts without their comment lines),

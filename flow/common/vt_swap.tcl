@@ -94,6 +94,43 @@ foreach pair $pairs {
   }
 }
 
+# setup: a faster flavour on the cells of each path under the margin, worst path first, as long as
+# the hold paths through the cell keep theirs. The paths are read into names first, because a swap
+# frees the timer's path objects.
+set failing {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] eq "output" && ![catch { get_cells -of_objects $pin } inst] && [llength $inst] } {
+      lappend cells [get_full_name $inst]
+    }
+  }
+  lappend failing [list [get_full_name [get_property $path endpoint]] $cells]
+}
+foreach entry $failing {
+  lassign $entry endpoint cells
+  foreach name $cells {
+    if { [worst_slack max -to [get_pins $endpoint]] >= $setup_margin } {
+      break
+    }
+    set inst [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set faster [flavour_step $master 1]
+    if { $faster eq "" } {
+      continue
+    }
+    replace_cell $inst $faster
+    if { [worst_slack min -through [get_pins -of_objects $inst -filter "direction == output"]] < $hold_margin } {
+      replace_cell $inst [get_lib_cells */$master]
+      continue
+    }
+    dict set ::swaps [[sta::sta_to_db_inst $inst] getName] [get_name $faster]
+    puts "vt_swap setup: $name $master -> [get_name $faster]"
+    incr swapped
+  }
+}
+
 # slew: a faster flavour on the driver of each pin over its limit
 sta::redirect_string_begin
 report_check_types -max_slew -violators
