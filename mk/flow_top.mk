@@ -27,7 +27,7 @@ TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_WORK)/flow.sdc $(TOP_TILE_LEF) $(TOP_DON
   flow/dmu_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/dmu_top/,geometry.tcl outline.tcl pins.tcl tiles.tcl guides.tcl pdn.tcl scan_swap.tcl) \
   flow/common/scan.tcl flow/common/dont_use.tcl
-TOP_PLACE_INPUTS = flow/dmu_top/scan_stitch.tcl flow/dmu_top/trace_stages.tcl flow/dmu_top/place_repair.tcl
+TOP_PLACE_INPUTS = flow/dmu_top/place_plan.tcl flow/dmu_top/place_ports.tcl flow/dmu_top/scan_stitch.tcl flow/dmu_top/trace_stages.tcl flow/dmu_top/place_repair.tcl
 TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/common/approved.tcl flow/dmu_top/tile_clock.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
 TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/approved.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
@@ -146,6 +146,11 @@ top-power-sources: top-floorplan
 top-place-report: top-place
 	QT_QPA_PLATFORM=offscreen DMU_TOP_PICTURE=$(CURDIR)/$(TOP_WORK)/place.png \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dmu_top/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# the placement figure of the documents, drawn by the place report
+.PHONY: top-place-figure
+top-place-figure: top-place-report
+	cp $(TOP_WORK)/place.png doc/figures/dmu_top_place.png
 
 # ORFS steps with the top's settings, to resume inside a stage (ORFS_TARGETS)
 .PHONY: top-orfs

@@ -49,7 +49,21 @@ export PDN_TCL = $(DMU_TOP_FLOW)/pdn.tcl
 export DMU_TRACE_REGION = 12.0
 export PLACE_DENSITY = 0.45
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+export PRE_GLOBAL_PLACE_TCL = $(DMU_TOP_FLOW)/place_plan.tcl
+# The timing-driven placer's trial buffering stopped on scan_en's port buffer once the plan's flops
+# were held (RSZ-2008, wire step options empty), so the placer runs on wire length and routability
+# and the repairs after it handle timing.
+export GPL_TIMING_DRIVEN = 0
+# With the routability mode the placer's overflow stalled at 0.38 once the mode ended (top-place-7a),
+# so the plan's boxes take the routing load and the global route judges it.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(DMU_TOP_FLOW)/scan_stitch.tcl
+# seed placement: four rows at the spine's edges for the port buffers, half-width of the reply
+# crossbar's box at each tile and of the middle units' box, flop share where the pins drop in
+export DMU_PLAN_EDGE_GAP = 1.08
+export DMU_PLAN_REPLY_HALF = 25.0
+export DMU_PLAN_MIDDLE_HALF = 30.0
+export DMU_PLAN_PIN_DENSITY = 0.75
 export POST_DETAIL_PLACE_TCL = $(DMU_TOP_FLOW)/place_repair.tcl
 export MAX_ROUTING_LAYER = M7
 export HOLD_BUF_CELL = HB1xp67_ASAP7_75t_R

@@ -1,3 +1,4 @@
+source $::env(DMU_TOP_FLOW)/place_ports.tcl
 source $::env(DMU_TOP_FLOW)/trace_stages.tcl
 source $::env(DMU_ROOT)/flow/common/scan.tcl
 source $::env(DMU_TOP_FLOW)/geometry.tcl
