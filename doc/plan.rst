@@ -630,6 +630,42 @@ between the flop and the port. Each stage's 384 wires to the port are then a
 few micrometres long, and the 570 um between the two stages has a whole clock
 cycle.
 
+Placement plan
+--------------
+
+The placement follows the data flow. Before global placement the flow lays
+out the flops and clock gates of each unit, found by their instance names, in
+a box next to the pins or tile pins that the unit serves, in bit order across
+x and on every other row, and holds them fixed while the placer puts the logic
+between them. The boxes at the port pins are filled to three quarters of the
+flop share elsewhere, and the first four rows at each spine edge are kept for
+the port buffers, which stand in line with their pins. The edge margins have
+no rows, so a south or north port net crosses its tile row to the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Place in the spine
+   * - port[0..3].port_in, reply slot ports 0 to 3
+     - south edge, over pc0 to pc3 and sw0 to sw3
+   * - port[4..5].port_in, link replies, merges, reply ports 4 and 5
+     - north edge, under lrx0, lrx1, ltx0 and ltx1
+   * - reply buffer of tile t, lane credits and valid bits of tile t
+     - at tile t's reply pins and across its pin edge, on its row's side
+   * - lane registers, watermark, err_rsp
+     - middle, between the two sides
+   * - ahb_slave, regs
+     - north-east, under the bus pins
+
+This plan spreads the cells but not the routing (run top-place-7). The hub's
+routing usage at global route stays at 83% against 59% for the rest of the
+spine, because the lane broadcast and the reply heads cross the middle
+wherever their ends stand. With the credit counters and reply buffers at their
+tiles, the loops between them and the port stages or arbiters cross the spine
+twice in a cycle, and setup at placement fell to -840.7 ps. Clearing the hub
+needs a register stage between the middle and each half of the spine.
+
 .. list-table::
    :header-rows: 1
 

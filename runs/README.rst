@@ -380,6 +380,26 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 8d5c1e6 (top), 7e95cd9 (tile)
+   * - top-place-7a
+     - dmu_top
+     - placement plan with the placer's routability mode; stalled at overflow 0.38 and stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 91fc8ab (routability mode on)
+   * - top-place-7
+     - dmu_top
+     - placement plan, placer on wire length; repair stopped, global route of the legalized placement
+     - -840.7 before repair, -370.9 when stopped
+     - -148.7, -77.6 when stopped
+     - \-
+     - 11 after 10 extra passes
+     - \-
+     - \-
+     - 91fc8ab
 
 The records below give the cause and fix of each.
 
@@ -397,5 +417,6 @@ The records below give the cause and fix of each.
    top_route_1
    top_route_2
    top_route_3
+   top_place_plan
    bench_cell_models
    mutants_1

@@ -23,8 +23,9 @@ flow's final report (OpenROAD-flow-scripts' final images).*
 
 ![dmu_top after placement](doc/figures/dmu_top_place.png)
 
-*dmu_top after placement, placement density overlaid (run top-place-6). Drawn by
-flow/dmu_top/place_report.tcl.*
+*dmu_top after placement from the data flow, placement density overlaid (run top-place-7, the
+legalized placement before its timing repair, which was stopped at -370.9 ps). Drawn by
+`make top-place-figure`.*
 
 ## Status
 
