@@ -256,6 +256,37 @@ The argument for deadlock freedom runs from the replies back to the requests.
 The step-ordering protocol and the tile pipeline are model-checked for order,
 data and deadlock (see `Verification`_).
 
+Credit loops
+------------
+
+A credit loop is counted in cycles from the cycle in which a credit is taken
+to the first cycle in which the same credit can be taken again. A sender
+holding C credits over a loop of L cycles sends at most C words in every L
+cycles, so it runs at full rate when C is at least L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Loop
+     - Registers passed, with the edge after the take
+     - Cycles
+     - Credits
+   * - lane (source j, tile t)
+     - lane register and its valid (1), lane_in (2), queue entry (3), the
+       pick grants and the queue's credit register loads (4), returned in
+       req_lanes (5), counter (6)
+     - 6
+     - 8
+   * - reply (tile t)
+     - tile output register (1), rsp_xbar input register (2), the arbiter
+       grants and tile_credit loads (3), the tile's credit counter (4)
+     - 4
+     - 4
+
+The lane loop has two credits to spare and the reply loop none. The reply
+credits must equal the depth of the tile's input buffer in rsp_xbar.
+
 Top units
 =========
 
@@ -344,9 +375,8 @@ specification's 24,000 cells per tile, which is the larger figure, and then
 resized after the tile measured 17,427 cells at synthesis (run tile-synth-1).
 About 6,800 of the planned cells are flops, of which the queues hold 4,896.
 
-Queue depth 8 covers the credit loop of about 6 cycles between the top's lane
-register and the tile's dequeue, so one source can stream to one tile at full
-rate. Only control state (valid bits, pointers, credits, counters and state
+Queue depth 8 covers the lane credit loop of 6 cycles (`Credit loops`_), so
+one source can stream to one tile at full rate. Only control state (valid bits, pointers, credits, counters and state
 machines) has a reset, so data flops need no reset gate.
 
 Tile pipeline
@@ -648,6 +678,17 @@ top-place-2). With the resized tile the outline is 592.1 x 294.8 um, or
 The tile columns start at x = 5.184, 153.360, 301.536 and 449.712 um. The
 bottom row starts at y = 5.13 um, the spine runs from y = 102.33 um to
 192.51 um, and the top row starts at y = 192.51 um.
+Tile t stands in column t mod 4, in the top row for t below 4 and in the
+bottom row otherwise. Tiles 0, 1, 4 and 5 therefore form the west half of the
+spine and tiles 2, 3, 6 and 7 the east half, and tiles 1, 2, 5 and 6 face the
+hub.
+
+Each tile's pins run along its spine edge from west to east as lanes 0 to 2,
+W, the reply pins, the clock at the middle, control and scan, and lanes 3 to
+5. A lane's 104 pins (valid, data and credit) take about 17 um of the edge.
+In the top, lanes 4 and 5 of tiles 1 and 5 lie at x = 247 to 282 um, and
+lanes 0 to 2, W and the replies of tiles 2 and 6 at x = 310 to 376 um, inside
+the hub's span.
 
 The traffic of all sources converges on the owner's ports, as observed for the
 node that holds the shared data in "Simultaneous Multithreading Support in
@@ -956,6 +997,191 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        must take one request per cycle while the lane has credit. The link
        run measured 500 remote requests per 1000 cycles (run rtl-changes-1).
      - 7e6d00b
+
+Lane relays (planned)
+---------------------
+
+The hub is the top's worst region. The routed top of top-route-3 kept 6,423 of
+its 7,204 routing-rule markers at x = 250 to 350 um and 6,732 at x = 250 to
+375 um (signoff-top-1). The placement from the data flow (top-place-7) spread
+the top's cells along the spine but left the hub's mean routing usage at
+83.0% against 59.5% on the rest of the spine, with 11 overflows after global
+route, and setup before repair fell to -840.7 ps. With the lane credit
+counters and the reply buffers at their tiles, the one-cycle loops through
+them (lane credits, reply buffer fill, the port stages' clock-gate enables
+and skid valid) crossed up to 290 um of spine twice. In the routed top the
+worst setup paths into the tiles are lane wires from the hub's lane register
+to the far tiles (tile 3's lane_data[362] at -212.2 ps in flat-timing-2).
+
+The change gives each half of the spine its own copy of the lane register, a
+lane relay, in place of the hub's single register. Everything else of the
+request and reply paths stays where it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Registers
+     - Now
+     - With the change
+   * - lane words (6 x 102)
+     - one register in the hub, broadcast to 8 tiles
+     - one copy in each relay, each broadcast to its half's 4 tiles
+   * - lane valids (6 per tile)
+     - 48 flops in the hub
+     - 24 flops in each relay, for its own tiles
+   * - lane clock gates
+     - 6, enabled by lane_load
+     - 6 in each relay, enabled by the same lane_load
+   * - lane credit counters and returned
+     - hub
+     - hub, beside the port stages, unchanged
+   * - W (compare registers and AND-OR)
+     - hub, to all 8 tiles
+     - unchanged
+   * - reply buffers, arbiters, destination and swN port registers
+     - hub
+     - unchanged
+
+Both relays load at the same edge as the hub's register did, so no path
+gets longer. W still comes from the watermark unit's compare registers,
+which load at that edge too. The lane and W therefore still reach lane_in
+together, and the watermark pipeline stays exactly as long as the request
+path. Each relay's flops for lane j stand in the spine in line with lane j's
+pins on its half's inner column (tiles 1 and 5 in the west, 2 and 6 in the
+east), level between the two rows, so the relay drives its inner tiles at
+once and its outer tiles one tile pitch (148.2 um) away. A relay at the
+half's middle (x = 148 or 444 um) would feed the hub-facing pins of tiles 1,
+2, 5 and 6 back across the hub's sides, adding about 190 wires at the west
+side and 310 at the east.
+
+The new long path runs from a port stage's head, through the decode and the
+credit check of the send, to the far relay. pc0's stage and the east relay
+and pc3's stage and the west relay are the farthest pairs, about 280 um
+apart. That is about 300 ps of wire at the slow corner (`Timing across the
+tile boundary`_) behind about 250 ps of decode and credit logic, inside the
+882 ps left after the setup uncertainty. A lane wire from a relay to a tile
+pin is then at most about 195 um (one pitch and half the spine's height),
+where it was up to 290 um with eight loads. The loops of top-place-7 close inside the
+hub again, because the counters, the reply buffers and the arbiters stay
+there.
+
+The unloaded local read stays at 11 core_clk edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - port register (the request is accepted)
+   * - 1
+     - decode, and the lane relay of the tile's half (W's compare registers
+       in the same edge)
+   * - 2
+     - tile lane_in register, with W
+   * - 3
+     - queue entry
+   * - 4
+     - pick register
+   * - 5
+     - SRAM access
+   * - 6
+     - read data register
+   * - 7
+     - reply queue and tile output register
+   * - 8
+     - rsp_xbar input register
+   * - 9
+     - rsp_xbar output register
+   * - 10
+     - swN port register
+   * - 11
+     - none, the cluster samples swN_valid
+
+The credit loops keep their lengths and counts: the lane loop 6 cycles
+against 8 credits, the reply loop 4 cycles against 4 (`Credit loops`_). The
+workload figure (6,000 requests per 1,000 cycles) and the masked-write
+forward, which lies inside the tile, are not affected. No port and no tile
+port changes, so the tile is not hardened again.
+
+A WRITE that leaves its source's input stage at edge k is in a relay at edge
+k and in lane_in at edge k+1. W loaded into the compare registers at edge k
+was computed while the WRITE still waited in the input stage, so it is at
+most the WRITE's step, and it reaches lane_in at edge k+1 with the WRITE. A
+READ of a higher step from another source can therefore not pass the WRITE
+in any tile. The relays must never be given a register stage that W does not
+get too, because W would then reach the tiles a cycle ahead of the requests
+that it covers.
+
+The relays' valid flops are control state and are cleared by the
+synchronized core reset, as the hub's valid flops are now. A request loaded
+into a relay in the last cycle before a core reset is dropped at the first
+edge of the reset, at which every tile is already in reset through its reset
+stage. The lane words have no reset.
+
+The change adds 612 flops and 6 clock gates (the second copy of the lane
+words), about 240 um2 at the plan's 0.38 um2 per flop. Of the relays' 1,272
+flops about 510 still stand within the hub's span (the east relay's lanes 0
+to 2 and most of the west relay's lanes 4 and 5), against the 660 of the
+hub's register and its fanout repeaters to eight tiles now.
+
+The relays do not change which wires cross the hub's sides. Every lane bit
+still has pins on both sides of the hub, and every reply still runs from its
+tile to its input buffer in the hub.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Wires crossing each side of the hub (x = 250 and 375 um)
+     - Now
+     - With the change
+   * - lane words
+     - 612
+     - 612
+   * - lane valids of that side's tiles
+     - 24
+     - 24
+   * - lane credits of that side's tiles
+     - 24
+     - 24
+   * - W
+     - 13
+     - 13
+   * - replies of four tiles (4 x 86)
+     - 344
+     - 344
+   * - reply credits, tile resets, tile_up
+     - 12
+     - 12
+   * - trace bus
+     - 384
+     - 384
+   * - Total
+     - 1,413
+     - 1,413
+
+Some of these wires end at the hub-facing pins of tiles 1, 2, 5 and 6 rather
+than cross the side, so the counts are an upper bound. Against the 2,790
+usable M4 and M6 tracks of the spine at a cut (`Track budget at the hub`_)
+they take 51% with or without the change. The hub's routing usage is
+therefore not expected to fall below the 83% of top-place-7 by this change,
+apart from the local wiring of the lane registers and their repeaters that
+leave the hub. Its gain is in timing: the lane paths to the tiles shorten
+and the one-cycle loops stay inside the hub.
+
+Stages that add a cycle were weighed and are not part of the change. An added
+lane stage behind the hub's register (with a W stage to match) gives 12
+cycles and a lane loop of 7 cycles against 8 credits. A reply register per
+tile at its half gives 12 cycles and a reply loop of 5 cycles, so a tile
+would send at most 4 replies in 5 cycles unless the tile's reply credits and
+its rsp_xbar buffer grow to 5, which means hardening the tile again. Both
+together give 13 cycles, and the only stage that could then be merged is the
+swN port register into the rsp_xbar output register, which would move to its
+pin. Neither stage changes the counts above. The specification's twelfth
+cycle stays reserved for one of them.
 
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:
