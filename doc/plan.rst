@@ -997,6 +997,14 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        must take one request per cycle while the lane has credit. The link
        run measured 500 remote requests per 1000 cycles (run rtl-changes-1).
      - 7e6d00b
+   * - Lane relays: the lane register of top_req_lanes is split into one
+       copy per half of the spine, each with the valids of its four tiles
+       (`Lane relays (planned)`_). Not yet written.
+     - The hub kept 6,732 of 7,204 routing-rule markers (top-route-3,
+       signoff-top-1), and with the loops' tile ends at their tiles setup
+       fell to -840.7 ps before repair (top-place-7). The lane wires from the
+       hub to the far tiles are the worst setup paths into the tiles.
+     - plan ae29d05
 
 Lane relays (planned)
 ---------------------
