@@ -164,6 +164,11 @@ top-place-report: top-place
 	QT_QPA_PLATFORM=offscreen DMU_TOP_PICTURE=$(CURDIR)/$(TOP_WORK)/place.png \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dmu_top/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
+# the placement figure of the documents, drawn by the place report
+.PHONY: top-place-figure
+top-place-figure: top-place-report
+	cp $(TOP_WORK)/place.png doc/figures/dmu_top_place.png
+
 # ORFS steps with the top's settings, to resume inside a stage (ORFS_TARGETS)
 .PHONY: top-orfs
 top-orfs:
