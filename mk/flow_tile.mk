@@ -91,7 +91,7 @@ $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha
 # the layout of the cell, so no wire changes.
 $(TILE_STAMPS)/vt.done: $(TILE_STAMPS)/vt.sha
 	ECO_SDC=$(abspath $(shell $(TILE_ORFS) print-SDC_FILE | sed 's/^[A-Z_]*: //')) \
-	  VT_SOURCE=$(if $(filter 1,$(TILE_ECO)),5_4_eco.odb,5_4_routed.odb) VT_HOLD_MARGIN=5 VT_SETUP_MARGIN=10 \
+	  VT_SOURCE=$(if $(filter 1,$(TILE_ECO)),5_4_eco.odb,5_4_routed.odb) VT_HOLD_MARGIN=5 VT_SETUP_MARGIN=10 VT_PORT_SKEW=30 \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/vt_swap.tcl) RUN_LOG_NAME_STEM=5_5_vt
 	@touch $@
 

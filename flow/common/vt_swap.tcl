@@ -84,7 +84,7 @@ foreach pair $pairs {
     dict set ::swaps [[sta::sta_to_db_inst $inst] getName] [get_name $slower]
     set setup [worst_slack max -through [get_pins -of_objects $inst -filter "direction == output"]]
     if { $setup < $setup_margin } {
-      replace_cell $inst [get_lib_cells */$master]
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
       dict set ::swaps [[sta::sta_to_db_inst $inst] getName] $master
       puts "vt_swap hold: $name stays $master, setup would drop to [format %.1f [expr { $setup * 1e12 }]] ps"
       break
@@ -122,12 +122,95 @@ foreach entry $failing {
     }
     replace_cell $inst $faster
     if { [worst_slack min -through [get_pins -of_objects $inst -filter "direction == output"]] < $hold_margin } {
-      replace_cell $inst [get_lib_cells */$master]
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
       continue
     }
     dict set ::swaps [[sta::sta_to_db_inst $inst] getName] [get_name $faster]
     puts "vt_swap setup: $name $master -> [get_name $faster]"
     incr swapped
+  }
+}
+
+# port registers clocked early: the clock buffers on the way from the register up to its clock
+# gate or the root go to the slower flavour. The flops at either end of a scan chain count as port
+# registers too: tile-route-6 clocked pipe.access_payload[42], the first flop of chain 2 behind
+# the access clock gate, 48.8 ps ahead of the port registers' mean at SS (limit 45.45 ps).
+if { [info exists ::env(VT_PORT_SKEW)] } {
+  set skew_target $::env(VT_PORT_SKEW)
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if { $name ni {scan_en test_mode} } {
+      lappend inputs $name
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    lappend outputs [get_full_name $port]
+  }
+  set port_registers {}
+  foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if { ![catch { get_cells -of_objects $pin } cell] && [llength $cell] } {
+      lappend port_registers [get_full_name $cell]
+    }
+  }
+  foreach path [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 10000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if { ![catch { get_cells -of_objects $pin } cell] && [llength $cell] } {
+      lappend port_registers [get_full_name $cell]
+    }
+  }
+  set port_registers [lsort -unique $port_registers]
+  set clock_pins {}
+  foreach name $port_registers {
+    set pin [get_pins -quiet $name/CLK]
+    if { [llength $pin] && ![string match ICG* [get_name [get_lib_cells -of_objects [get_cells $name]]]] } {
+      lappend clock_pins $pin
+    }
+  }
+  proc clock_mean { pins } {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    }
+    return [expr { $sum / [llength $pins] }]
+  }
+  set mean [clock_mean $clock_pins]
+  puts [format "vt_swap skew: %d port registers, mean clock arrival %.1f ps" [llength $clock_pins] $mean]
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival >= $mean - $skew_target } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    while { [get_property $pin arrival_max_rise] < $mean - $skew_target } {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if { [llength $driver] == 0 } {
+        break
+      }
+      set inst [get_cells -of_objects $driver]
+      set master [get_name [get_lib_cells -of_objects $inst]]
+      if { ![string match BUF* $master] } {
+        break
+      }
+      set slower [flavour_step $master -1]
+      if { $slower ne "" } {
+        replace_cell $inst $slower
+        if { [worst_slack max] < $setup_margin || [worst_slack min] < $hold_margin } {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          break
+        }
+        dict set ::swaps [[sta::sta_to_db_inst $inst] getName] [get_name $slower]
+        puts "vt_swap skew: [get_full_name $inst] $master -> [get_name $slower]"
+        incr swapped
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    }
+    puts [format "vt_swap skew: %s at %.1f ps, was %.1f ps" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] $arrival]
   }
 }
 
