@@ -4,8 +4,8 @@ Urukan-DMU integration notes
 
 The DMU is delivered as one hard macro, dmu_top, which contains eight placed
 instances of the hardened tile dmu_tile. The chip instantiates dmu_top alone.
-The macro is 592.056 x 294.840 um, routes its signals on M1 to M7 and has its
-supply pins on M9. The tile is 137.16 x 97.20 um, routes on M1 to M5 and has
+The macro is 592.056 x 292.14 um, routes its signals on M1 to M7 and has its
+supply pins on M9. The tile is 137.16 x 95.85 um, routes on M1 to M5 and has
 its supply pins on M5. The ports, registers and reset behaviour are specified
 in the interface specification, and the sizes are derived in the plan.
 
@@ -56,12 +56,12 @@ on the west and east edges. The table is read from the LEF of top-final-1.
      - trace_in[0] to trace_in[383]
      - M4
      - 0.192
-     - y = 110.652 to 184.188
+     - y = 109.308 to 182.844
    * - east
      - trace_out[0] to trace_out[383]
      - M4
      - 0.192
-     - y = 110.652 to 184.188
+     - y = 109.308 to 182.844
 
 The trace bus passes straight through the block in the neighbours' pin order.
 trace_in[i] and trace_out[i] lie at the same height, so bit i arrives from the

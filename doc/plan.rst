@@ -587,11 +587,18 @@ on every side for the pins and is 137.16 x 97.20 um.
      - 6,710 um2
      - 52%
      - tile-route-5
+   * - routed tile, 347 rows
+     - 12,648 um2
+     - 6,714 um2
+     - 53%
+     - tile-route-6
 
-The target applies to the routed tile: 52% (tile-route-5; 52.39% by the
-routed-layout check on the tile of tile-route-4), one point under the 53% that
-the core was sized for. With it the die is 592.056 x 294.840 um (174,562 um2,
-2.008:1) with 11.016 um channels (routed checks on top-final-1).
+The target applies to the routed tile. At 352 rows it read 52% (tile-route-5),
+so the core was sized again from that tile's design area, 6,710 / 0.53 =
+12,660 um2, and drawn as 135.00 x 93.69 um (347 rows). The die is then
+137.16 x 95.85 um (13,147 um2), and the routed tile reads 0.531 (tile-route-6,
+routed-layout check). With it the top's die is 592.056 x 292.14 um
+(172,963 um2, 2.03:1) with 11.016 um channels (floorplan of run top-8).
 
 The SRAMs stand in two stacks of two (84 um high), flush with the west and
 east core edges and against the edge away from the spine. The west stack is
@@ -628,8 +635,8 @@ which with the planned tile gave an outline of 1.99:1. Global routing of the
 top with that spine overflowed by 870 (run top-place-1), all of it on the
 horizontal layers in the hub (M2 147, M4 313, M6 405). The spine was raised to
 90 um, rounded up to 90.18 um, and global routing then has no overflow (run
-top-place-2). With the resized tile the outline is 592.1 x 294.8 um, or
-2.01:1.
+top-place-2). With the tile of 347 rows the outline is 592.1 x 292.1 um, or
+2.03:1.
 
 .. list-table::
    :header-rows: 1
@@ -639,15 +646,15 @@ top-place-2). With the resized tile the outline is 592.1 x 294.8 um, or
    * - Width
      - 2 x 5.184 + 3 x 148.176 + 137.16 = 592.056 um
    * - Height
-     - 2 x 5.13 + 2 x 97.20 + 90.18 = 294.84 um
+     - 2 x 5.13 + 2 x 95.85 + 90.18 = 292.14 um
    * - Tile pitch and channel
      - 148.176 um, 11.016 um
    * - Spine
      - 90.18 um (69.12 um planned)
 
 The tile columns start at x = 5.184, 153.360, 301.536 and 449.712 um. The
-bottom row starts at y = 5.13 um, the spine runs from y = 102.33 um to
-192.51 um, and the top row starts at y = 192.51 um.
+bottom row starts at y = 5.13 um, the spine runs from y = 100.98 um to
+191.16 um, and the top row starts at y = 191.16 um.
 
 The traffic of all sources converges on the owner's ports, as observed for the
 node that holds the shared data in "Simultaneous Multithreading Support in
@@ -802,7 +809,7 @@ The tracks at the cut follow from the spine and tile heights as drawn.
 
 The losses are the power grid. M4 loses about one track in five to the vias
 from the M2 rails up to the M5 straps, an estimate. M6 loses the band of one
-strap pair in every 10.41 um (Grid, below). Until the grid was redrawn in run
+strap pair in every 10.335 um (Grid, below). Until the grid was redrawn in run
 top-grid-1, M6 lost about 30% to the stacked vias from M5 to M8 under every M8
 strap (1.6 um in every 5.4 um), an estimate that this table carried before.
 
@@ -850,7 +857,12 @@ Grid
      - horizontal
      - 0.018 um
      - 0.54 um
-   * - Tile and spine
+   * - Tile
+     - M5 straps
+     - vertical
+     - 0.12 um
+     - 2.7 um
+   * - Spine
      - M5 straps
      - vertical
      - 0.12 um
@@ -859,7 +871,7 @@ Grid
      - M6 straps
      - horizontal
      - 0.288 um
-     - 10.41 um
+     - 10.335 um
    * - Top
      - M7 straps
      - vertical
@@ -869,7 +881,7 @@ Grid
      - M8 straps
      - horizontal
      - 1.6 um
-     - 5.205 um
+     - 5.1675 um
    * - Top
      - M9 straps
      - vertical
@@ -890,13 +902,13 @@ are limited to 2 um. Wide M8 straps need 1 um between them, so VDD and VSS
 alternate every 2.6 um and cover 61% of M8.
 
 The M6 and M8 periods are laid from the middle rows of the two tile rows (y =
-53.73 and 241.11 um), 187.38 um apart, which is 18 periods of 10.41 um for M6
-and 36 of 5.205 um for M8. An M6 pair and an M8 pair straddle each middle row,
+53.055 and 239.085 um), 186.03 um apart, which is 18 periods of 10.335 um for M6
+and 36 of 5.1675 um for M8. An M6 pair and an M8 pair straddle each middle row,
 VDD below and VSS above, so every tile pin has cuts up to its rail's M6 strap
 0.19 um from its middle, and an M8 strap of its rail passes 1.3 um from it. The
 flow derives the period from the tile placement.
 
-Each tile pin meets the M6 straps of its rail every 10.41 um, through 8 cuts
+Each tile pin meets the M6 straps of its rail every 10.335 um, through 8 cuts
 (two columns of four under a 0.288 um strap). Each M6-to-M7 crossing has 16
 cuts, each M7-to-M8 crossing 84 and each M8-to-M9 crossing 252.
 
@@ -910,7 +922,7 @@ The grid takes these routing tracks from the top's signal layers.
      - Blocked band
      - Tracks lost
    * - M6 (0.064 um tracks)
-     - one pair in 10.41 um
+     - one pair in 10.335 um
      - 0.848 um (0.672 um of metal and 0.088 um each side)
      - 14 of 163, or 9%
    * - M7 (0.064 um tracks)
@@ -1018,6 +1030,10 @@ utilization and the floorplan of the top:
      - 592.056
      - 294.84
      - 174,562
+
+After the freeze the tile lost five rows to meet 53% (Utilization, above), so
+the tile is 137.16 x 95.85 um (13,147 um2) and the die 592.056 x 292.14 um
+(172,963 um2), both inside the outline of the freeze.
 
 Verification
 ============
