@@ -482,6 +482,36 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 91fc8ab
+   * - tile-route-6
+     - dmu_tile
+     - rebuilt from synthesis at 347 rows, M5 straps every 2.7 um, chain ends at port registers, input buffers at their pins; route, vt (one setup swap, five clock-buffer swaps for port-register skew), final, views
+     - +23.5 (flow, RCX, after the swaps; -2.4 before)
+     - 0
+     - +8.3 (flow, RCX)
+     - 0
+     - 0 router markers after 7 passes
+     - 6,714 (53%)
+     - 93fb926 through route, 8425c38 for the vt stage
+   * - signoff-tile-5
+     - dmu_tile
+     - whole sign-off run on tile-route-6 after the first setup swap, with --record; FAIL on two pending rows whose items passed, OPEN on port-register skew
+     - passed (figure not kept, the next run's --record replaced it)
+     - 0
+     - passed
+     - \-
+     - clean
+     - \-
+     - 94e9b5e, on tile-route-6
+   * - signoff-tile-6
+     - dmu_tile
+     - whole sign-off run on tile-route-6 with --record; SIGNOFF PASS, 28 checks passed
+     - +31.5
+     - 0
+     - +8.3
+     - \-
+     - DRC, LVS and routing rules clean
+     - 6,714 (53.09%)
+     - 8425c38, on tile-route-6
 The records below give the cause and fix of each.
 
 .. toctree::
@@ -499,6 +529,7 @@ The records below give the cause and fix of each.
    top_route_2
    top_route_3
    top_place_plan
+   tile_route_6
    flat_timing_2
    top_grid
    bench_cell_models

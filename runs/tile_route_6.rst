@@ -65,3 +65,78 @@ first.
 
 The scan shift check passes through the four chains (scan-shift-tile, 49 s), and the routed-layout
 check passes every item, with 737 pins on M5 at the south edge and no signal above M5.
+
+Whole sign-off runs
+===================
+
+signoff-tile-5 (`signoff run signoff/dmu_tile.toml -j 6 --record`, on the database after the setup
+swap) read SIGNOFF FAIL with 25 checks passed. Two failures were the pending rows of the fixed
+findings, which the command reports once nothing fails under them:
+
+    fail pending/port_buffers: nothing fails under the pending row dmu_tile:electrical:port_buffers: remove the row
+    fail pending/drop/VDD: nothing fails under the pending row dmu_tile:ir:drop/VDD: remove the row
+
+The drop is 0.317% of VDD (2.22 mV). The third was open on port-register skew, now on another flop:
+
+    fail port_skew/func/SS/core_clk: 0.048808 ns (at most 0.04545), pipe.access_payload[42]$_DFF_P_/CLK
+      at 0.241, mean 0.2898; 1 of 917 port registers over
+
+pipe.access_payload[42] is the first flop of chain 2, so it captures from scan_in[2], and it sits
+behind the SRAM access clock gate, whose branch ends about 30 ps before the main tree. A chain's
+first flop is a port register as much as its last. The threshold-voltage stage now reads the
+port registers as the timer finds them from and to the ports (scan ports included, scan_en and
+test_mode left out, clock gates left out: 917, as the sign-off counts them) and, for each one
+clocked more than 30 ps ahead of their mean, moves the clock buffers above it, up to its clock
+gate or the root, to the slower flavour, while setup and hold keep their margins. Three attempts
+of the script failed before it ran: all_fanout is not a command of this OpenSTA, get_full_name
+takes one object, and get_lib_cells matched the cell in both corners' libraries, which
+replace_cell refuses. On tile-route-6 it swapped five buffers:
+
+    vt_swap skew: 917 port registers, mean clock arrival 301.8 ps
+    vt_swap skew: clkbuf_3_6__f_pipe.access_clk BUFx8_ASAP7_75t_L -> BUFx8_ASAP7_75t_R
+    vt_swap skew: clkbuf_0_pipe.access_clk BUFx8_ASAP7_75t_L -> BUFx8_ASAP7_75t_R
+    vt_swap skew: pipe.access_payload[42]$_DFF_P_/CLK at 281.7 ps, was 258.2 ps
+    vt_swap skew: clkbuf_3_6__f_core_clk_regs BUFx8_ASAP7_75t_L -> BUFx8_ASAP7_75t_R
+    vt_swap skew: clkbuf_2_3_0_core_clk_regs BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_R
+    vt_swap skew: source[3].queue.write_slot[7]$_SDFFE_PN0P_/CLK at 278.5 ps, was 259.7 ps
+    vt_swap: 5 swaps
+    vt_swap after: setup 23.5 ps, hold 8.3 ps
+
+signoff-tile-6 (the same command, after the four tile rows were removed from signoff/pending):
+
+    SIGNOFF PASS dmu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-tile-6
+     - signoff-tile-4
+   * - setup, func, SS / TT / FF
+     - +31.5 / +97.5 / +131.2 ps
+     - +48.8 ps at SS
+   * - hold, func, FF / TT / SS
+     - +8.3 / +15.6 / +21.7 ps
+     - +3.2 / +16.1 / +18.4 ps
+   * - port-register clock skew at SS
+     - 27.9 ps (limit 45.45 ps)
+     - 71.5 ps (fails)
+   * - static drop, VDD
+     - 0.317% (limit 0.5%)
+     - 0.640% (fails)
+   * - port buffers
+     - every port buffered
+     - scan_in[2] unbuffered (fails)
+   * - power at TT on the workload
+     - 28.97 mW
+     - 28.94 mW
+   * - utilization, die
+     - 53.09%, 13,146.8 um2
+     - 52%, 13,332 um2
+   * - DRC, LVS, routing rules
+     - clean
+     - clean
+
+The DRC check ran the deck on 36 of the die's 140 windows, as the command draws them, and did not
+judge 22,089 markers in 10 rules that stock blocks break too. The SRAM's power and timing are the
+kit's typical-only view and power.macro_mw, so the power, IR and SRAM path figures are estimates.
