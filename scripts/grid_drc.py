@@ -16,11 +16,11 @@ import argparse
 import collections
 import os
 import re
-import subprocess
 import sys
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as kdb
+
+import drc_deck
 
 GRID_RULE = re.compile(r"^(M[5-9]|V[4-8])\.")
 CUT_ARRAYS = {"V4.M5.AUX.2", "V5.M6.AUX.2", "V6.M7.AUX.2", "V7.M8.AUX.2"}
@@ -47,22 +47,11 @@ def clip(gds, top, window, out):
 
 def markers(report, window):
     x0, y0, x1, y1 = window
-    tree = ElementTree.parse(report)
-    # the deck names one output "  "; its description starts with the rule's name
-    names = {}
-    for category in tree.getroot().iter("category"):
-        name = (category.findtext("name") or "").strip("'")
-        names[name] = name.strip() or (category.findtext("description") or "?").split()[0]
     counts = collections.Counter()
-    for item in tree.getroot().iter("item"):
-        category = names.get(item.findtext("category", "").strip("'"), "?")
-        text = " ".join(value.text or "" for value in item.iter("value"))
-        numbers = [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?", text.split(":", 1)[-1])]
-        if not numbers:
-            sys.exit(f"grid drc: marker of {category} without a place: {text!r}")
-        xs, ys = numbers[0::2], numbers[1::2]
+    for rule, _, _, coordinates in drc_deck.read(report)[1]:
+        xs, ys = coordinates[0::2], coordinates[1::2]
         if min(xs) >= x0 and max(xs) <= x1 and min(ys) >= y0 and max(ys) <= y1:
-            counts[category] += 1
+            counts[rule] += 1
     return counts
 
 
@@ -79,8 +68,6 @@ def main():
     os.makedirs(work, exist_ok=True)
     window_gds = os.path.join(work, "window.gds")
     report = os.path.join(work, "window.lyrdb")
-    if os.path.exists(report):
-        os.remove(report)
     top = clip(args.gds, args.top, args.window, window_gds)
 
     # the deck reads the window's top cell as the layout's only top cell
@@ -91,14 +78,11 @@ def main():
             cell.prune_cell()
     layout.write(window_gds)
 
-    command = ["klayout", "-b", "-r", os.path.abspath(args.deck), "-rd", f"in_gds={window_gds}",
-               "-rd", f"report_file={report}", "-rd", f"top_cell={top}", "-rd", "thr=1"]
-    with open(os.path.join(work, "deck.log"), "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, check=False)
-    if result.returncode != 0 or not os.path.exists(report):
-        sys.exit(f"grid drc: the deck did not finish (exit {result.returncode}), see {work}/deck.log")
-
-    counts = markers(report, args.window)
+    try:
+        drc_deck.run(args.deck, window_gds, top, report, os.path.join(work, "deck.log"))
+        counts = markers(report, args.window)
+    except drc_deck.DeckError as error:
+        sys.exit(f"grid drc: {error}")
     failed = 0
     print(f"grid drc: window {' '.join(f'{value:g}' for value in args.window)} um of {args.gds}")
     for rule, count in sorted(counts.items()):

@@ -1,0 +1,83 @@
+"""Running the kit's KLayout deck and reading its .lyrdb report, for grid_drc.py and full_drc.py."""
+
+import os
+import re
+import subprocess
+import xml.etree.ElementTree as ElementTree
+
+GEOMETRY = re.compile(r"^(polygon|edge-pair|edge|box|path): \(([-0-9.,;/|() ]+)\)$")
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+
+
+class DeckError(Exception):
+    pass
+
+
+def run(deck, gds, top, report, log, cpus=2):
+    if os.path.exists(report):
+        os.remove(report)
+
+    # The deck sets threads(8) itself and reads no thread count, so it is held to a
+    # share of the machine by its CPU affinity instead.
+    allowed = sorted(os.sched_getaffinity(0))[-cpus:]
+    command = ["klayout", "-b", "-r", os.path.abspath(deck), "-rd", f"in_gds={gds}",
+               "-rd", f"report_file={report}", "-rd", f"top_cell={top}"]
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, check=False,
+                                    preexec_fn=lambda: os.sched_setaffinity(0, allowed))
+    except OSError as error:
+        raise DeckError(f"the deck could not be started: {error}") from error
+    if result.returncode != 0:
+        raise DeckError(f"the deck stopped with exit {result.returncode}, see {log}")
+    if not os.path.exists(report):
+        raise DeckError(f"the deck left no report, see {log}")
+
+
+def read(report):
+    """Returns the report's top cell and its markers as (rule, (cell, variant), multiplicity,
+    coordinates), the coordinates in um of the cell."""
+    try:
+        root = ElementTree.parse(report).getroot()
+    except ElementTree.ParseError as error:
+        raise DeckError(f"{report} is not a readable report: {error}") from error
+    if root.tag != "report-database" or root.find("categories") is None:
+        raise DeckError(f"{report} is not a report database")
+
+    # the deck names one output "  "; its description starts with the rule's name
+    rules = {}
+    for category in root.find("categories").findall("category"):
+        name = (category.findtext("name") or "").strip("'")
+        rules[name] = name.strip() or (category.findtext("description") or "?").split()[0]
+
+    # a marker inside a cell stands for every placement of that cell in the orientation the
+    # variant names
+    cells = {}
+    for cell in root.findall("cells/cell"):
+        name = cell.findtext("name") or ""
+        variant = cell.findtext("variant") or ""
+        cells[f"{name}:{variant}" if variant else name] = (name, variant)
+
+    markers = []
+    for item in root.iter("item"):
+        category = (item.findtext("category") or "").strip("'")
+        if category not in rules:
+            raise DeckError(f"marker of an unknown category {category!r}")
+        rule = rules[category]
+        values = [value.text or "" for value in item.iter("value")]
+        coordinates = []
+        for text in values:
+            match = GEOMETRY.match(text.strip())
+            if not match:
+                raise DeckError(f"marker of {rule} that cannot be read: {text!r}")
+            coordinates += [float(number) for number in NUMBER.findall(match.group(2))]
+        if not coordinates or len(coordinates) % 2:
+            raise DeckError(f"marker of {rule} without a place: {values!r}")
+        multiplicity = item.findtext("multiplicity") or "1"
+        if not multiplicity.isdigit():
+            raise DeckError(f"marker of {rule} with multiplicity {multiplicity!r}")
+        cell = item.findtext("cell") or ""
+        if cell not in cells:
+            raise DeckError(f"marker of {rule} in a cell the report does not list: {cell!r}")
+        markers.append((rule, cells[cell], int(multiplicity), coordinates))
+    return root.findtext("top-cell") or "", markers
