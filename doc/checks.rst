@@ -2,14 +2,16 @@
 Checks
 ======
 
-Five checks of the project stand beside sign-off. The scan-shift check
+Six checks of the project stand beside sign-off. The scan-shift check
 simulates the scan chains of a laid-out netlist, since sign-off does not trace
 chains. The X check simulates the RTL and the final netlists from an unknown
 state and requires every control output to be known once reset has been
 applied. Flat
 timing times dmu_top with the tile's netlist in every tile, which sign-off
 leaves out, and the routed-layout check measures the tile's utilization, the
-channels and the outline. The views check reads the hand-off views.
+channels and the outline. The views check reads the hand-off views, and the
+whole-die DRC runs the kit's deck on the whole layout where sign-off samples
+windows.
 
 Scan shift
 ==========
@@ -319,6 +321,102 @@ wrong checksum, a missing file and an unlisted one, and the LEF check on a LEF
 with a port missing, VSS on M4 and M5 open, and must see all six failures.
 The check leaves out the Liberty views (their corner and SRAM derate are
 stated in the manifest), the SPEF and the physical netlist.
+
+Whole-die DRC
+=============
+
+Sign-off's drc check runs the kit's KLayout deck (asap7.lydrc of the flow's
+platform) on sampled 10 um windows. The target tile-drc-full runs the same
+deck on the whole final GDS of dmu_tile, and top-drc-full on that of dmu_top
+(DRC_TILE_GDS and DRC_TOP_GDS name other files). The layout is read as the
+flow wrote it, unclipped and with its hierarchy. A marker that the deck
+reports inside a cell stands for every placement of that cell in the
+orientation its variant names, so the script (scripts/full_drc.py) counts it
+once for each such placement, and the counts equal those of a flat run. On
+gcd they agree with a run of the flattened layout for every rule. The results
+are written to summary.txt and counts.tsv (rule, layer, markers, report
+items, baseline count, verdict) under build/drc, with the elapsed time.
+
+The deck sets threads(8) itself and reads no thread count, so the script
+binds it to DRC_CPUS processors (2 unless given) by CPU affinity.
+
+Every layout of the kit's cells breaks some rules of the deck. These rules
+form the baseline, which is taken from the flow's own stock design gcd: the
+target drc-baseline builds it for asap7 under build/drc_baseline and runs
+the same script on its whole GDS. The baseline file (baseline.tsv) is
+generated there and never committed, and every target that reads it builds
+it first. On drc-baseline-1 it held these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Rule
+     - Markers
+     - Where
+   * - GATE.S.1
+     - 22
+     - the top cell
+   * - LIG.S.4-5
+     - 35
+     - inside DFFHQx4_ASAP7_75t_R, once per flop
+   * - M1.S.2
+     - 9
+     - the top cell
+   * - V1.S.4
+     - 36
+     - inside DFFHQx4_ASAP7_75t_R, and one in the top cell
+   * - V2.M3.AUX.2
+     - 56
+     - the via stacks from the M2 rails to the M5 straps
+   * - V4.M5.AUX.2
+     - 112
+     - the same via stacks
+   * - V5.M6.AUX.2
+     - 16
+     - the vias between the M5 and M6 straps
+
+A run fails on any of the following:
+
+* a missing GDS, deck or baseline, or a GDS whose only top cell is not the
+  level's,
+* a deck that stops with an error or leaves no report,
+* a report item that cannot be read (an unknown category or cell, a variant
+  other than a rotation or mirror, or a value other than a polygon, box,
+  edge or edge pair),
+* a marker of any rule outside the baseline.
+
+A rule of the baseline passes at any count. The target drc-full-bad draws
+five M2 wires on the 36 nm track pitch with the middle one 12 nm wide
+(tests/cases/drc_bad_m2.py, written under build at run time) and must fail
+on M2.W.1.
+
+The deck reads datatype 0 of each layer. The kit's cells draw their pins on
+datatype 0 and on the pin datatype 251, but the flow's GDS carries the
+block's own pins on 251 alone, as the platform's layer map writes them, so
+the part of a pin that no wire covers is not checked (28 M4 and 26 M5 pins of
+gcd reach past their wires). With the pins copied onto datatype 0, gcd gives
+the same markers, and the check reads the GDS unchanged. fakeram_256x64 is an
+empty cell in the GDS (the platform's GDS_ALLOW_EMPTY), so the deck sees
+neither the SRAM's layout nor its M4 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run
+     - Layout
+     - Result
+   * - drc-baseline-1
+     - gcd of the flow, built by drc-baseline
+     - 286 markers in 7 rules, deck 20 s, 2 min with the flow
+   * - drc-full-bad-1
+     - tests/cases/drc_bad_m2.py
+     - FAIL as required, 1 marker of M2.W.1, 3 s
+
+tile-drc-full and top-drc-full have not been run yet, since neither level had
+a final GDS when the check was written. The deck takes 20 s on two CPUs for
+gcd's die of 73.5 um2, and the tile's is 180 times larger.
 
 Mutation survivors
 ==================

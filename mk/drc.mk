@@ -23,7 +23,7 @@ $(DRC_BASELINE_GDS):
 	  WORK_HOME=$(abspath $(DRC_BASELINE_WORK)) NUM_CORES=2 > $(DRC_BASELINE_WORK)/flow.log 2>&1 \
 	  || { tail -20 $(DRC_BASELINE_WORK)/flow.log; exit 1; }
 
-$(DRC_BASELINE): $(DRC_BASELINE_GDS) scripts/full_drc.py scripts/drc_deck.py
+$(DRC_BASELINE): $(DRC_BASELINE_GDS) $(DRC_DECK) scripts/full_drc.py scripts/drc_deck.py
 	$(FULL_DRC) --gds $(DRC_BASELINE_GDS) --top gcd --work $(DRC_WORK)/gcd --write-baseline $@
 
 tile-drc-full: $(DRC_BASELINE)
