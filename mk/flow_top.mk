@@ -113,10 +113,10 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),do-cts)
 
-# The detailed router stops after a bounded number of passes, so that a route that does not
-# converge still ends with a database whose markers can be read. The limit names the last pass,
-# counted from 0: a limit of 1 went on into a second pass (top-route-1).
-TOP_ROUTE_PASSES := 9
+# The detailed router runs to its own end (no markers, or its 64 passes). TOP_ROUTE_PASSES stops it
+# earlier, to read the markers of a route that does not converge; it names the last pass, counted
+# from 0 (a limit of 1 went on into a second pass, top-route-1).
+TOP_ROUTE_PASSES ?=
 
 # The global route with its repairs takes over an hour, so it keeps a stamp of its own and a
 # detailed route that is stopped starts again from its database.
