@@ -76,7 +76,7 @@ findings, which the command reports once nothing fails under them:
     fail pending/port_buffers: nothing fails under the pending row dmu_tile:electrical:port_buffers: remove the row
     fail pending/drop/VDD: nothing fails under the pending row dmu_tile:ir:drop/VDD: remove the row
 
-The drop is 0.317% of VDD (2.22 mV). The third was open on port-register skew, now on another flop:
+The worse rail drops 0.317% (2.22 mV). That figure is sign-off's ir_drop_pct, the larger of the two rails, and belongs to VSS; VDD drops 0.173% (both read in signoff-tile-7 on the same layout). The third was open on port-register skew, now on another flop:
 
     fail port_skew/func/SS/core_clk: 0.048808 ns (at most 0.04545), pipe.access_payload[42]$_DFF_P_/CLK
       at 0.241, mean 0.2898; 1 of 917 port registers over
@@ -121,9 +121,9 @@ signoff-tile-6 (the same command, after the four tile rows were removed from sig
    * - port-register clock skew at SS
      - 27.9 ps (limit 45.45 ps)
      - 71.5 ps (fails)
-   * - static drop, VDD
-     - 0.317% (limit 0.5%)
-     - 0.640% (fails)
+   * - static drop, VDD and VSS
+     - 0.173% and 0.317% (limit 0.5%, read in signoff-tile-7)
+     - 0.640% VDD (fails), 0.421% VSS
    * - port buffers
      - every port buffered
      - scan_in[2] unbuffered (fails)
