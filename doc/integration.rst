@@ -9,11 +9,13 @@ supply pins on M9. The tile is 137.16 x 95.85 um, routes on M1 to M5 and has
 its supply pins on M5. The ports, registers and reset behaviour are specified
 in the interface specification, and the sizes are derived in the plan.
 
-Unless a table names another run, the figures below come from the top of run
-top-final-1 (flow commit 1d4d2a1) and the tile of run tile-route-5 (flow
-commit 217fc49). The top of top-final-1 was built against the tile of
-signoff-tile-3, which is the one its GDS contains. Neither level is signed off
-(see `Known weaknesses and open items`_).
+Unless a table names another run, the tile's figures below come from run
+tile-route-7 (commit 8a62de0, with the tile's flow of 8425c38) and its
+sign-off, signoff-tile-7, which passes. The top's figures come from run
+top-final-1 (flow commit 1d4d2a1) until the top is routed again. top-final-1
+was built against the tile of signoff-tile-3, which is the one its GDS
+contains, so the top's figures were made with that tile. The top is not
+signed off (see `Known weaknesses and open items`_).
 
 Outline and pins
 ================
@@ -69,8 +71,11 @@ west neighbour and leaves for the east neighbour on the same M4 track, with no
 crossing on either side. The pitch is four M4 tracks. If a neighbour's pitch or offset differs, the pins
 move to the neighbour's figures and the bus keeps its order.
 
-The tile's pins are all on its south edge (its pin edge), on M5. Top-row tiles
-are placed R0 and bottom-row tiles MX, so every pin edge faces the spine.
+The tile's 737 signal pins are all on its south edge (its pin edge), on M5,
+from x = 6.012 to 130.236 um. Most of them are 0.144 um (three M5 tracks)
+apart, and core_clk is at x = 68.412 um. These figures are read from the LEF
+of tile-route-7. Top-row tiles are placed R0 and bottom-row tiles MX, so every
+pin edge faces the spine.
 
 Supplies and IR drop
 ====================
@@ -114,10 +119,11 @@ outside this budget.
    * - dmu_tile
      - M5 pins to the tile's cells
      - 0.5%
-     - 0.640% VDD, 0.421% VSS (signoff-tile-4, fails on VDD)
+     - 0.173% VDD, 0.317% VSS (signoff-tile-7)
 
-Each SRAM counts 3 mW at full rate, 12 mW per tile. Sign-off's power at the
-top is 271.7 mW (signoff-top-1).
+Each SRAM counts 3 mW at full rate, 12 mW per tile. Sign-off's power is
+28.97 mW for one tile (signoff-tile-7) and 271.7 mW for the top
+(signoff-top-1, with the tile of signoff-tile-3).
 
 Clocks
 ======
@@ -149,13 +155,14 @@ the register block's handshake.
    * - tile core_clk
      - 0.909 ns
      - 10 ns
-     - SS 192.1 / 305.0, TT 142.7 / 222.5, FF 113.7 / 177.3 (tile-route-5)
+     - SS 211.4 / 321.6, TT 157.3 / 235.3, FF 125.5 / 185.2 (tile-route-7)
 
 The delays are the rising-edge min_clock_tree_path and max_clock_tree_path
-arcs of the Liberty views. For core_clk at SS the top's view states a least
-delay above its greatest (see `Known weaknesses and open items`_). The chip's
-tree must deliver each clock so that its own registers on the block's port
-paths are clocked at the block's mean insertion delay. The block assumes
+arcs of the Liberty views. The tile's arcs are taken with 60 ps of slew at its
+clock pin (see `Hand-off views`_). For core_clk at SS the top's view states a
+least delay above its greatest (see `Known weaknesses and open items`_). The
+chip's tree must deliver each clock so that its own registers on the block's
+port paths are clocked at the block's mean insertion delay. The block assumes
 27 ps of setup and 8 ps of hold uncertainty at its pins, which must cover the
 chip's skew and jitter to those registers. Inside the block, sign-off holds
 the port registers within 45.5 ps (5% of the period) of their mean.
@@ -193,9 +200,11 @@ Scan
 The block has full scan with clock gating. Chains never mix clocks, so there
 are no lock-up latches. Clock gates are ICG cells whose SE pin is scan_en.
 In shift mode scan_en and test_mode are 1 and both clocks run at 10 ns. The
-scan-shift check traced the tile's chains in tile-route-5 and all 36 chains
-of the top in top-final-1, with the tile of signoff-tile-3 in every tile,
-where each tile chain held 1,736 or 1,737 flops.
+tile's chain lengths below are those that the flow stitched in tile-route-7.
+The scan-shift check traced the tile's chains in tile-route-6, whose chains
+had the same lengths and end flops. It also traced all 36 chains of the top in
+top-final-1, with the tile of signoff-tile-3 in every tile, where each tile
+chain held 1,736 or 1,737 flops.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +217,7 @@ where each tile chain held 1,736 or 1,737 flops.
    * - [4t+3:4t], t = 0 to 7
      - chains 0 to 3 of tile t
      - core_clk
-     - 1,737, 1,737, 1,737 and 1,736 (tile-route-5)
+     - 1,737, 1,737, 1,737 and 1,736 (tile-route-7)
    * - [34:32]
      - the top's three chains
      - core_clk
@@ -342,9 +351,13 @@ file, the run and commit it comes from, how it was made and its sha256.
    * - LEVEL_slow.lib, _fast.lib, _typical.lib
      - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
        25 C), written from the routed database and its SPEF in one session
-       per corner. The tile's models time the SRAM by its typical-only view at
-       every corner, with the 10% derate. The top's models contain the tiles
-       through the tile's models of the same corner.
+       per corner. The tile's models are taken at the slews that the top must
+       keep at the tile's pins, 60 ps on core_clk and 150 ps on data, and each
+       data input carries 150 ps as its max_transition. The fast model, which
+       the top's hold closes on, is taken at zero data slew. The tile's
+       models time the SRAM by its typical-only view at every corner, with the
+       10% derate. The top's models contain the tiles through the tile's
+       models of the same corner.
    * - LEVEL.v
      - the logical netlist, without taps, fill and decap. Tie cells stay,
        because they drive logic.
@@ -394,9 +407,11 @@ nothing in the project.
    * - dmu_top LEF, Liberty, GDS, SPEF
      - the chip
 
-The cell counts of the views of tile-route-5 and top-final-1, against the
-approved list made from the installed Liberty. The block's count takes the
-tile of tile-route-5 in all eight tiles.
+The cell counts below are taken against the approved list made from the
+installed Liberty. The tile's row counts the final netlist of tile-route-7
+with scripts/cell_count.py. The top's own cells are those of the views of
+top-final-1 (views-1), and the last row adds eight tiles of tile-route-7 to
+them. The views have not been built again from tile-route-7.
 
 .. list-table::
    :header-rows: 1
@@ -409,11 +424,11 @@ tile of tile-route-5 in all eight tiles.
      - SLVT share
      - Unapproved
    * - dmu_tile
-     - 20,021
-     - 8,050
-     - 9,781
-     - 2,190
-     - 10.9%
+     - 20,130
+     - 8,146
+     - 9,775
+     - 2,209
+     - 11.0%
      - 0
    * - dmu_top, own cells
      - 44,994
@@ -423,17 +438,18 @@ tile of tile-route-5 in all eight tiles.
      - 12.2%
      - 5 (SDFHx2_ASAP7_75t_SL)
    * - dmu_top with the tiles
-     - 205,162
-     - 83,746
-     - 98,407
-     - 23,009
+     - 206,034
+     - 84,514
+     - 98,359
+     - 23,161
      - 11.2%
      - 5
 
 The SLVT share may be at most 25% and no cell may be unapproved, so the top's
-count fails. The logical netlists leave out 1,271 taps, 19,194 fill and
-25,503 decap cells of the tile, and 11,676 taps, 31,603 fill and 167,422
-decap cells of the top.
+count fails. The logical netlists leave out the physical cells, which are
+1,249 taps, 19,297 fill and 24,796 decap cells in the tile of tile-route-7
+(read from its final DEF), and 11,676 taps, 31,603 fill and 167,422 decap
+cells in the top of top-final-1.
 
 Software bring-up
 =================
@@ -481,10 +497,11 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
    * - Item
      - State
    * - the top's tile
-     - top-final-1 contains the tile of signoff-tile-3, not the rebuilt tile
-       of tile-route-5, so its GDS fails the views check that the tile inside
-       it equals the delivered tile. The views must be built again once the
-       top is routed against the final tile.
+     - top-final-1 contains the tile of signoff-tile-3, so its GDS failed the
+       views check that the tile inside it equals the delivered tile (views-1,
+       then the tile of tile-route-5). The tile is now that of tile-route-7.
+       A top built against it has been placed (top-place-8) and is not yet
+       routed. The views must be built again once it is.
    * - SRAM layout
      - fakeram_256x64 is an empty cell in both GDS (no layout in the kit)
    * - top abstract
@@ -493,15 +510,6 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
    * - core_clk insertion delay
      - the top's SS view states a least delay (674.3 ps) above its greatest
        (630.8 ps). The cause has not been read.
-   * - dmu_tile: electrical, port_buffers
-     - scan_in[2] has no port buffer (signoff-tile-4). The flow buffers it
-       since commit 1645a0c, and the tile has not been routed again
-   * - dmu_tile: ir, VDD
-     - 0.640% against 0.5% at the clock tree's delay buffers beside the east
-       SRAM stack (signoff-tile-4). No fix has been tried yet.
-   * - dmu_tile: clocks, port_skew
-     - the last flop of scan chain 1 is clocked 71.5 ps early against a limit
-       of 45.5 ps (signoff-tile-4). The cause has not been found.
    * - dmu_top: routing, lvs, drc
      - the detailed route of top-route-3 was stopped after two passes with
        7,710 router markers, which give 577 LVS shorts, 7,204 rule markers and
@@ -523,12 +531,11 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
        simulation runs the tiles as RTL (signoff-top-1). The fix needs an RTL
        change under the freeze.
    * - dmu_top: levels
-     - the tile's own run does not pass (signoff-tile-3 and signoff-tile-4)
+     - top-final-1 contains the tile of signoff-tile-3, whose own run does not
+       pass. The tile of tile-route-7 passes its own run (signoff-tile-7).
    * - flat timing
      - fails in all four sessions (flat-timing-1), and reads 209 to 429 ps
        of skew across the tile boundaries that the worst path does not show
-   * - tile utilization
-     - 52% against the specification's 53% (tile-route-5)
    * - unapproved cells at the top
      - five SDFHx2_ASAP7_75t_SL flops in top-final-1. The flow swaps them
        back since commit 5a67e80, and no routed top has been built since.
