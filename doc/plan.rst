@@ -560,8 +560,8 @@ The planned core was 135.00 x 106.92 um (2,500 sites by 396 rows), which is
 
 The first placement on that core read 44% (run tile-place-1), because the
 tile synthesized well below the estimate. The core was therefore reduced to
-135.00 x 95.04 um (2,500 sites by 352 rows, 12,830 um2). The die adds 1.08 um
-on every side for the pins and is 137.16 x 97.20 um.
+135.00 x 95.04 um (2,500 sites by 352 rows, 12,830 um2). The die added 1.08 um
+on every side for the pins and was 137.16 x 97.20 um.
 
 .. list-table::
    :header-rows: 1
@@ -590,15 +590,17 @@ on every side for the pins and is 137.16 x 97.20 um.
    * - routed tile, 347 rows
      - 12,648 um2
      - 6,714 um2
-     - 53%
-     - tile-route-6
+     - 53.09%
+     - tile-route-6 and tile-route-7 (signoff-tile-6 and signoff-tile-7)
 
 The target applies to the routed tile. At 352 rows it read 52% (tile-route-5),
 so the core was sized again from that tile's design area, 6,710 / 0.53 =
 12,660 um2, and drawn as 135.00 x 93.69 um (347 rows). The die is then
 137.16 x 95.85 um (13,147 um2), and the routed tile reads 0.531 (tile-route-6,
-routed-layout check). With it the top's die is 592.056 x 292.14 um
-(172,963 um2, 2.03:1) with 11.016 um channels (floorplan of run top-8).
+routed-layout check). The tile of tile-route-7 has the same 347 rows and
+reads 53.09% in sign-off (signoff-tile-7). With it the top's die is
+592.056 x 292.14 um (172,963 um2, 2.03:1) with 11.016 um channels (floorplan
+of run top-8).
 
 The SRAMs stand in two stacks of two (84 um high), flush with the west and
 east core edges and against the edge away from the spine. The west stack is
@@ -798,14 +800,14 @@ The tracks at the cut follow from the spine and tile heights as drawn.
      - 1,409
      - 9%
      - 1,288
-   * - M6 over both tile rows (194.40 um at 0.064 um)
-     - 3,037
+   * - M6 over both tile rows (191.70 um at 0.064 um)
+     - 2,995
      - 9%
-     - 2,776
+     - 2,738
    * - Total
-     - 6,324
+     - 6,282
      -
-     - 5,566
+     - 5,528
 
 The losses are the power grid. M4 loses about one track in five to the vias
 from the M2 rails up to the M5 straps, an estimate. M6 loses the band of one
@@ -820,7 +822,7 @@ the spine instead, because the stacked vias of the old grid interrupted the M6
 tracks over the tiles. The 1,706 nets in the spine at the west cut take about
 61% of the 2,790 usable spine tracks at 90.18 um (M4 and M6). With the redrawn
 grid the M6 tracks between the strap pairs over the tiles are free of vias, and
-the 2,776 of them can carry the trace bus (384 wires) at 14%.
+the 2,738 of them can carry the trace bus (384 wires) at 14%.
 
 The cluster and slot-write buses (768 wires) and the link buses (806 wires)
 reach the hub vertically on M7 over the two middle columns and the middle
@@ -1031,9 +1033,10 @@ utilization and the floorplan of the top:
      - 294.84
      - 174,562
 
-After the freeze the tile lost five rows to meet 53% (Utilization, above), so
-the tile is 137.16 x 95.85 um (13,147 um2) and the die 592.056 x 292.14 um
-(172,963 um2), both inside the outline of the freeze.
+After the freeze the tile lost five rows to meet 53% (see `Tile`_), so the
+tile is 137.16 x 95.85 um (13,147 um2, 347 rows, 53.09% in signoff-tile-7)
+and the die 592.056 x 292.14 um (172,963 um2), both inside the outline of the
+freeze.
 
 Verification
 ============
