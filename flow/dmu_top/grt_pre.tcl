@@ -34,12 +34,12 @@ proc ::dmu_wire_at { inst x y } {
     }
     set xs [list $x]
     set ys [list $y]
+    # pins, not instance centres: a tile's centre lies 50 um from its pins
     foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if { $other_inst eq $inst } {
+      if { [$other getInst] eq $inst } {
         continue
       }
-      set box [$other_inst getBBox]
+      set box [$other getBBox]
       lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
       lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
     }
@@ -86,13 +86,16 @@ proc ::dmu_move_off_tiles { } {
           || $py - $height / 2 < [$core yMin] || $py + $height / 2 > [$core yMax] } {
           continue
         }
-        set wire [::dmu_wire_at $inst $px $py]
-        if { $best eq "" || $wire < [lindex $best 0] } {
-          set best [list $wire $px $py]
+        # the move itself counts, so that a repeater that a repair placed on its wire's path stays near
+        # it: by wire alone, every point along the path ties, and top-grt-5 moved all 377 cells 20 um
+        # or more, most into a channel
+        set cost [expr { [::dmu_wire_at $inst $px $py] + abs($px - $x) + abs($py - $y) }]
+        if { $best eq "" || $cost < [lindex $best 0] } {
+          set best [list $cost $px $py]
         }
       }
       if { $best ne "" } {
-        lassign $best wire px py
+        lassign $best cost px py
         $inst setLocation [expr { $px - $width / 2 }] [expr { $py - $height / 2 }]
         lappend moved [format "%s %s (%.2f, %.2f) -> (%.2f, %.2f)" [$inst getName] [$master getName] \
           [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
