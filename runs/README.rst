@@ -512,6 +512,57 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - DRC, LVS and routing rules clean
      - 6,714 (53.09%)
      - 8425c38, on tile-route-6
+   * - tile-route-7
+     - dmu_tile
+     - make tile-abstract THREADS=8 from an empty build folder; every stage as in tile-route-6 (same markers per pass, same swaps, byte-identical picture)
+     - +23.5 (flow, RCX, after the swaps)
+     - 0
+     - +8.3 (flow, RCX)
+     - 0
+     - 0 router markers after 7 passes
+     - 6,714 (53%)
+     - 8a62de0 (tile flow of 8425c38)
+   * - signoff-tile-7
+     - dmu_tile
+     - whole sign-off run on tile-route-7 with --record; SIGNOFF PASS, 28 checks passed, figures equal to signoff-tile-6
+     - +31.5
+     - 0
+     - +8.3
+     - \-
+     - DRC, LVS and routing rules clean
+     - 6,714 (53.09%)
+     - 8a62de0, on tile-route-7
+   * - top-place-8
+     - dmu_top
+     - synthesis to placement against the tile's clock-tree views; registers left in a channel moved into the spine (17, then 0 left)
+     - -10.0 (place report)
+     - -0.01
+     - \-
+     - \-
+     - \-
+     - 111,980 (67%)
+     - 8b2e4c4
+   * - top-cts-3
+     - dmu_top
+     - clock tree against the views of tile-route-7: top registers 841.2 ps, tile registers 834.6 ps at SS after 4 delay buffers; 0 unapproved
+     - -64.7 (after the hook's repair)
+     - \-
+     - -34.9
+     - \-
+     - \-
+     - \-
+     - 8b2e4c4
+   * - top-grt-5
+     - dmu_top
+     - global route with its repairs (57 min); 377 cells moved off tiles, all 20 um or more, most into channels; 24 slew and capacitance misses left
+     - -99.3 (59 endpoints, clock-gate enables from link inputs)
+     - -1.75
+     - -25.5
+     - 0 (M2 38.2%)
+     - \-
+     - 113,248 (68%)
+     - 8b2e4c4
+
 The records below give the cause and fix of each.
 
 .. toctree::
@@ -530,6 +581,7 @@ The records below give the cause and fix of each.
    top_route_3
    top_place_plan
    tile_route_6
+   tile_route_7
    flat_timing_2
    top_grid
    bench_cell_models
