@@ -525,11 +525,17 @@ The following are known and open:
   placement estimates (top-cts-2) and not again after routing. Its two
   halves now reach the tile pins at 558 and 655 ps: the routed net from
   tile_clock_0 has 5.7 kOhm to one branch and 4.0 kOhm to the other, with
-  449 ps of slew at tile_clock_0_0.
-* The tile's timing view takes its setup and hold checks at no input slew and
-  gives its inputs no slew limit, so the hierarchical setup into a tile is
-  up to 288 ps better than flat timing on slow lane wires (tile 3's
-  lane_data[362], +76.0 ps hierarchical, -212.2 ps flat).
+  449 ps of slew at tile_clock_0_0. The tile clock's H-tree now has a
+  repeater every 90 um (commit 70ab73c), and the rebuilt top balanced it to
+  the top's registers at 834.6 and 841.2 ps on placement estimates
+  (top-cts-3). Flat timing has not been run on a top routed with it.
+* The tile's timing views of top-final-1 took their setup and hold checks at
+  no input slew and gave the inputs no slew limit, so the hierarchical setup
+  into a tile was up to 288 ps better than flat timing on slow lane wires
+  (tile 3's lane_data[362], +76.0 ps hierarchical, -212.2 ps flat). The views
+  are now taken at 150 ps on each data input and write that as the input's
+  max_transition (commit b4f17c2), so the top's repairs must keep its wires
+  to it. Flat timing has not been run on a top built with these views.
 * Both shift sessions fail on clocks. With scan_en holding SE high, OpenSTA
   passes only the falling edge through the kit's clock gates, whose falling
   arc from CLK to GCLK carries a when condition, so 58,889 of the 60,696
