@@ -87,8 +87,8 @@ proc ::dmu_move_off_tiles { } {
           continue
         }
         # the move itself counts, so that a repeater that a repair placed on its wire's path stays near
-        # it: by wire alone, every point along the path ties, and top-grt-5 moved all 377 cells 20 um
-        # or more, most into a channel
+        # it: by wire alone, every point along the path ties (top-grt-5 moved 334 of 377 cells 20 um
+        # or more, 74 of them sideways, and left 24 slew misses)
         set cost [expr { [::dmu_wire_at $inst $px $py] + abs($px - $x) + abs($py - $y) }]
         if { $best eq "" || $cost < [lindex $best 0] } {
           set best [list $cost $px $py]
