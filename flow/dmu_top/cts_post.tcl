@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] tile_clock.tcl]
+source [file join [file dirname [info script]] gate_balance.tcl]
 
 # port budgets follow the built tree, so the repair runs here with propagated clocks
 set ::clock_tree_built 1
