@@ -3,9 +3,12 @@
 # in top-grt-5 the registers behind the gate of link 0's reply input were clocked at 688 ps against a
 # mean of 820 ps, and the gate's enable, which comes from the lrx0_rsp_valid pin, missed setup by 99 ps.
 # A gate whose registers come early gets a chain of delay buffers on its clock input, one buffer for
-# each 22 ps, which moves the gate and its registers together.
+# each 25 ps, which moves the gate and its registers together.
 proc gated_register_pins { net } {
   set pins {}
+  if { $net eq "NULL" } {
+    return $pins
+  }
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
@@ -49,7 +52,7 @@ proc gate_parent { inst } {
   return ""
 }
 
-set gate_step 22.0
+set gate_step 25.0
 set gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set gate_chains {}
 set gates {}
