@@ -1,7 +1,8 @@
 # clock gates against the free branches
 # The tree builder balances the registers behind a clock gate among themselves, not against the rest:
-# in top-grt-5 the registers behind the gate of link 0's reply input were clocked at 688 ps against a
-# mean of 820 ps, and the gate's enable, which comes from the lrx0_rsp_valid pin, missed setup by 99 ps.
+# in top-grt-5 the gate of link 0's reply input was clocked at 582 ps and its registers at 688 ps, against
+# 820 ps at the register that the input's budget refers to, and the gate's enable, which comes from the
+# lrx0_rsp_valid pin, missed setup by 99 ps.
 # A gate whose registers come early gets a chain of delay buffers on its clock input, one buffer for
 # each 25 ps, which moves the gate and its registers together.
 proc gated_register_pins { net } {
