@@ -563,6 +563,47 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 113,248 (68%)
      - 8b2e4c4
 
+   * - top-route-4a
+     - dmu_top
+     - detailed route of top-grt-5 on 13 threads, stopped after pass 0 (its database carried the far-moved repeaters)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28,655 router markers after pass 0 (31 min, 20 GB)
+     - \-
+     - 8b2e4c4
+   * - top-grt-6
+     - dmu_top
+     - global route from top-cts-3 with the move scored by its length and the nets' pins; 356 cells moved, 257 of them 20 um or more (32.7 um on average); no slew or capacitance miss
+     - -150.9 (port[4] skid registers, clocked 122 ps early behind their gate)
+     - -2.70
+     - -25.5
+     - 0
+     - \-
+     - 113,247 (68%)
+     - 4f4bfba
+   * - top-cts-4
+     - dmu_top
+     - clock tree with gate_balance.tcl: 27 of 81 clock gates delayed (1 or 2 BUFx4 each), top registers 848.1 ps
+     - -46.7 (after the hook's repair; -64.7 in top-cts-3)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24b0b0e
+   * - top-grt-7
+     - dmu_top
+     - global route from top-cts-4; 381 cells moved off tiles (250 of them 20 um or more); no slew or capacitance miss; 0 unapproved
+     - -94.5 (20 endpoints after the stage's setup repair, worst rsp_xbar.link[0].in_gate enable)
+     - -2.19
+     - -31.5
+     - 0 (total usage 21.70%)
+     - \-
+     - 113,219 (68%)
+     - 24b0b0e
+
 The records below give the cause and fix of each.
 
 .. toctree::
@@ -582,6 +623,7 @@ The records below give the cause and fix of each.
    top_place_plan
    tile_route_6
    tile_route_7
+   top_rebuild_1
    flat_timing_2
    top_grid
    bench_cell_models
