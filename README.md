@@ -8,100 +8,94 @@ returns through a reply crossbar to four slot-write ports or to a link. Register
 The block is implemented in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) on the approved cell list, as two
 levels: `dmu_tile` (hardened once, placed eight times) and `dmu_top`.
 
-![dmu_tile routed](doc/figures/dmu_tile_final.png)
+<img src="doc/figures/dmu_tile_final.png" alt="dmu_tile routed" width="420">
 
-*dmu_tile after routing (run tile-route-5): the four SRAMs in two stacks at the west and east
-edges with their pins facing the logic, and the tile pins along the south edge. Drawn by
+*dmu_tile after routing (tile-route-7): the four SRAMs in two stacks at the west and east edges
+with their pins facing the logic, and the tile pins along the south edge. Drawn by
 `make tile-final-picture`.*
 
-![dmu_top routed](doc/figures/dmu_top_final_routing.png)
+## Targets and results
 
-*dmu_top after its first detailed route (run top-final-1): the eight tiles, the spine between the
-two rows, the cluster and link ports on the south and north edges wired across the middle tiles,
-and the router's 7,710 open markers (white crosses) in the hub at the spine's middle. Drawn by the
-flow's final report (OpenROAD-flow-scripts' final images).*
-
-![dmu_top after placement](doc/figures/dmu_top_place.png)
-
-*dmu_top after placement, placement density overlaid (run top-place-6). Drawn by
-flow/dmu_top/place_report.tcl.*
-
-## Status
-
-The design is **not signed off**. The RTL is frozen at commit 56717d0, with two changes made
-since (see below).
-
-Both levels now have a routed database, a GDS and a whole `signoff run`; neither passes. The
-figures come from runs of the flow at commits 217fc49 (tile) and 1d4d2a1 (top). Later commits change
-the flow without a new run of it: 1645a0c (a buffer at each unbuffered scan input), 5a67e80 and
-b544ee9 (cells off the approved list swapped back after the top's repairs). The top's global-route
-stage with these hooks ran once (top-grt-4: -166.6 ps and 45 slew pins before its closing hook, which
-then stopped on an order fault that b544ee9 fixes).
-
-The tile (`dmu_tile`) was rebuilt with a port buffer at each scan output and a gap of whole M4
-tracks between stacked SRAMs (tile-route-5, flow of commit 217fc49; detailed route clean after 5
-passes). Its whole run (signoff-tile-4) confirms both fixes: the routing rules are clean and the
-scan outputs are buffered. Setup (+48.8 ps at SS), hold (+3.2 ps at FF), slew, DRC, LVS, power,
-equivalence, crossings and the netlist bench runs pass. Three new findings fail it: scan_in[2]
-has no port buffer, VDD drops 0.640% (limit 0.5%) at the clock tree's delay buffers beside the
-east SRAM stack, and the flop that ends scan chain 1 is clocked 71.5 ps early as a port register.
-The flow buffers unbuffered scan inputs since commit 1645a0c; the other two have no fix yet.
-
-The top (`dmu_top`) was routed for the first time (top-route-3, commit 1d4d2a1), from a rebuild
-with the trace stages at the spine's ends, against the tile of signoff-tile-3. Its global-route
-repair had stopped with DPL-0036 on repeaters placed over a tile; the flow now moves such cells
-off the tile before each detailed placement. The detailed route was limited to two passes so
-that the top reached a GDS and a sign-off run in the session, and left 7,710 router markers,
-nearly all in the hub's middle. Its whole run (signoff-top-1, drc in a run of its own) fails
-routing, drc (2,638 markers in 19 rules on a fifth of the die), lvs (577 shorts), slack (setup -297.8 ps, hold -27.7 ps), clocks, electrical, ir (2.547%
-VDD, 3.011% VSS against 2.5%), gatesim (a tile assertion fires in cycle 0 from a random start, fixed in the RTL since),
-structure and levels; 19 checks pass, among them bench, coverage, mutants, equivalence, rtl,
-crossings, grid, power (271.7 mW) and the constraint checks. The structure items are now listed
-with reasons from the interface specification, and that check then passes (signoff-top-1b).
-Flat timing has run on the routed levels and fails (flat-timing-2: setup -355.2 ps, hold -39.8 ps,
-252.8 ps of skew across the tile boundaries). Its port paths now agree with the top's timing through
-the tile views; the rest of the difference is the views' and the clock tree's (runs/flat_timing_2.rst). The
-scan-shift check passes through all 36 chains of the routed top, and the routed-layout check
-passes.
-
-The hand-off views of both levels were written from tile-route-5 and top-final-1 (views-1). Their
-check fails on two points: the top's GDS holds the tile of signoff-tile-3 rather than the delivered
-one, and the top has 5 unapproved flops. The X check passes on the final netlists of both levels
-(the top with the routed tile's netlist in every tile).
-
-The top's grid has since been redrawn (top-grid-1, commit 9cbbb26). The old grid's via stacks
-from M5 to M8 caused the M6.W.2 and V7.M7.EN.1 markers, and the new one has M6 and M7 straps of
-legal width, no marker of a grid rule on the windows checked with the kit's deck, and 72 bumps per
-rail. Rebuilt on top-final-1's routed database it drops 1.272% on VDD and 1.130% on VSS
-(top-ir-2). No top has been routed with it yet.
-
-Die and tile outlines from the 53% tile utilization and the floorplan: the die is 592.056 x
-294.840 um (174,562 um2, 2.008:1), a tile 137.16 x 97.20 um (13,332 um2), with 11.016 um channels
-(routed-checks on top-final-1).
-
-Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and in the table below.
-Each figure names its run and the commit of the flow that made it; runs/README.rst gives every run.
+`dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on the tile built from an empty build
+folder at commit 8a62de0 (signoff-tile-7). `dmu_top` is **not signed off**. Its last routed
+database (top-final-1, flow of commit 1d4d2a1) predates the current tile, grid, RTL and placement
+scripts, and its whole run (signoff-top-1) fails. The top has been rebuilt through global route
+against the signed-off tile (top-place-8, top-cts-3, top-grt-5 and top-grt-6, commit 8b2e4c4 to 4f4bfba); it has not been routed in detail.
+Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
+names its run and the commit of the flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
-| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +48.8 ps, extracted | signoff-tile-4 | 217fc49 |
-| core_clk, tile, hold at FF, TT and SS | slack >= 0 | +3.2 ps at FF, +16.1 ps at TT, +18.4 ps at SS | signoff-tile-4 | 217fc49 |
-| core_clk, top, setup at SS with 5% OCV | 909 ps, slack >= 0 | -297.8 ps, 837 endpoints (port inputs into the hub's port stages); flat with the tile netlists -355.2 ps, through the views -357.1 ps with the same SPEF | signoff-top-1, flat-timing-2, hier-ref-1 | 1d4d2a1 |
-| core_clk, top, hold | slack >= 0 | -27.7 ps at FF, 59 endpoints (hub to tile inputs); flat -39.8 ps on the same path into tile 1 | signoff-top-1, flat-timing-2 | 1d4d2a1 |
-| skew across a tile boundary | within 50 ps | 9.3 ps by the tree on placement estimates (top-cts-2); routed, the tiles' registers sit 82 to 184 ps after the top's at SS and register pairs reach 252.8 ps, in flat timing and through the views alike | top-cts-2, flat-timing-2 | 005fa1f, 1d4d2a1 |
-| port-register clock skew (sign-off clocks) | 45.5 ps | tile 71.5 ps (1 flop, fails); top 68.5 ps (fails) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
-| unloaded local read latency | at most 12 cycles | 11 | signoff-top-1 bench | 1d4d2a1 |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000 | signoff-top-1 bench | 1d4d2a1 |
-| tile utilization (routed, no fill) | 53% | 52% (6,710 um2) | tile-route-5 | 217fc49 |
+| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-7 on tile-route-7 | 8a62de0 |
+| top sign-off | SIGNOFF PASS | FAIL (old routed top) | signoff-top-1 on top-final-1 | 1d4d2a1 |
+| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
+| core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -99.3 ps at global route (59 endpoints), -150.9 ps after the move fix; routed top-final-1: -297.8 ps | top-grt-5, top-grt-6, signoff-top-1 | 8b2e4c4 to 4f4bfba, 1d4d2a1 |
+| core_clk, top, hold | slack >= 0 | -25.5 ps at global route (trace_pipe inputs); routed top-final-1: -27.7 ps at FF | top-grt-5, top-grt-6, signoff-top-1 | 8b2e4c4 to 4f4bfba, 1d4d2a1 |
+| skew, top registers against tile registers | balanced by the tree | top registers 841.2 ps, tile registers 834.6 ps at SS on placement estimates | top-cts-3 | 8b2e4c4 to 4f4bfba |
+| port-register clock skew | 45.5 ps | tile 27.9 ps; routed top 68.5 ps (fails) | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
+| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
+| tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
+| outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 to 4f4bfba |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 | 1d4d2a1 |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.640% VDD (fails), 0.421% VSS; top 2.547% VDD, 3.011% VSS (fail); redrawn top grid on the same routed database 1.272% VDD, 1.130% VSS | signoff-tile-4, signoff-top-1, top-ir-2 | 217fc49, 1d4d2a1, 9cbbb26 |
-| DRC and LVS | clean | tile clean in both; top 2,638 DRC markers in 19 rules (360 of 1,800 windows), 577 LVS shorts, 7,204 routing-rule markers | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
-| slew | at most 0.32 ns | tile 0.284 ns; top 176 pins over at SS (worst 0.449 ns) | signoff-tile-4, signoff-top-1 | 217fc49, 1d4d2a1 |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the routed tile's 4 chains and through all 36 chains of the routed top | scan-shift-tile on tile-route-5, scan-shift-top-full on top-final-1 | 217fc49, 1d4d2a1 |
-| approved cells only | 0 unapproved | tile 0; top 5 SDFHx2_ASAP7_75t_SL, 2 from the placement stage's repair, which runs without the dont-use list, and 3 more at global route, where repair_timing takes an excluded master once the design holds one (the flow now swaps them back, commit 5a67e80) | cell count, tile-route-5, top-final-1 | 217fc49, 1d4d2a1 |
-| SLVT share | at most 25% | tile 10.9%, top 12.2% (routed) | cell count, tile-route-5, top-final-1 | 217fc49, 1d4d2a1 |
-| cells | about 211,000 (plan) | 205,914: top 44,994 and 8 x 20,115 (tile of tile-route-4); tile-route-5 has 20,021 | cell count, top-final-1 | 1d4d2a1 |
-| outline | about 2:1 | 592.056 x 294.840 um (2.008:1, 174,562 um2); tile 137.16 x 97.20 um | routed-checks, top-final-1 | 1d4d2a1 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top grid redrawn, on top-final-1's routed database 1.272% VDD, 1.130% VSS | signoff-tile-7, top-ir-2 | 8a62de0, 9cbbb26 |
+| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top-final-1 2,638 DRC markers, 577 LVS shorts | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
+| DRC on the whole die (own check) | no rule beyond a stock block's | not yet run to the end (see Status) | tile-drc-full-1 | 541db3d |
+| slew | at most 0.32 ns | tile 0.300 ns worst; routed top 176 pins over | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of top-final-1 | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-1 | 8a62de0, 1d4d2a1 |
+| four-state check on final netlists | no control output unknown after reset | tile passes; top-final-1 passes | xcheck-tile-netlist on tile-route-7, views-1 | 8a62de0, 1d4d2a1 |
+| approved cells only | 0 unapproved | tile 0; top 0 through global route (top-grt-5, top-grt-6); top-final-1 5 | count-cells, flow logs | 8a62de0, 8b2e4c4 to 4f4bfba |
+| SLVT share | at most 25% | tile 11.0% | count-cells on tile-route-7 | 8a62de0 |
+| cells | about 211,000 (plan) | tile 20,130; top's own 44,994 in top-final-1 (views-1) | count-cells, top-grt-5, top-grt-6 | 8a62de0, 8b2e4c4 to 4f4bfba |
+
+## Status
+
+**dmu_tile: signed off.** The tile built from an empty build folder with `make tile-abstract
+THREADS=8` at commit 8a62de0 (tile-route-7) reproduced the signed-off tile of tile-route-6 exactly:
+the same detailed-route markers in each of its seven passes, the same threshold-voltage swaps and a
+byte-identical layout picture. `signoff run signoff/dmu_tile.toml` on it reads SIGNOFF PASS with 28
+checks passed (signoff-tile-7). The project's own checks pass on it: the routed-layout check (43
+items), scan shift through the 4 chains, the four-state check on the final netlist, and the cell
+count (20,130 cells, 11.0% SLVT, 0 unapproved). Sign-off's drc runs the deck on 36 of the die's 140
+windows. A whole-die run of the same deck in one process did not finish (68 minutes, 29.8 GB,
+stopped); the deck is now run window by window over the whole die (make tile-drc-full).
+
+**dmu_top: not signed off.** The last routed top, top-final-1 (flow of commit 1d4d2a1, with the tile
+of signoff-tile-3 inside), fails its whole run (signoff-top-1) on routing, drc, lvs, slack, clocks,
+electrical, ir, gatesim and levels; signoff/pending holds each item with its figures. Since then the
+RTL (tile reset stage, port decode stage), the top's grid, the tile and the top's placement and
+global-route scripts have changed, and the top has been rebuilt against the signed-off tile:
+
+* Placement (top-place-8): no cell over a tile, no register in a channel (registers left there by
+  legalizing are now moved into the spine), worst setup -10.0 ps, 67% of the core.
+* Clock tree (top-cts-3): the tile H-tree with repeaters every 90 um, balanced to the top's
+  registers within 7 ps (841.2 ps against 834.6 ps at SS, on placement estimates); no cell off the
+  approved list at any stage.
+* Global route (top-grt-5): no overflow (M2 38.2%), setup -99.3 ps on 59 endpoints, hold -25.5 ps,
+  24 slew and capacitance misses. The misses came from repeaters that the stage moved off the
+  tiles up to 132 um, and the stage now scores such a move by its length and by the pins of the
+  nets (top-grt-6: no slew miss left, setup -150.9 ps). The setup misses end on clock-gate enables
+  and gated port registers whose gates the tree builder clocks early (rsp_xbar.link[0].in_gate at
+  582.5 ps, its registers at 688 ps, against 820 ps at the register that the input budget refers
+  to). flow/dmu_top/gate_balance.tcl delays such gates; with it, the clock tree delayed 27 of 81 gates (top-cts-4) and global route read -94.5 ps on 20 endpoints and no slew miss (top-grt-7).
+* Detailed route: top-grt-7 is being routed in detail (top-route-4); top-grt-5 gave 28,655 router markers after its first pass (top-route-4a, stopped).
+
+The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
+runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
+
+### Open
+
+| item | best figure | run | cause and next step |
+|---|---|---|---|
+| top routed with the current flow | not routed; the last routed top (top-final-1) left 7,710 router markers after 2 passes | top-route-4, top-route-3 | the hub's wiring at the spine's middle; route to convergence with nothing else large on the machine |
+| top setup | -94.5 ps at global route, 20 endpoints | top-grt-7 | link inputs that drive clock-gate enables directly: the 450 ps input budget, the gate's own branch, its setup and the uncertainty leave about 260 ps for the pin, the wire across the tile row and the logic; gate_balance.tcl took top-grt-6's -150.9 ps to -94.5 ps |
+| top hold | -25.5 ps on trace_pipe.first inputs, not repaired by the stage | top-grt-5, top-grt-6 | hold buffers at the trace inputs; ECO on the routed database |
+| top port-register skew and clock slew | 68.5 ps, 204.1 ps | signoff-top-1 (old top) | to be read on the next routed top |
+| top IR drop | 1.272% VDD, 1.130% VSS (redrawn grid on top-final-1's routing) | top-ir-2 | to be signed on a top routed with the grid |
+| top DRC, LVS, gatesim, levels, views, flat timing, scan shift | see signoff/pending | signoff-top-1, views-1, flat-timing-2 | need a routed top with the current tile |
+| whole-die DRC | the windowed run is in progress | tile-drc-full-1 | sign-off's drc samples windows; the own check stands beside it |
+| release 1.0 | not made | | needs both levels signed off, or their best routed databases with listed misses |
 
 ### RTL freeze
 
@@ -150,7 +144,7 @@ SPEF, the SDC of each mode and its cell count; `build/views/cells` holds the cel
 `manifest.tsv` names every file with its run, commit and sha256. The runs are named on the command
 line, and the commits default to the checkout's:
 
-    make views VIEWS_TILE_RUN=tile-route-6 VIEWS_TOP_RUN=top-final-2
+    make views VIEWS_TILE_RUN=tile-route-7 VIEWS_TOP_RUN=top-final-2
 
 `make views-write` writes the views of the databases as they stand under `build/`, with no flow
 stage run, and `make views-check` checks them again (manifest, GDS, LEF, cell counts).
@@ -158,6 +152,14 @@ stage run, and `make views-check` checks them again (manifest, GDS, LEF, cell co
 view and who reads it.
 
 `build/` is scratch and is never committed. Every result is rebuilt from the committed files.
+
+## Release
+
+No release has been made. Release 1.0 is the run of `make signoff` from a clean checkout of the
+release commit, recorded in runs/, and the commit is tagged v1.0 only from that run. Until the top
+is routed with the current flow, the hand-off views of the signed-off tile can be written with
+`make views-write` after `make tile-abstract`; the top's views are of top-final-1 and fail their
+check (views-1).
 
 ## Layout
 
