@@ -980,6 +980,16 @@ registers on either side of a tile boundary see at most 50 ps of skew.
 ahb_hclk enters beside core_clk and drives only the register interface at the
 east end.
 
+The tiles hang on an H-tree of their own, with a repeater every 90 um along
+each branch, fed from the end of the trunk. A delay chain on the earlier of the
+two trees then brings the tiles' registers to the mean arrival of the top's
+registers (top-cts-3: 834.6 ps against 841.2 ps at SS). The tree builder
+balances the registers behind each clock gate among themselves but not
+against the rest of the tree, so each gate whose registers come early gets
+one BUFx4 on its clock input for each 25 ps (top-cts-4: 27 of 81 gates). Port
+registers behind a gate then keep the port budgets, and a gate whose enable
+comes from an input sees the same clock as its registers less its own branch.
+
 RTL freeze
 ==========
 
