@@ -1,7 +1,9 @@
 DRC_WORK := $(BUILD)/drc
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CPUS ?= 2
-FULL_DRC = $(PYTHON_EXE) scripts/full_drc.py --deck $(DRC_DECK) --cpus $(DRC_CPUS)
+# two windows of 20 um stay under 2.5 GB, and larger ones cost more time per area
+DRC_WINDOW ?= 20
+FULL_DRC = $(PYTHON_EXE) scripts/full_drc.py --deck $(DRC_DECK) --cpus $(DRC_CPUS) --window $(DRC_WINDOW)
 
 DRC_TILE_GDS ?= $(BUILD)/dmu_tile/results/asap7/dmu_tile/base/6_final.gds
 DRC_TOP_GDS ?= $(BUILD)/dmu_top/results/asap7/dmu_top/base/6_final.gds
@@ -29,7 +31,7 @@ $(DRC_BASELINE): $(DRC_BASELINE_GDS) $(DRC_DECK) scripts/full_drc.py scripts/drc
 tile-drc-full: $(DRC_BASELINE)
 	$(FULL_DRC) --gds $(DRC_TILE_GDS) --top dmu_tile --baseline $(DRC_BASELINE) --work $(DRC_WORK)/tile
 
-# eight tiles and the top's own routing, expect hours
+# 450 windows of the top at 20 um, 7 to 13 hours on two CPUs by the tile's window times
 top-drc-full: $(DRC_BASELINE)
 	$(FULL_DRC) --gds $(DRC_TOP_GDS) --top dmu_top --baseline $(DRC_BASELINE) --work $(DRC_WORK)/top
 

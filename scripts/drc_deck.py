@@ -2,6 +2,7 @@
 
 import os
 import re
+import resource
 import subprocess
 import xml.etree.ElementTree as ElementTree
 
@@ -13,25 +14,43 @@ class DeckError(Exception):
     pass
 
 
-def run(deck, gds, top, report, log, cpus=2):
+def start(deck, gds, top, report, log, cpus, memory=None):
+    """Starts the deck on the given CPUs, its address space capped at memory bytes if given, and
+    returns the process."""
     if os.path.exists(report):
         os.remove(report)
-
-    # The deck sets threads(8) itself and reads no thread count, so it is held to a
-    # share of the machine by its CPU affinity instead.
-    allowed = sorted(os.sched_getaffinity(0))[-cpus:]
     command = ["klayout", "-b", "-r", os.path.abspath(deck), "-rd", f"in_gds={gds}",
                "-rd", f"report_file={report}", "-rd", f"top_cell={top}"]
+
+    # The deck sets threads(8) itself and reads no thread count, so it is held to its CPUs by
+    # affinity instead.
+    def limit():
+        os.sched_setaffinity(0, cpus)
+        if memory:
+            resource.setrlimit(resource.RLIMIT_AS, (memory, memory))
+
+    # glibc gives each of the deck's threads an arena of its own, which the cap counts in full;
+    # two arenas keep the address space near the resident size at the same speed and markers
+    environment = dict(os.environ, MALLOC_ARENA_MAX="2")
     try:
         with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, check=False,
-                                    preexec_fn=lambda: os.sched_setaffinity(0, allowed))
+            return subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, env=environment,
+                                    preexec_fn=limit)
     except OSError as error:
         raise DeckError(f"the deck could not be started: {error}") from error
-    if result.returncode != 0:
-        raise DeckError(f"the deck stopped with exit {result.returncode}, see {log}")
+
+
+def finish(returncode, report, log):
+    if returncode != 0:
+        raise DeckError(f"the deck stopped with exit {returncode}, see {log}")
     if not os.path.exists(report):
         raise DeckError(f"the deck left no report, see {log}")
+
+
+def run(deck, gds, top, report, log, cpus=2):
+    allowed = sorted(os.sched_getaffinity(0))[-cpus:]
+    process = start(deck, gds, top, report, log, allowed)
+    finish(process.wait(), report, log)
 
 
 def read(report):
