@@ -63,11 +63,15 @@ def read(report):
     if root.tag != "report-database" or root.find("categories") is None:
         raise DeckError(f"{report} is not a report database")
 
-    # the deck names one output "  "; its description starts with the rule's name
+    # The deck names one output "  ", and its description starts with the rule's name. Where the
+    # deck leaves out the comma between name and description, Ruby runs the two together
+    # ("V1.AUX.1V1.AUX.1 : V1 must be ..."), so the rule is the first half of the part before " : ".
     rules = {}
     for category in root.find("categories").findall("category"):
         name = (category.findtext("name") or "").strip("'")
-        rules[name] = name.strip() or (category.findtext("description") or "?").split()[0]
+        rule = name.split(" : ")[0].strip() or (category.findtext("description") or "?").split()[0]
+        half = len(rule) // 2
+        rules[name] = rule[:half] if rule[:half] * 2 == rule else rule
 
     # a marker inside a cell stands for every placement of that cell in the orientation the
     # variant names
