@@ -327,25 +327,97 @@ Whole-die DRC
 
 Sign-off's drc check runs the kit's KLayout deck (asap7.lydrc of the flow's
 platform) on sampled 10 um windows. The target tile-drc-full runs the same
-deck on the whole final GDS of dmu_tile, and top-drc-full on that of dmu_top
-(DRC_TILE_GDS and DRC_TOP_GDS name other files). The layout is read as the
-flow wrote it, unclipped and with its hierarchy. A marker that the deck
-reports inside a cell stands for every placement of that cell in the
-orientation its variant names, so the script (scripts/full_drc.py) counts it
-once for each such placement, and the counts equal those of a flat run. On
-gcd they agree with a run of the flattened layout for every rule. The results
-are written to summary.txt and counts.tsv (rule, layer, markers, report
-items, baseline count, verdict) under build/drc, with the elapsed time.
+deck over the whole die of dmu_tile, and top-drc-full over that of dmu_top
+(DRC_TILE_GDS and DRC_TOP_GDS name other files).
 
-The deck sets threads(8) itself and reads no thread count, so the script
-binds it to DRC_CPUS processors (2 unless given) by CPU affinity.
+The first version ran the deck once on the whole GDS with its hierarchy. On
+the routed tile (137.16 x 95.85 um, 20,000 cells) that single klayout process
+had not finished after 68 minutes and had grown to 29.8 GB, and it was killed.
+The top is 13 times larger, so the check now runs the deck window by window.
+
+Windows
+-------
+
+The script (scripts/full_drc.py) splits the top cell's bounding box into a
+grid of equal windows whose sides are at most DRC_WINDOW (20 um unless given).
+For each window it clips the layout to the window grown by a margin of 2 um,
+flattens the clip, writes it to a GDS of its own and runs the deck on it. A
+marker counts only in the window that holds the centre of its bounding box,
+and the windows along the die's edge also take the centres that lie beyond
+it, so each marker is counted once.
+
+The deck reaches at most 1 um across the layout: the 1000 nm spacing of
+M8.S.8 and M9.S.8, the 1 um sizing of M8.W.5 and M9.W.5, and its own tile
+border. The clip cuts shapes at its edge, and the deck marks many of the cut
+pieces: on the tile, 66 rules have markers in the margins alone, all within
+44 nm of a cut edge. A margin of 2 um keeps such markers out of the window
+proper with room to spare. A marker larger than the margin, such as a wire
+wider than its rule allows, is cut as well and counted in each window that it
+crosses. Counts of such rules can then exceed those of a single run, but the
+verdict is by rule and does not change.
+
+ACTIVE.LUP.1 is the exception. It looks for a substrate tap within 30 um of
+each device, and a clip can take away taps but never add one. The rule can
+therefore gain markers from the windows but never lose one: a run without it
+shows the whole die clean of it, and a run with it fails and has to be read.
+gcd cut into 3 x 3 windows of 2.86 um (--window 3) shows 5 such markers,
+since its only taps sit at the row ends. At 2 x 2 windows of 4.29 um
+(--window 5) it gives the 286 markers of the whole GDS, rule by rule. The tile, whose taps are at
+most 25 um apart in each row, has none at 20 um.
+
+Up to DRC_CPUS windows (2 unless given) run at a time. The deck sets
+threads(8) itself and reads no thread count, so each window's klayout is bound
+to one CPU by affinity. Its address space is capped at 2.25 GB (--memory), and
+glibc is held to two malloc arenas so that the cap is not spent on address
+space reserved for each thread. With two arenas a 20 um window of the tile
+took 275 s and 1.20 GB instead of 290 s and 1.45 GB, with the same markers.
+Each window is allowed 30 minutes (--timeout).
+
+The window size comes from runs on the centre of the tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Window
+     - Time
+     - Peak memory
+     - Note
+   * - 15 um
+     - 150 s
+     - 0.93 GB
+     - 145 s and 0.71 GB with two arenas
+   * - 20 um
+     - 290 s
+     - 1.45 GB
+     - 275 s and 1.20 GB with two arenas
+   * - 30 um
+     - 809 s
+     - 3.9 GB
+     - ACTIVE.LUP.1 alone takes 285 s
+
+The time per area rises with the window, mostly in ACTIVE.LUP.1, which sizes
+every device by 30 um. Two windows of 20 um stay under 2.5 GB together, at
+close to the lowest time per area.
+
+Outputs and failures
+--------------------
+
+The results are written under build/drc: summary.txt, counts.tsv (rule,
+layer, markers, windows with markers, baseline count, verdict), windows.tsv
+(each window's box, seconds, peak memory and markers) and outside.tsv (the
+centre of every marker of a rule outside the baseline). The summary gives the
+first places of each such rule and the elapsed time. Each window keeps its
+report and log under windows/, and its GDS is removed once the window has
+passed.
 
 Every layout of the kit's cells breaks some rules of the deck. These rules
 form the baseline, which is taken from the flow's own stock design gcd: the
 target drc-baseline builds it for asap7 under build/drc_baseline and runs
-the same script on its whole GDS. The baseline file (baseline.tsv) is
-generated there and never committed, and every target that reads it builds
-it first. On drc-baseline-1 it held these rules.
+the same script on it. gcd's die of 8.57 um fits one window. The baseline file
+(baseline.tsv) is generated there and never committed, and every target that
+reads it builds it first. It holds these rules, the same on drc-baseline-1
+(the whole GDS in one run) and drc-baseline-2 (windowed).
 
 .. list-table::
    :header-rows: 1
@@ -380,16 +452,23 @@ A run fails on any of the following:
 
 * a missing GDS, deck or baseline, or a GDS whose only top cell is not the
   level's,
-* a deck that stops with an error or leaves no report,
-* a report item that cannot be read (an unknown category or cell, a variant
-  other than a rotation or mirror, or a value other than a polygon, box,
-  edge or edge pair),
+* a window whose deck stops with an error, runs out of its memory, runs past
+  its time or leaves no report; the windows still running are stopped,
+* a report item that cannot be read (an unknown category, a marker outside
+  the window's cell, or a value other than a polygon, box, edge or edge
+  pair),
 * a marker of any rule outside the baseline.
 
 A rule of the baseline passes at any count. The target drc-full-bad draws
 five M2 wires on the 36 nm track pitch with the middle one 12 nm wide
 (tests/cases/drc_bad_m2.py, written under build at run time) and must fail
 on M2.W.1.
+
+Several outputs of the deck leave out the comma between the rule's name and
+its description (LIG.LISD.S.6 to LIG.GCUT.S.11, V0.AUX.1-2 and V1.AUX.1 to
+V9.AUX.1), and Ruby joins the two into one name such as
+"LIG.LISD.S.7LIG.LISD.S.7 : Min. ...". The script takes the rule's name from
+the front of such a name.
 
 The deck reads datatype 0 of each layer. The kit's cells draw their pins on
 datatype 0 and on the pin datatype 251, but the flow's GDS carries the
@@ -400,6 +479,9 @@ the same markers, and the check reads the GDS unchanged. fakeram_256x64 is an
 empty cell in the GDS (the platform's GDS_ALLOW_EMPTY), so the deck sees
 neither the SRAM's layout nor its M4 pins.
 
+Runs
+----
+
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
@@ -408,15 +490,114 @@ neither the SRAM's layout nor its M4 pins.
      - Layout
      - Result
    * - drc-baseline-1
-     - gcd of the flow, built by drc-baseline
+     - gcd of the flow, built by drc-baseline, whole GDS
      - 286 markers in 7 rules, deck 20 s, 2 min with the flow
    * - drc-full-bad-1
-     - tests/cases/drc_bad_m2.py
+     - tests/cases/drc_bad_m2.py, whole GDS
      - FAIL as required, 1 marker of M2.W.1, 3 s
+   * - (first tile run)
+     - the routed tile, whole GDS in one process
+     - killed unfinished after 68 min at 29.8 GB
+   * - drc-baseline-2
+     - gcd, one window of 8.57 um
+     - 286 markers in 7 rules, the counts of drc-baseline-1, 22 s
+   * - drc-full-bad-2
+     - tests/cases/drc_bad_m2.py, one window
+     - FAIL as required, 1 marker of M2.W.1, 4 s
+   * - tile-drc-full-1
+     - the routed tile, 35 windows of 19.59 x 19.17 um
+     - FAIL, 1,509 markers in 6 rules outside the baseline, 48 min
+   * - tile-drc-full-2
+     - the same, with the joined rule names read from the front
+     - FAIL, the same markers in every window, 54 min
 
-tile-drc-full and top-drc-full have not been run yet, since neither level had
-a final GDS when the check was written. The deck takes 20 s on two CPUs for
-gcd's die of 73.5 um2, and the tile's is 180 times larger.
+tile-drc-full-1 ran 35 windows (7 x 5), two at a time, in 2,904 s. The 25
+windows of standard cells took 167 to 265 s each and peaked at 0.78 to
+1.18 GB, and the 10 windows over the SRAM columns took 13 to 68 s at 0.41 to
+0.51 GB, 5,781 s of window time in all. It counted 67,122 markers in 11 rules
+out of 176,107 report items, the rest lying in the margins. It printed
+LIG.LISD.S.7 under its joined name. tile-drc-full-2 found the same markers in
+each window, with 15 to 295 s per window and 6,412 s in all (3,227 s elapsed)
+while the machine was busier, and the same peak of 1.18 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Rule
+     - Markers
+     - Windows
+     - Source
+   * - LIG.S.4-5
+     - 6,909
+     - 27
+     - baseline
+   * - M1.S.2
+     - 13,818
+     - 27
+     - baseline
+   * - V1.S.4
+     - 324
+     - 27
+     - baseline
+   * - V2.M3.AUX.2
+     - 13,094
+     - 27
+     - baseline
+   * - V4.M5.AUX.2
+     - 31,468
+     - 35
+     - baseline
+   * - LIG.LISD.S.7
+     - 4
+     - 1
+     - inside the one TIELOx1_ASAP7_75t_L, at (75.07, 1.17)
+   * - V0.S.1
+     - 67
+     - 14
+     - inside each of the 66 ICGx2_ASAP7_75t_R, e.g. (19.59, 47.85) and
+       (68.95, 57.99), and the TIELOx1_ASAP7_75t_L at (75.07, 1.29)
+   * - M1.S.6
+     - 12
+     - 6
+     - the M1 of a routed VIA12 within 20 nm of the M1 of its AOI21x1 or
+       OAI21x1 cell, e.g. (49.46, 89.31) and (35.85, 15.18)
+   * - M4.S.3
+     - 55
+     - 19
+     - the ends of the M4 pads of the power grid's stacked VIA34 and VIA45
+       arrays (37) and of routed M4 wires at a VIA34 (18), each facing an M4
+       end on the next track, e.g. (3.83, 5.14) and (36.23, 17.54)
+   * - M4.S.4
+     - 41
+     - 17
+     - the same places as M4.S.3, e.g. (20.03, 48.34)
+   * - M4.S.5
+     - 1,330
+     - 33
+     - routed M4 wires and the M4 of their VIA34 and VIA45 on adjacent
+       tracks that run side by side for less than 44 nm, e.g. (6.70, 0.70)
+       and (8.41, 0.65)
+
+The six rules outside the baseline are faults of the layout as the deck reads
+it, not of the clipping. Their markers lie 2 um or more inside the clip, the
+rules reach less than 0.1 um, and a 16 um window placed across a window
+boundary of the run (76 to 92 um by 40 to 56 um) gave the same 1,868 markers
+at the same places. ICGx2_ASAP7_75t_R and TIELOx1_ASAP7_75t_L placed alone
+give V0.S.1 once each, and TIELOx1_ASAP7_75t_L gives LIG.LISD.S.7 four times,
+so these come from the kit's cells, which gcd does not use. M1.S.6 and the
+three M4 rules come from the flow's routing and power grid: every marker
+involves a via or wire of the top cell. The technology LEF that the router and
+the grid generator follow has no minimum parallel run on M4, and it gives the
+M1 corner spacing as 18 nm where the deck asks for 20 nm. The baseline is left
+as it is, so tile-drc-full fails until these are fixed or ruled out.
+
+A run of top-drc-full would take 450 windows (30 x 15) of 19.73 x 19.47 um.
+The eight tiles account for 46,000 to 51,000 s of window time by the two
+tile runs. The channels between them (68,000 um2) add 3,000 s if they are as
+light as the tile's SRAM windows and 40,000 s if they are as dense as its
+standard cells, so the run would take between 7 and 13 hours on two CPUs. It
+has not been run.
 
 Mutation survivors
 ==================
