@@ -592,6 +592,13 @@ the grid generator follow has no minimum parallel run on M4, and it gives the
 M1 corner spacing as 18 nm where the deck asks for 20 nm. The baseline is left
 as it is, so tile-drc-full fails until these are fixed or ruled out.
 
+Sign-off's drc on the same tile (signoff-tile-7) met five of the six rules in
+its 36 windows, M4.S.5 (582 markers), V0.S.1 (32), M4.S.3 (13), M4.S.4 (11)
+and M1.S.6 (4), and lists them among the 10 rules that stock blocks break too,
+which it does not judge. LIG.LISD.S.7 lies in none of its windows. The
+baseline of one small stock block is therefore narrower than sign-off's, and
+the whole-die failure stands as a listed miss of the project's own check.
+
 A run of top-drc-full would take 450 windows (30 x 15) of 19.73 x 19.47 um.
 The eight tiles account for 46,000 to 51,000 s of window time by the two
 tile runs. The channels between them (68,000 um2) add 3,000 s if they are as

@@ -41,7 +41,7 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 | 1d4d2a1 |
 | static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top grid redrawn, on top-final-1's routed database 1.272% VDD, 1.130% VSS | signoff-tile-7, top-ir-2 | 8a62de0, 9cbbb26 |
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top-final-1 2,638 DRC markers, 577 LVS shorts | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
-| DRC on the whole die (own check) | no rule beyond a stock block's | not yet run to the end (see Status) | tile-drc-full-1 | 541db3d |
+| DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
 | slew | at most 0.32 ns | tile 0.300 ns worst; routed top 176 pins over | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of top-final-1 | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-1 | 8a62de0, 1d4d2a1 |
 | four-state check on final netlists | no control output unknown after reset | tile passes; top-final-1 passes | xcheck-tile-netlist on tile-route-7, views-1 | 8a62de0, 1d4d2a1 |
@@ -59,7 +59,7 @@ checks passed (signoff-tile-7). The project's own checks pass on it: the routed-
 items), scan shift through the 4 chains, the four-state check on the final netlist, and the cell
 count (20,130 cells, 11.0% SLVT, 0 unapproved). Sign-off's drc runs the deck on 36 of the die's 140
 windows. A whole-die run of the same deck in one process did not finish (68 minutes, 29.8 GB,
-stopped); the deck is now run window by window over the whole die (make tile-drc-full).
+stopped); run window by window (make tile-drc-full, 48 minutes on two CPUs) it finds 1,509 markers in 6 rules beyond those of the flow's stock gcd, five of which sign-off's own drc lists as rules that stock blocks break too (see Open).
 
 **dmu_top: not signed off.** The last routed top, top-final-1 (flow of commit 1d4d2a1, with the tile
 of signoff-tile-3 inside), fails its whole run (signoff-top-1) on routing, drc, lvs, slack, clocks,
@@ -94,7 +94,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 | top port-register skew and clock slew | 68.5 ps, 204.1 ps | signoff-top-1 (old top) | to be read on the next routed top |
 | top IR drop | 1.272% VDD, 1.130% VSS (redrawn grid on top-final-1's routing) | top-ir-2 | to be signed on a top routed with the grid |
 | top DRC, LVS, gatesim, levels, views, flat timing, scan shift | see signoff/pending | signoff-top-1, views-1, flat-timing-2 | need a routed top with the current tile |
-| whole-die DRC | the windowed run is in progress | tile-drc-full-1 | sign-off's drc samples windows; the own check stands beside it |
+| whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made |
 | release 1.0 | not made | | needs both levels signed off, or their best routed databases with listed misses |
 
 ### RTL freeze
