@@ -150,7 +150,12 @@ across the tile row, to a gate that must see its enable before its registers' cl
 the 450 ps input budget, the gate's own branch (about 100 ps), its setup (68.8 ps) and the
 uncertainty (27 ps) leave about 260 ps for the pin, the wire and two gates. Hold on the trace
 inputs (trace_pipe.first) is left at -25 to -32 ps by the stage's repair, whose hold pass stays
-at the same endpoint for hundreds of iterations.
+at the same endpoint for hundreds of iterations. Read on top-grt-7's database with placement
+parasitics, the trace stages' first registers at the spine's ends are clocked late against the
+reference of the trace inputs' budget, 941.1 ps against 738.5 ps at SS and 652.0 ps against
+486.3 ps at FF, so an input with no external delay needs about 100 ps of hold delay at FF
+(trace_in[31], -98.1 ps before the stage's hold buffers count, with one HB4 already in it). The
+trunk reaches the spine's ends last, and the gate balance cannot make a branch earlier.
 
 __ROUTE__
 

@@ -90,7 +90,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 |---|---|---|---|
 | top routed with the current flow | not routed; the last routed top (top-final-1) left 7,710 router markers after 2 passes | top-route-4, top-route-3 | the hub's wiring at the spine's middle; route to convergence with nothing else large on the machine |
 | top setup | -94.5 ps at global route, 20 endpoints | top-grt-7 | link inputs that drive clock-gate enables directly: the 450 ps input budget, the gate's own branch, its setup and the uncertainty leave about 260 ps for the pin, the wire across the tile row and the logic; gate_balance.tcl took top-grt-6's -150.9 ps to -94.5 ps |
-| top hold | -25.5 ps on trace_pipe.first inputs, not repaired by the stage | top-grt-5, top-grt-6 | hold buffers at the trace inputs; ECO on the routed database |
+| top hold | -31.5 ps at global route, trace inputs into trace_pipe.first | top-grt-7 | the trace stages at the spine's ends are clocked about 200 ps after the reference of the trace inputs' budget (941.1 ps against 738.5 ps at SS), and the stage's hold repair stalls there; the branch to the spine's ends has to come earlier, or the ECO stage must finish the hold buffers on the routed database |
 | top port-register skew and clock slew | 68.5 ps, 204.1 ps | signoff-top-1 (old top) | to be read on the next routed top |
 | top IR drop | 1.272% VDD, 1.130% VSS (redrawn grid on top-final-1's routing) | top-ir-2 | to be signed on a top routed with the grid |
 | top DRC, LVS, gatesim, levels, views, flat timing, scan shift | see signoff/pending | signoff-top-1, views-1, flat-timing-2 | need a routed top with the current tile |
