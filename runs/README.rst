@@ -604,6 +604,17 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 113,219 (68%)
      - 24b0b0e
 
+   * - tile-drc-full-1
+     - dmu_tile
+     - whole-die DRC with the kit's deck on tile-route-7's GDS, 35 windows of 20 um, two at a time (after one process on the whole die was stopped at 68 min and 29.8 GB); FAIL, 6 rules beyond the gcd baseline
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,509 markers in M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6 and LIG.LISD.S.7 (48 min)
+     - \-
+     - f755a8d
+
 The records below give the cause and fix of each.
 
 .. toctree::
