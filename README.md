@@ -128,6 +128,7 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
     make top-abstract         # the top's LEF and a timing view per corner
     make signoff              # both levels from a clean checkout to GDS, the sign-off command, own checks
     make views VIEWS_TILE_RUN=... VIEWS_TOP_RUN=...   # hand-off views of both levels, checked
+    make tile-drc-full        # the kit's DRC deck over the whole tile, window by window (own check)
     signoff run signoff/dmu_tile.toml --out build/signoff/dmu_tile
 
 The tile's routed database goes through threshold-voltage swaps (flow/common/vt_swap.tcl) before
