@@ -20,7 +20,7 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 folder at commit 8a62de0 (signoff-tile-7). `dmu_top` is **not signed off**. Its last routed
 database (top-final-1, flow of commit 1d4d2a1) predates the current tile, grid, RTL and placement
 scripts, and its whole run (signoff-top-1) fails. The top has been rebuilt through global route
-against the signed-off tile (top-place-8, top-cts-3, top-grt-5 and top-grt-6, commit 8b2e4c4 to 4f4bfba); it has not been routed in detail.
+against the signed-off tile (top-place-8 to top-grt-7, commits 8b2e4c4 to 24b0b0e); its detailed route has not finished.
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
 names its run and the commit of the flow that made it; runs/README.rst lists every run.
 
@@ -30,14 +30,14 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | top sign-off | SIGNOFF PASS | FAIL (old routed top) | signoff-top-1 on top-final-1 | 1d4d2a1 |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -99.3 ps at global route (59 endpoints), -150.9 ps after the move fix; routed top-final-1: -297.8 ps | top-grt-5, top-grt-6, signoff-top-1 | 8b2e4c4 to 4f4bfba, 1d4d2a1 |
-| core_clk, top, hold | slack >= 0 | -25.5 ps at global route (trace_pipe inputs); routed top-final-1: -27.7 ps at FF | top-grt-5, top-grt-6, signoff-top-1 | 8b2e4c4 to 4f4bfba, 1d4d2a1 |
-| skew, top registers against tile registers | balanced by the tree | top registers 841.2 ps, tile registers 834.6 ps at SS on placement estimates | top-cts-3 | 8b2e4c4 to 4f4bfba |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -94.5 ps at global route (20 endpoints after the stage's repair); routed top-final-1: -297.8 ps | top-grt-7, signoff-top-1 | 24b0b0e, 1d4d2a1 |
+| core_clk, top, hold | slack >= 0 | -31.5 ps at global route (trace inputs); routed top-final-1: -27.7 ps at FF | top-grt-7, signoff-top-1 | 24b0b0e, 1d4d2a1 |
+| skew, top registers against tile registers | balanced by the tree | tile registers 834.6 ps, top registers 841.2 ps at SS on placement estimates, 848.1 ps after the gate balance | top-cts-3, top-cts-4 | 8b2e4c4, 24b0b0e |
 | port-register clock skew | 45.5 ps | tile 27.9 ps; routed top 68.5 ps (fails) | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
-| outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 to 4f4bfba |
+| outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 | 1d4d2a1 |
 | static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top grid redrawn, on top-final-1's routed database 1.272% VDD, 1.130% VSS | signoff-tile-7, top-ir-2 | 8a62de0, 9cbbb26 |
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top-final-1 2,638 DRC markers, 577 LVS shorts | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
@@ -45,9 +45,9 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | slew | at most 0.32 ns | tile 0.300 ns worst; routed top 176 pins over | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of top-final-1 | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-1 | 8a62de0, 1d4d2a1 |
 | four-state check on final netlists | no control output unknown after reset | tile passes; top-final-1 passes | xcheck-tile-netlist on tile-route-7, views-1 | 8a62de0, 1d4d2a1 |
-| approved cells only | 0 unapproved | tile 0; top 0 through global route (top-grt-5, top-grt-6); top-final-1 5 | count-cells, flow logs | 8a62de0, 8b2e4c4 to 4f4bfba |
+| approved cells only | 0 unapproved | tile 0; top 0 at every stage through global route (top-place-8 to top-grt-7); top-final-1 5 | count-cells, flow logs | 8a62de0, 24b0b0e |
 | SLVT share | at most 25% | tile 11.0% | count-cells on tile-route-7 | 8a62de0 |
-| cells | about 211,000 (plan) | tile 20,130; top's own 44,994 in top-final-1 (views-1) | count-cells, top-grt-5, top-grt-6 | 8a62de0, 8b2e4c4 to 4f4bfba |
+| cells | about 211,000 (plan) | tile 20,130; top's own 44,994 in top-final-1 (views-1) | count-cells | 8a62de0, 1d4d2a1 |
 
 ## Status
 
