@@ -615,6 +615,17 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - f755a8d
 
+   * - top-route-4
+     - dmu_top
+     - detailed route of top-grt-7 on 12 threads, bounded at 6 passes on the command line (TOP_ROUTE_PASSES=5); 1 h 56 min, 31.4 GB
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28,510, 5,560, 4,461, 293, 38, 5 router markers
+     - \-
+     - 24b0b0e
+
 The records below give the cause and fix of each.
 
 .. toctree::

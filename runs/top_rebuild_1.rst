@@ -157,5 +157,48 @@ reference of the trace inputs' budget, 941.1 ps against 738.5 ps at SS and 652.0
 (trace_in[31], -98.1 ps before the stage's hold buffers count, with one HB4 already in it). The
 trunk reaches the spine's ends last, and the gate balance cannot make a branch earlier.
 
-__ROUTE__
+Detailed route
+==============
+
+top-route-4 routed top-grt-7 on 12 threads, with the pass count bounded at six on the command line
+(TOP_ROUTE_PASSES=5) so that the run would end inside the session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - top-route-4 (top-grt-7)
+     - top-route-4a (top-grt-5)
+     - top-route-3 (top-grt-3b, earlier placement)
+   * - 0
+     - 28,510
+     - 28,655
+     - 30,794
+   * - 1
+     - 5,560
+     - stopped
+     - 7,710 (stopped)
+   * - 2
+     - 4,461
+     -
+     -
+   * - 3
+     - 293
+     -
+     -
+   * - 4
+     - 38
+     -
+     -
+   * - 5
+     - 5
+     -
+     -
+
+The run took 1 h 56 min at a peak of 31.4 GB. The five markers left lie in the hub (x = 249.8 to
+354.7 um): two metal spacing (M3, M5), one end-of-line keep-out (M3), one short (M4) and one cut
+spacing (V4). The hub that left 7,710 markers after two passes in top-route-3 now routes down to
+five in six, with no change to the floorplan. The remaining markers need more passes or the ECO
+stage's reroute; the committed flow runs the router to its own end.
+
 

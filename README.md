@@ -20,7 +20,7 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 folder at commit 8a62de0 (signoff-tile-7). `dmu_top` is **not signed off**. Its last routed
 database (top-final-1, flow of commit 1d4d2a1) predates the current tile, grid, RTL and placement
 scripts, and its whole run (signoff-top-1) fails. The top has been rebuilt through global route
-against the signed-off tile (top-place-8 to top-grt-7, commits 8b2e4c4 to 24b0b0e); its detailed route has not finished.
+against the signed-off tile (top-place-8 to top-route-4, commits 8b2e4c4 to 24b0b0e); its detailed route left 5 router markers after six passes, and it has no whole sign-off run yet.
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
 names its run and the commit of the flow that made it; runs/README.rst lists every run.
 
@@ -79,7 +79,9 @@ global-route scripts have changed, and the top has been rebuilt against the sign
   and gated port registers whose gates the tree builder clocks early (rsp_xbar.link[0].in_gate at
   582.5 ps, its registers at 688 ps, against 820 ps at the register that the input budget refers
   to). flow/dmu_top/gate_balance.tcl delays such gates; with it, the clock tree delayed 27 of 81 gates (top-cts-4) and global route read -94.5 ps on 20 endpoints and no slew miss (top-grt-7).
-* Detailed route: top-grt-7 is being routed in detail (top-route-4); top-grt-5 gave 28,655 router markers after its first pass (top-route-4a, stopped).
+* Detailed route (top-route-4, 12 threads, bounded at six passes on the command line so that it
+  ended in the session): 28,510, 5,560, 4,461, 293, 38 and 5 router markers, in 1 h 56 min at
+  31.4 GB. The five left lie in the hub. top-route-3 had left 7,710 after two passes.
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
@@ -88,7 +90,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top routed with the current flow | not routed; the last routed top (top-final-1) left 7,710 router markers after 2 passes | top-route-4, top-route-3 | the hub's wiring at the spine's middle; route to convergence with nothing else large on the machine |
+| top routed with the current flow | 5 router markers after 6 passes (M3, M4, M5, V4 in the hub) | top-route-4 | more passes (the committed flow runs the router to its end) or the ECO stage's reroute; then top-final, the whole sign-off run, flat timing, scan shift, X check and views |
 | top setup | -94.5 ps at global route, 20 endpoints | top-grt-7 | link inputs that drive clock-gate enables directly: the 450 ps input budget, the gate's own branch, its setup and the uncertainty leave about 260 ps for the pin, the wire across the tile row and the logic; gate_balance.tcl took top-grt-6's -150.9 ps to -94.5 ps |
 | top hold | -31.5 ps at global route, trace inputs into trace_pipe.first | top-grt-7 | the trace stages at the spine's ends are clocked about 200 ps after the reference of the trace inputs' budget (941.1 ps against 738.5 ps at SS), and the stage's hold repair stalls there; the branch to the spine's ends has to come earlier, or the ECO stage must finish the hold buffers on the routed database |
 | top port-register skew and clock slew | 68.5 ps, 204.1 ps | signoff-top-1 (old top) | to be read on the next routed top |
