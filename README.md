@@ -156,6 +156,20 @@ view and who reads it.
 
 `build/` is scratch and is never committed. Every result is rebuilt from the committed files.
 
+## Pictures
+
+![dmu_top routed](doc/figures/dmu_top_final_routing.png)
+
+*dmu_top after detailed routing (top-route-4, commit 24b0b0e): the eight tiles, the spine between
+the two rows with the trace stages at its ends, the cluster and link port wires crossing the
+middle tiles, and the router's five remaining markers (white crosses) in the hub. Drawn by the
+flow's final report (OpenROAD-flow-scripts' final images).*
+
+![dmu_top after placement](doc/figures/dmu_top_place.png)
+
+*dmu_top after placement with the placement density overlaid (top-place-8, commit 8b2e4c4).
+Drawn by `make top-place-figure` (flow/dmu_top/place_report.tcl).*
+
 ## Release
 
 No release has been made. Release 1.0 is the run of `make signoff` from a clean checkout of the
