@@ -626,6 +626,27 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - 24b0b0e
 
+   * - top-final-2
+     - dmu_top
+     - fill, extraction and GDS of top-route-4 with the tile of tile-route-7; flow report on extracted parasitics
+     - -83.5
+     - -8.6
+     - \-
+     - \-
+     - 226 slew pins over 0.32 ns
+     - \-
+     - 24b0b0e
+   * - signoff-top-2
+     - dmu_top
+     - sign-off run of every check but drc on top-final-2 (--only), drc in its own run; not ended at the stop. Ended: 16 checks pass, gatesim passes every run (fails only on its stale pending row), slack, electrical, lvs (1 short) and ir (VDD 0.86%, VSS not judged, stale bump list) open
+     - -77.7
+     - -6.87
+     - -11.4 (SS), -10.4 (FF)
+     - \-
+     - 1 LVS short
+     - \-
+     - 24b0b0e, on top-final-2
+
 The records below give the cause and fix of each.
 
 .. toctree::

@@ -201,4 +201,45 @@ spacing (V4). The hub that left 7,710 markers after two passes in top-route-3 no
 five in six, with no change to the floorplan. The remaining markers need more passes or the ECO
 stage's reroute; the committed flow runs the router to its own end.
 
+Final stage and sign-off
+========================
+
+top-final-2 (`make top-final`) filled, extracted and wrote the GDS with the tile of tile-route-7.
+The flow's final report on the extracted parasitics reads setup -83.5 ps (TNS -8.6 ns) and 226
+pins over the slew limit, the worst on the lrx0 reply inputs (input750/A, 434.5 ps): their routed
+wires cross a tile row, and no repair runs on the routed database unless the ECO stage is asked
+for.
+
+signoff-top-2 ran the sign-off command on it with every check but drc (`--only`, -j 10), and drc in
+a run of its own. At the stop these checks had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-top-2 (top-final-2)
+     - signoff-top-1 (top-final-1)
+   * - lock, size, placement, structure, crossings, design, equiv, bench, grid, coverage, parasitics, corners, macros, power, rtl, mutants
+     - pass
+     - pass (structure after its allow list, signoff-top-1b)
+   * - gatesim
+     - every run passes; the check fails only on the pending row that nothing fails under (removed)
+     - 0 of 24 (the tile assertion in cycle 0)
+   * - slack
+     - setup -77.7 ps at SS (331 endpoints, lrx0_rsp_valid to rsp_xbar.link[0].in_gate), hold -11.4 ps at SS, -10.4 ps at FF (49 endpoints, trace and link reply inputs)
+     - setup -297.8 ps (837 endpoints), hold -27.7 ps
+   * - electrical
+     - 226 slew pins at SS, worst 0.435 ns
+     - 176, worst 0.449 ns
+   * - lvs
+     - 1 short (VSS to _07011_, at a router marker)
+     - 577 shorts
+   * - ir
+     - VDD 0.86% (6.0 mV); VSS not judged, a feed point of the committed bump list lay off every VSS wire
+     - 2.547% VDD, 3.011% VSS
+
+The bump list in signoff/dmu_top.power.toml had been written for the die of top-final-1 (294.84 um
+tall) and was not made again when the die became 292.14 um tall, so the pads of the top row lay
+off the M9 straps. `make top-power-sources` wrote it again from the current floorplan (the pads'
+first rows move from y = 9.920 and 34.920 um to 8.570 and 33.570 um).
 

@@ -20,18 +20,18 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 folder at commit 8a62de0 (signoff-tile-7). `dmu_top` is **not signed off**. Its last routed
 database (top-final-1, flow of commit 1d4d2a1) predates the current tile, grid, RTL and placement
 scripts, and its whole run (signoff-top-1) fails. The top has been rebuilt through global route
-against the signed-off tile (top-place-8 to top-route-4, commits 8b2e4c4 to 24b0b0e); its detailed route left 5 router markers after six passes, and it has no whole sign-off run yet.
+against the signed-off tile (top-place-8 to top-route-4, commits 8b2e4c4 to 24b0b0e); its detailed route left 5 router markers after six passes (top-route-4), and a sign-off run of every check but drc on it (signoff-top-2) had not ended when the session stopped.
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
 names its run and the commit of the flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-7 on tile-route-7 | 8a62de0 |
-| top sign-off | SIGNOFF PASS | FAIL (old routed top) | signoff-top-1 on top-final-1 | 1d4d2a1 |
+| top sign-off | SIGNOFF PASS | not passed: slack, electrical, lvs (1 short) open; gatesim passes; routing, clocks, levels and drc not ended at the stop | signoff-top-2 on top-final-2 | 24b0b0e |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -94.5 ps at global route (20 endpoints after the stage's repair); routed top-final-1: -297.8 ps | top-grt-7, signoff-top-1 | 24b0b0e, 1d4d2a1 |
-| core_clk, top, hold | slack >= 0 | -31.5 ps at global route (trace inputs); routed top-final-1: -27.7 ps at FF | top-grt-7, signoff-top-1 | 24b0b0e, 1d4d2a1 |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -77.7 ps, 331 endpoints (link inputs into clock-gate enables) | signoff-top-2 | 24b0b0e |
+| core_clk, top, hold | slack >= 0 | -11.4 ps at SS, -10.4 ps at FF (49 endpoints, trace and link reply inputs) | signoff-top-2 | 24b0b0e |
 | skew, top registers against tile registers | balanced by the tree | tile registers 834.6 ps, top registers 841.2 ps at SS on placement estimates, 848.1 ps after the gate balance | top-cts-3, top-cts-4 | 8b2e4c4, 24b0b0e |
 | port-register clock skew | 45.5 ps | tile 27.9 ps; routed top 68.5 ps (fails) | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
@@ -39,10 +39,10 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks, top-final-1 | 1d4d2a1 |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top grid redrawn, on top-final-1's routed database 1.272% VDD, 1.130% VSS | signoff-tile-7, top-ir-2 | 8a62de0, 9cbbb26 |
-| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top-final-1 2,638 DRC markers, 577 LVS shorts | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.86% VDD (bumps to the tile pins); top VSS not judged (stale bump list, regenerated) | signoff-tile-7, signoff-top-2 | 8a62de0, 24b0b0e |
+| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top LVS 1 short at a router marker, top DRC not ended at the stop | signoff-tile-7, signoff-top-2 | 8a62de0, 24b0b0e |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst; routed top 176 pins over | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
+| slew | at most 0.32 ns | tile 0.300 ns worst; top 226 pins over at SS (worst 0.435 ns, link reply inputs) | signoff-tile-7, signoff-top-2 | 8a62de0, 24b0b0e |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of top-final-1 | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-1 | 8a62de0, 1d4d2a1 |
 | four-state check on final netlists | no control output unknown after reset | tile passes; top-final-1 passes | xcheck-tile-netlist on tile-route-7, views-1 | 8a62de0, 1d4d2a1 |
 | approved cells only | 0 unapproved | tile 0; top 0 at every stage through global route (top-place-8 to top-grt-7); top-final-1 5 | count-cells, flow logs | 8a62de0, 24b0b0e |
@@ -82,6 +82,11 @@ global-route scripts have changed, and the top has been rebuilt against the sign
 * Detailed route (top-route-4, 12 threads, bounded at six passes on the command line so that it
   ended in the session): 28,510, 5,560, 4,461, 293, 38 and 5 router markers, in 1 h 56 min at
   31.4 GB. The five left lie in the hub. top-route-3 had left 7,710 after two passes.
+* Final stage and sign-off (top-final-2, signoff-top-2, every check but drc): gatesim now passes
+  every run; setup -77.7 ps and hold -11.4 ps, 226 slew pins, 1 LVS short at a router marker, VDD
+  drop 0.86%. The VSS drop was not judged because the committed bump list still described the
+  earlier die height; it has been written again. The routing, clocks and levels checks and the
+  separate drc run had not ended when the session stopped. Details in runs/top_rebuild_1.rst.
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
@@ -90,12 +95,12 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top routed with the current flow | 5 router markers after 6 passes (M3, M4, M5, V4 in the hub) | top-route-4 | more passes (the committed flow runs the router to its end) or the ECO stage's reroute; then top-final, the whole sign-off run, flat timing, scan shift, X check and views |
-| top setup | -94.5 ps at global route, 20 endpoints | top-grt-7 | link inputs that drive clock-gate enables directly: the 450 ps input budget, the gate's own branch, its setup and the uncertainty leave about 260 ps for the pin, the wire across the tile row and the logic; gate_balance.tcl took top-grt-6's -150.9 ps to -94.5 ps |
-| top hold | -31.5 ps at global route, trace inputs into trace_pipe.first | top-grt-7 | the trace stages at the spine's ends are clocked about 200 ps after the reference of the trace inputs' budget (941.1 ps against 738.5 ps at SS), and the stage's hold repair stalls there; the branch to the spine's ends has to come earlier, or the ECO stage must finish the hold buffers on the routed database |
+| top routed with the current flow | 5 router markers after 6 passes (M3, M4, M5, V4 in the hub), 1 LVS short | top-route-4, signoff-top-2 | more passes (the committed flow runs the router to its end) or the ECO stage's reroute; then the whole sign-off run, flat timing, scan shift, X check and views |
+| top setup | -77.7 ps, 331 endpoints | signoff-top-2 | link inputs that drive clock-gate enables directly: the 450 ps input budget, the gate's own branch, its setup and the uncertainty leave about 260 ps for the pin, the wire across the tile row and the logic; gate_balance.tcl took top-grt-6's -150.9 ps to -94.5 ps at global route |
+| top hold | -11.4 ps at SS, -10.4 ps at FF, 49 endpoints | signoff-top-2 | the trace stages at the spine's ends are clocked about 200 ps after the reference of the trace inputs' budget (941.1 ps against 738.5 ps at SS); the ECO stage must finish the hold buffers on the routed database |
 | top port-register skew and clock slew | 68.5 ps, 204.1 ps | signoff-top-1 (old top) | to be read on the next routed top |
-| top IR drop | 1.272% VDD, 1.130% VSS (redrawn grid on top-final-1's routing) | top-ir-2 | to be signed on a top routed with the grid |
-| top DRC, LVS, gatesim, levels, views, flat timing, scan shift | see signoff/pending | signoff-top-1, views-1, flat-timing-2 | need a routed top with the current tile |
+| top IR drop | 0.86% VDD; VSS not judged | signoff-top-2 | the committed bump list was of the earlier die height; written again by make top-power-sources, its ir run had not ended at the stop |
+| top DRC, routing, clocks, levels, views, flat timing, scan shift | see signoff/pending | signoff-top-1, views-1, flat-timing-2 | the runs on top-final-2 had not ended at the stop |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made |
 | release 1.0 | not made | | needs both levels signed off, or their best routed databases with listed misses |
 
