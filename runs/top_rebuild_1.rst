@@ -237,6 +237,9 @@ a run of its own. At the stop these checks had ended:
    * - ir
      - VDD 0.86% (6.0 mV); VSS not judged, a feed point of the committed bump list lay off every VSS wire
      - 2.547% VDD, 3.011% VSS
+   * - clocks
+     - port-register skew 54.5 ps at SS (207 of 2,978 over), clock slew 115.1 ps at TT on 28 pins of merge[1]'s registers
+     - 68.5 ps (540 over), 204.1 ps on 70 registers in a channel
 
 The bump list in signoff/dmu_top.power.toml had been written for the die of top-final-1 (294.84 um
 tall) and was not made again when the die became 292.14 um tall, so the pads of the top row lay

@@ -27,13 +27,13 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-7 on tile-route-7 | 8a62de0 |
-| top sign-off | SIGNOFF PASS | not passed: slack, electrical, lvs (1 short) open; gatesim passes; routing, clocks, levels and drc not ended at the stop | signoff-top-2 on top-final-2 | 24b0b0e |
+| top sign-off | SIGNOFF PASS | not passed: slack, electrical, clocks, lvs (1 short) open; gatesim passes; routing, levels and drc not ended at the stop | signoff-top-2 on top-final-2 | 24b0b0e |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | -77.7 ps, 331 endpoints (link inputs into clock-gate enables) | signoff-top-2 | 24b0b0e |
 | core_clk, top, hold | slack >= 0 | -11.4 ps at SS, -10.4 ps at FF (49 endpoints, trace and link reply inputs) | signoff-top-2 | 24b0b0e |
 | skew, top registers against tile registers | balanced by the tree | tile registers 834.6 ps, top registers 841.2 ps at SS on placement estimates, 848.1 ps after the gate balance | top-cts-3, top-cts-4 | 8b2e4c4, 24b0b0e |
-| port-register clock skew | 45.5 ps | tile 27.9 ps; routed top 68.5 ps (fails) | signoff-tile-7, signoff-top-1 | 8a62de0, 1d4d2a1 |
+| port-register clock skew | 45.5 ps | tile 27.9 ps; top 54.5 ps (207 of 2,978 over, fails; 68.5 ps in signoff-top-1) | signoff-tile-7, signoff-top-2 | 8a62de0, 24b0b0e |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
@@ -84,8 +84,8 @@ global-route scripts have changed, and the top has been rebuilt against the sign
   31.4 GB. The five left lie in the hub. top-route-3 had left 7,710 after two passes.
 * Final stage and sign-off (top-final-2, signoff-top-2, every check but drc): gatesim now passes
   every run; setup -77.7 ps and hold -11.4 ps, 226 slew pins, 1 LVS short at a router marker, VDD
-  drop 0.86%. The VSS drop was not judged because the committed bump list still described the
-  earlier die height; it has been written again. The routing, clocks and levels checks and the
+  drop 0.86%, port-register skew 54.5 ps (68.5 ps before). The VSS drop was not judged because the committed bump list still described the
+  earlier die height; it has been written again. The routing and levels checks and the
   separate drc run had not ended when the session stopped. Details in runs/top_rebuild_1.rst.
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
@@ -98,7 +98,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 | top routed with the current flow | 5 router markers after 6 passes (M3, M4, M5, V4 in the hub), 1 LVS short | top-route-4, signoff-top-2 | more passes (the committed flow runs the router to its end) or the ECO stage's reroute; then the whole sign-off run, flat timing, scan shift, X check and views |
 | top setup | -77.7 ps, 331 endpoints | signoff-top-2 | link inputs that drive clock-gate enables directly: the 450 ps input budget, the gate's own branch, its setup and the uncertainty leave about 260 ps for the pin, the wire across the tile row and the logic; gate_balance.tcl took top-grt-6's -150.9 ps to -94.5 ps at global route |
 | top hold | -11.4 ps at SS, -10.4 ps at FF, 49 endpoints | signoff-top-2 | the trace stages at the spine's ends are clocked about 200 ps after the reference of the trace inputs' budget (941.1 ps against 738.5 ps at SS); the ECO stage must finish the hold buffers on the routed database |
-| top port-register skew and clock slew | 68.5 ps, 204.1 ps | signoff-top-1 (old top) | to be read on the next routed top |
+| top port-register skew and clock slew | 54.5 ps (207 port registers over 45.5 ps), clock slew 115.1 ps on 28 pins of merge[1]'s registers | signoff-top-2 | gated port registers still early after the gate balance's 25 ps steps; the link merge's clock net |
 | top IR drop | 0.86% VDD; VSS not judged | signoff-top-2 | the committed bump list was of the earlier die height; written again by make top-power-sources, its ir run had not ended at the stop |
 | top DRC, routing, clocks, levels, views, flat timing, scan shift | see signoff/pending | signoff-top-1, views-1, flat-timing-2 | the runs on top-final-2 had not ended at the stop |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made |
