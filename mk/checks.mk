@@ -17,7 +17,7 @@ SCAN_TOP_ARGS := --top dmu_top --chains $(SCAN_TOP_RESULTS)/scan_chains_core.jso
   --chains $(SCAN_TOP_RESULTS)/scan_chains_ahb.json --pass-through scan_in:scan_out \
   --clock core_clk --clock ahb_hclk --hold core_rst_n=1 --hold ahb_hresetn=1
 
-.PHONY: scan-shift-tile scan-shift-top scan-shift-top-full scan-shift-bad xcheck xcheck-bad \
+.PHONY: spef-drop-check scan-shift-tile scan-shift-top scan-shift-top-full scan-shift-bad xcheck xcheck-bad \
   xcheck-netlists xcheck-tile-netlist xcheck-top-netlist xcheck-netlist-bad
 
 scan-shift-tile:
@@ -91,3 +91,13 @@ xcheck-netlist-bad:
 	else \
 	  echo "xcheck-netlist-bad: expected unknown outputs after reset, the check returned $$status"; exit 1; \
 	fi
+
+# the timing ECO's SPEF filter (scripts/spef_drop_nets.py): drops a listed net written with the
+# database's escapes, keeps the other, and fails on a file without a name map
+spef-drop-check:
+	@mkdir -p $(BUILD)/spef_drop; set -e; \
+	python3 scripts/spef_drop_nets.py tests/cases/spef_drop/two_nets.spef tests/cases/spef_drop/nets.txt $(BUILD)/spef_drop/kept.spef; \
+	test "$$(grep -c '^\*D_NET' $(BUILD)/spef_drop/kept.spef)" = 1; grep -q '^\*D_NET \*2 ' $(BUILD)/spef_drop/kept.spef; \
+	if python3 scripts/spef_drop_nets.py tests/cases/spef_drop/no_name_map.spef tests/cases/spef_drop/nets.txt $(BUILD)/spef_drop/bad.spef; then \
+	  echo "spef-drop-check: a SPEF without a name map passed"; exit 1; fi; \
+	echo "spef-drop-check: one net dropped, one kept, the file without a name map failed as expected"

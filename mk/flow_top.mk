@@ -129,14 +129,20 @@ top-route: top-grt
 # Timing repair on the routed database, with the new cells routed alone. Its detailed route stops
 # on the top with DRT-1231 (top-eco-7 to -9, runs/top_eco_1.rst), so the stage runs only on request
 # (TOP_ECO=1).
+# TOP_ECO_REROUTE=1 routes the whole repaired top again (the route stage's six passes took 1 h 53 min
+# on top-route-4, with 5 markers left), TOP_ECO_STRAIGHTEN endpoints at most get their failing paths
+# straightened (flow/common/eco_paths.tcl).
 TOP_ECO ?= 0
-TOP_ECO_PASSES ?= 20
+TOP_ECO_PASSES ?= 5
+TOP_ECO_REROUTE ?= 1
+TOP_ECO_STRAIGHTEN ?= 20
 
 top-eco: top-route
-	$(call top_stage,eco,route,flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),\
+	$(call top_stage,eco,route,flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/eco_paths.tcl scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),\
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && $(TOP_ORFS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl ECO_CLOCK_TCL=$(CURDIR)/flow/dmu_top/clock_eco.tcl ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_PASSES))
+	  ECO_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl ECO_CLOCK_TCL=$(CURDIR)/flow/dmu_top/clock_eco.tcl ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_PASSES) \
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_STRAIGHTEN=$(TOP_ECO_STRAIGHTEN))
 
 top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
 	$(call top_stage,final,$(if $(filter 1,$(TOP_ECO)),eco,route),$(TOP_FINAL_INPUTS),do-finish do-gds)

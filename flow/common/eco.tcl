@@ -72,6 +72,35 @@ repair_design -verbose
 # Setup first, then hold with the setup slack kept. The setup repair may not take out buffers:
 # those on the input paths are hold buffers, and without them the hold repair had 274 endpoints to fix.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
+# Paths that still fail are straightened (flow/common/eco_paths.tcl, ECO_STRAIGHTEN endpoints at most)
+# and repaired once more. Every net whose pins changed or moved since the load then keeps its
+# placement estimate: the extracted wires are read again without those nets
+# (scripts/spef_drop_nets.py), since a net read back from the old extraction kept its old wire
+# after its cells had moved (a probe on top-route-4's database timed the moved link 0 reply gate path
+# at -80.0 ps before and after).
+if { [env_var_exists_and_non_empty ECO_STRAIGHTEN] && $::env(ECO_STRAIGHTEN) > 0 } {
+  source [file join [file dirname [info script]] eco_paths.tcl]
+  if { [dmu_straighten_paths $::env(ECO_STRAIGHTEN) 10] > 0 } {
+    set now [net_signatures $block]
+    set changed [open $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt w]
+    dict for {name pins} $now {
+      if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+        puts $changed $name
+      }
+    }
+    close $changed
+    exec python3 $::env(DMU_ROOT)/scripts/spef_drop_nets.py $::env(RESULTS_DIR)/5_4_eco_before.spef \
+      $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt $::env(RESULTS_DIR)/5_4_eco_kept.spef >@ stdout
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_kept.spef
+    }
+    report_worst_slack -max -digits 1
+    report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 1
+    repair_design -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 source [file join [file dirname [info script]] approved.tcl]
 dmu_restore_approved
@@ -131,14 +160,47 @@ puts "eco: $rerouted nets to route again"
 # Guides for every net from a fresh global route. Incremental routing of the repaired nets failed on
 # this database (GRT-0703, its routes read back do not reach every pin), and the detailed router
 # keeps the wires of every net that still has them in its first passes.
+# the placed repair, for a route that is started again
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
 source $::env(FASTROUTE_TCL)
+set passes [expr { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64 }]
+if { [env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) } {
+  # Every signal wire goes and the block is routed again as the route stage routes it: access points,
+  # global route and detailed route with the stage's arguments. The incremental route stopped with
+  # DRT-1231 on an unchanged pin (top-eco-7 to -9); the first full route of the same cells had not.
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  set access_args ""
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  set route_args ""
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $passes \
+    -drc_report_iter_step 5 -verbose 1 {*}$route_args
+} else {
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 
 # The route of the top stopped at 60% of its first pass with DRT-1231 on the scan enable pin of a
 # flop whose cell, place, neighbours and net were all unchanged (top-eco-7 to -9), also with access
 # points computed before the route and with padding around the new cells.
-set passes [expr { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64 }]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $passes -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
