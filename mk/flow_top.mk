@@ -126,10 +126,8 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
 
-# Timing repair on the routed database, with the new cells routed alone. Its detailed route stops
-# on the top with DRT-1231 (top-eco-7 to -9, runs/top_eco_1.rst), so the stage runs only on request
-# (TOP_ECO=1).
-# TOP_ECO_REROUTE=1 routes the whole repaired top again (the route stage's six passes took 1 h 53 min
+# Timing repair on the routed database (TOP_ECO=1, on request). Routing the new cells alone stopped
+# on the top with DRT-1231 (top-eco-7 to -9, runs/top_eco_1.rst); TOP_ECO_REROUTE=1 routes the whole repaired top again (the route stage's six passes took 1 h 53 min
 # on top-route-4, with 5 markers left), TOP_ECO_STRAIGHTEN endpoints at most get their failing paths
 # straightened (flow/common/eco_paths.tcl).
 TOP_ECO ?= 0

@@ -94,10 +94,69 @@ the extracted wires, because the budgets count from the register nearest the mea
 which the constraints pick when they are read. Whether tile-eco-1's full first pass had the same
 cause as top-eco-5 was not checked; the tile stage now extracts in its own session too.
 
+top-eco-10: the failing path straightened and the whole top routed again
+=========================================================================
+
+Flow of 5fc4303 (make top-final TOP_ECO=1 TOP_THREADS=12, on top-route-4's routed database, the tile
+of tile-route-7). Two changes to the stage, from the causes read in top-eco-9:
+
+* The link 0 reply gate's enable (-78.6 ps after the repair) loses its time in wire: its input buffer
+  and NAND stood in the channel at x = 150 um, 49 um west of the pin at (199.1, 291.5), and a BUFx24
+  drove 155 um of wire back to the gate at (237.0, 186.3) (76.3 ps of wire, 229.6 ps of slew at the
+  inverter; probe on top-route-4's database with its extracted wires). The gate's clock arrives
+  562.8 ps after the edge, 216.9 ps before the reference register's 779.7 ps, so the enable has
+  142.8 ps from the pin's budget to the gate. flow/common/eco_paths.tcl now moves each combinational
+  cell on a path that still fails after the setup repair to the middle of its nets' median range
+  (ten sweeps), the repair runs again, and every net whose pins changed or moved is timed from its
+  placement, with the old extraction read without those nets (scripts/spef_drop_nets.py). A probe
+  showed that without this the moved path kept its old wires (-80.0 ps before and after the move).
+* The incremental route stopped with DRT-1231 three times (top-eco-7 to -9). With TOP_ECO_REROUTE=1
+  the stage removes every signal wire and routes the block as the route stage does: access points,
+  global route, detailed route with the stage's arguments, five passes as top-route-4.
+
+What the log of top-eco-10 shows (5_4_eco.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first repair, extracted wires
+     - as top-eco-9: 201 slew nets, 145 buffers; 320 setup endpoints to 1 (the gate enable, -78.6 ps)
+   * - straightening
+     - 5 cells on 1 path moved: input buffer to (198.7, 271.1), NAND to (199.0, 250.3), its two
+       buffers to (210.9, 229.2) and (223.4, 208.0), the inverter stays beside the gate
+   * - timing with changed nets from placement
+     - 872 changed nets, 718 of them dropped from the old extraction; worst setup -27.5 ps (trace
+       input 169, link 1 valid to port 5's skid, the merges), 21 endpoints; the gate enable no
+       longer among the worst
+   * - second repair
+     - 93 slew nets, then 21 setup endpoints to none (+0.1 ps) with 17 resized cells and 4 pin
+       swaps, on placement estimates for the changed nets
+   * - hold repair
+     - 172 endpoints, 9 hold buffers; -13.3 ps left on link 1 reply word 68 (the 5 ps margin not
+       met: the setup and hold window of these inputs, as in top-eco-9)
+   * - placement
+     - 89 cells moved off a tile before legalization, among them the input buffer and the NAND,
+       which went back to the channel edge at x = 152.3 and 152.5 um; the two buffers went to the
+       spine's edge at y = 190.4 um. The straightening puts cells on the line across the tile, and
+       the tile rule then takes the nearest edge by wire and distance, so the path's gain after
+       placement is known only from the routed database
+   * - global route
+     - 50,021 nets, no overflow on any layer (M2 41.6%, M3 20.4% usage), 1 min 47 s
+   * - detailed route
+     - passes 0 to 4: 28,569, 5,842, 4,429, 286 and 39 markers (top-route-4: 28,510, 5,560, 4,461,
+       293 and 38), about 1 h 50 min at 12 threads and 32.6 GB at most; the sixth pass was running
+       when the session landed, and its stop ends the run
+
 What was not done
 =================
 
-The routed ECO database was not made, so neither the final stage nor sign-off ran on it. A full
-detailed route of the ECO's placement (about two hours and 31 GB, with the parasitics of the new
-wires unknown to the repair) did not fit the session. The DRT-1231 on an unchanged pin in the
-router's incremental mode reads as a fault of the router; it was not reduced to a case of its own.
+top-eco-10 did not finish: its last detailed pass, the fill, the database and the final stage were
+stopped with the session, so no repaired top is routed, and neither sign-off nor the own checks ran
+on one. Its route converged like top-route-4's to the fifth pass. The path that the straightening
+moved was put back in part by the tile rule (input buffer and NAND at the channel edge, x = 152 um);
+whether it meets setup when routed is not known. The DRT-1231 on an unchanged pin in the router's
+incremental mode reads as a fault of the router; it was not reduced to a case of its own, and the
+stage now avoids that mode on the top. The next step is make top-final TOP_ECO=1 once more (about
+2 h 40 min from the routed database), then the final stage and a whole sign-off run.
