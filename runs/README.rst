@@ -669,12 +669,12 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 18569b3 with a pin access run before the route (taken out in 17b1f3e)
    * - top-eco-10
      - dmu_top
-     - ECO stage with the failing path straightened, changed nets timed from placement and the whole repaired top routed again (make top-final TOP_ECO=1, 12 threads, runs/top_eco_1.rst): second repair met setup on estimates, hold -13.3 ps on link 1 reply word 68, global route without overflow, detailed route passes 0 to 4 left 28,569, 5,842, 4,429, 286 and 39 markers (top-route-4: 28,510, 5,560, 4,461, 293, 38); the sixth pass was still running when the session landed, so the stage wrote no database and its final stage did not run
-     - \-
-     - \-
-     - -13.3 (repair, estimates)
+     - ECO stage with the failing path straightened, changed nets timed from placement and the whole repaired top routed again (make top-final TOP_ECO=1, 12 threads, runs/top_eco_1.rst): second repair met setup on estimates, hold -13.3 ps on link 1 reply word 68, global route without overflow, detailed route six passes to 2 markers (top-route-4: 5); final stage report (flow extraction): setup -74.25 ps on the same gate enable, TNS -0.447 ns, hold -19.58 ps; no sign-off run
+     - -74.25 (final report)
+     - -0.447
+     - -19.58 (final report)
      - 0
-     - 39 after pass 4 of 5
+     - 2 router markers
      - \-
      - 5fc4303
    * - signoff-top-3

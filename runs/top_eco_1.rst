@@ -145,18 +145,21 @@ What the log of top-eco-10 shows (5_4_eco.log):
    * - global route
      - 50,021 nets, no overflow on any layer (M2 41.6%, M3 20.4% usage), 1 min 47 s
    * - detailed route
-     - passes 0 to 4: 28,569, 5,842, 4,429, 286 and 39 markers (top-route-4: 28,510, 5,560, 4,461,
-       293 and 38), about 1 h 50 min at 12 threads and 32.6 GB at most; the sixth pass was running
-       when the session landed, and its stop ends the run
+     - passes 0 to 5: 28,569, 5,842, 4,429, 286, 39 and 2 markers (top-route-4: 28,510, 5,560,
+       4,461, 293, 38 and 5), 2 h 6 min at 12 threads and 33.6 GB at most; left: 1 V4 cut spacing,
+       1 M5 spacing
+   * - final stage (6_finish.rpt, the flow's own extraction, not sign-off)
+     - setup -74.25 ps on the same path (lrx0_rsp_valid to the link 0 reply gate's enable), TNS
+       -0.447 ns (signoff-top-4 on top-final-2: -6.87 ns); hold -19.58 ps on merge 1's out_data
 
 What was not done
 =================
 
-top-eco-10 did not finish: its last detailed pass, the fill, the database and the final stage were
-stopped with the session, so no repaired top is routed, and neither sign-off nor the own checks ran
-on one. Its route converged like top-route-4's to the fifth pass. The path that the straightening
-moved was put back in part by the tile rule (input buffer and NAND at the channel edge, x = 152 um);
-whether it meets setup when routed is not known. The DRT-1231 on an unchanged pin in the router's
-incremental mode reads as a fault of the router; it was not reduced to a case of its own, and the
-stage now avoids that mode on the top. The next step is make top-final TOP_ECO=1 once more (about
-2 h 40 min from the routed database), then the final stage and a whole sign-off run.
+Sign-off and the own checks did not run on top-eco-10 before the session landed; its database
+replaced top-final-2's in the build folder (top-final-2's results were copied aside). The path that
+the straightening moved was put back in part by the tile rule (input buffer and NAND at the channel
+edge, x = 152 um), and the final report still shows it at -74.25 ps: the straightening must keep
+its cells off the tiles (the line from the pin to the gate crosses tile 1, so the buffer belongs in
+the edge margin under the pin and the NAND at the spine's edge), or the valid needs a register
+stage. The DRT-1231 in the router's incremental mode was not reduced to a case of its own; the
+stage now avoids that mode on the top.

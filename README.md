@@ -93,7 +93,7 @@ The timing ECO stage (`make top-final TOP_ECO=1`) was made to run on the routed 
 incremental pass stops with DRT-1231 on the scan enable pin of an unchanged flop. Since 5fc4303 the
 stage straightens paths that still fail after its repair (flow/common/eco_paths.tcl), times every
 changed net from its placement (scripts/spef_drop_nets.py) and routes the whole repaired top again
-(TOP_ECO_REROUTE=1). top-eco-10: global route without overflow, detailed route passes 0 to 4 left 28,569, 5,842, 4,429, 286 and 39 markers (top-route-4: 28,510, 5,560, 4,461, 293, 38); the sixth pass was still running when the session landed, so the stage wrote no database and its final stage did not run.
+(TOP_ECO_REROUTE=1). top-eco-10: global route without overflow, detailed route six passes left 2 markers (top-route-4: 5); its final stage report (flow extraction, not sign-off) shows setup -74.25 ps on the same gate enable, whose input buffer and NAND the tile rule put back at the channel edge, TNS -0.447 ns (top-final-2: -6.87 ns), hold -19.58 ps. Sign-off has not run on it.
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
@@ -102,8 +102,8 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -77.7 ps, 331 endpoints; after the ECO repair one endpoint, -78.6 ps (not routed) | signoff-top-3, top-eco-9 | link 0's reply valid drives the enable of a clock gate in the spine: its input buffer and NAND sit 49 um from the pin and 155 um of wire lead to a gate whose own setup is 72 ps at SS. top-eco-10 straightened the path (5 cells onto the line from pin to gate) and the second repair met it on estimates, but the tile rule moved the input buffer and NAND back to the channel; its routed figure is not yet known. Otherwise a register stage on the valid (an RTL change with its plan entry) |
-| top hold, slew, port-register skew, clock slew | hold -10.4 ps at FF (49 endpoints), 226 slew pins, 54.5 ps skew, 115 ps clock slew | signoff-top-3 | the ECO stage fixes the slews, the skew and the clock slew on the extracted wires (top-eco-9) but its incremental route stops with DRT-1231 on an unchanged pin; the trace inputs' setup and hold window is about 18 ps. top-eco-10 routes the whole repaired top again (its route reached 39 markers after five of six passes before the session ended); its final stage and sign-off are next |
+| top setup | -77.7 ps, 331 endpoints; after the ECO repair one endpoint, -78.6 ps (not routed) | signoff-top-3, top-eco-9 | link 0's reply valid drives the enable of a clock gate in the spine: its input buffer and NAND sit 49 um from the pin and 155 um of wire lead to a gate whose own setup is 72 ps at SS. top-eco-10 straightened the path (5 cells onto the line from pin to gate) and the second repair met it on estimates, but the tile rule moved the input buffer and NAND back to the channel: -74.25 ps in top-eco-10's final report. Next: keep the straightened cells off the tiles (buffer in the edge margin under the pin, NAND at the spine's edge). Otherwise a register stage on the valid (an RTL change with its plan entry) |
+| top hold, slew, port-register skew, clock slew | hold -10.4 ps at FF (49 endpoints), 226 slew pins, 54.5 ps skew, 115 ps clock slew | signoff-top-3 | the ECO stage fixes the slews, the skew and the clock slew on the extracted wires (top-eco-9) but its incremental route stops with DRT-1231 on an unchanged pin; the trace inputs' setup and hold window is about 18 ps. top-eco-10 routes the whole repaired top again (routed to 2 markers, final report hold -19.58 ps, not signed off); its final stage and sign-off are next |
 | top routing and LVS | 5 router markers in the hub, 1 short (VSS to _07011_ on M4) | top-route-4, signoff-top-3 | the route was bounded at six passes; the committed flow runs the router to its end |
 | top DRC | 3 markers beyond the rules stock blocks break (2 M4.AUX.3, 1 V4.S.1-2-3), at the router markers, on 360 of 1,800 windows | signoff-top-4 | they go with the router markers; a whole-die run of the top has not been made |
 | flat timing | setup -84.1 ps, hold -8.9 ps, tile boundary pairs up to 71.0 ps apart | flat-timing-3 | the same misses as the hierarchical run, and the tiles' registers 33 to 43 ps after the top's in the flat tree |
