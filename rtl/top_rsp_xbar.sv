@@ -100,7 +100,9 @@ module top_rsp_xbar
   end
 
   // Link receive replies: a port register, then the filter and a 3-entry buffer. Ready counts
-  // the port register, so a reply accepted now always finds an entry.
+  // the port register, so a reply accepted now always finds an entry. The port register loads
+  // whenever the port is ready, and in_valid says whether it holds a reply, so no input pin
+  // drives the gate's enable.
   for (genvar n = 0; n < LINK_PORTS; n++) begin : link
     logic in_valid;
     logic [RSP_W-1:0] in_word;
@@ -114,7 +116,7 @@ module top_rsp_xbar
 
     dmu_clock_gate in_gate (
       .clk       (clk),
-      .enable    (link_valid[n] && link_ready[n]),
+      .enable    (link_ready[n]),
       .scan_en   (scan_en),
       .gated_clk (in_clk)
     );

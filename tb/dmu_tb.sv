@@ -1059,7 +1059,9 @@ module dmu_tb;
         lrsp_valid[l] <= 1'b1;
         lrsp_data[l] <= lrsp_q[l][0].word;
       end else begin
+        // the word is not a reply while valid is low, so it carries noise
         lrsp_valid[l] <= 1'b0;
+        lrsp_data[l] <= {$urandom, $urandom, $urandom};
       end
       pulse = up_seen[l] && !far_credit_hold[l] && far_req_owed[l] > 0;
       if (pulse) begin
@@ -2749,9 +2751,42 @@ module dmu_tb;
     if (check_rotation(4, -1, "ltx0 replies") < total - 8)
       fail("link rotation: too few replies met another source");
     drain("link rotation");
+    reply_burst();
     remote_stream();
     check_counters();
     check_status();
+  endtask
+
+  // Replies to remote reads are held at the far end of ltx0 and then sent back to back on lrx0, while local reads keep
+  // the slot-write ports busy. lrx0's reply buffer then fills and takes a reply in the cycle its head leaves.
+  task automatic reply_burst();
+    int s;
+    int chip;
+    bit late;
+    reply_item_t reply;
+    full_rates();
+    chip = chip_on_lane(0);
+    s = top_step() + 1;
+    far_reply_hold[0] = 1;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 24; n++) pc_read(n % 4, s, make_addr(chip, urange(0, 'hFFFF)));
+    mark_all(s);
+    late = 1;
+    for (int n = 0; n < 600 && late; n++) begin
+      @(posedge core_clk);
+      if (held_replies[0].size() == 24) late = 0;
+    end
+    if (late) fail($sformatf("link reply burst: %0d of 24 remote reads reached the far end", held_replies[0].size()));
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 64; n++) pc_read(n % 4, s, make_addr(reg_chip, pool_index(64)));
+    wait_cycles(8);
+    while (held_replies[0].size() > 0) begin
+      reply = held_replies[0].pop_front();
+      reply.release_cycle = cycle;
+      lrsp_q[0].push_back(reply);
+    end
+    far_reply_hold[0] = 0;
+    drain("link reply burst");
   endtask
 
   // A cluster port streams remote writes to ltx0, whose far end frees each entry and returns its credit at once, so
