@@ -5,9 +5,9 @@ Urukan-DMU design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets. Findings R1
 to R13 come from that review, S1 to S4 from a second review of the plan, and
-M1 to M3 from model checking of the step-ordering protocol. F1 and F2 were
-found after the RTL freeze, F1 by sign-off and F2 as a known weakness, and
-each was fixed by an RTL change that the plan lists under the freeze.
+M1 to M3 from model checking of the step-ordering protocol. F1 to F3 were
+found after the RTL freeze, F1 and F3 by sign-off and F2 as a known weakness,
+and each was fixed by an RTL change that the plan lists under the freeze.
 Every fix is now part of the plan or the interface specification. Testbench
 runs are named as the bench's +test argument.
 
@@ -197,3 +197,18 @@ runs are named as the bench's +test argument.
        leaves the head ahead of it only at the same step.
      - link (FIGURE remote_req_per_kcycle, at least 950, and a request behind
        one of a lower step held until the other cluster ports pass its step)
+   * - F3
+     - lrx0_rsp_valid arrives at its input budget and drives, through an AND
+       with the port's ready, the enable of the clock gate of the reply port
+       register (rsp_xbar.link[0].in_gate). The gate's clock pin is 216.9 ps
+       ahead of the registers' and its setup is 72 ps at SS, so the enable
+       misses by 77.7 ps (signoff-top-4); the timing ECO's repair and a
+       straightened path (top-eco-9, top-eco-10) leave it at -74 to -79 ps.
+     - high
+     - The reply port register loads whenever the port is ready, and the
+       registered valid (in_valid) alone says whether it holds a reply, so
+       the gate's enable comes from flops. What the port accepts and when is
+       unchanged.
+     - every run that sends replies on lrx0 or lrx1, with noise on the
+       reply data while valid is low, and the link run's reply burst
+       (run rtl-changes-2); the top's timing after its rebuild

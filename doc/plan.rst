@@ -989,6 +989,8 @@ against the rest of the tree, so each gate whose registers come early gets
 one BUFx4 on its clock input for each 25 ps (top-cts-4: 27 of 81 gates). Port
 registers behind a gate then keep the port budgets, and a gate whose enable
 comes from an input sees the same clock as its registers less its own branch.
+The link reply port registers' gates take the port's ready as their enable,
+so no reply input pin reaches a gate (see `RTL freeze`_).
 
 RTL freeze
 ==========
@@ -1023,6 +1025,16 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        must take one request per cycle while the lane has credit. The link
        run measured 500 remote requests per 1000 cycles (run rtl-changes-1).
      - 7e6d00b
+   * - The reply port register of each link receive port (top_rsp_xbar) loads
+       whenever the port is ready; its clock gate's enable is the port's
+       ready alone, where it was ready and lrxN_rsp_valid.
+     - Sign-off of the top (signoff-top-4) read setup -77.7 ps at SS from
+       lrx0_rsp_valid into that gate's enable: the gate's clock is 216.9 ps
+       ahead of its registers' and its setup is 72 ps, and the timing ECO's
+       repair and a straightened path left -74 to -79 ps (top-eco-9,
+       top-eco-10). The registered valid alone marks a reply, so the enable
+       need not see the pin (run rtl-changes-2).
+     - de7877b
 
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:
@@ -1103,7 +1115,8 @@ the model.
 
 The testbench runs cover the latency, the sustained workload, masked-write
 hazards, cross-source step order, link traffic with credits, markers and
-ltxN_up, a remote stream from one cluster port at full rate, decode errors,
+ltxN_up, a burst of link replies against busy slot-write ports, a remote
+stream from one cluster port at full rate, decode errors,
 each reset alone in mid-traffic with an access in the first cycle after it
 ends, register access across the crossing, a walk over the whole local
 capacity, and random mixed traffic. Every
