@@ -717,6 +717,36 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 17b1f3e, on top-final-2
+   * - rtl-changes-2
+     - dmu_top
+     - function checks after the link reply port register change (de7877b): bench 16 of 16, coverage and mutants pass (4 survivors, those listed in the checks manual)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - de7877b
+   * - tile-route-8
+     - dmu_tile
+     - make tile-final tile-abstract THREADS=8 from an empty build folder on a new machine; the same markers per pass as tile-route-7 (10,627, 1,377, 672, 18, 2, 2, 0)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 router markers after 7 passes
+     - \-
+     - de7877b (tile flow of 8425c38)
+   * - signoff-tile-8
+     - dmu_tile
+     - whole sign-off run on tile-route-8 (signoff 1.6d, -j 3); SIGNOFF PASS, 29 checks passed, figures equal to signoff-tile-7
+     - +31.5
+     - 0
+     - +8.3
+     - \-
+     - DRC, LVS and routing rules clean
+     - 13,147 um2 die
+     - de7877b, on tile-route-8
 
 The records below give the cause and fix of each.
 
@@ -744,4 +774,5 @@ The records below give the cause and fix of each.
    bench_cell_models
    mutants_1
    rtl_changes_1
+   rtl_changes_2
    views_1
