@@ -704,20 +704,18 @@ The following are known and open:
   again takes reads for both lanes from every tile. A reply that waits for a
   credit of one lane holds back the later replies of its tile, so a seed can
   leave the other lane one reply short although the DMU is correct. Seeds 1
-  to 300 pass.
-* The timing ECO stage (make top-final TOP_ECO=1, with
-  flow/common/eco_extract.tcl, flow/common/eco.tcl and
-  flow/dmu_top/clock_eco.tcl) does not yet give a routed top, so it runs only
-  on request. On the routed database of top-route-4 it repairs on the
-  extracted wires. It fixes all 201 slew nets, leaves one setup endpoint at
-  -78.6 ps, delays port 4's two early clock gates and moves 11 slow leaf clock
-  buffers. Its incremental detailed route then stops with DRT-1231 at 60% of
-  the first pass, on the scan enable pin of port[5].port_in.skid[14]
-  (top-eco-7 to top-eco-9). That flop, its place, its neighbours and its scan
-  enable net are unchanged from the routed database, and the error remained
-  with a site of padding around the new cells and with a pin access run before
-  the route, both since taken out again. It reads as a fault of the router's
-  incremental mode, but it has not been reduced to a case of its own.
+  to 300 pass, also with the bench of de7877b.
+* The timing ECO stage (flow/common/eco_extract.tcl, flow/common/eco.tcl,
+  flow/common/eco_paths.tcl and flow/dmu_top/clock_eco.tcl) is part of the
+  top's flow since the commit after 1527091 (TOP_ECO=0 leaves it out). Its
+  incremental detailed route stopped with DRT-1231 at 60% of the first pass,
+  on the scan enable pin of port[5].port_in.skid[14] (top-eco-7 to
+  top-eco-9), a flop whose place, neighbours and scan enable net were
+  unchanged from the routed database. It reads as a fault of the router's
+  incremental mode, but it has not been reduced to a case of its own. The
+  stage therefore routes the whole repaired top again (TOP_ECO_REROUTE=1),
+  which top-eco-10 did to 2 markers in six passes. Sign-off has not yet run on
+  a top from this stage.
 * Flat timing of top-final-2 (flat-timing-3) fails in all four sessions. At
   the slow corner in function mode the tiles' registers sit 33 to 43 ps after
   the top's at every tile boundary, and register pairs reach 71.0 ps against

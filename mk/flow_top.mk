@@ -56,11 +56,12 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_DONT_USE_CELLS = $(if $(wildcard $(TOP_DONT_USE)),$(shell cat $(TOP_DONT_USE)),$(error $(TOP_DONT_USE) is missing, run make cells))
 
 # A stage runs again only when the content of its inputs (scripts without their comment lines),
-# or the stage before, changes. Arguments: stage, stage before, input files, ORFS targets.
+# its settings from the command line, or the stage before, changes. Arguments: stage, stage
+# before, input files, ORFS targets, settings.
 define top_stage
 	@set -eo pipefail; mkdir -p $(TOP_STAMPS); \
 	$(if $(3),cat $(3) >/dev/null;) \
-	hash=$$( { $(if $(2),cat $(TOP_STAMPS)/$(2).hash;) for file in $(3); do echo $$file; case $$file in \
+	hash=$$( { $(if $(2),cat $(TOP_STAMPS)/$(2).hash;) $(if $(strip $(5)),echo '$(strip $(5))';) for file in $(3); do echo $$file; case $$file in \
 	    *.tcl|*.mk|*.sdc) grep -v '^[[:space:]]*#' $$file || test $$? -eq 1 ;; \
 	    *) cat $$file ;; \
 	  esac; done; } | sha256sum | cut -c1-64); \
@@ -124,14 +125,15 @@ top-grt: top-cts
 	$(call top_stage,grt,cts,$(TOP_ROUTE_INPUTS),do-grt)
 
 top-route: top-grt
-	$(call top_stage,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb)
+	$(call top_stage,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb,$(if $(TOP_ROUTE_PASSES),passes=$(TOP_ROUTE_PASSES)))
 
-# Timing repair on the routed database (TOP_ECO=1, on request). Routing the new cells alone stopped
-# on the top with DRT-1231 (top-eco-7 to -9, runs/top_eco_1.rst); TOP_ECO_REROUTE=1 routes the whole repaired top again (the route stage's six passes took 1 h 53 min
-# on top-route-4, with 5 markers left), TOP_ECO_STRAIGHTEN endpoints at most get their failing paths
-# straightened (flow/common/eco_paths.tcl).
-TOP_ECO ?= 0
-TOP_ECO_PASSES ?= 5
+# Timing repair on the routed database, part of the flow (TOP_ECO=0 leaves it out). Routing the new
+# cells alone stopped on the top with DRT-1231 (top-eco-7 to -9, runs/top_eco_1.rst), so
+# TOP_ECO_REROUTE=1 routes the whole repaired top again, to the router's own end unless
+# TOP_ECO_PASSES names a last pass (top-eco-10 stopped after six, with 2 markers left). At most
+# TOP_ECO_STRAIGHTEN endpoints get their failing paths straightened (flow/common/eco_paths.tcl).
+TOP_ECO ?= 1
+TOP_ECO_PASSES ?=
 TOP_ECO_REROUTE ?= 1
 TOP_ECO_STRAIGHTEN ?= 20
 
@@ -140,7 +142,7 @@ top-eco: top-route
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && $(TOP_ORFS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl ECO_CLOCK_TCL=$(CURDIR)/flow/dmu_top/clock_eco.tcl ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_PASSES) \
-	  ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_STRAIGHTEN=$(TOP_ECO_STRAIGHTEN))
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_STRAIGHTEN=$(TOP_ECO_STRAIGHTEN),passes=$(TOP_ECO_PASSES) reroute=$(TOP_ECO_REROUTE) straighten=$(TOP_ECO_STRAIGHTEN))
 
 top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
 	$(call top_stage,final,$(if $(filter 1,$(TOP_ECO)),eco,route),$(TOP_FINAL_INPUTS),do-finish do-gds)

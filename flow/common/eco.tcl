@@ -164,7 +164,7 @@ puts "eco: $rerouted nets to route again"
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 source $::env(FASTROUTE_TCL)
-set passes [expr { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64 }]
+set passes [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64 }]
 if { [env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) } {
   # Every signal wire goes and the block is routed again as the route stage routes it: access points,
   # global route and detailed route with the stage's arguments. The incremental route stopped with

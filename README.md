@@ -145,10 +145,11 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
     signoff run signoff/dmu_tile.toml --out build/signoff/dmu_tile
 
 The tile's routed database goes through threshold-voltage swaps (flow/common/vt_swap.tcl) before
-its final stage. A swap keeps the cell's layout, so no wire changes. The timing ECO stage with
-repair and a new detailed route (flow/common/eco.tcl) runs only with TILE_ECO=1 or TOP_ECO=1;
-its incremental detailed route stopped with DRT-1231 on the top, and the top's stage now routes the
-whole repaired block again (TOP_ECO_REROUTE=1, runs/top_eco_1.rst).
+its final stage. A swap keeps the cell's layout, so no wire changes. The top's routed database
+goes through the timing ECO stage (flow/common/eco.tcl): repair on the extracted wires, then the
+whole repaired top routed again to the router's own end (runs/top_eco_1.rst). `TOP_ECO=0` leaves
+the stage out; the tile runs it only with `TILE_ECO=1`. A stage's settings from the command line
+(pass limits, ECO options) enter its stamp with its input files.
 
 ### Views
 
