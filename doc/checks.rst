@@ -707,7 +707,7 @@ The following are known and open:
   to 300 pass, also with the bench of de7877b.
 * The timing ECO stage (flow/common/eco_extract.tcl, flow/common/eco.tcl,
   flow/common/eco_paths.tcl and flow/dmu_top/clock_eco.tcl) is part of the
-  top's flow since the commit after 1527091 (TOP_ECO=0 leaves it out). Its
+  top's flow since commit 760abd8 (TOP_ECO=0 leaves it out). Its
   incremental detailed route stopped with DRT-1231 at 60% of the first pass,
   on the scan enable pin of port[5].port_in.skid[14] (top-eco-7 to
   top-eco-9), a flop whose place, neighbours and scan enable net were
