@@ -716,7 +716,14 @@ The following are known and open:
   stage therefore routes the whole repaired top again (TOP_ECO_REROUTE=1),
   which top-eco-10 did to 2 markers in six passes. Sign-off has not yet run on
   a top from this stage.
-* Flat timing of top-final-2 (flat-timing-3) fails in all four sessions. At
+* Flat timing of top-final-3 (flat-timing-4) fails in all four sessions. At
+  the slow corner in function mode setup is -66.0 ps (TNS -5.18 ns) and the
+  tiles' registers sit 32 to 52 ps after the top's, with register pairs up
+  to 93.3 ps apart against the check's 50 ps (tile[0] the worst, from its
+  reset stage to pipe.access_valid). Hold passes in both function sessions
+  (+10.8 ps slow, +0.4 ps fast) and misses by 8.6 ps in the fast shift
+  session.
+* Flat timing of top-final-2 (flat-timing-3) failed in all four sessions. At
   the slow corner in function mode the tiles' registers sit 33 to 43 ps after
   the top's at every tile boundary, and register pairs reach 71.0 ps against
   the check's 50 ps. tile[5] is the worst, with 299 pairs over, and the worst

@@ -18,8 +18,11 @@ commit 24b0b0e) and contains the tile of tile-route-7 in all eight places.
 top-route-4 was bounded at six detailed-route passes and left 5 router
 markers in the hub.
 
-dmu_top is not signed off. Its hand-off is its best routed database,
-top-final-2, with the misses listed in `Known weaknesses and open items`_.
+dmu_top is not signed off. The views and the tables below are of
+top-final-2. The top has since been built again with the link reply change of
+de7877b (top-final-3, routed to 0 markers, sign-off run signoff-top-5), whose
+open rows are listed in `Known weaknesses and open items`_; its views have not
+been written, since a top with the corrected tile abstract follows.
 
 Outline and pins
 ================
@@ -557,9 +560,10 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
        so none of this is in top-final-2 (Checks, section Known
        weaknesses).
 
-The whole run signoff-top-4 passes 23 checks, among them ir, levels, gatesim
-(24 of 24 runs) and power, and recorded the top's figures in the run table.
-The rows below are left open by it and by flat timing.
+The whole run signoff-top-5, on top-final-3 (the top built at de7877b and routed
+to 0 markers), passes 24 checks, among them routing, drc, ir, levels, gatesim
+(24 of 24 runs) and power. The rows below are left open by it and by flat
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -567,38 +571,30 @@ The rows below are left open by it and by flat timing.
 
    * - Open row
      - Reason
-   * - dmu_top:routing
-     - 5 router markers in the hub, left by top-route-4 at its bound of six
-       passes: a V4 cut spacing, an M3 end-of-line and an M3 spacing, and one
-       M4 short (signoff-top-3). The committed flow routes to the router's
-       own end.
    * - dmu_top:lvs:shorts
-     - 1 short, VSS to _07011_ on M4, at one of the router markers
-       (signoff-top-3). top-final-1 had 577 (signoff-top-1).
+     - 1 short, tile 2's push_word[1] to push_word[7], where the top's M5
+       wire took the track of the tile's own M5 jog below its pins. The
+       tile's abstract blocks that band since 38dc6f2; the top has not yet
+       been signed off with it.
    * - dmu_top:slack
-     - setup -77.7 ps at SS from lrx0_rsp_valid into the enable of
-       rsp_xbar.link[0].in_gate, with 331 of 22,948 endpoints failing. Output
-       setup is -18.0 ps on lrx0_rsp_ready. Hold is -11.4 ps at SS and
-       -10.4 ps at FF on 49 endpoints of the trace and link reply inputs, and
-       shift setup is -4.8 ps (signoff-top-3).
+     - setup -63.9 ps at SS inside the reply crossbar (209 of 22,948
+       endpoints), output setup -9.2 ps on ltx1_req_data[31], hold -11.7 ps
+       at FF on the trace inputs (66 endpoints).
    * - dmu_top:clocks
-     - port-register skew 54.5 ps at SS against 45.5 ps, with 207 of 2,978
-       port registers over, all but one of them port 4's skid and filled
-       registers. Clock slew reaches 115.1 ps at TT against 60 ps on 28 pins
-       (signoff-top-3).
+     - port-register skew 70.4 ps at SS against 45.5 ps (134 of 2,977 port
+       registers over, port 4's filled registers), and clock slew up to
+       125.4 ps at TT against 60 ps on 30 pins.
    * - dmu_top:electrical:slew/*
-     - 226 pins over 0.32 ns at SS, on the link reply inputs, the worst
-       input750/A at 0.435 ns (signoff-top-3)
-   * - dmu_top:drc
-     - 3 markers beyond the rules that stock blocks break, all at the router
-       markers: 2 M4.AUX.3 where the M4 short lies and 1 V4.S.1-2-3 at the V4
-       marker, on the 360 of 1,800 windows that the deck ran (signoff-top-4)
+     - 170 pins over 0.32 ns at SS, the worst 0.444 ns.
    * - flat_timing
-     - fails in all four sessions (flat-timing-3). Setup is -84.1 ps and hold
-       -8.0 ps at slow/func, and hold -8.9 ps at fast/func. The tiles'
-       registers sit 33 to 43 ps after the top's, and register pairs across
-       a tile boundary are up to 71.0 ps apart against 50 ps. The shift
-       sessions get no rising clock edge through the kit's clock gates.
+     - fails in all four sessions (flat-timing-4). Setup is -66.0 ps at
+       slow/func and hold -8.6 ps at fast/shift. The tiles' registers sit 32
+       to 52 ps after the top's, and register pairs across a tile boundary
+       are up to 93.3 ps apart against 50 ps. The shift sessions get no
+       rising clock edge through the kit's clock gates.
+
+The timing ECO stage, part of the top's flow since 760abd8, repairs these
+classes on the extracted wires; it has not run on top-final-3.
 
 signoff/pending holds each open row with its full reason, and the section
 Known weaknesses of Checks describes those of the design and its checks.

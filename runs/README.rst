@@ -747,6 +747,66 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - DRC, LVS and routing rules clean
      - 13,147 um2 die
      - de7877b, on tile-route-8
+   * - top-place-9
+     - dmu_top
+     - synthesis to placement with the link reply change, against the routed tile's views; 8 registers moved from the channels into the spine
+     - +0.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - de7877b
+   * - top-cts-5
+     - dmu_top
+     - clock tree: top registers 835.0 ps, tile registers 831.5 ps at SS after 3 delay buffers, 20 of 81 gates delayed (top registers 841.8 ps)
+     - -15.2
+     - \-
+     - -29.6
+     - \-
+     - \-
+     - \-
+     - de7877b
+   * - top-grt-8
+     - dmu_top
+     - global route with its repairs (25 min); 292 cells moved off the tiles
+     - -28.3
+     - -0.54
+     - -42.7
+     - 0
+     - \-
+     - \-
+     - de7877b
+   * - top-route-5
+     - dmu_top
+     - detailed route to the router's end: 8 passes, 28,906 to 0 markers, 1 h 35 min, 31.5 GB
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router markers
+     - \-
+     - de7877b
+   * - top-final-3
+     - dmu_top
+     - fill, extraction and GDS of top-route-5 (TOP_ECO=0); flow report on extracted parasitics
+     - -63.9
+     - -2.32
+     - -14.6
+     - \-
+     - \-
+     - \-
+     - de7877b
+   * - signoff-top-5
+     - dmu_top
+     - whole sign-off run on top-final-3; SIGNOFF FAIL only on the stale routing and drc rows (since removed): 24 checks pass, open slack, clocks, electrical (170 slew pins) and lvs (1 short, at the tile abstract's open M5 band); own checks pass (scan shift, four-state, cell count 14.1% SLVT and 0 unapproved, routed checks)
+     - -63.9
+     - -3.87
+     - -11.7
+     - \-
+     - 0 router markers, 0 DRC beyond stock (360 windows), 1 LVS short
+     - 172,963 um2 die
+     - 760abd8, on top-final-3
 
 The records below give the cause and fix of each.
 
@@ -775,4 +835,5 @@ The records below give the cause and fix of each.
    mutants_1
    rtl_changes_1
    rtl_changes_2
+   top_rebuild_2
    views_1

@@ -17,43 +17,44 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 ## Targets and results
 
 `dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on the tile built from an empty build
-folder at commit 8a62de0 (signoff-tile-7). `dmu_top` is **not signed off**. Its best routed
-database is top-final-2 (flow of commit 24b0b0e, with the signed-off tile inside), whose
-detailed route left 5 router markers after six passes (top-route-4). Its whole sign-off run
-(signoff-top-4, configuration of commit 2a7fb17, with --record) passes 23 checks, including IR on
-both rails, and leaves slack, clocks, electrical, routing, drc and lvs (1 short) open on the
-pending list; its record check failed only on a pending row that the recorded figures made stale,
-since removed, so the same run now reads SIGNOFF OPEN, not PASS. The timing ECO stage repairs the routed top on its extracted wires; since its
-incremental route stopped with DRT-1231 (top-eco-9), it now routes the whole repaired top again
-(top-eco-10, runs/top_eco_1.rst), which has not been through sign-off.
+folder at commit 8a62de0 (signoff-tile-7), and again on the same tile rebuilt on a new machine at
+de7877b (signoff-tile-8). `dmu_top` is **not signed off**. Its latest routed database is
+top-final-3 (commit de7877b, with the link reply change of runs/rtl_changes_2.rst, route stage
+only): its detailed route ran to the router's end with 0 markers. Its whole sign-off run
+(signoff-top-5) passes 24 checks, routing and DRC among them, and leaves slack (-63.9 ps), clocks,
+electrical and lvs (1 short) open; it read SIGNOFF FAIL only because the routing and drc rows of
+the pending list had nothing left to cover, and both rows are removed. The LVS short lay where the
+tile's abstract left M5 open at its pin edge; the abstract is fixed (38dc6f2) and the top is being
+built again with it. The timing ECO stage, part of `make top-final` since 760abd8, has not run on
+top-final-3 (runs/top_rebuild_2.rst).
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
 names its run and the commit of the flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-7 on tile-route-7 | 8a62de0 |
-| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical, routing (5 markers), drc (3 markers at them), lvs (1 short) open; 23 checks pass, among them gatesim, ir and levels | signoff-top-4 on top-final-2 | 24b0b0e |
+| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-8 on tile-route-8 (signoff-tile-7: 28) | de7877b (tile flow of 8425c38) |
+| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical, lvs (1 short) open; 24 checks pass, among them routing (0 markers), drc, gatesim, ir and levels | signoff-top-5 on top-final-3 | de7877b |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -77.7 ps, 331 endpoints (link inputs into clock-gate enables); the ECO repair leaves one (-78.6 ps), not routed | signoff-top-3, top-eco-9 | 24b0b0e, 18569b3 |
-| core_clk, top, hold | slack >= 0 | -11.4 ps at SS, -10.4 ps at FF (49 endpoints, trace and link reply inputs) | signoff-top-3 | 24b0b0e |
-| flat timing across the hierarchy | no miss | setup -84.1 ps, hold -8.9 ps at FF, tile registers 33 to 43 ps after the top's (pairs up to 71.0 ps, check's limit 50 ps) | flat-timing-3 on top-final-2 | 24b0b0e |
-| skew, top registers against tile registers | balanced by the tree | tile registers 834.6 ps, top registers 841.2 ps at SS on placement estimates, 848.1 ps after the gate balance | top-cts-3, top-cts-4 | 8b2e4c4, 24b0b0e |
-| port-register clock skew | 45.5 ps | tile 27.9 ps; top 54.5 ps (207 of 2,978 over, port 4's skid and filled registers) | signoff-tile-7, signoff-top-3 | 8a62de0, 24b0b0e |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -63.9 ps, 209 endpoints, TNS -3.87 ns (reply crossbar arbitration into the slot word mux); output setup -9.2 ps | signoff-top-5 | de7877b |
+| core_clk, top, hold | slack >= 0 | +4.5 ps at SS, -11.7 ps at FF (66 endpoints, trace inputs) | signoff-top-5 | de7877b |
+| flat timing across the hierarchy | no miss | setup -66.0 ps at slow/func, hold +0.4 ps at fast/func, -8.6 ps at fast/shift; tile registers 32 to 52 ps after the top's (pairs up to 93.3 ps, check's limit 50 ps) | flat-timing-4 on top-final-3 | de7877b |
+| skew, top registers against tile registers | balanced by the tree | tile registers 831.5 ps, top registers 835.0 ps at SS on placement estimates, 841.8 ps after the gate balance | top-cts-5 | de7877b |
+| port-register clock skew | 45.5 ps | tile 27.9 ps; top 70.4 ps (134 of 2,977 over, port 4's filled registers) | signoff-tile-7, signoff-top-5 | 8a62de0, de7877b |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
-| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-2 | 24b0b0e |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.88% VDD, 0.80% VSS (bumps to the tile pins) | signoff-tile-7, signoff-top-3 | 8a62de0, 24b0b0e |
-| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top LVS 1 short at a router marker; top DRC 3 markers beyond stock rules on 360 of 1,800 windows, all at router markers | signoff-tile-7, signoff-top-3, signoff-top-4 | 8a62de0, 24b0b0e |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-3 | de7877b |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.88% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-5 | 8a62de0, de7877b |
+| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS 1 short (tile abstract's open M5 band, fixed in 38dc6f2, not yet rebuilt) | signoff-tile-7, signoff-top-5 | 8a62de0, de7877b |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst; top 226 pins over at SS (worst 0.435 ns, link reply inputs) | signoff-tile-7, signoff-top-3 | 8a62de0, 24b0b0e |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,954 flops at most) | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-2 | 8a62de0, 24b0b0e |
-| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-7, xcheck-top-netlist on top-final-2 | 8a62de0, 24b0b0e |
-| approved cells only | 0 unapproved | tile 0; top 0; block with the tiles 0 | count-cells on tile-route-7 and top-final-2, views-2 | 8a62de0, 24b0b0e |
-| SLVT share | at most 25% | tile 11.0%, top 12.8%, block 11.4% | count-cells, views-2 | 8a62de0, 24b0b0e |
-| cells | about 211,000 (plan) | 209,509 with the eight tiles: tile 20,130, top's own 48,469 | views-2 on tile-route-7 and top-final-2 | 8a62de0, 24b0b0e |
+| slew | at most 0.32 ns | tile 0.300 ns worst; top 170 pins over at SS (worst 0.444 ns) | signoff-tile-7, signoff-top-5 | 8a62de0, de7877b |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-3 | 8a62de0, de7877b |
+| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-7, xcheck-top-netlist on top-final-3 | 8a62de0, de7877b |
+| approved cells only | 0 unapproved | tile 0; top 0 (top-final-3); block with the tiles 0 (views-2, top-final-2) | count-cells on tile-route-7 and top-final-3, views-2 | 8a62de0, de7877b, 24b0b0e |
+| SLVT share | at most 25% | tile 11.0%, top 14.1% (top-final-3), block 11.4% (views-2, top-final-2) | count-cells, views-2 | 8a62de0, de7877b, 24b0b0e |
+| cells | about 211,000 (plan) | 209,068 with the eight tiles: tile 20,130, top's own 48,028 (top-final-3; views-2 on top-final-2: 209,509) | count-cells on tile-route-7 and top-final-3 | 8a62de0, de7877b |
 
 ## Status
 
@@ -67,33 +68,34 @@ count (20,130 cells, 11.0% SLVT, 0 unapproved). Sign-off's drc runs the deck on 
 windows. A whole-die run of the same deck in one process did not finish (68 minutes, 29.8 GB,
 stopped); run window by window (make tile-drc-full, 48 minutes on two CPUs) it finds 1,509 markers in 6 rules beyond those of the flow's stock gcd, five of which sign-off's own drc lists as rules that stock blocks break too (see Open).
 
-**dmu_top: not signed off.** The top was rebuilt from synthesis against the signed-off tile
-(top-place-8 to top-final-2, commits 8b2e4c4 to 24b0b0e, runs/top_rebuild_1.rst): no cell over a
-tile and no register in a channel at placement, the tile H-tree balanced to the top's registers
-within 7 ps, global route without overflow, and a detailed route bounded at six passes that left
-5 router markers in the hub (top-route-4, 1 h 56 min, 31.4 GB).
+**dmu_top: not signed off.** The top was built again from synthesis with the link reply change
+(de7877b) against the routed tile (top-place-9 to top-final-3, runs/top_rebuild_2.rst), in 2 h 53 min
+on 12 threads: setup +0.2 ps after placement, the tile H-tree balanced to the top's registers
+within 4 ps, global route without overflow (setup -28.3 ps, hold -42.7 ps on the trace inputs),
+and a detailed route that ran to the router's own end with 0 markers in eight passes (top-route-5,
+1 h 35 min, 31.5 GB). The link 0 reply gate enable that failed top-final-2 by 77.7 ps is gone.
 
-Its whole sign-off run (signoff-top-4, after signoff-top-3 without drc) passes 23 checks: function (design, bench, coverage, mutants,
-gatesim on every run), logic (size, equiv, rtl, structure, crossings), layout (placement, macros,
-grid, power, IR at 0.88% on VDD and 0.80% on VSS against 2.5%), levels, and the timing set-up
-checks (corners, parasitics, sdc, constrained, exceptions). Open: setup -77.7 ps on link inputs
-that drive clock-gate enables, hold -10.4 ps at FF on trace and link reply inputs, 226 slew pins
-on the link reply inputs, port 4's gated registers up to 54.5 ps early against the 45.5 ps port
-skew limit, 28 clock pins with up to 115 ps of slew at TT, the 5 router markers and the LVS short
-at one of them, and 3 DRC markers beyond the stock rules at the same markers (deck on 360 of 1,800
-windows). The run recorded the rebuilt top's figures in runs/signoff.csv.
-The project's own checks pass on it: scan shift through all 36 chains, the four-state check of the
-final netlists, the cell count (48,469 cells, 12.8% SLVT, 0 unapproved), channels and outline, and
-the hand-off views (views-2). Flat timing fails with the same classes of miss plus 33 to 43 ps
-between the tiles' registers and the top's (flat-timing-3).
+Its whole sign-off run (signoff-top-5) passes 24 checks: function (design, bench, coverage,
+mutants, gatesim on every run), logic (size, equiv, rtl, structure, crossings), layout (placement,
+macros, grid, power, routing with 0 markers, drc with no marker beyond the stock rules on 360 of
+1,800 windows, IR at 0.88% against 2.5%), levels, and the timing set-up checks. Open: setup
+-63.9 ps at SS on 209 endpoints inside the reply crossbar (a NOR5xp2 in the slot-write arbitration
+with 328 ps of slew), output setup -9.2 ps, hold -11.7 ps at FF on the trace inputs, 170 slew
+pins, port 4's filled registers up to 70.4 ps early against the 45.5 ps port skew limit, 30 clock
+pins with up to 125 ps of slew at TT, and 1 LVS short. The short lay where the tile's abstract
+left M5 open below its pins: the top's M5 wire of one net took the track of the tile's own M5
+jog on another. The abstract now blocks that band apart from the pin and strap columns (38dc6f2),
+and the top is being built again with it. The project's own checks pass on top-final-3: scan
+shift through all 36 chains, the four-state check of the final netlists, the cell count (48,028
+cells, 14.1% SLVT, 0 unapproved), channels and outline. Flat timing fails with setup -66.0 ps and
+the tiles' registers 32 to 52 ps after the top's (flat-timing-4).
 
-The timing ECO stage (`make top-final TOP_ECO=1`) was made to run on the routed top in nine runs
-(runs/top_eco_1.rst). On the extracted wires it fixes every slew net, leaves one setup endpoint
-(the link 0 reply gate's enable, -78.6 ps) and delays port 4's two early gates, but the router's
-incremental pass stops with DRT-1231 on the scan enable pin of an unchanged flop. Since 5fc4303 the
-stage straightens paths that still fail after its repair (flow/common/eco_paths.tcl), times every
-changed net from its placement (scripts/spef_drop_nets.py) and routes the whole repaired top again
-(TOP_ECO_REROUTE=1). top-eco-10: global route without overflow, detailed route six passes left 2 markers (top-route-4: 5); its final stage report (flow extraction, not sign-off) shows setup -74.25 ps on the same gate enable, whose input buffer and NAND the tile rule put back at the channel edge, TNS -0.447 ns (top-final-2: -6.87 ns), hold -19.58 ps. Sign-off has not run on it.
+The timing ECO stage (runs/top_eco_1.rst) repairs the routed top on its extracted wires and
+routes the whole repaired top again, since the router's incremental pass stopped with DRT-1231.
+On top-route-4's database (top-eco-10) it fixed every slew net, the port skew and the clock slew,
+took the route to 2 markers in six passes and TNS from -6.87 to -0.447 ns, but left the old gate
+enable at -74.25 ps. It is part of `make top-final` since 760abd8 and runs to the router's end;
+it has not run on top-final-3.
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
@@ -102,11 +104,10 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -77.7 ps, 331 endpoints; after the ECO repair one endpoint, -78.6 ps (not routed) | signoff-top-3, top-eco-9 | link 0's reply valid drives the enable of a clock gate in the spine: its input buffer and NAND sit 49 um from the pin and 155 um of wire lead to a gate whose own setup is 72 ps at SS. top-eco-10 straightened the path (5 cells onto the line from pin to gate) and the second repair met it on estimates, but the tile rule moved the input buffer and NAND back to the channel: -74.25 ps in top-eco-10's final report. Next: keep the straightened cells off the tiles (buffer in the edge margin under the pin, NAND at the spine's edge). Otherwise a register stage on the valid (an RTL change with its plan entry) |
-| top hold, slew, port-register skew, clock slew | hold -10.4 ps at FF (49 endpoints), 226 slew pins, 54.5 ps skew, 115 ps clock slew | signoff-top-3 | the ECO stage fixes the slews, the skew and the clock slew on the extracted wires (top-eco-9) but its incremental route stops with DRT-1231 on an unchanged pin; the trace inputs' setup and hold window is about 18 ps. top-eco-10 routes the whole repaired top again (routed to 2 markers, final report hold -19.58 ps, not signed off); its final stage and sign-off are next |
-| top routing and LVS | 5 router markers in the hub, 1 short (VSS to _07011_ on M4) | top-route-4, signoff-top-3 | the route was bounded at six passes; the committed flow runs the router to its end |
-| top DRC | 3 markers beyond the rules stock blocks break (2 M4.AUX.3, 1 V4.S.1-2-3), at the router markers, on 360 of 1,800 windows | signoff-top-4 | they go with the router markers; a whole-die run of the top has not been made |
-| flat timing | setup -84.1 ps, hold -8.9 ps, tile boundary pairs up to 71.0 ps apart | flat-timing-3 | the same misses as the hierarchical run, and the tiles' registers 33 to 43 ps after the top's in the flat tree |
+| top setup | -63.9 ps, 209 endpoints, TNS -3.87 ns; output -9.2 ps | signoff-top-5 | the worst paths run inside the reply crossbar, from the tile buffers' head routes through the slot-write arbitration to the slot word mux, with a NOR5xp2 at 328 ps of slew. Next: the ECO stage on the rebuilt top, which repairs on the extracted wires |
+| top hold, slew, port-register skew, clock slew | hold -11.7 ps at FF (66 endpoints, trace inputs), 170 slew pins, 70.4 ps skew, 125 ps clock slew | signoff-top-5 | the ECO stage fixed the slews, the skew and the clock slew on top-route-4's database (top-eco-10) and left hold -13.3 ps on estimates; the trace inputs' setup and hold window is about 18 ps (runs/top_eco_1.rst) |
+| top LVS | 1 short, tile 2's push_word[1] to push_word[7] | signoff-top-5 | the tile's abstract left M5 open in the 0.6 um band of its pins, where the tile has its own wires; fixed in the abstract (38dc6f2), top rebuild from synthesis under way |
+| flat timing | setup -66.0 ps (slow/func), hold -8.6 ps (fast/shift), tile boundary pairs up to 93.3 ps apart | flat-timing-4 | the tiles' registers 32 to 52 ps after the top's in the flat tree, against 3.5 ps in the top's tree built with the tile's clock view; the view or the tree is not yet found at fault |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
@@ -118,13 +119,15 @@ ERROR change a register, and a counter clear also empties the counter's event pi
 RTL change needs a reason from a report, a review or a failing test, and is recorded with that
 reason in doc/plan.rst. CI runs the testbench, coverage and mutants on every landing.
 
-Two changes have been made since, both checked in run rtl-changes-1. The register that carries the
-core reset to each tile is now set at once by the synchronized core reset (commit 65409fc), so the
-tiles are in reset from the first edge whatever their flops start in. Before, the top's gatesim
-failed every run because a tile assertion fired in cycle 0. Each request port has a decode stage
-behind its port register (commit 7e6d00b), so a cluster port sends a remote request every cycle
-(984 per 1000 cycles in the link run, against 500 before), and the local read still takes 11
-cycles. The routed top (top-final-1) predates both changes.
+Three changes have been made since. Two were checked in run rtl-changes-1. The register that
+carries the core reset to each tile is now set at once by the synchronized core reset (commit
+65409fc), so the tiles are in reset from the first edge whatever their flops start in. Before,
+the top's gatesim failed every run because a tile assertion fired in cycle 0. Each request port
+has a decode stage behind its port register (commit 7e6d00b), so a cluster port sends a remote
+request every cycle (984 per 1000 cycles in the link run, against 500 before), and the local read
+still takes 11 cycles. The third (commit de7877b, run rtl-changes-2) lets each link reply port
+register load whenever its port is ready, so the reply valid pin no longer drives a clock gate's
+enable, which failed setup by 77.7 ps in signoff-top-4. top-final-3 carries all three.
 
 ## Tools
 
@@ -173,10 +176,10 @@ view and who reads it.
 
 ![dmu_top routed](doc/figures/dmu_top_final_routing.png)
 
-*dmu_top after detailed routing (top-route-4, commit 24b0b0e): the eight tiles, the spine between
-the two rows with the trace stages at its ends, the cluster and link port wires crossing the
-middle tiles, and the router's five remaining markers (white crosses) in the hub. Drawn by the
-flow's final report (OpenROAD-flow-scripts' final images).*
+*dmu_top after detailed routing (top-route-5, commit de7877b): the eight tiles, the spine between
+the two rows with the trace stages at its ends, and the cluster and link port wires crossing the
+middle tiles; the router left no marker. Drawn by the flow's final report (OpenROAD-flow-scripts'
+final images).*
 
 ![dmu_top after placement](doc/figures/dmu_top_place.png)
 
