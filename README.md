@@ -107,7 +107,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 | top setup | -63.9 ps, 209 endpoints, TNS -3.87 ns; output -9.2 ps | signoff-top-5 | the worst paths run inside the reply crossbar, from the tile buffers' head routes through the slot-write arbitration to the slot word mux, with a NOR5xp2 at 328 ps of slew. Next: the ECO stage on the rebuilt top, which repairs on the extracted wires |
 | top hold, slew, port-register skew, clock slew | hold -11.7 ps at FF (66 endpoints, trace inputs), 170 slew pins, 70.4 ps skew, 125 ps clock slew | signoff-top-5 | the ECO stage fixed the slews, the skew and the clock slew on top-route-4's database (top-eco-10) and left hold -13.3 ps on estimates; the trace inputs' setup and hold window is about 18 ps (runs/top_eco_1.rst) |
 | top LVS | 1 short, tile 2's push_word[1] to push_word[7] | signoff-top-5 | the tile's abstract left M5 open in the 0.6 um band of its pins, where the tile has its own wires; fixed in the abstract (38dc6f2), top rebuild from synthesis under way |
-| flat timing | setup -66.0 ps (slow/func), hold -8.6 ps (fast/shift), tile boundary pairs up to 93.3 ps apart | flat-timing-4 | the tiles' registers 32 to 52 ps after the top's in the flat tree, against 3.5 ps in the top's tree built with the tile's clock view; the view or the tree is not yet found at fault |
+| flat timing | setup -66.0 ps (slow/func), hold -8.6 ps (fast/shift), tile boundary pairs up to 93.3 ps apart | flat-timing-4 | the tiles' registers 32 to 52 ps after the top's in the flat tree. The clock tree balanced them on placement estimates (top registers 835.0 ps, tile registers 831.5 ps, top-cts-5); on the extracted wires the top's registers arrive at 760.0 ps on average (flat-timing-4 and signoff-top-5) and the tiles' about 48 ps later, so the top's own tree came out about 80 ps faster than estimated and the tiles' branch only about 25 ps. Next: balance the two on the extracted wires in the ECO stage's clock step (flow/dmu_top/clock_eco.tcl) |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
