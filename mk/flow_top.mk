@@ -43,6 +43,11 @@ TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/common/
 TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/approved.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
 
+# NAND5xp2 and NOR5xp2 are the only listed cells with a fifth of a unit drive. In the top they
+# drove the slot-write selection with 328 ps of slew (signoff-top-5), so its synthesis and repairs
+# leave them out.
+TOP_SLOW_CELLS := NAND5xp2_ASAP7_75t_* NOR5xp2_ASAP7_75t_*
+
 # DFFHQx4 has no scan twin, so synthesis must not map to it.
 # ORFS's stage targets depend on their order, so its make runs one job even under make -j.
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -52,7 +57,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(CURDIR)/$(TOP_WORK)/flow.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints \
   DMU_TILE_LEF=$(abspath $(TOP_TILE_LEF)) DMU_TILE_LIB=$(abspath $(TOP_TILE_LIB)) DMU_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) DMU_TILE_CLOCK=$(abspath $(TOP_TILE_CLOCK)) \
   ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) \
-  DONT_USE_CELLS="$(TOP_DONT_USE_CELLS) DFFHQx4_ASAP7_75t_*" $(TOP_PLACE_PLAN_ARGS)
+  DONT_USE_CELLS="$(TOP_DONT_USE_CELLS) DFFHQx4_ASAP7_75t_* $(TOP_SLOW_CELLS)" $(TOP_PLACE_PLAN_ARGS)
 TOP_DONT_USE_CELLS = $(if $(wildcard $(TOP_DONT_USE)),$(shell cat $(TOP_DONT_USE)),$(error $(TOP_DONT_USE) is missing, run make cells))
 
 # A stage runs again only when the content of its inputs (scripts without their comment lines),
@@ -103,7 +108,7 @@ $(TOP_WORK)/tile_views/dmu_tile.lef $(TOP_WORK)/tile_views/dmu_tile.lib $(TOP_WO
 top-views: $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_CLOCK) $(TOP_WORK)/tile/dmu_tile.sv $(TOP_WORK)/flow.sdc
 
 top-synth: top-views
-	$(call top_stage,synth,,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+	$(call top_stage,synth,,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,dont_use=$(TOP_SLOW_CELLS))
 
 top-floorplan: top-synth
 	$(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_INPUTS),do-floorplan)
