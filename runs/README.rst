@@ -807,6 +807,36 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 0 router markers, 0 DRC beyond stock (360 windows), 1 LVS short
      - 172,963 um2 die
      - 760abd8, on top-final-3
+   * - top-place-10
+     - dmu_top
+     - synthesis to placement with the tile abstract blocking M5 at its pins and without NAND5xp2 and NOR5xp2 (30,630 cells from synthesis)
+     - +0.8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4aecdec
+   * - top-cts-6
+     - dmu_top
+     - clock tree: top registers 833.5 ps, tile registers 833.0 ps after 4 delay buffers, 24 of 81 gates delayed (845.1 ps)
+     - -24.9
+     - \-
+     - -25.1
+     - \-
+     - \-
+     - \-
+     - 4aecdec
+   * - top-grt-9
+     - dmu_top
+     - global route with its repairs; 267 cells moved off the tiles; its detailed route stopped with the session
+     - -23.0
+     - -0.066
+     - -31.1
+     - 0
+     - \-
+     - \-
+     - 4aecdec
 
 The records below give the cause and fix of each.
 

@@ -136,3 +136,33 @@ Own checks on top-final-3
 
 Not done here: the timing ECO stage on top-final-3 (part of ``make top-final`` since 760abd8),
 a whole-die DRC of the top, and a sign-off of the top built with the new tile abstract.
+
+Rebuild with the corrected abstract and without the weakest cells
+=================================================================
+
+Two changes went into a second build of the top from synthesis, started at commit 4aecdec with
+the same command: the tile abstract that blocks M5 in the pin band (38dc6f2), and NAND5xp2 and
+NOR5xp2 left out of the top's synthesis and repairs (4aecdec). They are the only listed cells with
+a fifth of a unit drive, and 7 of signoff-top-5's 20 worst setup paths ran through a NOR5xp2.
+Synthesis mapped 30,630 cells (30,562 with them) and uses neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Second build
+     - First build (above)
+   * - placement (top-place-10)
+     - setup +0.8 ps after the stage's repair
+     - +0.2 ps
+   * - clock tree (top-cts-6)
+     - top registers 833.5 ps, tile registers 833.0 ps after 4 delay buffers; 24 of 81 gates
+       delayed (845.1 ps); setup -24.9 ps (4 endpoints), hold -25.1 ps
+     - 3 delay buffers; setup -15.2 ps, hold -29.6 ps
+   * - global route (top-grt-9)
+     - no overflow (M2 43.1%, M4 31.9%); 267 cells moved off the tiles; setup -23.0 ps,
+       TNS -0.066 ns; hold -31.1 ps (trace_pipe.first)
+     - setup -28.3 ps, TNS -0.54 ns, hold -42.7 ps
+
+Its detailed route started at 23:33 and had not ended when the session's work was landed, so
+it stopped with the session. The stages up to the global route are stamped in the build folder.

@@ -84,8 +84,11 @@ with 328 ps of slew), output setup -9.2 ps, hold -11.7 ps at FF on the trace inp
 pins, port 4's filled registers up to 70.4 ps early against the 45.5 ps port skew limit, 30 clock
 pins with up to 125 ps of slew at TT, and 1 LVS short. The short lay where the tile's abstract
 left M5 open below its pins: the top's M5 wire of one net took the track of the tile's own M5
-jog on another. The abstract now blocks that band apart from the pin and strap columns (38dc6f2),
-and the top is being built again with it. The project's own checks pass on top-final-3: scan
+jog on another. The abstract now blocks that band apart from the pin and strap columns (38dc6f2).
+A second build from synthesis with it, and without the two cells of a fifth of a unit drive
+(NAND5xp2, NOR5xp2, 4aecdec), reached the global route with setup -23.0 ps, TNS -0.066 ns and hold
+-31.1 ps, against -28.3 ps, -0.54 ns and -42.7 ps (top-grt-9); its detailed route had not ended
+when this was written. The project's own checks pass on top-final-3: scan
 shift through all 36 chains, the four-state check of the final netlists, the cell count (48,028
 cells, 14.1% SLVT, 0 unapproved), channels and outline. Flat timing fails with setup -66.0 ps and
 the tiles' registers 32 to 52 ps after the top's (flat-timing-4).
