@@ -143,7 +143,7 @@ TOP_ECO_REROUTE ?= 1
 TOP_ECO_STRAIGHTEN ?= 20
 
 top-eco: top-route
-	$(call top_stage,eco,route,flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/eco_paths.tcl scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),\
+	$(call top_stage,eco,route,flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/eco_paths.tcl scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK),\
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && $(TOP_ORFS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl ECO_CLOCK_TCL=$(CURDIR)/flow/dmu_top/clock_eco.tcl ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_PASSES) \

@@ -64,6 +64,9 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_TCL] } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
   }
+  if { [info commands eco_clock_report] ne "" } {
+    eco_clock_report
+  }
 }
 
 # slew and capacitance first, from the extracted wires

@@ -216,3 +216,72 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     [get_full_name $pin] $slew]
 }
 puts [format "clock eco: %d delay chains, %d leaf buffers moved" $chains [dict size $moved]]
+
+# tiles against the top's registers
+# The clock tree stage balances the tiles' registers (tile pin plus the tile's own mean insertion) with
+# the top's on placement estimates. On the extracted wires of top-final-3 the top's registers came
+# 73 ps earlier than that estimate and the tile pins 33 ps earlier: the tiles' registers sat 37 to
+# 41 ps after the top's mean at SS through the tile's view (529 to 533 ps at the pins of tiles 0, 1,
+# 2, 4, 5, 6, 514 ps at tiles 3 and 7, plus 267.7 ps inside), and 32 to 52 ps in the flat check
+# (flat-timing-4). Delay buffers go in at the root of the earlier branch, as in the tree stage, one
+# for each step of its measured delay, until the mean offset is within half a step.
+set tile_clock_mean [expr { [dict get [read [open $::env(DMU_TILE_CLOCK)]] mean] * 1e-12 }]
+set tile_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == dmu_tile" *] -filter "name == core_clk"]
+set tile_root [$block findInst tile_clock_0]
+if { [llength $tile_clock_pins] == 0 || $tile_root eq "NULL" } {
+  error "clock eco: no tile clock pins or no tile clock root (tile_clock_0) to balance"
+}
+proc clock_eco_tile_offset { } {
+  upvar #0 tile_clock_pins pins tile_clock_mean inside
+  lassign [clock_eco_arrivals] arrivals means
+  set sum 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr { $sum + [dict get $times core_clk slow] }]
+  }
+  set tile [expr { $sum / [llength $pins] + $inside }]
+  return [list [expr { $tile - [dict get $means slow] }] [dict get $means slow] $tile]
+}
+lassign [clock_eco_tile_offset] tile_offset top_mean tile_mean
+set root_input [$tile_root findITerm A]
+if { $tile_offset > 0 } {
+  set tile_branch {}
+  foreach iterm [[$root_input getNet] getITerms] {
+    if { ![$iterm isOutputSignal] && $iterm ne $root_input } {
+      lappend tile_branch $iterm
+    }
+  }
+  set branch_name "the top's registers"
+} else {
+  set tile_branch [list $root_input]
+  set branch_name "the tiles"
+}
+# one BUFx4 stage on the extracted wires of top-final-3: 21.8 to 26.1 ps at SS
+set tile_step 22e-12
+set tile_stages [expr { int(round(abs($tile_offset) / $tile_step)) }]
+lassign [$root_input getAvgXY] found tile_x tile_y
+set tile_net [$root_input getNet]
+for { set stage 0 } { $stage < $tile_stages } { incr stage } {
+  set buffer [odb::dbInst_create $block $clock_delay_master clock_eco_tile_${stage}]
+  $buffer setLocation [expr { $tile_x - [$clock_delay_master getWidth] / 2 }] [expr { $tile_y - [$clock_delay_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tile_net
+  set tile_net [odb::dbNet_create $block clock_eco_tile_${stage}_net]
+  $tile_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tile_net
+}
+if { $tile_stages > 0 } {
+  foreach iterm $tile_branch {
+    $iterm disconnect
+    $iterm connect $tile_net
+  }
+}
+puts [format "clock eco: tile registers %.1f ps, top registers %.1f ps at SS (%+.1f ps), %d delay buffers before %s" \
+  [expr { $tile_mean * 1e12 }] [expr { $top_mean * 1e12 }] [expr { $tile_offset * 1e12 }] $tile_stages $branch_name]
+
+# the balance once the wires of the new cells are estimated, for the log (flow/common/eco.tcl)
+proc eco_clock_report { } {
+  lassign [clock_eco_tile_offset] offset top tile
+  puts [format "clock eco: after the clock repairs, tile registers %.1f ps, top registers %.1f ps at SS (%+.1f ps)" \
+    [expr { $tile * 1e12 }] [expr { $top * 1e12 }] [expr { $offset * 1e12 }]]
+}
