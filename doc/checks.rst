@@ -180,7 +180,9 @@ Flat timing
 The final databases of both levels are written as netlists under build/flat
 without their physical-only cells (taps, fill and decap). OpenSTA reads the
 kit's Liberty of one corner, as the flow lists it for dmu_tile (LVT, RVT and
-SLVT, with the SRAM's view), links dmu_top with the tile's netlist in all
+SLVT, with the SRAM's view), the sequential libraries as copies in which the
+clock gates keep only their unconditional CLK to GCLK arc
+(scripts/flat_liberty.py writes them to build/flat/lib), links dmu_top with the tile's netlist in all
 eight tiles and reads the top's SDC of one mode. The top's SPEF is read whole
 and the tile's SPEF once for each tile, under the tile's instance path. Clocks
 are propagated. The target flat-timing runs one session for each corner (slow,
@@ -737,13 +739,16 @@ The following are known and open:
 * The tile's timing views now hold their inputs to 150 ps of slew, but the
   hierarchical reference has not been run on a top built with them (see
   `Flat and hierarchical figures`_).
-* Both shift sessions fail on clocks. With scan_en holding SE high, OpenSTA
-  passes only the falling edge through the kit's clock gates, whose falling
-  arc from CLK to GCLK carries a when condition, so 59,413 registers get no
-  rising edge (flat-timing-3, slow shift). Sign-off reads a copy of the kit's
-  sequential Liberty without that condition, whereas the flat check reads the
-  kit's own. The slow shift session's setup of -4.8 ps is that of sign-off's
-  shift mode (signoff-top-3).
+* Until 19e8a27 both shift sessions failed on clocks: with scan_en holding SE
+  high, OpenSTA passed only the falling edge through the kit's clock gates,
+  whose falling arcs from CLK to GCLK carry when conditions, so 59,413
+  registers got no rising edge (flat-timing-3 and flat-timing-4). The
+  sessions now read copies of the kit's sequential libraries in which the
+  clock gates keep only their unconditional CLK to GCLK arc
+  (scripts/flat_liberty.py, checked by flat-liberty-check). On top-final-3's
+  databases the fast shift session then clocks all 8,871 of the top's
+  registers and reads hold +0.4 ps (flat-one, against -8.6 ps with the kit's
+  own libraries); its remaining failures are skew on tiles 0, 1 and 6.
 * flow/common/picture.tcl draws only the tiles' outlines at the top (the
   standard cells do not show at that size); the committed picture of the
   routed top is the one that the flow's final report writes.

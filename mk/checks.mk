@@ -17,7 +17,7 @@ SCAN_TOP_ARGS := --top dmu_top --chains $(SCAN_TOP_RESULTS)/scan_chains_core.jso
   --chains $(SCAN_TOP_RESULTS)/scan_chains_ahb.json --pass-through scan_in:scan_out \
   --clock core_clk --clock ahb_hclk --hold core_rst_n=1 --hold ahb_hresetn=1
 
-.PHONY: spef-drop-check scan-shift-tile scan-shift-top scan-shift-top-full scan-shift-bad xcheck xcheck-bad \
+.PHONY: spef-drop-check flat-liberty-check scan-shift-tile scan-shift-top scan-shift-top-full scan-shift-bad xcheck xcheck-bad \
   xcheck-netlists xcheck-tile-netlist xcheck-top-netlist xcheck-netlist-bad
 
 scan-shift-tile:
@@ -101,3 +101,15 @@ spef-drop-check:
 	if python3 scripts/spef_drop_nets.py tests/cases/spef_drop/no_name_map.spef tests/cases/spef_drop/nets.txt $(BUILD)/spef_drop/bad.spef; then \
 	  echo "spef-drop-check: a SPEF without a name map passed"; exit 1; fi; \
 	echo "spef-drop-check: one net dropped, one kept, the file without a name map failed as expected"
+
+# The flat check's copy of a clock gate keeps one CLK to GCLK arc and leaves every other arc as it
+# was; a gate without conditional arcs must be refused.
+flat-liberty-check:
+	@mkdir -p $(BUILD)/flat_liberty; set -e; \
+	python3 scripts/flat_liberty.py tests/cases/flat_liberty/gate.lib $(BUILD)/flat_liberty/gate.lib; \
+	test "$$(grep -c 'timing ()' $(BUILD)/flat_liberty/gate.lib)" = 3; \
+	test "$$(grep -c 'when :' $(BUILD)/flat_liberty/gate.lib)" = 2; \
+	grep -q 'values ("22")' $(BUILD)/flat_liberty/gate.lib; ! grep -q 'values ("21")' $(BUILD)/flat_liberty/gate.lib; \
+	if python3 scripts/flat_liberty.py tests/cases/flat_liberty/gate_without_conditions.lib $(BUILD)/flat_liberty/bad.lib; then \
+	  echo "flat-liberty-check: a gate without conditional arcs passed"; exit 1; fi; \
+	echo "flat-liberty-check: PASS"

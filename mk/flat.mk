@@ -20,8 +20,16 @@ flat_netlist = test -f $(1) || { echo "FAIL missing file: $(1)"; exit 1; }; \
 FLAT_TILE_NETLIST ?= $(FLAT_WORK)/dmu_tile.v
 FLAT_TOP_NETLIST ?= $(FLAT_WORK)/dmu_top.v
 
+# The sequential libraries are read through scripts/flat_liberty.py, whose copy (in $(FLAT_WORK)/lib) keeps
+# only the unconditional CLK to GCLK arc of the clock gates: with the kit's when conditions, scan_en
+# held high let only a falling edge through the gates, and 59,413 registers went unclocked in shift
+# mode (flat-timing-4). A copy that can't be written is named all the same and fails as a missing file.
+FLAT_SESSION_LIBS = $$(mkdir -p $(FLAT_WORK)/lib; for lib in $(call FLAT_LIBS,$(1)); do case $$lib in \
+  *_SEQ_*) out=$(FLAT_WORK)/lib/$$(basename $$lib .gz); python3 scripts/flat_liberty.py $$lib $$out >&2 || rm -f $$out; echo $$out ;; \
+  *) echo $$lib ;; esac; done)
+
 # Arguments: corner, mode, log, settings that override the defaults.
-flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call FLAT_LIBS,$(1))" \
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call FLAT_SESSION_LIBS,$(1))" \
   FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
   FLAT_CORE_PERIOD=$(FLAT_CORE_PERIOD) $(4) sta -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(3) 2>&1

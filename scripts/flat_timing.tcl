@@ -181,8 +181,10 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         lappend top_latencies $value
     }
 }
-# In shift mode, with SE held high by scan_en, OpenSTA passes only the falling edge through the kit's
-# clock gates, whose GCLK arcs carry when conditions, and the registers behind them get no rising edge.
+# With the kit's Liberty, whose clock gates carry conditional GCLK arcs, OpenSTA passed only the falling
+# edge through the gates in shift mode (scan_en high), and the registers behind them got no rising edge.
+# The sessions read copies of the sequential libraries without those arcs (scripts/flat_liberty.py);
+# a register without a rising edge still fails.
 if {[llength $unclocked]} {
     fail "clocks" "[llength $unclocked] core_clk registers get no rising clock edge, first [lrange $unclocked 0 2]"
 }
