@@ -19,10 +19,10 @@ top-route-4 was bounded at six detailed-route passes and left 5 router
 markers in the hub.
 
 dmu_top is not signed off. The views and the tables below are of
-top-final-2. The top has since been built again with the link reply change of
-de7877b (top-final-3, routed to 0 markers, sign-off run signoff-top-5), whose
-open rows are listed in `Known weaknesses and open items`_; its views have not
-been written, since a top with the corrected tile abstract follows.
+top-final-2. The top has since been built again twice: with the link reply change of
+de7877b (top-final-3, signoff-top-5), and with the corrected tile abstract at 4aecdec
+(top-final-4 without the timing ECO, signoff-top-6; top-final-5 through it, signoff-top-7). Their
+open rows are listed in `Known weaknesses and open items`_; their views have not been written.
 
 Outline and pins
 ================
@@ -560,10 +560,10 @@ tiles' abstracts in the top's timing or on the bump model above are estimates.
        so none of this is in top-final-2 (Checks, section Known
        weaknesses).
 
-The whole run signoff-top-5, on top-final-3 (the top built at de7877b and routed
-to 0 markers), passes 24 checks, among them routing, drc, ir, levels, gatesim
-(24 of 24 runs) and power. The rows below are left open by it and by flat
-timing.
+The whole run signoff-top-7, on top-final-5 (the top built at 4aecdec, routed to 0 markers,
+repaired by the timing ECO of 3f1ceaa and routed again to 0 markers), passes 26 checks, among
+them lvs, routing, drc, ir, levels, gatesim (24 of 24 runs) and power. The rows below are left
+open by it and by flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -571,30 +571,22 @@ timing.
 
    * - Open row
      - Reason
-   * - dmu_top:lvs:shorts
-     - 1 short, tile 2's push_word[1] to push_word[7], where the top's M5
-       wire took the track of the tile's own M5 jog below its pins. The
-       tile's abstract blocks that band since 38dc6f2; the top has not yet
-       been signed off with it.
    * - dmu_top:slack
-     - setup -63.9 ps at SS inside the reply crossbar (209 of 22,948
-       endpoints), output setup -9.2 ps on ltx1_req_data[31], hold -11.7 ps
-       at FF on the trace inputs (66 endpoints).
+     - setup -58.2 ps at SS (58 of 22,948 endpoints, the worst tile 0's scan
+       input across the spine), output setup -7.1 ps on sw0_data[6], hold
+       -21.4 ps at FF and -8.5 ps at TT on the trace inputs (136 endpoints at
+       FF). Without the ECO (signoff-top-6): setup -51.2 ps, output -30.2 ps,
+       hold -10.1 ps.
    * - dmu_top:clocks
-     - port-register skew 70.4 ps at SS against 45.5 ps (134 of 2,977 port
-       registers over, port 4's filled registers), and clock slew up to
-       125.4 ps at TT against 60 ps on 30 pins.
+     - clock slew 252.7 ps at TT against 60 ps at tile_reset[4].stage (4
+       pins over). The port-register skew passes.
    * - dmu_top:electrical:slew/*
-     - 170 pins over 0.32 ns at SS, the worst 0.444 ns.
+     - 96 pins over 0.32 ns at SS, the worst 0.500 ns (171 without the ECO).
    * - flat_timing
-     - fails in all four sessions (flat-timing-4). Setup is -66.0 ps at
-       slow/func and hold -8.6 ps at fast/shift. The tiles' registers sit 32
-       to 52 ps after the top's, and register pairs across a tile boundary
-       are up to 93.3 ps apart against 50 ps. The shift sessions get no
-       rising clock edge through the kit's clock gates.
-
-The timing ECO stage, part of the top's flow since 760abd8, repairs these
-classes on the extracted wires; it has not run on top-final-3.
+     - fails in all four sessions (flat-timing-5): setup -25.7 ps at
+       slow/func, hold -29.1 ps at fast. Tiles 0 to 5 and 7 sit within 11 ps
+       of the top's registers, tile 6 42.6 ps after them; register pairs
+       across the boundaries of tiles 4, 6 and 7 are over 50 ps apart.
 
 signoff/pending holds each open row with its full reason, and the section
 Known weaknesses of Checks describes those of the design and its checks.

@@ -829,7 +829,7 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 4aecdec
    * - top-grt-9
      - dmu_top
-     - global route with its repairs; 267 cells moved off the tiles; its detailed route stopped with the session
+     - global route with its repairs; 267 cells moved off the tiles; its detailed route, stopped with the session, ran again from this stamp as top-route-6
      - -23.0
      - -0.066
      - -31.1
@@ -837,6 +837,96 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 4aecdec
+   * - top-route-6
+     - dmu_top
+     - detailed route of top-grt-9 (corrected tile abstract, no NAND5xp2/NOR5xp2) to the router's end: 8 passes, 27,073, 4,849, 3,590, 224, 8, 1, 1, 0 markers; 1 h 33 min on 12 threads, 31.6 GB at most
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router markers
+     - \-
+     - 4aecdec
+   * - top-final-4
+     - dmu_top
+     - final stage of top-route-6 without the timing ECO (TOP_ECO=0); flow report setup -51.97 ps, TNS -1.01 ns, 171 slew pins
+     - -52.0
+     - -1.01
+     - \-
+     - \-
+     - \-
+     - 172,963 um2 die
+     - 4aecdec
+   * - signoff-top-6
+     - dmu_top
+     - whole sign-off run on top-final-4 (-j 3, 1 h 50 min beside the ECO): 25 checks pass, LVS clean (its only failure the stale pending row, since removed), drc without a marker beyond the stock rules on 360 windows, gatesim 24/24; open setup -51.2 ps (84 endpoints, pc2_data[62] into port 2's head), output setup -30.2 ps, hold -10.1 ps at FF (91 trace inputs), 171 slew pins, clock slew 177.3 ps at TT (tile_reset[4].stage); port-register skew passes; record differs from runs/signoff.csv (not recorded)
+     - -51.2
+     - -0.89
+     - -10.1
+     - \-
+     - 0 router markers, 0 DRC beyond stock (360 windows), LVS clean
+     - 172,963 um2 die
+     - 3f1ceaa, on top-final-4
+   * - top-eco-11
+     - dmu_top
+     - timing ECO on top-route-6 with the tile balance of 19e8a27; killed by the kernel for memory in the first pass of its detailed route, while signoff-top-6 ran beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3f1ceaa
+   * - flat-one
+     - dmu_top
+     - fast/shift session of the flat check alone on top-final-3, with the sequential libraries read through scripts/flat_liberty.py: all 8,871 top registers clocked (flat-timing-4: 59,413 registers without a rising edge), hold +0.4 ps (was -8.6 ps), skew over on tiles 0, 1 and 6
+     - \-
+     - \-
+     - 0.4
+     - \-
+     - \-
+     - \-
+     - 3f1ceaa, on top-final-3
+   * - top-eco-12
+     - dmu_top
+     - timing ECO on top-route-6: tiles balanced to -9.7 ps at SS with 1 delay buffer (+13.7 ps before), 105 slew buffers, setup +0.3 ps on its estimates, hold -17.5 ps left on the trace inputs (11 hold buffers); whole reroute in 8 passes to 0 markers; 1 h 45 min
+     - +0.3 (estimate)
+     - \-
+     - -17.5 (estimate)
+     - \-
+     - 0 router markers
+     - \-
+     - 3f1ceaa
+   * - top-final-5
+     - dmu_top
+     - final stage of top-eco-12; flow report setup -62.46 ps (scan_in[0] into tile 0), TNS -1.01 ns, 96 slew pins, 93 setup and 110 hold endpoints
+     - -62.5
+     - -1.01
+     - \-
+     - \-
+     - \-
+     - 172,963 um2 die
+     - 3f1ceaa
+   * - signoff-top-7
+     - dmu_top
+     - whole sign-off run on top-final-5 (-j 11): lvs, routing, drc (360 windows), ir, gatesim pass; open setup -58.2 ps (58 endpoints), output -7.1 ps, hold -21.4 ps at FF (136 trace inputs), 96 slew pins, clock slew 252.7 ps at TT (4 pins, tile_reset[4].stage); own checks: count-cells 47,524 cells, 13.2% SLVT, 0 unapproved; routed-checks pass
+     - -58.2
+     - -0.71
+     - -21.4
+     - \-
+     - 0 router markers, LVS clean
+     - 172,963 um2 die
+     - 3f1ceaa, on top-final-5
+   * - flat-timing-5
+     - dmu_top
+     - flat timing of top-final-5 with the tile of tile-route-8; FAIL in all four sessions: setup -25.7 ps (slow/func), hold -11.1 ps (slow), -29.1 ps (fast); tiles within 11 ps of the top's registers apart from tile 6 (42.6 ps); pairs over 50 ps at tiles 4, 6 and 7
+     - -25.7
+     - -0.27
+     - -29.1
+     - \-
+     - \-
+     - \-
+     - 3f1ceaa, on top-final-5
 
 The records below give the cause and fix of each.
 
@@ -866,4 +956,5 @@ The records below give the cause and fix of each.
    rtl_changes_1
    rtl_changes_2
    top_rebuild_2
+   top_rebuild_3
    views_1

@@ -196,6 +196,13 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   if { $driver eq "" || [dict exists $moved [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]] } {
     continue
   }
+  # The tile H-tree's leaves drive one tile above and one below the spine from the middle between
+  # them; the median of two sinks is one of the pins, and top-eco-12 moved tile_clock_1_0_0 onto
+  # tile 2's pin for 53.9 ps there, which put tile 6's registers 42.6 ps after the top's
+  # (flat-timing-5, the other tiles within 11 ps).
+  if { [string match tile_clock_* [$driver getName]] } {
+    continue
+  }
   set xs {}
   set ys {}
   foreach sink [$net getITerms] {

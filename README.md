@@ -19,42 +19,41 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 `dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on the tile built from an empty build
 folder at commit 8a62de0 (signoff-tile-7), and again on the same tile rebuilt on a new machine at
 de7877b (signoff-tile-8). `dmu_top` is **not signed off**. Its latest routed database is
-top-final-3 (commit de7877b, with the link reply change of runs/rtl_changes_2.rst, route stage
-only): its detailed route ran to the router's end with 0 markers. Its whole sign-off run
-(signoff-top-5) passes 24 checks, routing and DRC among them, and leaves slack (-63.9 ps), clocks,
-electrical and lvs (1 short) open; it read SIGNOFF FAIL only because the routing and drc rows of
-the pending list had nothing left to cover, and both rows are removed. The LVS short lay where the
-tile's abstract left M5 open at its pin edge; the abstract is fixed (38dc6f2) and the top is being
-built again with it. The timing ECO stage, part of `make top-final` since 760abd8, has not run on
-top-final-3 (runs/top_rebuild_2.rst).
+top-final-5 (commit 4aecdec for synthesis to route, flow of 3f1ceaa for the timing ECO): built
+from synthesis with the corrected tile abstract, routed to 0 markers, then repaired on its
+extracted wires and routed again to 0 markers by the ECO stage of `make top-final`
+(runs/top_rebuild_3.rst). Its whole sign-off run (signoff-top-7) passes 26 checks, LVS, routing
+and DRC among them, and leaves slack (setup -58.2 ps, hold -21.4 ps at FF on the trace inputs),
+clocks (slew at one reset stage) and electrical (96 slew pins) open. The same top without the
+ECO (top-final-4, signoff-top-6) reads setup -51.2 ps, hold -10.1 ps and 171 slew pins.
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
 names its run and the commit of the flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-8 on tile-route-8 (signoff-tile-7: 28) | de7877b (tile flow of 8425c38) |
-| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical, lvs (1 short) open; 24 checks pass, among them routing (0 markers), drc, gatesim, ir and levels | signoff-top-5 on top-final-3 | de7877b |
+| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open; 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir and levels | signoff-top-7 on top-final-5 | 4aecdec, ECO of 3f1ceaa |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -63.9 ps, 209 endpoints, TNS -3.87 ns (reply crossbar arbitration into the slot word mux); output setup -9.2 ps | signoff-top-5 | de7877b |
-| core_clk, top, hold | slack >= 0 | +4.5 ps at SS, -11.7 ps at FF (66 endpoints, trace inputs) | signoff-top-5 | de7877b |
-| flat timing across the hierarchy | no miss | setup -66.0 ps at slow/func, hold +0.4 ps at fast/func, -8.6 ps at fast/shift; tile registers 32 to 52 ps after the top's (pairs up to 93.3 ps, check's limit 50 ps) | flat-timing-4 on top-final-3 | de7877b |
-| skew, top registers against tile registers | balanced by the tree | tile registers 831.5 ps, top registers 835.0 ps at SS on placement estimates, 841.8 ps after the gate balance | top-cts-5 | de7877b |
-| port-register clock skew | 45.5 ps | tile 27.9 ps; top 70.4 ps (134 of 2,977 over, port 4's filled registers) | signoff-tile-7, signoff-top-5 | 8a62de0, de7877b |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -58.2 ps, 58 endpoints, TNS -0.71 ns (scan_in[0] into tile 0); output setup -7.1 ps; without the ECO -51.2 ps, 84 endpoints (signoff-top-6) | signoff-top-7 | 4aecdec, ECO of 3f1ceaa |
+| core_clk, top, hold | slack >= 0 | -21.4 ps at FF (136 endpoints), -8.5 ps at TT, all trace inputs; without the ECO -10.1 ps at FF (signoff-top-6) | signoff-top-7 | 4aecdec, ECO of 3f1ceaa |
+| flat timing across the hierarchy | no miss | setup -25.7 ps at slow/func, hold -29.1 ps at fast; tiles 0 to 5 and 7 within 11 ps of the top's registers, tile 6 42.6 ps late; pairs over 50 ps at tiles 4, 6, 7 | flat-timing-5 on top-final-5 | 3f1ceaa |
+| skew, top registers against tile registers | balanced by the tree | tile registers 819.6 ps, top registers 829.3 ps at SS on the extracted wires after the ECO's clock step (-9.7 ps; +13.7 ps before it) | top-eco-12 | 3f1ceaa |
+| port-register clock skew | 45.5 ps | tile 27.9 ps; top passes | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
-| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-3 | de7877b |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.88% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-5 | 8a62de0, de7877b |
-| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS 1 short (tile abstract's open M5 band, fixed in 38dc6f2, not yet rebuilt) | signoff-tile-7, signoff-top-5 | 8a62de0, de7877b |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-5 | 3f1ceaa |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top passes (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
+| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst; top 170 pins over at SS (worst 0.444 ns) | signoff-tile-7, signoff-top-5 | 8a62de0, de7877b |
+| slew | at most 0.32 ns | tile 0.300 ns worst; top 96 pins over at SS (worst 0.500 ns); clock slew at TT 252.7 ps at tile_reset[4].stage (4 pins over 60 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-3 | 8a62de0, de7877b |
 | four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-7, xcheck-top-netlist on top-final-3 | 8a62de0, de7877b |
-| approved cells only | 0 unapproved | tile 0; top 0 (top-final-3); block with the tiles 0 (views-2, top-final-2) | count-cells on tile-route-7 and top-final-3, views-2 | 8a62de0, de7877b, 24b0b0e |
-| SLVT share | at most 25% | tile 11.0%, top 14.1% (top-final-3), block 11.4% (views-2, top-final-2) | count-cells, views-2 | 8a62de0, de7877b, 24b0b0e |
-| cells | about 211,000 (plan) | 209,068 with the eight tiles: tile 20,130, top's own 48,028 (top-final-3; views-2 on top-final-2: 209,509) | count-cells on tile-route-7 and top-final-3 | 8a62de0, de7877b |
+| approved cells only | 0 unapproved | tile 0; top 0 (top-final-5); block with the tiles 0 (views-2, top-final-2) | count-cells on tile-route-7 and top-final-5, views-2 | 8a62de0, 3f1ceaa, 24b0b0e |
+| SLVT share | at most 25% | tile 11.0%, top 13.2% (top-final-5), block 11.4% (views-2, top-final-2) | count-cells, views-2 | 8a62de0, 3f1ceaa, 24b0b0e |
+| cells | about 211,000 (plan) | 208,564 with the eight tiles: tile 20,130, top's own 47,524 (top-final-5; views-2 on top-final-2: 209,509) | count-cells on tile-route-7 and top-final-5 | 8a62de0, 3f1ceaa |
 
 ## Status
 
@@ -68,37 +67,35 @@ count (20,130 cells, 11.0% SLVT, 0 unapproved). Sign-off's drc runs the deck on 
 windows. A whole-die run of the same deck in one process did not finish (68 minutes, 29.8 GB,
 stopped); run window by window (make tile-drc-full, 48 minutes on two CPUs) it finds 1,509 markers in 6 rules beyond those of the flow's stock gcd, five of which sign-off's own drc lists as rules that stock blocks break too (see Open).
 
-**dmu_top: not signed off.** The top was built again from synthesis with the link reply change
-(de7877b) against the routed tile (top-place-9 to top-final-3, runs/top_rebuild_2.rst), in 2 h 53 min
-on 12 threads: setup +0.2 ps after placement, the tile H-tree balanced to the top's registers
-within 4 ps, global route without overflow (setup -28.3 ps, hold -42.7 ps on the trace inputs),
-and a detailed route that ran to the router's own end with 0 markers in eight passes (top-route-5,
-1 h 35 min, 31.5 GB). The link 0 reply gate enable that failed top-final-2 by 77.7 ps is gone.
+**dmu_top: not signed off.** The top was built from synthesis at 4aecdec, with the tile
+abstract that blocks M5 in its pin band and without NAND5xp2 and NOR5xp2, against the routed
+tile: global route without overflow at setup -23.0 ps (top-grt-9), detailed route to 0 markers in
+eight passes (top-route-6, 1 h 33 min on 12 threads, 31.6 GB). Finished without the ECO
+(top-final-4), its whole sign-off run (signoff-top-6) found LVS clean, so the short of
+top-final-3 is gone, and left setup -51.2 ps, output setup -30.2 ps, hold -10.1 ps at FF on the
+trace inputs, 171 slew pins and clock slew at one tile reset stage open.
 
-Its whole sign-off run (signoff-top-5) passes 24 checks: function (design, bench, coverage,
-mutants, gatesim on every run), logic (size, equiv, rtl, structure, crossings), layout (placement,
-macros, grid, power, routing with 0 markers, drc with no marker beyond the stock rules on 360 of
-1,800 windows, IR at 0.88% against 2.5%), levels, and the timing set-up checks. Open: setup
--63.9 ps at SS on 209 endpoints inside the reply crossbar (a NOR5xp2 in the slot-write arbitration
-with 328 ps of slew), output setup -9.2 ps, hold -11.7 ps at FF on the trace inputs, 170 slew
-pins, port 4's filled registers up to 70.4 ps early against the 45.5 ps port skew limit, 30 clock
-pins with up to 125 ps of slew at TT, and 1 LVS short. The short lay where the tile's abstract
-left M5 open below its pins: the top's M5 wire of one net took the track of the tile's own M5
-jog on another. The abstract now blocks that band apart from the pin and strap columns (38dc6f2).
-A second build from synthesis with it, and without the two cells of a fifth of a unit drive
-(NAND5xp2, NOR5xp2, 4aecdec), reached the global route with setup -23.0 ps, TNS -0.066 ns and hold
--31.1 ps, against -28.3 ps, -0.54 ns and -42.7 ps (top-grt-9); its detailed route had not ended
-when this was written. The project's own checks pass on top-final-3: scan
-shift through all 36 chains, the four-state check of the final netlists, the cell count (48,028
-cells, 14.1% SLVT, 0 unapproved), channels and outline. Flat timing fails with setup -66.0 ps and
-the tiles' registers 32 to 52 ps after the top's (flat-timing-4).
+The timing ECO stage of `make top-final` then repaired it on its extracted wires and routed the
+whole top again to 0 markers (top-eco-12, top-final-5, 1 h 45 min). Its clock step now also
+balances the tiles' registers against the top's on the extracted wires (19e8a27): the tiles sat
+13.7 ps late at SS and one delay buffer before the top's registers brought them to 9.7 ps early.
+signoff-top-7 on top-final-5 passes 26 checks (function, logic, layout, lvs, routing, drc on 360
+of 1,800 windows, ir, levels) and leaves open: setup -58.2 ps (58 endpoints, the worst tile 0's
+scan input across the spine), output setup -7.1 ps, hold -21.4 ps at FF on 136 trace inputs, 96
+slew pins and 252.7 ps of clock slew at TT at tile_reset[4].stage. Because the ECO routes every
+net again, the wires that its repair timed are not the ones it leaves, so the repair only
+partly carries over (runs/top_rebuild_3.rst). The trace inputs leave no window between setup
+and hold: trace_pipe.first is clocked 52.6 ps before the budgets' reference register at SS and
+16.2 ps after it at FF, since its branch to the die's edges is mostly wire.
 
-The timing ECO stage (runs/top_eco_1.rst) repairs the routed top on its extracted wires and
-routes the whole repaired top again, since the router's incremental pass stopped with DRT-1231.
-On top-route-4's database (top-eco-10) it fixed every slew net, the port skew and the clock slew,
-took the route to 2 markers in six passes and TNS from -6.87 to -0.447 ns, but left the old gate
-enable at -74.25 ps. It is part of `make top-final` since 760abd8 and runs to the router's end;
-it has not run on top-final-3.
+Own checks on top-final-5: the cell count (47,524 cells, 13.2% SLVT, 0 unapproved) and the
+routed checks (channels 11.016 um, outline 2.027:1) pass. Flat timing fails (flat-timing-5):
+setup -25.7 ps against -66.0 ps on top-final-3, hold -29.1 ps at fast, and register pairs over
+50 ps at tiles 4 and 7 (from the slow clock edge of their reset stages) and 6 (the ECO's slew
+step moved tile 6's H-tree leaf onto tile 2's pin; the step leaves those buffers in place since
+this run). The shift sessions now clock every register, since the flat check reads the kit's
+sequential libraries through scripts/flat_liberty.py (flat-one). Scan shift and the four-state
+check were last run on top-final-3.
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
@@ -107,11 +104,11 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -63.9 ps, 209 endpoints, TNS -3.87 ns; output -9.2 ps | signoff-top-5 | the worst paths run inside the reply crossbar, from the tile buffers' head routes through the slot-write arbitration to the slot word mux, with a NOR5xp2 at 328 ps of slew. Next: the ECO stage on the rebuilt top, which repairs on the extracted wires |
-| top hold, slew, port-register skew, clock slew | hold -11.7 ps at FF (66 endpoints, trace inputs), 170 slew pins, 70.4 ps skew, 125 ps clock slew | signoff-top-5 | the ECO stage fixed the slews, the skew and the clock slew on top-route-4's database (top-eco-10) and left hold -13.3 ps on estimates; the trace inputs' setup and hold window is about 18 ps (runs/top_eco_1.rst) |
-| top LVS | 1 short, tile 2's push_word[1] to push_word[7] | signoff-top-5 | the tile's abstract left M5 open in the 0.6 um band of its pins, where the tile has its own wires; fixed in the abstract (38dc6f2), top rebuild from synthesis under way |
-| flat timing | setup -66.0 ps (slow/func), hold -8.6 ps (fast/shift), tile boundary pairs up to 93.3 ps apart | flat-timing-4 | the tiles' registers 32 to 52 ps after the top's in the flat tree. The clock tree balanced them on placement estimates (top registers 835.0 ps, tile registers 831.5 ps, top-cts-5); on the extracted wires the top's registers arrive at 760.0 ps on average (flat-timing-4 and signoff-top-5) and the tiles' about 48 ps later, so the top's own tree came out about 80 ps faster than estimated and the tiles' branch only about 25 ps. Next: balance the two on the extracted wires in the ECO stage's clock step (flow/dmu_top/clock_eco.tcl) |
-| whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made |
+| top setup | -58.2 ps, 58 endpoints, TNS -0.71 ns; output -7.1 ps (without the ECO -51.2 ps, output -30.2 ps) | signoff-top-7, signoff-top-6 | the ECO repairs on the extracted wires and then routes every net again, so its repair is timed on wires that the new route replaces; the worst path is tile 0's scan input through five repeaters across the spine. Next: keep the route of the untouched nets (the incremental route stopped with DRT-1231 on this top, runs/top_eco_1.rst), or repair again after the reroute |
+| top hold at the trace inputs | -21.4 ps at FF, 136 endpoints (without the ECO -10.1 ps, 91) | signoff-top-7 | no window: trace_pipe.first is clocked 52.6 ps before the reference register at SS and 16.2 ps after it at FF, its branch to the die's edges being mostly wire, and the 5% derates act on about 800 ps of latency on both sides; the setup repair made the paths faster. Next: a clock branch for the trace stages with repeaters, so that it follows the rest of the tree across the corners |
+| top slew and clock slew | 96 pins over 0.32 ns (worst 0.500 ns); clock slew 252.7 ps at TT at tile_reset[4].stage, 4 pins | signoff-top-7 | the ECO's slew repair is undone in part by the reroute; the reset stage's clock driver was not among the buffers the clock step moved and has not been traced |
+| flat timing | setup -25.7 ps (slow/func), hold -29.1 ps (fast), pairs over 50 ps at tiles 4, 6, 7 | flat-timing-5 | tiles 0 to 5 and 7 now within 11 ps of the top's registers; tiles 4 and 7 fail from the reset stages' slow clock edge, tile 6 from its H-tree leaf that the ECO's slew step moved (fixed in flow/dmu_top/clock_eco.tcl, not yet run) |
+| whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
 ### RTL freeze
@@ -179,10 +176,10 @@ view and who reads it.
 
 ![dmu_top routed](doc/figures/dmu_top_final_routing.png)
 
-*dmu_top after detailed routing (top-route-5, commit de7877b): the eight tiles, the spine between
-the two rows with the trace stages at its ends, and the cluster and link port wires crossing the
-middle tiles; the router left no marker. Drawn by the flow's final report (OpenROAD-flow-scripts'
-final images).*
+*dmu_top after its timing ECO and second detailed route (top-final-5, commit 4aecdec with the ECO
+of 3f1ceaa): the eight tiles, the spine between the two rows with the trace stages at its ends,
+and the cluster and link port wires crossing the middle tiles; the router left no marker. Drawn by
+the flow's final report (OpenROAD-flow-scripts' final images).*
 
 ![dmu_top after placement](doc/figures/dmu_top_place.png)
 
