@@ -909,7 +909,7 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 3f1ceaa
    * - signoff-top-7
      - dmu_top
-     - whole sign-off run on top-final-5 (-j 11): lvs, routing, drc (360 windows), ir, gatesim pass; open setup -58.2 ps (58 endpoints), output -7.1 ps, hold -21.4 ps at FF (136 trace inputs), 96 slew pins, clock slew 252.7 ps at TT (4 pins, tile_reset[4].stage); own checks: count-cells 47,524 cells, 13.2% SLVT, 0 unapproved; routed-checks pass
+     - whole sign-off run on top-final-5 (-j 11): lvs, routing, drc (360 windows), ir, gatesim pass; open setup -58.2 ps (58 endpoints), output -7.1 ps, hold -21.4 ps at FF (136 trace inputs), 96 slew pins, clock slew 252.7 ps at TT (4 pins, tile_reset[4].stage); own checks: count-cells 47,524 cells, 13.2% SLVT, 0 unapproved; routed-checks, scan-shift-top-full (36 chains) and xcheck-top-netlist pass
      - -58.2
      - -0.71
      - -21.4
@@ -923,6 +923,16 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - -25.7
      - -0.27
      - -29.1
+     - \-
+     - \-
+     - \-
+     - 3f1ceaa, on top-final-5
+   * - record-top-7
+     - dmu_top
+     - ``signoff run signoff/dmu_top.toml --only slack,size,placement --record`` on top-final-5: 7 figures written to runs/signoff.csv (cell area 7,554.9 um2, setup -58.2 ps, hold -21.4 ps)
+     - -58.2
+     - \-
+     - -21.4
      - \-
      - \-
      - \-

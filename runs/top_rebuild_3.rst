@@ -117,7 +117,15 @@ Sign-off of the ECO's top (signoff-top-7)
 =========================================
 
 ``signoff run signoff/dmu_top.toml -j 11 --out build/signoff/signoff-top-7`` on top-final-5, with
-the lvs row removed from signoff/pending:
+the lvs row removed from signoff/pending, ran 33 min. Its verdict line::
+
+    SIGNOFF FAIL dmu_top (not signed off): 26 passed; failed: record; open: slack, clocks, electrical
+
+record failed only on cell area (7,554.9 um2 against 7,711.4 recorded) and setup slack (-58.2 ps
+against -77.7 ps); both were recorded from a run of those checks (record-top-7). IR reads 0.880%,
+the port-register skew 37.4 ps, and the drc note 381,351 markers in 18 rules that stock blocks
+break too.
+
 
 .. list-table::
    :header-rows: 1
@@ -173,4 +181,5 @@ Own checks on top-final-5
   unapproved, PASS.
 - routed-checks: tile utilization 53.09%, channels 11.016 um, outline 592.056 x 292.140 um
   (2.027:1), PASS.
-- scan-shift-top-full and xcheck-top-netlist were not run on top-final-5.
+- scan-shift-top-full: PASS, 36 chains, 2,953 stages at most, 145 s.
+- xcheck-top-netlist: PASS on the final netlists of top-final-5 and tile-route-8.

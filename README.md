@@ -39,18 +39,18 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | core_clk, top, hold | slack >= 0 | -21.4 ps at FF (136 endpoints), -8.5 ps at TT, all trace inputs; without the ECO -10.1 ps at FF (signoff-top-6) | signoff-top-7 | 4aecdec, ECO of 3f1ceaa |
 | flat timing across the hierarchy | no miss | setup -25.7 ps at slow/func, hold -29.1 ps at fast; tiles 0 to 5 and 7 within 11 ps of the top's registers, tile 6 42.6 ps late; pairs over 50 ps at tiles 4, 6, 7 | flat-timing-5 on top-final-5 | 3f1ceaa |
 | skew, top registers against tile registers | balanced by the tree | tile registers 819.6 ps, top registers 829.3 ps at SS on the extracted wires after the ECO's clock step (-9.7 ps; +13.7 ps before it) | top-eco-12 | 3f1ceaa |
-| port-register clock skew | 45.5 ps | tile 27.9 ps; top passes | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
+| port-register clock skew | 45.5 ps | tile 27.9 ps; top 37.4 ps (signoff-top-5: 70.4 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-5 | 3f1ceaa |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top passes (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.880% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
 | slew | at most 0.32 ns | tile 0.300 ns worst; top 96 pins over at SS (worst 0.500 ns); clock slew at TT 252.7 ps at tile_reset[4].stage (4 pins over 60 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-3 | 8a62de0, de7877b |
-| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-7, xcheck-top-netlist on top-final-3 | 8a62de0, de7877b |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-5 | 8a62de0, 3f1ceaa |
+| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-7, xcheck-top-netlist on top-final-5 | 8a62de0, 3f1ceaa |
 | approved cells only | 0 unapproved | tile 0; top 0 (top-final-5); block with the tiles 0 (views-2, top-final-2) | count-cells on tile-route-7 and top-final-5, views-2 | 8a62de0, 3f1ceaa, 24b0b0e |
 | SLVT share | at most 25% | tile 11.0%, top 13.2% (top-final-5), block 11.4% (views-2, top-final-2) | count-cells, views-2 | 8a62de0, 3f1ceaa, 24b0b0e |
 | cells | about 211,000 (plan) | 208,564 with the eight tiles: tile 20,130, top's own 47,524 (top-final-5; views-2 on top-final-2: 209,509) | count-cells on tile-route-7 and top-final-5 | 8a62de0, 3f1ceaa |
@@ -80,7 +80,7 @@ whole top again to 0 markers (top-eco-12, top-final-5, 1 h 45 min). Its clock st
 balances the tiles' registers against the top's on the extracted wires (19e8a27): the tiles sat
 13.7 ps late at SS and one delay buffer before the top's registers brought them to 9.7 ps early.
 signoff-top-7 on top-final-5 passes 26 checks (function, logic, layout, lvs, routing, drc on 360
-of 1,800 windows, ir, levels) and leaves open: setup -58.2 ps (58 endpoints, the worst tile 0's
+of 1,800 windows, ir at 0.880%, levels; port-register skew 37.4 ps) and leaves open: setup -58.2 ps (58 endpoints, the worst tile 0's
 scan input across the spine), output setup -7.1 ps, hold -21.4 ps at FF on 136 trace inputs, 96
 slew pins and 252.7 ps of clock slew at TT at tile_reset[4].stage. Because the ECO routes every
 net again, the wires that its repair timed are not the ones it leaves, so the repair only
@@ -88,14 +88,13 @@ partly carries over (runs/top_rebuild_3.rst). The trace inputs leave no window b
 and hold: trace_pipe.first is clocked 52.6 ps before the budgets' reference register at SS and
 16.2 ps after it at FF, since its branch to the die's edges is mostly wire.
 
-Own checks on top-final-5: the cell count (47,524 cells, 13.2% SLVT, 0 unapproved) and the
+Own checks on top-final-5: scan shift through all 36 chains (2,953 stages at most), the four-state check of the final netlists, the cell count (47,524 cells, 13.2% SLVT, 0 unapproved) and the
 routed checks (channels 11.016 um, outline 2.027:1) pass. Flat timing fails (flat-timing-5):
 setup -25.7 ps against -66.0 ps on top-final-3, hold -29.1 ps at fast, and register pairs over
 50 ps at tiles 4 and 7 (from the slow clock edge of their reset stages) and 6 (the ECO's slew
 step moved tile 6's H-tree leaf onto tile 2's pin; the step leaves those buffers in place since
 this run). The shift sessions now clock every register, since the flat check reads the kit's
-sequential libraries through scripts/flat_liberty.py (flat-one). Scan shift and the four-state
-check were last run on top-final-3.
+sequential libraries through scripts/flat_liberty.py (flat-one).
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
