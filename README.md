@@ -126,7 +126,7 @@ has a decode stage behind its port register (commit 7e6d00b), so a cluster port 
 request every cycle (984 per 1000 cycles in the link run, against 500 before), and the local read
 still takes 11 cycles. The third (commit de7877b, run rtl-changes-2) lets each link reply port
 register load whenever its port is ready, so the reply valid pin no longer drives a clock gate's
-enable, which failed setup by 77.7 ps in signoff-top-4. top-final-3 carries all three.
+enable, which failed setup by 77.7 ps in signoff-top-4. top-final-3 to top-final-5 carry all three.
 
 ## Tools
 
