@@ -79,7 +79,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-power-sources top-place-report
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-post top-final top-power-sources top-place-report
 
 $(TOP_WORK)/flow.sdc: $(TOP_SDC_SOURCE) flow/dmu_top/ocv.sdc
 	@mkdir -p $(dir $@)
@@ -147,10 +147,37 @@ top-eco: top-route
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && $(TOP_ORFS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl ECO_CLOCK_TCL=$(CURDIR)/flow/dmu_top/clock_eco.tcl ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_PASSES) \
-	  ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_STRAIGHTEN=$(TOP_ECO_STRAIGHTEN),passes=$(TOP_ECO_PASSES) reroute=$(TOP_ECO_REROUTE) straighten=$(TOP_ECO_STRAIGHTEN))
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_STRAIGHTEN=$(TOP_ECO_STRAIGHTEN) \
+	  && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_routed.odb,passes=$(TOP_ECO_PASSES) reroute=$(TOP_ECO_REROUTE) straighten=$(TOP_ECO_STRAIGHTEN))
 
-top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
-	$(call top_stage,final,$(if $(filter 1,$(TOP_ECO)),eco,route),$(TOP_FINAL_INPUTS),do-finish do-gds)
+# Second timing ECO, on the first one's route (TOP_ECO_POST=0 leaves it out): repair on the wires of
+# that route and route again only the nets it touched, with the cells beside them
+# (flow/common/eco_post.tcl, eco_post_route.tcl). Where the router stops with DRT-1231 on a pin, the
+# recipe lists the pin, whose net's wires then go too, and routes again, TOP_ECO_POST_ATTEMPTS times at most.
+TOP_ECO_POST ?= 1
+TOP_ECO_POST_ATTEMPTS ?= 3
+TOP_ECO_POST_INPUTS = flow/common/eco_post_extract.tcl flow/common/eco_post.tcl flow/common/eco_post_route.tcl \
+  scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_post.tcl
+TOP_LOGS := $(TOP_WORK)/logs/asap7/dmu_top/base
+TOP_ECO_POST_ENV = ECO_POST_DB=5_4_eco_routed.odb ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc
+
+top-eco-post: top-eco
+	$(call top_stage,eco_post,eco,$(TOP_ECO_POST_INPUTS),\
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_post_extract.tcl RUN_LOG_NAME_STEM=5_5_post_extract $(TOP_ECO_POST_ENV) \
+	  && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_post.tcl RUN_LOG_NAME_STEM=5_5_post $(TOP_ECO_POST_ENV) \
+	  ECO_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl ECO_CLOCK_TCL=$(CURDIR)/flow/dmu_top/clock_post.tcl \
+	  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_POST_SLEW_MARGIN=15 \
+	  && rm -f $(TOP_RESULTS)/5_5_post_pins.txt && attempt=1 && while true; do \
+	    if $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_post_route.tcl RUN_LOG_NAME_STEM=5_5_post_route_$$attempt \
+	      $(TOP_ECO_POST_ENV) DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_PASSES); then break; fi; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) .*/\1/p' $(TOP_LOGS)/5_5_post_route_$$attempt.log | head -n 1); \
+	    test -n "$$pin" && test $$attempt -lt $(TOP_ECO_POST_ATTEMPTS) || exit 1; \
+	    echo "$$pin" >> $(TOP_RESULTS)/5_5_post_pins.txt; attempt=$$((attempt + 1)); \
+	  done,passes=$(TOP_ECO_PASSES) setup=10 hold=5 slew=15)
+
+TOP_FINAL_AFTER = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_POST)),eco_post,eco),route)
+top-final: top-$(subst _,-,$(TOP_FINAL_AFTER))
+	$(call top_stage,final,$(TOP_FINAL_AFTER),$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # hand-off views of the routed top: its abstract and a timing model per corner, one session a corner,
 # with the routed tile's view of the same corner

@@ -1,0 +1,270 @@
+# Second timing ECO, on the database that the first one routed again whole: repair on the wires
+# extracted from that route, place the new cells without moving the old ones, and mark for routing only
+# the nets whose pins changed or moved and the nets of the cells beside them
+# (flow/common/eco_post_route.tcl routes them). The first ECO repairs on the wires of the route before it
+# and then gives every net a new wire, so its repair did not carry over: top-eco-12 repaired setup to
+# +0.3 ps on its estimates, and sign-off of its route read -58.2 ps, 96 slew pins and hold -21.4 ps
+# (signoff-top-7).
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set no_constraints 5_5_post_none.sdc
+close [open $::env(RESULTS_DIR)/$no_constraints w]
+load_design $::env(ECO_POST_DB) $no_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# nets that the repair changes are estimated from their placement, the rest keep their extracted wires
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_post_before.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+puts "eco post: before the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# pin signature of every net, to find the ones that the repair touches (as in flow/common/eco.tcl)
+proc post_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]/$layout
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set block [ord::get_db_block]
+remove_fillers
+set before [post_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Every net whose pins changed or moved since the load keeps its placement estimate: the extracted
+# wires are read again without those nets (scripts/spef_drop_nets.py). A probe that read the whole
+# extraction back after the repair timed the changed nets on their old wires (setup -91.0 ps, hold
+# -31.4 ps, where the repair's own estimates had read -8.3 ps).
+proc post_read_wires { block before tag } {
+  set now [post_signatures $block]
+  set path $::env(RESULTS_DIR)/5_5_post_changed_$tag.txt
+  set changed [open $path w]
+  set count 0
+  dict for {name pins} $now {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      puts $changed $name
+      incr count
+    }
+  }
+  close $changed
+  exec python3 $::env(DMU_ROOT)/scripts/spef_drop_nets.py $::env(RESULTS_DIR)/5_5_post_before.spef \
+    $path $::env(RESULTS_DIR)/5_5_post_kept.spef >@ stdout
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_post_kept.spef
+  }
+  puts "eco post: $count changed nets estimated from their placement ($tag)"
+}
+
+if { [env_var_exists_and_non_empty ECO_CLOCK_TCL] } {
+  source $::env(ECO_CLOCK_TCL)
+  post_read_wires $block $before clock
+}
+
+# Slew with a margin: the new nets are timed from their placement until they are routed.
+repair_design -slew_margin $::env(ECO_POST_SLEW_MARGIN) -cap_margin $::env(ECO_POST_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Of up to 3 long and 4 short cells, the mix whose fast delay covers need at the lowest slow delay,
+# as {cells slow_delay}; empty where none covers it.
+proc post_hold_mix { need fast slow long short } {
+  set best ""
+  for { set longs 0 } { $longs <= 3 } { incr longs } {
+    for { set shorts 0 } { $shorts <= 4 } { incr shorts } {
+      set delay [expr { $longs * [dict get $fast $long] + $shorts * [dict get $fast $short] }]
+      if { $delay < $need } {
+        continue
+      }
+      set cost [expr { $longs * [dict get $slow $long] + $shorts * [dict get $slow $short] }]
+      if { $best eq "" || $cost < [lindex $best 1] } {
+        set best [list [concat [lrepeat $longs $long] [lrepeat $shorts $short]] $cost]
+      }
+    }
+  }
+  return $best
+}
+
+# Hold endpoints that the repair leaves get delay cells at their own pin. top-eco-12's hold repair left
+# 146 endpoints at the trace inputs (RSZ-0064; trace_pipe.first[10] at -17.5 ps through 280 iterations
+# and 11 buffers). A probe with sign-off's constraints and parasitics of signoff-top-7 read 130 trace
+# endpoints failing hold at FF, each with a setup slack at SS at least 2.5 times its hold deficit,
+# so there is room; the cells are the kit's hold buffers in SLVT, whose slow-to-fast delay ratio is the
+# lowest of the three flavours (HB4xp67 1.67, HB1xp67 1.76 at 15 ps and 1.5 fF, against 1.98 and 1.95
+# in RVT). Each cell's delay is taken as its fast-corner delay with the early derate (29 and 12 ps),
+# and it goes in only where the slow-corner delay with the late derate (57 and 26 ps) leaves the
+# endpoint's setup slack above ECO_SETUP_MARGIN.
+proc post_hold_cells { margin setup_margin } {
+  set long HB4xp67_ASAP7_75t_SL
+  set short HB1xp67_ASAP7_75t_SL
+  set fast [dict create $long 29.0 $short 12.0]
+  set slow [dict create $long 57.0 $short 26.0]
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  # a later search frees the path ends of this one, so their pins and slacks are read first
+  set ends {}
+  foreach path $paths {
+    lappend ends [list [get_property $path endpoint] [expr { [$path slack] * 1e12 }]]
+  }
+  set plans {}
+  foreach end $ends {
+    lassign $end pin hold
+    set setup_path [find_timing_paths -path_delay max -corner slow -to $pin]
+    set setup [expr { $setup_path eq "" ? 1e6 : [$setup_path slack] * 1e12 }]
+    # the cheapest mix at the slow corner that meets the hold margin, or failing setup, hold itself
+    set choice {}
+    foreach target [list $margin 0.0] {
+      set choice [post_hold_mix [expr { $target - $hold }] $fast $slow $long $short]
+      if { $choice ne "" && $setup - [lindex $choice 1] >= $setup_margin } {
+        break
+      }
+    }
+    lappend plans [list $pin $hold $setup {*}$choice]
+  }
+  set index 0
+  set fixed 0
+  set left 0
+  foreach plan $plans {
+    lassign $plan pin hold setup cells cost
+    set name [get_full_name $pin]
+    if { $cost eq "" } {
+      puts [format "eco post hold: %s left at %.1f ps: no mix of three long and four short cells covers it" $name $hold]
+      incr left
+      continue
+    }
+    if { $setup - $cost < $setup_margin } {
+      puts [format "eco post hold: %s left at %.1f ps: %s would take %.1f ps of its %.1f ps setup slack" \
+        $name $hold $cells $cost $setup]
+      incr left
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    foreach cell $cells {
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name post_hold_$index \
+        -net_name post_hold_${index}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr index
+    }
+    puts [format "eco post hold: %s at %.1f ps (setup %.1f ps): %s" $name $hold $setup $cells]
+    incr fixed
+  }
+  puts "eco post hold: $fixed endpoints given $index delay cells, $left left"
+}
+post_hold_cells $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+
+source [file join [file dirname [info script]] approved.tcl]
+dmu_restore_approved
+
+# the repair read again on the extracted wires, the changed nets estimated
+post_read_wires $block $before repair
+puts "eco post: after the repair, before placement"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Only new, resized and moved cells may move: the rest stay where their wires are.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] } {
+    if { [dict get $masters $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } elseif { [$inst getPlacementStatus] eq "UNPLACED" || [$inst getPlacementStatus] eq "NONE" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+if { [env_var_exists_and_non_empty ECO_PLACE_TCL] } {
+  source $::env(ECO_PLACE_TCL)
+}
+if { [catch { detailed_placement } message] } {
+  puts "eco post: $message, placing again with every cell free"
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set held {}
+  detailed_placement
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: those whose pins changed or moved, and those of every cell that stands within
+# two sites and the same row of a changed cell. The incremental route of the first ECO stopped with
+# DRT-1231 on an unchanged pin of a flop (top-eco-7 to -9); the closing notes of the kit's flow met the
+# same and routed clean once the wires of the named nets went too.
+set after [post_signatures $block]
+set nets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name] } {
+    dict set nets $name 1
+  }
+}
+# moved and new cells by row, as {x_min x_max} spans
+set moved_rows [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [[$inst getMaster] isFiller] || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    set box [$inst getBBox]
+    dict lappend moved_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set reach [expr { 2 * [[lindex [$block getRows] 0] getSpacing] }]
+set near 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [[$inst getMaster] isFiller] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { ![dict exists $moved_rows [$box yMin]] } {
+    continue
+  }
+  foreach span [dict get $moved_rows [$box yMin]] {
+    lassign $span x0 x1
+    if { [$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]] } {
+          dict set nets [$net getName] 1
+          incr near
+        }
+      }
+      break
+    }
+  }
+}
+set file [open $::env(RESULTS_DIR)/5_5_post_nets.txt w]
+puts $file [join [dict keys $nets] "\n"]
+close $file
+puts "eco post: [dict size $nets] nets to route again ($near of them beside a changed cell)"
+write_db $::env(RESULTS_DIR)/5_5_post_placed.odb
