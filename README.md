@@ -84,9 +84,15 @@ of 1,800 windows, ir at 0.880%, levels; port-register skew 37.4 ps) and leaves o
 scan input across the spine), output setup -7.1 ps, hold -21.4 ps at FF on 136 trace inputs, 96
 slew pins and 252.7 ps of clock slew at TT at tile_reset[4].stage. Because the ECO routes every
 net again, the wires that its repair timed are not the ones it leaves, so the repair only
-partly carries over (runs/top_rebuild_3.rst). The trace inputs leave no window between setup
-and hold: trace_pipe.first is clocked 52.6 ps before the budgets' reference register at SS and
-16.2 ps after it at FF, since its branch to the die's edges is mostly wire.
+partly carries over (runs/top_rebuild_3.rst). The trace inputs do leave a window between setup
+and hold: read with sign-off's own constraints and parasitics of signoff-top-7, each of the 130
+failing trace endpoints at FF has a setup slack at SS of at least 2.5 times its hold deficit, and
+the ECO's setup repair had swapped their hold cells to BUFx4_SL (runs/top_eco_post_1.rst, which
+corrects the earlier reading of runs/top_rebuild_3.rst that there was none). A second timing ECO
+stage (`make top-eco-post`, part of `make top-final` since da4c1f8) repairs on the wires of the
+first ECO's route, puts SLVT hold buffers at those endpoints within their setup slack, gives far
+clock pins a buffer chain, and routes again only the nets it touched. Its trial runs on
+top-final-5 are recorded; it has not yet run whole.
 
 Own checks on top-final-5: scan shift through all 36 chains (2,953 stages at most), the four-state check of the final netlists, the cell count (47,524 cells, 13.2% SLVT, 0 unapproved) and the
 routed checks (channels 11.016 um, outline 2.027:1) pass. Flat timing fails (flat-timing-5):
@@ -103,9 +109,9 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -58.2 ps, 58 endpoints, TNS -0.71 ns; output -7.1 ps (without the ECO -51.2 ps, output -30.2 ps) | signoff-top-7, signoff-top-6 | the ECO repairs on the extracted wires and then routes every net again, so its repair is timed on wires that the new route replaces; the worst path is tile 0's scan input through five repeaters across the spine. Next: keep the route of the untouched nets (the incremental route stopped with DRT-1231 on this top, runs/top_eco_1.rst), or repair again after the reroute |
-| top hold at the trace inputs | -21.4 ps at FF, 136 endpoints (without the ECO -10.1 ps, 91) | signoff-top-7 | no window: trace_pipe.first is clocked 52.6 ps before the reference register at SS and 16.2 ps after it at FF, its branch to the die's edges being mostly wire, and the 5% derates act on about 800 ps of latency on both sides; the setup repair made the paths faster. Next: a clock branch for the trace stages with repeaters, so that it follows the rest of the tree across the corners |
-| top slew and clock slew | 96 pins over 0.32 ns (worst 0.500 ns); clock slew 252.7 ps at TT at tile_reset[4].stage, 4 pins | signoff-top-7 | the ECO's slew repair is undone in part by the reroute; the reset stage's clock driver was not among the buffers the clock step moved and has not been traced |
+| top setup | -58.2 ps, 58 endpoints, TNS -0.71 ns; output -7.1 ps (without the ECO -51.2 ps, output -30.2 ps) | signoff-top-7, signoff-top-6 | the ECO repairs on the extracted wires and then routes every net again, so its repair is timed on wires that the new route replaces; the worst path is tile 0's scan input through five repeaters across the spine. Next: the second ECO repairs again on the first ECO's wires (-8.3 ps on its estimates in a trial on top-final-5) and keeps the route of the untouched nets, routing the touched ones with the route stage's access arguments (the first ECO's incremental route, without them, stopped with DRT-1231, runs/top_eco_1.rst); not yet run whole |
+| top hold at the trace inputs | -21.4 ps at FF, 136 endpoints (without the ECO -10.1 ps, 91) | signoff-top-7 | the ECO's setup repair swapped the hold cells of these paths to BUFx4_SL, and its hold repair does not restore them (RSZ-0064); every failing endpoint has SS setup slack of at least 2.5 times its hold deficit (runs/top_eco_post_1.rst). Next: the second ECO's SLVT hold buffers (slow-to-fast ratio 1.67 and 1.76), not yet run whole |
+| top slew and clock slew | 96 pins over 0.32 ns (worst 0.500 ns); clock slew 252.7 ps at TT at tile_reset[4].stage, 4 pins | signoff-top-7 | the ECO's slew repair is undone in part by the reroute; tile_reset[4].stage's clock pin lies 166 um from its leaf buffer, whose other five sinks lie within 4 um, and the first ECO's median move took the leaf further off. Next: the second ECO repairs slew on the first ECO's wires with a 15% margin and gives such pins a chain of their own, then routes only the touched nets |
 | flat timing | setup -25.7 ps (slow/func), hold -29.1 ps (fast), pairs over 50 ps at tiles 4, 6, 7 | flat-timing-5 | tiles 0 to 5 and 7 now within 11 ps of the top's registers; tiles 4 and 7 fail from the reset stages' slow clock edge, tile 6 from its H-tree leaf that the ECO's slew step moved (fixed in flow/dmu_top/clock_eco.tcl, not yet run) |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
@@ -149,8 +155,10 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
 The tile's routed database goes through threshold-voltage swaps (flow/common/vt_swap.tcl) before
 its final stage. A swap keeps the cell's layout, so no wire changes. The top's routed database
 goes through the timing ECO stage (flow/common/eco.tcl): repair on the extracted wires, then the
-whole repaired top routed again to the router's own end (runs/top_eco_1.rst). `TOP_ECO=0` leaves
-the stage out; the tile runs it only with `TILE_ECO=1`. A stage's settings from the command line
+whole repaired top routed again to the router's own end (runs/top_eco_1.rst), then through a
+second ECO stage (flow/common/eco_post.tcl, `make top-eco-post`) that repairs on the wires of that
+route and routes again only the nets it touched (runs/top_eco_post_1.rst). `TOP_ECO=0` leaves
+both stages out and `TOP_ECO_POST=0` the second; the tile runs it only with `TILE_ECO=1`. A stage's settings from the command line
 (pass limits, ECO options) enter its stamp with its input files.
 
 ### Views
