@@ -937,6 +937,26 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 3f1ceaa, on top-final-5
+   * - tile-route-9
+     - dmu_tile
+     - make tile-final tile-abstract THREADS=8 from an empty build folder on a replaced machine; markers per pass 7,761, 1,133, 572, 10, 2, 2, 0 (tile-route-8: 10,627, 1,377, 672, 18, 2, 2, 0); the same threshold-voltage swaps and slack after them, the same layout picture
+     - +23.5
+     - \-
+     - +8.3
+     - \-
+     - 0 router markers after 7 passes
+     - \-
+     - 56b656a (tile flow of 8425c38)
+   * - signoff-tile-9
+     - dmu_tile
+     - whole sign-off run on tile-route-9 (signoff 1.6d, -j 3, 28 min 31 s); SIGNOFF PASS, 29 checks passed; power 28.977 mW against the recorded 28.968 mW, the other figures as runs/signoff.csv records them (wire length to the printed 2.2774e+05 um); its record check passes
+     - +31.5
+     - 0
+     - +8.3
+     - \-
+     - DRC, LVS and routing rules clean
+     - 13,147 um2 die
+     - 56b656a, on tile-route-9
 
 The records below give the cause and fix of each.
 
@@ -968,3 +988,5 @@ The records below give the cause and fix of each.
    top_rebuild_2
    top_rebuild_3
    views_1
+   top_eco_post_1
+   rebuild_4
