@@ -139,3 +139,40 @@ repair read the whole extraction back, which put the changed nets on their old w
 extraction first; and one HB4xp67 per 29 ps of deficit left the 19 endpoints above, where a mix with
 HB1xp67 (26 ps at SS) fits their setup slack. A first version of the hold-cell step crashed: it read
 a path's end after a later search had freed it; the path ends are now read first.
+
+Trial on the rebuilt top (eco-post-test-3)
+------------------------------------------
+
+The repair part of the stage (eco_post_extract.tcl and eco_post.tcl, 2 threads, 6 min 44 s) ran
+on a copy of the rebuilt top's routed database (top-route-7, runs/rebuild_4.rst) in a probe
+folder, with the stage's own settings, at da4c1f8. It ran on the route stage's database, not on
+the first ECO's, which was still routing. Its log reads::
+
+    eco post: before the repair      worst slack max -50.4 / min -8.5 / tns max -905.8
+    clock post: 16 clock pins given a chain of their own
+      (tile_reset[4].stage.stage/CLK 187.1 ps, 135.7 um from its leaf: 3 buffers;
+       tile_reset[0] and [7], tile_valid[12] and [45]: 2 each; 11 others 1 or 2)
+    eco post: 31 changed nets estimated from their placement (clock)
+    [INFO RSZ-0034] Found 321 slew violations.  [INFO RSZ-0038] Inserted 329 buffers in 314 nets.
+    [INFO RSZ-0094] Found 155 endpoints with setup violations.
+        final | ... | -45.412 | ... | 1 | tile\[4\].tile/scan_in[0]
+    [INFO RSZ-0046] Found 244 endpoints with hold violations.  [WARNING RSZ-0064]
+        final | 0 | 24 | ... | -16.139 | -912.279 | trace_pipe.first[10]$_DFF_P_/D
+    eco post hold: 220 endpoints given 274 delay cells, 0 left
+    eco post: 1468 changed nets estimated from their placement (repair)
+    eco post: after the repair, before placement   worst slack max -45.4 / min -65.3 / tns max -51.9
+    dmu_top: 159 cells moved off a tile before detailed placement
+    eco post: 5838 nets to route again (4372 of them beside a changed cell)
+
+The repair and the hold cells work as written (setup from 155 failing endpoints to 1, the hold
+cells closed every trace endpoint that the hold repair left), but after them the read on the
+extracted wires gives hold -65.3 ps. A probe session on the stage's placed database
+(5_5_post_placed.odb, the kept extraction, the flow's constraints read again) reads -65.7 ps on
+pc2_data[25] into port[2].port_in.skid[25] at FF: the budget's reference register
+port[1].port_in.link_word[79] clocked at 755.2 ps (early), the skid register at 861.9 ps (late,
+through three gate-balance delay buffers and port 2's skid gate), and 56 ps of data path through
+hold34628 (HB1xp67_R) and input774. Neither cell is named in the repair's log, so the 57 ps that
+hold lost against the start was not traced to a step: the candidates are the clock nets'
+parasitics after the extraction is read again without the changed nets, and the choice of the
+reference register when the constraints are read again. Until this is found the stage is off by
+default (TOP_ECO_POST ?= 0 in mk/flow_top.mk), and its route part has not run.

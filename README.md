@@ -17,8 +17,9 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 ## Targets and results
 
 `dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on the tile built from an empty build
-folder at commit 8a62de0 (signoff-tile-7), and again on the same tile rebuilt on a new machine at
-de7877b (signoff-tile-8). `dmu_top` is **not signed off**. Its latest routed database is
+folder at commit 8a62de0 (signoff-tile-7), again on the same tile rebuilt on a new machine at
+de7877b (signoff-tile-8), and again after a further machine change at 56b656a (signoff-tile-9 on
+tile-route-9, runs/rebuild_4.rst). `dmu_top` is **not signed off**. Its latest routed database is
 top-final-5 (commit 4aecdec for synthesis to route, flow of 3f1ceaa for the timing ECO): built
 from synthesis with the corrected tile abstract, routed to 0 markers, then repaired on its
 extracted wires and routed again to 0 markers by the ECO stage of `make top-final`
@@ -31,7 +32,7 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-8 on tile-route-8 (signoff-tile-7: 28) | de7877b (tile flow of 8425c38) |
+| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-9 on tile-route-9 (signoff-tile-8: 29, signoff-tile-7: 28) | 56b656a (tile flow of 8425c38) |
 | top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open; 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir and levels | signoff-top-7 on top-final-5 | 4aecdec, ECO of 3f1ceaa |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
@@ -92,7 +93,18 @@ corrects the earlier reading of runs/top_rebuild_3.rst that there was none). A s
 stage (`make top-eco-post`, part of `make top-final` since da4c1f8) repairs on the wires of the
 first ECO's route, puts SLVT hold buffers at those endpoints within their setup slack, gives far
 clock pins a buffer chain, and routes again only the nets it touched. Its trial runs on
-top-final-5 are recorded; it has not yet run whole.
+top-final-5 and on the rebuilt top are recorded: on the rebuilt top's route its repair took setup
+from -50.4 ps (155 endpoints) to -45.4 ps (1 endpoint) and put hold cells at all 220 endpoints
+left, but the read after it gave hold -65.3 ps on port 2's skid inputs, not yet traced
+(eco-post-test-3). The stage is therefore off by default (`TOP_ECO_POST=1` runs it) and its route
+part has not run.
+
+The machine was replaced before this landing and its build folder with it. The tile was rebuilt
+from an empty folder and signed off again (signoff-tile-9). The top was rebuilt from synthesis
+at da4c1f8 to a routed database with 0 markers (top-route-7: setup -50.4 ps, hold -8.5 ps on
+its extracted wires, the same as top-route-6; runs/rebuild_4.rst). Its first timing ECO was
+routing at this landing. The top's sign-off figures below are still those of top-final-5
+(signoff-top-7), whose database was lost with the old machine.
 
 Own checks on top-final-5: scan shift through all 36 chains (2,953 stages at most), the four-state check of the final netlists, the cell count (47,524 cells, 13.2% SLVT, 0 unapproved) and the
 routed checks (channels 11.016 um, outline 2.027:1) pass. Flat timing fails (flat-timing-5):
@@ -155,10 +167,11 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
 The tile's routed database goes through threshold-voltage swaps (flow/common/vt_swap.tcl) before
 its final stage. A swap keeps the cell's layout, so no wire changes. The top's routed database
 goes through the timing ECO stage (flow/common/eco.tcl): repair on the extracted wires, then the
-whole repaired top routed again to the router's own end (runs/top_eco_1.rst), then through a
-second ECO stage (flow/common/eco_post.tcl, `make top-eco-post`) that repairs on the wires of that
-route and routes again only the nets it touched (runs/top_eco_post_1.rst). `TOP_ECO=0` leaves
-both stages out and `TOP_ECO_POST=0` the second; the tile runs it only with `TILE_ECO=1`. A stage's settings from the command line
+whole repaired top routed again to the router's own end (runs/top_eco_1.rst). A second ECO stage
+(flow/common/eco_post.tcl, `make top-eco-post`, or `make top-final TOP_ECO_POST=1`) repairs on the
+wires of that route and routes again only the nets it touched (runs/top_eco_post_1.rst); it is off
+by default while the hold loss of its trial on the rebuilt top is open. `TOP_ECO=0` leaves the
+ECO out; the tile runs it only with `TILE_ECO=1`. A stage's settings from the command line
 (pass limits, ECO options) enter its stamp with its input files.
 
 ### Views
