@@ -957,6 +957,36 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - DRC, LVS and routing rules clean
      - 13,147 um2 die
      - 56b656a, on tile-route-9
+   * - top-grt-10
+     - dmu_top
+     - synthesis to global route with its repairs at da4c1f8 on a replaced machine, against tile-route-9's views; no overflow; 4 tile-balance delay buffers, 24 of 81 gates delayed
+     - -23.0
+     - -0.07
+     - -31.1
+     - 0
+     - \-
+     - \-
+     - da4c1f8 (top flow of 4aecdec)
+   * - top-route-7
+     - dmu_top
+     - detailed route of top-grt-10 to the router's end: 8 passes, 21,606, 4,478, 3,383, 215, 8, 1, 1, 0 markers; 2 h 35 min on 12 threads, 31.3 GB; on its extracted wires setup -50.4 ps, hold -8.5 ps, TNS -0.91 ns, as top-route-6
+     - -50.4
+     - -0.91
+     - -8.5
+     - \-
+     - 0 router markers
+     - \-
+     - da4c1f8
+   * - eco-post-test-3
+     - dmu_top
+     - repair part of the second ECO on a copy of top-route-7's database: 16 clock chains, 329 slew buffers, setup to -45.4 ps (1 endpoint, tile 4's scan_in[0]), 274 hold cells at 220 endpoints with none left; the read after it gave hold -65.3 ps on port 2's skid inputs, not traced; the stage is off by default since
+     - -45.4
+     - -0.05
+     - -65.3
+     - \-
+     - not routed
+     - \-
+     - da4c1f8
 
 The records below give the cause and fix of each.
 
