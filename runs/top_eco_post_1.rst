@@ -174,5 +174,20 @@ through three gate-balance delay buffers and port 2's skid gate), and 56 ps of d
 hold34628 (HB1xp67_R) and input774. Neither cell is named in the repair's log, so the 57 ps that
 hold lost against the start was not traced to a step: the candidates are the clock nets'
 parasitics after the extraction is read again without the changed nets, and the choice of the
-reference register when the constraints are read again. Until this is found the stage is off by
-default (TOP_ECO_POST ?= 0 in mk/flow_top.mk), and its route part has not run.
+reference register when the constraints are read again. Three more probe sessions narrowed it:
+
+- top-route-7's own database on the whole extraction, the same path: +85.3 ps, hold34628 an
+  HB4xp67_R driving 12.6 fF (89.2 ps), the reference register clocked at 454.1 ps and the skid
+  register at 513.0 ps; worst hold -8.5 ps, as at the stage's start;
+- the stage's placed database on the whole extraction (not the kept one): worst hold -35.6 ps;
+- top-route-7's own database, with no repair at all, on the kept extraction (the 814 changed nets
+  dropped and estimated from their placement): worst hold -70.8 ps.
+
+So most of the loss comes from the changed nets' placement estimates, not from the cells that the
+repair added. The -65.7 ps path was labelled with the fast corner, but its cells' delays are the
+slow library's: report_dcalc gives clock_trunk_0 (BUFx12_ASAP7_75t_L) 21.6 ps at fast and 40.4 ps
+at slow, and the path lists 38.0 ps. Next: compare the dropped nets' estimates with their
+extraction net by net, and read which corner the hold report takes after the second read_spef.
+Until then the stage is off by default (TOP_ECO_POST ?= 0 in mk/flow_top.mk), and its route part
+has not run. The first ECO (flow/common/eco.tcl) reads the extraction in the same way after its
+straightening step, so its figures after that step carry the same doubt.
