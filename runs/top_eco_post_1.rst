@@ -184,7 +184,10 @@ reference register when the constraints are read again. Three more probe session
   dropped and estimated from their placement): worst hold -70.8 ps.
 
 So most of the loss comes from the changed nets' placement estimates, not from the cells that the
-repair added. The -65.7 ps path was labelled with the fast corner, but its cells' delays are the
+repair added. On this path both nets changed: in top-route-7's database hold34628 (HB4xp67_R) stands
+at (299.0, 54.0) um and input774 at (305.1, 107.7) um, 54 um apart, while in the repaired database
+hold34628 is an HB1xp67_R whose output reads 0.4 fF on its estimate, so one of the two cells moved
+during the repair; which step moved it was not found. The -65.7 ps path was labelled with the fast corner, but its cells' delays are the
 slow library's: report_dcalc gives clock_trunk_0 (BUFx12_ASAP7_75t_L) 21.6 ps at fast and 40.4 ps
 at slow, and the path lists 38.0 ps. Next: compare the dropped nets' estimates with their
 extraction net by net, and read which corner the hold report takes after the second read_spef.
