@@ -100,7 +100,16 @@ spef-drop-check:
 	test "$$(grep -c '^\*D_NET' $(BUILD)/spef_drop/kept.spef)" = 1; grep -q '^\*D_NET \*2 ' $(BUILD)/spef_drop/kept.spef; \
 	if python3 scripts/spef_drop_nets.py tests/cases/spef_drop/no_name_map.spef tests/cases/spef_drop/nets.txt $(BUILD)/spef_drop/bad.spef; then \
 	  echo "spef-drop-check: a SPEF without a name map passed"; exit 1; fi; \
-	echo "spef-drop-check: one net dropped, one kept, the file without a name map failed as expected"
+	python3 scripts/spef_drop_nets.py tests/cases/spef_drop/two_nets.spef tests/cases/spef_drop/nets.txt $(BUILD)/spef_drop/merged.spef \
+	  --insert tests/cases/spef_drop/estimate.spef; \
+	test "$$(grep -c '^\*D_NET' $(BUILD)/spef_drop/merged.spef)" = 3; \
+	grep -qx '\*D_NET a\\\.b\\\[0\\\] 3' $(BUILD)/spef_drop/merged.spef; \
+	grep -qx '2 a\\\.b\\\[0\\\]:0 u2:A 500' $(BUILD)/spef_drop/merged.spef; \
+	grep -qx '\*D_NET new_net 2' $(BUILD)/spef_drop/merged.spef; \
+	if python3 scripts/spef_drop_nets.py tests/cases/spef_drop/two_nets.spef tests/cases/spef_drop/nets.txt $(BUILD)/spef_drop/bad.spef \
+	  --insert tests/cases/spef_drop/estimate_short.spef; then \
+	  echo "spef-drop-check: an estimate without a listed net passed"; exit 1; fi; \
+	echo "spef-drop-check: one net dropped, one kept, the estimates of the listed nets put in their units; the file without a name map and the estimate without a listed net failed as expected"
 
 # The flat check's copy of a clock gate keeps one CLK to GCLK arc and leaves every other arc as it
 # was; a gate without conditional arcs must be refused.

@@ -183,14 +183,49 @@ reference register when the constraints are read again. Three more probe session
 - top-route-7's own database, with no repair at all, on the kept extraction (the 814 changed nets
   dropped and estimated from their placement): worst hold -70.8 ps.
 
-So most of the loss comes from the changed nets' placement estimates, not from the cells that the
-repair added. On this path both nets changed: in top-route-7's database hold34628 (HB4xp67_R) stands
-at (299.0, 54.0) um and input774 at (305.1, 107.7) um, 54 um apart, while in the repaired database
-hold34628 is an HB1xp67_R whose output reads 0.4 fF on its estimate, so one of the two cells moved
-during the repair; which step moved it was not found. The -65.7 ps path was labelled with the fast corner, but its cells' delays are the
-slow library's: report_dcalc gives clock_trunk_0 (BUFx12_ASAP7_75t_L) 21.6 ps at fast and 40.4 ps
-at slow, and the path lists 38.0 ps. Next: compare the dropped nets' estimates with their
-extraction net by net, and read which corner the hold report takes after the second read_spef.
-Until then the stage is off by default (TOP_ECO_POST ?= 0 in mk/flow_top.mk), and its route part
-has not run. The first ECO (flow/common/eco.tcl) reads the extraction in the same way after its
-straightening step, so its figures after that step carry the same doubt.
+So most of the loss comes from the changed nets, not from the cells that the repair added. On this
+path both nets changed: in top-route-7's database hold34628 (HB4xp67_R) stands at (299.0, 54.0) um
+and input774 at (305.1, 107.7) um, 54 um apart, and in the repaired database hold34628 is an
+HB1xp67_R whose output net reads 0.4 fF, which is the load pin alone.
+
+The cause is the stage's own read, not the repair. A probe on top-route-7's database printed the
+net with report_net: after ``estimate_parasitics -placement`` net34626 has 10.32 fF of wire, and
+after ``read_spef`` of the filtered extraction 0.00 fF. read_spef drops every parasitic it does
+not read, the estimates included, so each changed net left out of the file was timed with no wire
+at all. The fix writes the estimates to a SPEF (``estimate_parasitics -placement -spef_file``, one
+file per corner) and puts the changed nets' estimated sections in place of their extracted ones
+(``scripts/spef_drop_nets.py --insert``, which scales the estimate's FF and KOHM to the
+extraction's PF and OHM and fails when a listed net is missing; its first run on these files
+failed on the units, as it should). On top-route-7's database the merged file reads hold -8.6 ps,
+against -8.5 ps on the whole extraction and -70.8 ps on the filtered one. The changed-net lists
+now leave out the supply nets. The -65.7 ps path was labelled with the fast corner while its
+cells' delays are the slow library's (report_dcalc gives clock_trunk_0, a BUFx12_ASAP7_75t_L,
+21.6 ps at fast and 40.4 ps at slow, and the path lists 38.0 ps); that was not followed further.
+
+The first ECO (flow/common/eco.tcl) read the extraction in the same way after its straightening
+step, so its second repair timed the straightened nets with no wire: this is one reason why its
+repair did not carry over to sign-off (top-eco-12: +0.3 ps on its estimates, signoff-top-7:
+-58.2 ps). It now uses the same merged read. The first ECO running at the time of this record
+(top-eco-13) started before the fix.
+
+Trial with the merged read (eco-post-test-4)
+--------------------------------------------
+
+The same trial, with the fixed read, on the same copy of top-route-7 (8 min 31 s)::
+
+    eco post: before the repair      worst slack max -50.4 / min -8.5 / tns max -905.8
+    spef_drop_nets: 31 nets listed, 6 in the SPEF, 6 dropped      (the clock step's nets)
+    [INFO RSZ-0034] Found 321 slew violations.  [INFO RSZ-0038] Inserted 329 buffers in 314 nets.
+    [INFO RSZ-0094] Found 154 endpoints with setup violations.
+        final | ... | -45.412 | ... | 1 | tile\[4\].tile/scan_in[0]
+    [INFO RSZ-0046] Found 243 endpoints with hold violations.
+        final | 0 | 25 | ... | -16.139 | -912.279 | trace_pipe.first[10]$_DFF_P_/D
+    eco post hold: 221 endpoints given 275 delay cells, 0 left
+    spef_drop_nets: 1474 nets inserted from .../5_5_post_estimate_slow.spef (and _fast)
+    eco post: after the repair, before placement   worst slack max -45.4 / min +1.7 / tns max -90.2
+    eco post: 5846 nets to route again (4372 of them beside a changed cell)
+
+Hold is met on the estimates, and setup fails at one endpoint, tile 4's scan_in[0] (-45.4 ps):
+its path from scan_in[16] crosses the spine through five BUFx12f/BUFx6f repeaters of 83 to 114 ps
+each, and neither the repair nor sizing shortens it. The stage's route part has not run, so it
+stays off by default.

@@ -87,16 +87,23 @@ if { [env_var_exists_and_non_empty ECO_STRAIGHTEN] && $::env(ECO_STRAIGHTEN) > 0
     set now [net_signatures $block]
     set changed [open $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt w]
     dict for {name pins} $now {
+      if { [[$block findNet $name] isSpecial] } {
+        continue
+      }
       if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
         puts $changed $name
       }
     }
     close $changed
-    exec python3 $::env(DMU_ROOT)/scripts/spef_drop_nets.py $::env(RESULTS_DIR)/5_4_eco_before.spef \
-      $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt $::env(RESULTS_DIR)/5_4_eco_kept.spef >@ stdout
-    estimate_parasitics -placement
+    # read_spef drops every parasitic it does not read, estimates included, so the changed nets'
+    # estimates go into the file in place of their extracted sections (runs/top_eco_post_1.rst: a
+    # net left out of the file was timed with no wire)
+    estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_4_eco_estimate.spef
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_kept.spef
+      exec python3 $::env(DMU_ROOT)/scripts/spef_drop_nets.py $::env(RESULTS_DIR)/5_4_eco_before.spef \
+        $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef \
+        --insert $::env(RESULTS_DIR)/5_4_eco_estimate_$corner.spef >@ stdout
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef
     }
     report_worst_slack -max -digits 1
     report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 1

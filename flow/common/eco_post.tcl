@@ -52,29 +52,40 @@ foreach inst [$block getInsts] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Every net whose pins changed or moved since the load keeps its placement estimate: the extracted
-# wires are read again without those nets (scripts/spef_drop_nets.py). A probe that read the whole
-# extraction back after the repair timed the changed nets on their old wires (setup -91.0 ps, hold
-# -31.4 ps, where the repair's own estimates had read -8.3 ps).
+# Every net whose pins changed or moved since the load is timed on its placement estimate, the rest
+# on the extracted wires: the estimates are written to a SPEF and put in place of those nets'
+# extracted sections (scripts/spef_drop_nets.py --insert), and the result is read once. read_spef
+# drops every parasitic it does not read, estimates included, so a net merely left out of the file
+# has no wire at all: a trial that read the filtered extraction over the estimates
+# (eco-post-test-3) timed a 54 um net at 0.00 fF of wire and read hold -65.3 ps where the repair
+# had left none. A probe that read the whole extraction back instead timed the changed nets on their
+# old wires (setup -91.0 ps, hold -31.4 ps, where the repair's own estimates had read -8.3 ps).
 proc post_read_wires { block before tag } {
   set now [post_signatures $block]
   set path $::env(RESULTS_DIR)/5_5_post_changed_$tag.txt
   set changed [open $path w]
   set count 0
   dict for {name pins} $now {
+    if { [[$block findNet $name] isSpecial] } {
+      continue
+    }
     if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
       puts $changed $name
       incr count
     }
   }
   close $changed
-  exec python3 $::env(DMU_ROOT)/scripts/spef_drop_nets.py $::env(RESULTS_DIR)/5_5_post_before.spef \
-    $path $::env(RESULTS_DIR)/5_5_post_kept.spef >@ stdout
-  estimate_parasitics -placement
+  set estimate $::env(RESULTS_DIR)/5_5_post_estimate.spef
+  estimate_parasitics -placement -spef_file $estimate
+  # the estimate is written once per corner, named after it
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_post_kept.spef
+    set written [file rootname $estimate]_$corner[file extension $estimate]
+    set kept $::env(RESULTS_DIR)/5_5_post_kept_$corner.spef
+    exec python3 $::env(DMU_ROOT)/scripts/spef_drop_nets.py $::env(RESULTS_DIR)/5_5_post_before.spef \
+      $path $kept --insert $written >@ stdout
+    read_spef -corner $corner $kept
   }
-  puts "eco post: $count changed nets estimated from their placement ($tag)"
+  puts "eco post: $count changed nets timed on their placement estimates ($tag)"
 }
 
 if { [env_var_exists_and_non_empty ECO_CLOCK_TCL] } {
