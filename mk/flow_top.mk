@@ -154,8 +154,9 @@ top-eco: top-route
 # that route and route again only the nets it touched, with the cells beside them
 # (flow/common/eco_post.tcl, eco_post_route.tcl). Where the router stops with DRT-1231 on a pin, the
 # recipe lists the pin, whose net's wires then go too, and routes again, TOP_ECO_POST_ATTEMPTS times at most.
-# On request only (TOP_ECO_POST=1): a trial of its repair on top-route-7's database read hold -65.3 ps on
-# port 2's skid inputs after the repair, which none of its steps had seen (runs/top_eco_post_1.rst).
+# On request only (TOP_ECO_POST=1) until its route has run: a trial of its repair on top-route-7's
+# database ended at setup -45.4 ps on one endpoint and hold +1.7 ps on its estimates (eco-post-test-4,
+# runs/top_eco_post_1.rst).
 TOP_ECO_POST ?= 0
 TOP_ECO_POST_ATTEMPTS ?= 3
 TOP_ECO_POST_INPUTS = flow/common/eco_post_extract.tcl flow/common/eco_post.tcl flow/common/eco_post_route.tcl \

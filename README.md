@@ -93,11 +93,14 @@ corrects the earlier reading of runs/top_rebuild_3.rst that there was none). A s
 stage (`make top-eco-post`, part of `make top-final` since da4c1f8) repairs on the wires of the
 first ECO's route, puts SLVT hold buffers at those endpoints within their setup slack, gives far
 clock pins a buffer chain, and routes again only the nets it touched. Its trial runs on
-top-final-5 and on the rebuilt top are recorded: on the rebuilt top's route its repair took setup
-from -50.4 ps (155 endpoints) to -45.4 ps (1 endpoint) and put hold cells at all 220 endpoints
-left, but the read after it gave hold -65.3 ps on port 2's skid inputs, not yet traced
-(eco-post-test-3). The stage is therefore off by default (`TOP_ECO_POST=1` runs it) and its route
-part has not run.
+top-final-5 and on the rebuilt top are recorded. The first trial on the rebuilt top read hold
+-65.3 ps after its repair; the cause was the stage's own read of the wires: `read_spef` drops the
+placement estimates of every net it does not read, so the changed nets, left out of the filtered
+extraction, were timed with no wire at all (a 54 um net at 0.00 fF). Their estimates now go into
+the file in their place (`scripts/spef_drop_nets.py --insert`), in both ECO stages. With that,
+the trial took setup from -50.4 ps (154 endpoints) to -45.4 ps on one endpoint (tile 4's scan
+input across the spine) and hold from -8.5 ps to +1.7 ps on its estimates (eco-post-test-4). The
+stage is off by default (`TOP_ECO_POST=1` runs it) until its route part has run.
 
 The machine was replaced before this landing and its build folder with it. The tile was rebuilt
 from an empty folder and signed off again (signoff-tile-9). The top was rebuilt from synthesis
