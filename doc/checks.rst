@@ -2,16 +2,16 @@
 Checks
 ======
 
-Six checks of the project stand beside sign-off. The scan-shift check
+Seven checks of the project stand beside sign-off. The scan-shift check
 simulates the scan chains of a laid-out netlist, since sign-off does not trace
 chains. The X check simulates the RTL and the final netlists from an unknown
 state and requires every control output to be known once reset has been
-applied. Flat
-timing times dmu_top with the tile's netlist in every tile, which sign-off
-leaves out, and the routed-layout check measures the tile's utilization, the
-channels and the outline. The views check reads the hand-off views, and the
-whole-die DRC runs the kit's deck on the whole layout where sign-off samples
-windows.
+applied. Flat timing times dmu_top with the tile's netlist in every tile,
+which sign-off leaves out, and the routed-layout check measures the tile's
+utilization, the channels and the outline. The scan-input proof backs the one
+multicycle path of the functional mode. The views check reads the hand-off
+views, and the whole-die DRC runs the kit's deck on the whole layout where
+sign-off samples windows.
 
 Scan shift
 ==========
@@ -315,6 +315,37 @@ outline of 592.056 x 292.140 um (2.027:1) at commit 17b1f3e.
 The target routed-checks-bad narrows the utilization band to 0.1 points and
 the channel limit to 10 um, and must fail on both. The check leaves out the
 gaps between rows, which hold the spine, and the edge margins.
+
+Scan-input proof
+================
+
+Functional mode gives the paths from the core_clk scan inputs a second
+cycle (constraints/dmu_top_func.sdc). The exception is safe only if no scan
+input value can be captured while scan_en is 0. The target scan-in-proof
+(scripts/scan_in_proof.tcl) shows that on the final netlists, read in
+OpenROAD with the kit's LEFs:
+
+* from each scan_in port, the fanout passes only buffers and inverters and
+  ends only on SI pins of SDFH or SDFL flops, or at the top on a tile's
+  scan_in pin, which the same proof covered inside the tile first;
+* the SE pin of each such flop, and the scan_en pin of each such tile, is the
+  scan_en port through buffers and an even number of inverters;
+* no scan_in port reaches an output port, and each reaches at least one
+  flop or tile pin.
+
+The kit's Liberty gives the scan flop's output as QN = !((SE & SI) | (!SE &
+D)), so with SE at 0 the SI pin has no effect on the flop. That step is taken
+from the Liberty function, not checked by the script. The Liberty still
+times SI against CLK whatever SE is, which is why the paths are timed in
+functional mode at all. A false path in their place would leave each tile's
+scan_in pins as unconstrained endpoints. Shift mode times the same paths
+in one 10 ns cycle, without the exception.
+
+Any other cell in the fanout, a scan_en path through other logic or an
+odd number of inverters fails the proof. The target scan-in-proof-bad runs
+three netlists of tests/cases/scan_in_proof: good.v must pass, logic.v (a
+NAND2 before the SI pin) must fail on that gate, and inverted_se.v (SE is
+scan_en through one inverter) must fail on the inversion.
 
 Views
 =====

@@ -122,3 +122,33 @@ flat-liberty-check:
 	if python3 scripts/flat_liberty.py tests/cases/flat_liberty/gate_without_conditions.lib $(BUILD)/flat_liberty/bad.lib; then \
 	  echo "flat-liberty-check: a gate without conditional arcs passed"; exit 1; fi; \
 	echo "flat-liberty-check: PASS"
+
+# Proof behind the functional mode's multicycle paths from the scan inputs: each scan_in port reaches
+# only SI pins of scan flops whose SE is scan_en, in the tile and then in the top with the tile's pins
+# (scripts/scan_in_proof.tcl).
+PROOF_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PROOF_KIT_LEFS := $(PROOF_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PROOF_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PROOF_RUN = openroad -no_init -exit scripts/scan_in_proof.tcl 2>&1 | grep -v '^\[\(WARNING\|INFO\)'
+
+.PHONY: scan-in-proof scan-in-proof-bad
+scan-in-proof:
+	@set -o pipefail; \
+	PROOF_LEFS="$(PROOF_KIT_LEFS) $(PROOF_LEF_DIR)/fakeram_256x64.lef" PROOF_TOP=dmu_tile \
+	  PROOF_NETLIST=$(SCAN_TILE_RESULTS)/6_final.v $(PROOF_RUN) | grep 'PROOF\|FAIL'; \
+	PROOF_LEFS="$(PROOF_KIT_LEFS) $(TILE_VIEWS)/dmu_tile.lef" PROOF_TOP=dmu_top PROOF_BLOCKS="dmu_tile:scan_in*" \
+	  PROOF_NETLIST=$(SCAN_TOP_RESULTS)/6_final.v $(PROOF_RUN) | grep 'PROOF\|FAIL'
+
+# the good case passes, and each bad case fails on its own fault
+scan-in-proof-bad:
+	@set -o pipefail; cases=tests/cases/scan_in_proof; \
+	PROOF_LEFS="$(PROOF_KIT_LEFS)" PROOF_TOP=proof_case PROOF_NETLIST=$$cases/good.v $(PROOF_RUN) | grep -q 'SCAN-IN PROOF PASS' \
+	  || { echo "scan-in-proof-bad: the good case did not pass"; exit 1; }; \
+	for bad in logic:'reaches in_nand/A' inverted_se:'scan_en arrives inverted'; do \
+	  name=$${bad%%:*}; expect=$${bad#*:}; \
+	  PROOF_LEFS="$(PROOF_KIT_LEFS)" PROOF_TOP=proof_case PROOF_NETLIST=$$cases/$$name.v $(PROOF_RUN) > $(BUILD)/scan_in_proof_$$name.log; \
+	  status=$$?; cat $(BUILD)/scan_in_proof_$$name.log | grep 'FAIL'; \
+	  if [ $$status -ne 0 ] && grep -q "$$expect" $(BUILD)/scan_in_proof_$$name.log \
+	    && grep -q 'SCAN-IN PROOF FAIL' $(BUILD)/scan_in_proof_$$name.log; then \
+	    echo "scan-in-proof-bad: $$name failed as expected"; \
+	  else echo "scan-in-proof-bad: $$name did not fail on '$$expect'"; exit 1; fi; \
+	done

@@ -27,7 +27,7 @@ ci-flow-lane: cells
 	$(MAKE) --no-print-directory ci-tile-place THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) --no-print-directory -j$(CI_FLOW_THREADS) test-tile-early test-tile-scan test-top-early $(CI_ONE_THREAD)
 
-test-checks: cells check-cells-bad tile-check-floorplan-bad xcheck xcheck-bad views-check-bad model-self-test spef-drop-check flat-liberty-check
+test-checks: cells check-cells-bad tile-check-floorplan-bad xcheck xcheck-bad views-check-bad model-self-test spef-drop-check flat-liberty-check scan-in-proof-bad
 
 model-self-test:
 	python3 model/dmu_model.py --self-test
