@@ -140,7 +140,7 @@ scan-in-proof:
 
 # the good case passes, and each bad case fails on its own fault
 scan-in-proof-bad:
-	@set -o pipefail; cases=tests/cases/scan_in_proof; \
+	@set -o pipefail; mkdir -p $(BUILD); cases=tests/cases/scan_in_proof; \
 	PROOF_LEFS="$(PROOF_KIT_LEFS)" PROOF_TOP=proof_case PROOF_NETLIST=$$cases/good.v $(PROOF_RUN) | grep -q 'SCAN-IN PROOF PASS' \
 	  || { echo "scan-in-proof-bad: the good case did not pass"; exit 1; }; \
 	for bad in logic:'reaches in_nand/A' inverted_se:'scan_en arrives inverted'; do \
