@@ -335,6 +335,14 @@ Each reset input is bounded the same way to one period of its own clock.
 Timing is signed off at SS with OCV, and hold also at FF and TT. Every
 exception in the SDC carries a written reason.
 
+In func mode the paths from the core_clk scan inputs (scan_in[0] to
+scan_in[34]) have two cycles for setup, with the hold check where it was.
+scan_en is 0 there, so no scan input value is captured; make scan-in-proof
+shows on the final netlists that each scan_in port reaches only SI pins of
+scan flops whose SE is scan_en, inside the tiles too (doc/checks.rst,
+Scan-input proof). A chip-level timing run that holds scan_en at 0 may give
+these ports the same exception; shift mode times them in one 10 ns cycle.
+
 Hand-off views
 ==============
 
