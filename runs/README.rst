@@ -987,6 +987,46 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - not routed
      - \-
      - da4c1f8
+   * - top-eco-14 / top-final-6
+     - dmu_top
+     - first timing ECO of the committed flow on top-route-7 (make top-final TOP_THREADS=12, the first ECO at 7c5b4e6, finished with TOP_ECO_POST=0); repair and straightening to -20.7 ps on the merged read; whole reroute 27,530, 4,788, 3,873, 151, 3, 1, 1, 0 markers (2 h 51 min on 12 threads, peak 33.7 GB); final report (flow SDC) setup -83.1 ps, hold -14.5 ps, 123 slew pins; runs/top_eco_2.rst
+     - -83.1
+     - -1.00
+     - -14.5
+     - \-
+     - 0 router markers
+     - \-
+     - 7c5b4e6, on top-route-7
+   * - signoff-top-8
+     - dmu_top
+     - whole sign-off run on top-final-6 (signoff 1.6d, -j 10, 81 min 17 s), with the functional scan-input exception of 029ca7a: 26 checks pass (lvs, routing, drc on 360 windows, ir, gatesim, exceptions, constrained, sdc among them); open setup -39.0 ps (64 endpoints), output -47.0 ps (2), hold -16.9 ps at FF (108 trace inputs), 123 slew pins, clock slew 256.3 ps at TT (5 pins, tile_reset[4].stage); record fails on the new exception's figures until recorded; own checks on top-final-6: scan-shift-top-full (36 chains), xcheck-top-netlist, count-cells (47,522 cells, 13.2% SLVT, 0 unapproved), routed-checks and scan-in-proof pass
+     - -39.0
+     - -0.76
+     - -16.9
+     - \-
+     - 0 router markers, LVS clean
+     - 172,963 um2 die
+     - 029ca7a, on top-final-6
+   * - flat-timing-6
+     - dmu_top
+     - flat timing of top-final-6 with the tile of tile-route-9 (FLAT_THREADS=2); FAIL in all four sessions: setup -54.4 ps (slow/func), hold -16.5 ps (slow), -22.6 ps (fast); pairs over 50 ps at tiles 4 (-131.1 ps) and 7 (-70.0 ps) from their reset stages, tiles 2 (55.3 ps) and 3 (58.3 ps) on reply words
+     - -54.4
+     - \-
+     - -22.6
+     - \-
+     - \-
+     - \-
+     - 029ca7a, on top-final-6
+   * - eco-post-test-5
+     - dmu_top
+     - the second ECO whole on a copy of top-eco-14's route (its stage commands at 4 threads, beside signoff-top-8): before -82.4 ps / hold -16.6 ps (flow SDC); after clock step and repair -22.1 ps / -9.2 ps, TNS -85.2 ps on the merged read; 5,585 nets listed for the route; its detailed route was in its first pass at the landing
+     - -22.1
+     - -0.09
+     - -9.2
+     - \-
+     - not finished
+     - \-
+     - 029ca7a
 
 The records below give the cause and fix of each.
 
@@ -1020,3 +1060,4 @@ The records below give the cause and fix of each.
    views_1
    top_eco_post_1
    rebuild_4
+   top_eco_2

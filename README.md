@@ -20,41 +20,43 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 folder at commit 8a62de0 (signoff-tile-7), again on the same tile rebuilt on a new machine at
 de7877b (signoff-tile-8), and again after a further machine change at 56b656a (signoff-tile-9 on
 tile-route-9, runs/rebuild_4.rst). `dmu_top` is **not signed off**. Its latest routed database is
-top-final-5 (commit 4aecdec for synthesis to route, flow of 3f1ceaa for the timing ECO): built
-from synthesis with the corrected tile abstract, routed to 0 markers, then repaired on its
-extracted wires and routed again to 0 markers by the ECO stage of `make top-final`
-(runs/top_rebuild_3.rst). Its whole sign-off run (signoff-top-7) passes 26 checks, LVS, routing
-and DRC among them, and leaves slack (setup -58.2 ps, hold -21.4 ps at FF on the trace inputs),
-clocks (slew at one reset stage) and electrical (96 slew pins) open. The same top without the
-ECO (top-final-4, signoff-top-6) reads setup -51.2 ps, hold -10.1 ps and 171 slew pins.
+top-final-6: the top rebuilt from synthesis at da4c1f8 against tile-route-9's views, routed to 0
+markers (top-route-7), then repaired on its extracted wires and routed again to 0 markers by the
+first timing ECO of `make top-final` at 7c5b4e6 (runs/top_eco_2.rst). Its whole sign-off run
+(signoff-top-8, at 029ca7a) passes 26 checks, LVS, routing and DRC among them, and leaves slack
+(setup -39.0 ps, output setup -47.0 ps, hold -16.9 ps at FF on the trace inputs), clocks (slew at
+one reset stage), electrical (123 slew pins) and record (the new exception's figures, recorded
+since) open. The functional mode gives the core_clk scan inputs two cycles, by an exception that
+`make scan-in-proof` proves (doc/checks.rst); that class held the worst path before (-58.2 ps on
+top-final-5, signoff-top-7).
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
 names its run and the commit of the flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-9 on tile-route-9 (signoff-tile-8: 29, signoff-tile-7: 28) | 56b656a (tile flow of 8425c38) |
-| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open; 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir and levels | signoff-top-7 on top-final-5 | 4aecdec, ECO of 3f1ceaa |
+| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open, record failed on the new exception's figures; 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir, exceptions and levels | signoff-top-8 on top-final-6 | 029ca7a, top of 7c5b4e6 |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -58.2 ps, 58 endpoints, TNS -0.71 ns (scan_in[0] into tile 0); output setup -7.1 ps; without the ECO -51.2 ps, 84 endpoints (signoff-top-6) | signoff-top-7 | 4aecdec, ECO of 3f1ceaa |
-| core_clk, top, hold | slack >= 0 | -21.4 ps at FF (136 endpoints), -8.5 ps at TT, all trace inputs; without the ECO -10.1 ps at FF (signoff-top-6) | signoff-top-7 | 4aecdec, ECO of 3f1ceaa |
-| flat timing across the hierarchy | no miss | setup -25.7 ps at slow/func, hold -29.1 ps at fast; tiles 0 to 5 and 7 within 11 ps of the top's registers, tile 6 42.6 ps late; pairs over 50 ps at tiles 4, 6, 7 | flat-timing-5 on top-final-5 | 3f1ceaa |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -39.0 ps, 64 endpoints, TNS -0.76 ns (lrx1_rsp_valid into the reply crossbar); output setup -47.0 ps (ltx1_req_data[27], 2 endpoints); top-final-5: -58.2 ps (signoff-top-7) | signoff-top-8 | 029ca7a, top of 7c5b4e6 |
+| core_clk, top, hold | slack >= 0 | -16.9 ps at FF (108 endpoints, trace inputs), -8.4 ps at SS (1), -4.2 ps at TT (7); top-final-5: -21.4 ps at FF (signoff-top-7) | signoff-top-8 | 029ca7a, top of 7c5b4e6 |
+| flat timing across the hierarchy | no miss | setup -54.4 ps at slow/func, hold -16.5 ps at slow, -22.6 ps at fast; pairs over 50 ps at tiles 4 and 7 (reset stages) and 2 and 3 (reply words) | flat-timing-6 on top-final-6 | 029ca7a |
 | skew, top registers against tile registers | balanced by the tree | tile registers 819.6 ps, top registers 829.3 ps at SS on the extracted wires after the ECO's clock step (-9.7 ps; +13.7 ps before it) | top-eco-12 | 3f1ceaa |
 | port-register clock skew | 45.5 ps | tile 27.9 ps; top 37.4 ps (signoff-top-5: 70.4 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
-| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-5 | 3f1ceaa |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-6 | 029ca7a |
 | static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.880% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst; top 96 pins over at SS (worst 0.500 ns); clock slew at TT 252.7 ps at tile_reset[4].stage (4 pins over 60 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-7, scan-shift-top-full on top-final-5 | 8a62de0, 3f1ceaa |
-| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-7, xcheck-top-netlist on top-final-5 | 8a62de0, 3f1ceaa |
-| approved cells only | 0 unapproved | tile 0; top 0 (top-final-5); block with the tiles 0 (views-2, top-final-2) | count-cells on tile-route-7 and top-final-5, views-2 | 8a62de0, 3f1ceaa, 24b0b0e |
-| SLVT share | at most 25% | tile 11.0%, top 13.2% (top-final-5), block 11.4% (views-2, top-final-2) | count-cells, views-2 | 8a62de0, 3f1ceaa, 24b0b0e |
-| cells | about 211,000 (plan) | 208,564 with the eight tiles: tile 20,130, top's own 47,524 (top-final-5; views-2 on top-final-2: 209,509) | count-cells on tile-route-7 and top-final-5 | 8a62de0, 3f1ceaa |
+| slew | at most 0.32 ns | tile 0.300 ns worst; top 123 pins over at SS (worst 0.468 ns); clock slew at TT 256.3 ps at tile_reset[4].stage (5 pins over 60 ps) | signoff-tile-7, signoff-top-8 | 8a62de0, 029ca7a |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-9, scan-shift-top-full on top-final-6 | 56b656a, 029ca7a |
+| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-9, xcheck-top-netlist on top-final-6 | 56b656a, 029ca7a |
+| approved cells only | 0 unapproved | tile 0; top 0 (top-final-6); block with the tiles 0 (views-2, top-final-2) | count-cells on tile-route-9 and top-final-6, views-2 | 56b656a, 029ca7a, 24b0b0e |
+| SLVT share | at most 25% | tile 11.0%, top 13.2% (top-final-6), block 11.4% (views-2, top-final-2) | count-cells, views-2 | 56b656a, 029ca7a, 24b0b0e |
+| cells | about 211,000 (plan) | 208,562 with the eight tiles: tile 20,130, top's own 47,522 (top-final-6; views-2 on top-final-2: 209,509) | count-cells on tile-route-9 and top-final-6 | 56b656a, 029ca7a |
 
 ## Status
 
@@ -102,19 +104,27 @@ the trial took setup from -50.4 ps (154 endpoints) to -45.4 ps on one endpoint (
 input across the spine) and hold from -8.5 ps to +1.7 ps on its estimates (eco-post-test-4). The
 stage is off by default (`TOP_ECO_POST=1` runs it) until its route part has run.
 
-The machine was replaced before this landing and its build folder with it. The tile was rebuilt
-from an empty folder and signed off again (signoff-tile-9). The top was rebuilt from synthesis
-at da4c1f8 to a routed database with 0 markers (top-route-7: setup -50.4 ps, hold -8.5 ps on
-its extracted wires, the same as top-route-6; runs/rebuild_4.rst). Its first timing ECO was
-routing at this landing. The top's sign-off figures below are still those of top-final-5
-(signoff-top-7), whose database was lost with the old machine.
+The machine was replaced before the previous landing and its build folder with it. The tile was
+rebuilt from an empty folder and signed off again (signoff-tile-9). The top was rebuilt from
+synthesis at da4c1f8 to a routed database with 0 markers (top-route-7: setup -50.4 ps, hold -8.5
+ps on its extracted wires; runs/rebuild_4.rst). Its first timing ECO then ran at 7c5b4e6, with the
+merged read of the changed nets' wires, and routed the whole top again to 0 markers in eight
+passes (2 h 51 min on 12 threads, 33.7 GB); its repair read -20.7 ps and the final report -83.1 ps
+on the flow's SDC, so again the reroute undid most of it (top-final-6, runs/top_eco_2.rst).
+signoff-top-8 on top-final-6 (at 029ca7a) passes 26 checks and leaves open setup -39.0 ps (64
+endpoints, the link reply inputs and cluster port heads), output setup -47.0 ps (two link
+transmit outputs), hold -16.9 ps at FF on 108 trace inputs, 123 slew pins and 256.3 ps of clock
+slew at TT at tile_reset[4].stage; its record check failed only on the new exception's figures,
+which record-top-8 writes. The second ECO ran whole on a copy of the first ECO's route beside
+that sign-off run (eco-post-test-5): its repair read setup -22.1 ps and hold -9.2 ps on estimates,
+and its incremental route had not ended at this landing, so the stage stays off by default.
 
-Own checks on top-final-5: scan shift through all 36 chains (2,953 stages at most), the four-state check of the final netlists, the cell count (47,524 cells, 13.2% SLVT, 0 unapproved) and the
-routed checks (channels 11.016 um, outline 2.027:1) pass. Flat timing fails (flat-timing-5):
-setup -25.7 ps against -66.0 ps on top-final-3, hold -29.1 ps at fast, and register pairs over
-50 ps at tiles 4 and 7 (from the slow clock edge of their reset stages) and 6 (the ECO's slew
-step moved tile 6's H-tree leaf onto tile 2's pin; the step leaves those buffers in place since
-this run). The shift sessions now clock every register, since the flat check reads the kit's
+Own checks on top-final-6: scan shift through all 36 chains (2,953 stages at most), the
+four-state check of the final netlists, the cell count (47,522 cells, 13.2% SLVT, 0 unapproved),
+the routed checks (channels 11.016 um, outline 2.027:1) and the scan-input proof pass. Flat timing
+fails (flat-timing-6): setup -54.4 ps at slow/func, hold -22.6 ps at fast, and register pairs over
+50 ps at tiles 4 and 7 (from the slow clock edge of their reset stages) and 2 and 3 (reply words
+into the crossbar). The shift sessions clock every register, since the flat check reads the kit's
 sequential libraries through scripts/flat_liberty.py (flat-one).
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
@@ -124,10 +134,10 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -58.2 ps, 58 endpoints, TNS -0.71 ns; output -7.1 ps (without the ECO -51.2 ps, output -30.2 ps) | signoff-top-7, signoff-top-6 | the ECO repairs on the extracted wires and then routes every net again, so its repair is timed on wires that the new route replaces; the worst path is tile 0's scan input through five repeaters across the spine. Next: the second ECO repairs again on the first ECO's wires (-8.3 ps on its estimates in a trial on top-final-5) and keeps the route of the untouched nets, routing the touched ones with the route stage's access arguments (the first ECO's incremental route, without them, stopped with DRT-1231, runs/top_eco_1.rst); not yet run whole |
-| top hold at the trace inputs | -21.4 ps at FF, 136 endpoints (without the ECO -10.1 ps, 91) | signoff-top-7 | the ECO's setup repair swapped the hold cells of these paths to BUFx4_SL, and its hold repair does not restore them (RSZ-0064); every failing endpoint has SS setup slack of at least 2.5 times its hold deficit (runs/top_eco_post_1.rst). Next: the second ECO's SLVT hold buffers (slow-to-fast ratio 1.67 and 1.76), not yet run whole |
-| top slew and clock slew | 96 pins over 0.32 ns (worst 0.500 ns); clock slew 252.7 ps at TT at tile_reset[4].stage, 4 pins | signoff-top-7 | the ECO's slew repair is undone in part by the reroute; tile_reset[4].stage's clock pin lies 166 um from its leaf buffer, whose other five sinks lie within 4 um, and the first ECO's median move took the leaf further off. Next: the second ECO repairs slew on the first ECO's wires with a 15% margin and gives such pins a chain of their own, then routes only the touched nets |
-| flat timing | setup -25.7 ps (slow/func), hold -29.1 ps (fast), pairs over 50 ps at tiles 4, 6, 7 | flat-timing-5 | tiles 0 to 5 and 7 now within 11 ps of the top's registers; tiles 4 and 7 fail from the reset stages' slow clock edge, tile 6 from its H-tree leaf that the ECO's slew step moved (fixed in flow/dmu_top/clock_eco.tcl, not yet run) |
+| top setup | -39.0 ps, 64 endpoints, TNS -0.76 ns; output -47.0 ps, 2 endpoints (top-final-5: -58.2 ps) | signoff-top-8 | the first ECO repairs on the extracted wires and then routes every net again, so its repair is timed on wires that the new route replaces (-20.7 ps on its read, -83.1 ps on the final report's, runs/top_eco_2.rst); the worst paths are the link reply inputs and cluster port heads. The scan-input class is closed by a proven functional-mode exception. Next: the second ECO, which keeps the untouched nets' wires (its repair read -22.1 ps on a copy of top-final-6, eco-post-test-5; route not yet finished) |
+| top hold at the trace inputs | -16.9 ps at FF, 108 endpoints; -8.4 ps at SS on one link reply input | signoff-top-8 | the ECO's setup repair swaps the hold cells of these paths and its hold repair does not restore them (RSZ-0064); every failing endpoint of top-final-5 had SS setup slack of at least 2.5 times its hold deficit (runs/top_eco_post_1.rst). Next: the second ECO's SLVT hold buffers at the endpoints (hold -9.2 ps on its estimates in eco-post-test-5) |
+| top slew and clock slew | 123 pins over 0.32 ns (worst 0.468 ns); clock slew 256.3 ps at TT at tile_reset[4].stage, 5 pins | signoff-top-8 | the ECO's slew repair is undone in part by the reroute; tile_reset[4].stage's clock pin lies 166 um from its leaf buffer, whose other five sinks lie within 4 um. Next: the second ECO's slew repair with a 15% margin on the first ECO's wires and its own buffer chain for such clock pins |
+| flat timing | setup -54.4 ps (slow/func), hold -22.6 ps (fast), pairs over 50 ps at tiles 2, 3, 4, 7 | flat-timing-6 | tiles 4 and 7 fail from the reset stages' slow clock edge (the clock slew above); tiles 2 and 3 by 55.3 and 58.3 ps on reply words into the crossbar |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
@@ -165,6 +175,7 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
     make signoff              # both levels from a clean checkout to GDS, the sign-off command, own checks
     make views VIEWS_TILE_RUN=... VIEWS_TOP_RUN=...   # hand-off views of both levels, checked
     make tile-drc-full        # the kit's DRC deck over the whole tile, window by window (own check)
+    make scan-in-proof        # proof behind the functional mode's scan-input multicycle (own check)
     signoff run signoff/dmu_tile.toml --out build/signoff/dmu_tile
 
 The tile's routed database goes through threshold-voltage swaps (flow/common/vt_swap.tcl) before
@@ -172,8 +183,8 @@ its final stage. A swap keeps the cell's layout, so no wire changes. The top's r
 goes through the timing ECO stage (flow/common/eco.tcl): repair on the extracted wires, then the
 whole repaired top routed again to the router's own end (runs/top_eco_1.rst). A second ECO stage
 (flow/common/eco_post.tcl, `make top-eco-post`, or `make top-final TOP_ECO_POST=1`) repairs on the
-wires of that route and routes again only the nets it touched (runs/top_eco_post_1.rst); it is off
-by default while the hold loss of its trial on the rebuilt top is open. `TOP_ECO=0` leaves the
+wires of that route and routes again only the nets it touched (runs/top_eco_post_1.rst,
+runs/top_eco_2.rst); it is off by default until its incremental route has run to its end. `TOP_ECO=0` leaves the
 ECO out; the tile runs it only with `TILE_ECO=1`. A stage's settings from the command line
 (pass limits, ECO options) enter its stamp with its input files.
 
@@ -199,8 +210,8 @@ view and who reads it.
 
 ![dmu_top routed](doc/figures/dmu_top_final_routing.png)
 
-*dmu_top after its timing ECO and second detailed route (top-final-5, commit 4aecdec with the ECO
-of 3f1ceaa): the eight tiles, the spine between the two rows with the trace stages at its ends,
+*dmu_top after its timing ECO and second detailed route (top-final-6, commit da4c1f8 with the ECO
+of 7c5b4e6): the eight tiles, the spine between the two rows with the trace stages at its ends,
 and the cluster and link port wires crossing the middle tiles; the router left no marker. Drawn by
 the flow's final report (OpenROAD-flow-scripts' final images).*
 
