@@ -1019,7 +1019,7 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 029ca7a, on top-final-6
    * - eco-post-test-5
      - dmu_top
-     - the second ECO whole on a copy of top-eco-14's route (its stage commands at 4 threads, beside signoff-top-8): before -82.4 ps / hold -16.6 ps (flow SDC); after clock step and repair -22.1 ps / -9.2 ps, TNS -85.2 ps on the merged read; 5,585 nets listed for the route; its detailed route was in its first pass at the landing
+     - the second ECO whole on a copy of top-eco-14's route (its stage commands at 4 threads, beside signoff-top-8): before -82.4 ps / hold -16.6 ps (flow SDC); after clock step and repair -22.1 ps / -9.2 ps, TNS -85.2 ps on the merged read; 5,585 nets listed for the route; its detailed route stopped by hand at 30% of its first pass (41 min at 4 threads, 8,540 markers, 26.5 GB)
      - -22.1
      - -0.09
      - -9.2

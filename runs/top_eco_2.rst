@@ -120,5 +120,8 @@ extracted route the flow SDC read setup -82.4 ps, hold -16.6 ps and TNS -951.5 p
 clock step (21 changed nets) and the repair (1,260 changed nets) it read setup -22.1 ps, hold
 -9.2 ps and TNS -85.2 ps on the merged read. 100 hold cells were moved off tiles before detailed
 placement, and 5,585 nets were listed for the route (4,325 of them beside a changed cell). Its
-detailed route had reached 10% of its first pass (996 markers, 17.3 GB) when this record was
-written; its end is recorded in runs/README.rst if it came before the landing.
+detailed route reached 30% of its first pass after 41 min 28 s at 4 threads, with 8,540 markers
+and 26.5 GB, and was stopped before the landing to leave memory for the record run and CI. So the
+incremental route has still not run to an end; at that pace its first pass alone would take over
+two hours at 4 threads, which points at the router's passes covering the whole die for a few
+thousand nets rather than at the listed nets themselves. Not traced further.

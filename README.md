@@ -117,7 +117,7 @@ transmit outputs), hold -16.9 ps at FF on 108 trace inputs, 123 slew pins and 25
 slew at TT at tile_reset[4].stage; its record check failed only on the new exception's figures,
 which record-top-8 writes. The second ECO ran whole on a copy of the first ECO's route beside
 that sign-off run (eco-post-test-5): its repair read setup -22.1 ps and hold -9.2 ps on estimates,
-and its incremental route had not ended at this landing, so the stage stays off by default.
+and its incremental route was stopped at 30% of its first pass (41 min at 4 threads, 8,540 markers), so the stage stays off by default.
 
 Own checks on top-final-6: scan shift through all 36 chains (2,953 stages at most), the
 four-state check of the final netlists, the cell count (47,522 cells, 13.2% SLVT, 0 unapproved),
