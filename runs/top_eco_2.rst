@@ -122,6 +122,5 @@ clock step (21 changed nets) and the repair (1,260 changed nets) it read setup -
 placement, and 5,585 nets were listed for the route (4,325 of them beside a changed cell). Its
 detailed route reached 30% of its first pass after 41 min 28 s at 4 threads, with 8,540 markers
 and 26.5 GB, and was stopped before the landing to leave memory for the record run and CI. So the
-incremental route has still not run to an end; at that pace its first pass alone would take over
-two hours at 4 threads, which points at the router's passes covering the whole die for a few
-thousand nets rather than at the listed nets themselves. Not traced further.
+incremental route has still not run to an end. At that pace its first pass alone would take over
+two hours at 4 threads; why 5,585 nets take that long was not traced.
