@@ -1027,6 +1027,16 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - not finished
      - \-
      - 029ca7a
+   * - views-3
+     - both
+     - make views-write views-check VIEWS_TILE_RUN=tile-route-9 VIEWS_TOP_RUN=top-final-6 (VIEWS_TILE_COMMIT=56b656a, VIEWS_TOP_COMMIT=7c5b4e6) at 9fda7a4, 12 min 24 s: views-check PASS, 26 files in the manifest, top GDS holds 8 tiles equal to the tile's GDS; block total 208,562 cells, 11.5% SLVT, 0 unapproved; the written SDCs time as the project's (top func slow setup -51.4 ps, hold -14.3 ps on the flow's SPEF)
+     - -51.4
+     - \-
+     - -20.5 (top, fast, func)
+     - \-
+     - \-
+     - \-
+     - 9fda7a4, on tile-route-9 and top-final-6
 
 The records below give the cause and fix of each.
 

@@ -54,9 +54,9 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | slew | at most 0.32 ns | tile 0.300 ns worst; top 123 pins over at SS (worst 0.468 ns); clock slew at TT 256.3 ps at tile_reset[4].stage (5 pins over 60 ps) | signoff-tile-7, signoff-top-8 | 8a62de0, 029ca7a |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-9, scan-shift-top-full on top-final-6 | 56b656a, 029ca7a |
 | four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-9, xcheck-top-netlist on top-final-6 | 56b656a, 029ca7a |
-| approved cells only | 0 unapproved | tile 0; top 0 (top-final-6); block with the tiles 0 (views-2, top-final-2) | count-cells on tile-route-9 and top-final-6, views-2 | 56b656a, 029ca7a, 24b0b0e |
-| SLVT share | at most 25% | tile 11.0%, top 13.2% (top-final-6), block 11.4% (views-2, top-final-2) | count-cells, views-2 | 56b656a, 029ca7a, 24b0b0e |
-| cells | about 211,000 (plan) | 208,562 with the eight tiles: tile 20,130, top's own 47,522 (top-final-6; views-2 on top-final-2: 209,509) | count-cells on tile-route-9 and top-final-6 | 56b656a, 029ca7a |
+| approved cells only | 0 unapproved | tile 0; top 0 (top-final-6); block with the tiles 0 (views-3, top-final-6) | count-cells on tile-route-9 and top-final-6, views-3 | 56b656a, 029ca7a, 9fda7a4 |
+| SLVT share | at most 25% | tile 11.0%, top 13.2% (top-final-6), block 11.5% (views-3, top-final-6) | count-cells, views-3 | 56b656a, 029ca7a, 9fda7a4 |
+| cells | about 211,000 (plan) | 208,562 with the eight tiles: tile 20,130, top's own 47,522 (top-final-6; views-3: 208,562) | count-cells on tile-route-9 and top-final-6 | 56b656a, 029ca7a |
 
 ## Status
 
@@ -224,9 +224,10 @@ Drawn by `make top-place-figure` (flow/dmu_top/place_report.tcl).*
 
 No release has been made. Release 1.0 is the run of `make signoff` from a clean checkout of the
 release commit, recorded in runs/, and the commit is tagged v1.0 only from that run. The hand-off
-views of tile-route-7 and top-final-2 pass their check (views-2, `make views-write
-VIEWS_TILE_RUN=tile-route-7 VIEWS_TOP_RUN=top-final-2 VIEWS_TILE_COMMIT=8a62de0
-VIEWS_TOP_COMMIT=24b0b0e` at 17b1f3e); the top in them is not signed off.
+views of tile-route-9 and top-final-6 pass their check (views-3, `make views-write views-check
+VIEWS_TILE_RUN=tile-route-9 VIEWS_TOP_RUN=top-final-6 VIEWS_TILE_COMMIT=56b656a
+VIEWS_TOP_COMMIT=7c5b4e6` at 9fda7a4: 26 files, block total 208,562 cells, 11.5% SLVT, 0
+unapproved); the top in them is not signed off.
 
 ## Layout
 
