@@ -86,7 +86,7 @@ signoff-top-8
      - 26, the same classes
    * - record
      - fails: the multicycle figure is new, and exceptions 15 against 13 recorded, excepted
-       endpoints 2,354 against 2,284; both from the scan-input exception, recorded in record-top-8
+       endpoints 2,354 against 2,284; both from the scan-input exception; the record run (record-top-8) had not ended at the landing
      - passed
 
 The exceptions check lists the two multicycle lines as needing the project's proof, which make
