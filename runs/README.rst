@@ -1037,6 +1037,16 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 9fda7a4, on tile-route-9 and top-final-6
+   * - record-top-8
+     - dmu_top
+     - ``signoff run signoff/dmu_top.toml --only sdc,exceptions,constrained,slack --record`` on top-final-6 (32 min 36 s): 8 figures written to runs/signoff.csv (exceptions 15, excepted endpoints 2,354, multicycles 3, setup -47.0 ps, hold -16.9 ps); exceptions, constrained and sdc pass
+     - -47.0
+     - \-
+     - -16.9
+     - \-
+     - \-
+     - \-
+     - cb58a5d, on top-final-6
 
 The records below give the cause and fix of each.
 

@@ -86,7 +86,7 @@ signoff-top-8
      - 26, the same classes
    * - record
      - fails: the multicycle figure is new, and exceptions 15 against 13 recorded, excepted
-       endpoints 2,354 against 2,284; both from the scan-input exception; the record run (record-top-8) had not ended at the landing
+       endpoints 2,354 against 2,284; both from the scan-input exception; record-top-8 (``signoff run signoff/dmu_top.toml --only sdc,exceptions,constrained,slack --record``, 32 min 36 s) wrote 8 figures to runs/signoff.csv, among them exceptions 15, excepted endpoints 2,354, multicycles 3, setup -47.0 ps (the output path) and hold -16.9 ps
      - passed
 
 The exceptions check lists the two multicycle lines as needing the project's proof, which make

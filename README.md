@@ -25,8 +25,8 @@ markers (top-route-7), then repaired on its extracted wires and routed again to 
 first timing ECO of `make top-final` at 7c5b4e6 (runs/top_eco_2.rst). Its whole sign-off run
 (signoff-top-8, at 029ca7a) passes 26 checks, LVS, routing and DRC among them, and leaves slack
 (setup -39.0 ps, output setup -47.0 ps, hold -16.9 ps at FF on the trace inputs), clocks (slew at
-one reset stage), electrical (123 slew pins) and record (the new exception's figures, not yet
-written to runs/signoff.csv) open. The functional mode gives the core_clk scan inputs two cycles, by an exception that
+one reset stage), electrical (123 slew pins) open, and its record check failed only on the new exception's figures, which record-top-8 then
+wrote to runs/signoff.csv. The functional mode gives the core_clk scan inputs two cycles, by an exception that
 `make scan-in-proof` proves (doc/checks.rst); that class held the worst path before (-58.2 ps on
 top-final-5, signoff-top-7).
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
@@ -114,8 +114,8 @@ on the flow's SDC, so again the reroute undid most of it (top-final-6, runs/top_
 signoff-top-8 on top-final-6 (at 029ca7a) passes 26 checks and leaves open setup -39.0 ps (64
 endpoints, the link reply inputs and cluster port heads), output setup -47.0 ps (two link
 transmit outputs), hold -16.9 ps at FF on 108 trace inputs, 123 slew pins and 256.3 ps of clock
-slew at TT at tile_reset[4].stage; its record check failed only on the new exception's figures;
-the run that records them (record-top-8) had not ended at this landing. The second ECO ran whole on a copy of the first ECO's route beside
+slew at TT at tile_reset[4].stage; its record check failed only on the new exception's figures,
+which record-top-8 then wrote to runs/signoff.csv. The second ECO ran whole on a copy of the first ECO's route beside
 that sign-off run (eco-post-test-5): its repair read setup -22.1 ps and hold -9.2 ps on estimates,
 and its incremental route was stopped at 30% of its first pass (41 min at 4 threads, 8,540 markers), so the stage stays off by default.
 
