@@ -17,6 +17,13 @@ set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] 10000
 # Static in either mode, so scan_en and test_mode have no hold check.
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
+# The core_clk scan inputs reach only SI pins of scan flops (make scan-in-proof). The functional mode
+# gives them two cycles for setup and shift mode one 10 ns cycle, so two 909 ps cycles here are
+# tighter than either mode, and the repairs no longer spend cells on them as one-cycle paths
+# (top-final-6's worst flow path was tile 4's scan input, which sign-off passes).
+set_multicycle_path 2 -setup -from [get_ports $core_scan_in]
+set_multicycle_path 1 -hold -from [get_ports $core_scan_in]
+
 # tile clock pins before the tree
 # With an ideal clock the timer takes a tile view's own clock tree delay off each check at the tile, the shortest
 # path at a capture and the longest at a launch. Against top registers that the tree will balance to the tiles'

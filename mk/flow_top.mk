@@ -39,7 +39,7 @@ TOP_PLACE_PLAN_ARGS = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/place_plan.tcl
   POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/place_ports.tcl GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
   DMU_PLAN_EDGE_GAP=1.08 DMU_PLAN_REPLY_HALF=25.0 DMU_PLAN_MIDDLE_HALF=30.0 DMU_PLAN_PIN_DENSITY=0.75
 endif
-TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/common/approved.tcl flow/dmu_top/tile_clock.tcl flow/dmu_top/gate_balance.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
+TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/dmu_top/clock_post.tcl flow/dmu_top/grt_pre.tcl flow/common/approved.tcl flow/dmu_top/tile_clock.tcl flow/dmu_top/gate_balance.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
 TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/approved.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
 

@@ -11,6 +11,8 @@ set post_far [ord::microns_to_dbu 30]
 set post_step [ord::microns_to_dbu 50]
 set post_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set block [ord::get_db_block]
+# the clock tree stage runs this step too (cts_post.tcl), under a prefix of its own
+set post_prefix [expr { [info exists ::clock_post_prefix] ? $::clock_post_prefix : "clock_post" }]
 
 proc clock_post_driver { net } {
   foreach iterm [$net getITerms] {
@@ -52,7 +54,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     set fraction [expr { double($stage) * $post_step / $distance }]
     set x [expr { round($from_x + $fraction * ($sink_x - $from_x)) }]
     set y [expr { round($from_y + $fraction * ($sink_y - $from_y)) }]
-    set name clock_post_${index}_$stage
+    set name ${post_prefix}_${index}_$stage
     set inst [odb::dbInst_create $block $post_master $name]
     $inst setLocation [expr { $x - [$post_master getWidth] / 2 }] [expr { $y - [$post_master getHeight] / 2 }]
     $inst setPlacementStatus PLACED
