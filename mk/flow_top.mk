@@ -40,7 +40,7 @@ TOP_PLACE_PLAN_ARGS = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/place_plan.tcl
   DMU_PLAN_EDGE_GAP=1.08 DMU_PLAN_REPLY_HALF=25.0 DMU_PLAN_MIDDLE_HALF=30.0 DMU_PLAN_PIN_DENSITY=0.75
 endif
 TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/dmu_top/clock_post.tcl flow/dmu_top/grt_pre.tcl flow/common/approved.tcl flow/dmu_top/tile_clock.tcl flow/dmu_top/gate_balance.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
-TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/approved.tcl
+TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/hold_cells.tcl flow/common/approved.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
 
 # NAND5xp2 and NOR5xp2 are the only listed cells with a fifth of a unit drive. In the top they
@@ -159,7 +159,7 @@ top-eco: top-route
 # runs/top_eco_post_1.rst).
 TOP_ECO_POST ?= 0
 TOP_ECO_POST_ATTEMPTS ?= 3
-TOP_ECO_POST_INPUTS = flow/common/eco_post_extract.tcl flow/common/eco_post.tcl flow/common/eco_post_route.tcl \
+TOP_ECO_POST_INPUTS = flow/common/eco_post_extract.tcl flow/common/eco_post.tcl flow/common/hold_cells.tcl flow/common/eco_post_route.tcl \
   scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_post.tcl
 TOP_LOGS := $(TOP_WORK)/logs/asap7/dmu_top/base
 TOP_ECO_POST_ENV = ECO_POST_DB=5_4_eco_routed.odb ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc
