@@ -1047,6 +1047,96 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - cb58a5d, on top-final-6
+   * - tile-route-10
+     - dmu_tile
+     - make tile-final tile-abstract THREADS=8 from an empty build folder on a replaced machine, 56 min; markers per pass 10,627, 1,377, 672, 18, 2, 2, 0 (as tile-route-8); the same 5 threshold-voltage swaps; runs/rebuild_5.rst
+     - +23.5
+     - \-
+     - +8.3
+     - \-
+     - 0 router markers after 7 passes
+     - \-
+     - 0a16b16 (tile flow of 8425c38)
+   * - signoff-tile-10
+     - dmu_tile
+     - whole sign-off run on tile-route-10 (-j 3, about 19 min, beside the top's placement); SIGNOFF PASS, 29 checks passed, the figures of signoff-tile-9; scan-shift-tile, xcheck-tile-netlist and count-cells (20,130 cells, 11.0% SLVT, 0 unapproved) pass
+     - +31.5
+     - 0
+     - +8.3
+     - \-
+     - DRC, LVS and routing rules clean
+     - 13,147 um2 die
+     - 0a16b16, on tile-route-10
+   * - top-grt-11
+     - dmu_top
+     - synthesis to global route at c43a585 against tile-route-10's views, with the flow SDC's scan-input multicycle and the tree stage's clock chains (6 pins); no overflow; the stock hold repair ended with RSZ-0064 on 944 endpoints
+     - -33.9
+     - -0.06
+     - -32.3
+     - 0
+     - \-
+     - \-
+     - c43a585
+   * - hold-probe-1
+     - dmu_top
+     - probe on top-grt-11's database (placement estimates): the stock hold repair inserted 4 buffers and left -92.8 ps; with -allow_setup_violations it fixed every endpoint with 964 buffers and took setup to -336.5 ps
+     - -57.6
+     - \-
+     - -116.6
+     - \-
+     - \-
+     - \-
+     - c43a585
+   * - top-grt-12
+     - dmu_top
+     - global-route stage again with delay cells at the endpoints left by the repair (flow/common/hold_cells.tcl) at a 30 ps setup margin: 206 cells at 157 endpoints, 231 trace endpoints left
+     - -33.9
+     - -0.06
+     - -32.3
+     - 0
+     - \-
+     - \-
+     - uncommitted step of 007122d
+   * - top-grt-13
+     - dmu_top
+     - the same at a 10 ps setup margin: 457 cells at 356 endpoints, 32 left; no overflow
+     - -33.9
+     - -0.06
+     - -18.1
+     - 0
+     - \-
+     - \-
+     - 007122d
+   * - top-route-8 / top-final-7
+     - dmu_top
+     - detailed route of top-grt-13: 6 passes, 26,098, 4,853, 3,576, 112, 2, 0 markers, 1 h 35 min on 12 threads, 30.9 GB; finished without the first ECO (make top-final TOP_ECO=0); final report (flow SDC) setup -95.4 ps (165 endpoints, output sw0_slot[3]), hold +0.2 ps, 209 slew pins; runs/rebuild_5.rst
+     - -95.4
+     - -1.53
+     - +0.2
+     - \-
+     - 0 router markers
+     - \-
+     - 007122d
+   * - signoff-top-9
+     - dmu_top
+     - whole sign-off run on top-final-7 (-j 12, 34 min): SIGNOFF FAIL, 26 passed; failed: record (setup and wire length figures); open: setup -26.2 ps (59 endpoints, 0.48 ns), output setup -105.7 ps (sw0_slot[3], 8), hold -6.4 ps at SS and -4.5 ps at FF (pc3_data[1], 1 to 2), 209 slew pins at SS, clock slew 94.8 ps at TT at tile_reset[0].stage (1 pin); not recorded
+     - -26.2
+     - -0.48
+     - -6.4
+     - \-
+     - 0 router markers, 0 DRC beyond stock (360 windows), LVS clean
+     - 172,963 um2 die
+     - 007122d, on top-final-7
+   * - flat-timing-7
+     - dmu_top
+     - flat timing of top-final-7 with the tile of tile-route-10 (FLAT_THREADS=2); FAIL in all four sessions: setup -99.6 ps (slow/func), hold -1.4 ps (slow), -0.6 ps (fast); pairs over 50 ps at every tile (51.5 to 57.1 ps); scan-shift-top-full (36 chains), xcheck-top-netlist, scan-in-proof, routed-checks and count-cells (47,459 cells, 14.0% SLVT, 0 unapproved) pass
+     - -99.6
+     - -1.04
+     - -1.4
+     - \-
+     - \-
+     - \-
+     - 007122d, on top-final-7
 
 The records below give the cause and fix of each.
 
@@ -1081,3 +1171,4 @@ The records below give the cause and fix of each.
    top_eco_post_1
    rebuild_4
    top_eco_2
+   rebuild_5

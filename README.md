@@ -17,46 +17,47 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 ## Targets and results
 
 `dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on the tile built from an empty build
-folder at commit 8a62de0 (signoff-tile-7), again on the same tile rebuilt on a new machine at
-de7877b (signoff-tile-8), and again after a further machine change at 56b656a (signoff-tile-9 on
-tile-route-9, runs/rebuild_4.rst). `dmu_top` is **not signed off**. Its latest routed database is
-top-final-6: the top rebuilt from synthesis at da4c1f8 against tile-route-9's views, routed to 0
-markers (top-route-7), then repaired on its extracted wires and routed again to 0 markers by the
-first timing ECO of `make top-final` at 7c5b4e6 (runs/top_eco_2.rst). Its whole sign-off run
-(signoff-top-8, at 029ca7a) passes 26 checks, LVS, routing and DRC among them, and leaves slack
-(setup -39.0 ps, output setup -47.0 ps, hold -16.9 ps at FF on the trace inputs), clocks (slew at
-one reset stage), electrical (123 slew pins) open, and its record check failed only on the new exception's figures, which record-top-8 then
-wrote to runs/signoff.csv. The functional mode gives the core_clk scan inputs two cycles, by an exception that
-`make scan-in-proof` proves (doc/checks.rst); that class held the worst path before (-58.2 ps on
-top-final-5, signoff-top-7).
+folder at commit 8a62de0 (signoff-tile-7), and again after each machine change: at de7877b
+(signoff-tile-8), 56b656a (signoff-tile-9) and 0a16b16 (signoff-tile-10 on tile-route-10,
+runs/rebuild_5.rst). `dmu_top` is **not signed off**. Its latest routed database is top-final-7:
+the top rebuilt from synthesis at 007122d against tile-route-10's views, with hold delay cells
+placed by its global-route stage and clock chains from its tree stage, routed to 0 markers
+(top-route-8) and finished without the first timing ECO, whose whole reroute did not fit in the
+session (runs/rebuild_5.rst). Its whole sign-off run (signoff-top-9) passes 26 checks, LVS,
+routing and DRC among them, and leaves slack (setup -26.2 ps, output setup -105.7 ps, hold
+-6.4 ps), clocks (slew at one reset stage) and electrical (209 slew pins) open; its record check
+fails on the setup and wire-length figures, which were not recorded. The top with the first ECO
+(top-final-6, signoff-top-8, on the machine before) read setup -39.0 ps, output setup -47.0 ps,
+hold -16.9 ps and 123 slew pins. The functional mode gives the core_clk scan inputs two cycles,
+by an exception that `make scan-in-proof` proves (doc/checks.rst).
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
 names its run and the commit of the flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-9 on tile-route-9 (signoff-tile-8: 29, signoff-tile-7: 28) | 56b656a (tile flow of 8425c38) |
-| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open, record failed on the new exception's figures; 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir, exceptions and levels | signoff-top-8 on top-final-6 | 029ca7a, top of 7c5b4e6 |
+| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-10 on tile-route-10 (signoff-tile-9: 29, signoff-tile-7: 28) | 0a16b16 (tile flow of 8425c38) |
+| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open, record failed (setup and wire length, not recorded); 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir, exceptions and levels | signoff-top-9 on top-final-7 (signoff-top-8 on top-final-6: the same classes) | 007122d |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -39.0 ps, 64 endpoints, TNS -0.76 ns (lrx1_rsp_valid into the reply crossbar); output setup -47.0 ps (ltx1_req_data[27], 2 endpoints); top-final-5: -58.2 ps (signoff-top-7) | signoff-top-8 | 029ca7a, top of 7c5b4e6 |
-| core_clk, top, hold | slack >= 0 | -16.9 ps at FF (108 endpoints, trace inputs), -8.4 ps at SS (1), -4.2 ps at TT (7); top-final-5: -21.4 ps at FF (signoff-top-7) | signoff-top-8 | 029ca7a, top of 7c5b4e6 |
-| flat timing across the hierarchy | no miss | setup -54.4 ps at slow/func, hold -16.5 ps at slow, -22.6 ps at fast; pairs over 50 ps at tiles 4 and 7 (reset stages) and 2 and 3 (reply words) | flat-timing-6 on top-final-6 | 029ca7a |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -26.2 ps, 59 endpoints, TNS -0.48 ns (regs.chip_id[2] into a request lane's credit count); output setup -105.7 ps (sw0_slot[3], 8 endpoints), which the first ECO left out here repairs (top-final-6 with it: -39.0 ps and output -47.0 ps, signoff-top-8) | signoff-top-9 | 007122d |
+| core_clk, top, hold | slack >= 0 | -6.4 ps at SS, -4.8 ps at TT, -4.5 ps at FF (pc3_data[1], 1 to 2 endpoints); the trace-input class is closed by the global-route stage's delay cells (top-final-6: -16.9 ps at FF on 108 trace inputs, signoff-top-8) | signoff-top-9 | 007122d |
+| flat timing across the hierarchy | no miss | setup -99.6 ps at slow/func, hold -1.4 ps at slow, -0.6 ps at fast; pairs over 50 ps at every tile (51.5 to 57.1 ps), the tile registers about 40 ps after the top's without the ECO's clock step (flat-timing-6 on top-final-6: -54.4 ps, -22.6 ps, tiles 2, 3, 4, 7) | flat-timing-7 on top-final-7 | 007122d |
 | skew, top registers against tile registers | balanced by the tree | tile registers 819.6 ps, top registers 829.3 ps at SS on the extracted wires after the ECO's clock step (-9.7 ps; +13.7 ps before it) | top-eco-12 | 3f1ceaa |
 | port-register clock skew | 45.5 ps | tile 27.9 ps; top 37.4 ps (signoff-top-5: 70.4 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
-| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-6 | 029ca7a |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-7 | 007122d |
 | static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.880% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst; top 123 pins over at SS (worst 0.468 ns); clock slew at TT 256.3 ps at tile_reset[4].stage (5 pins over 60 ps) | signoff-tile-7, signoff-top-8 | 8a62de0, 029ca7a |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-9, scan-shift-top-full on top-final-6 | 56b656a, 029ca7a |
-| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-9, xcheck-top-netlist on top-final-6 | 56b656a, 029ca7a |
-| approved cells only | 0 unapproved | tile 0; top 0 (top-final-6); block with the tiles 0 (views-3, top-final-6) | count-cells on tile-route-9 and top-final-6, views-3 | 56b656a, 029ca7a, 9fda7a4 |
-| SLVT share | at most 25% | tile 11.0%, top 13.2% (top-final-6), block 11.5% (views-3, top-final-6) | count-cells, views-3 | 56b656a, 029ca7a, 9fda7a4 |
-| cells | about 211,000 (plan) | 208,562 with the eight tiles: tile 20,130, top's own 47,522 (top-final-6; views-3: 208,562) | count-cells on tile-route-9 and top-final-6 | 56b656a, 029ca7a |
+| slew | at most 0.32 ns | tile 0.300 ns worst; top 209 pins over at SS (worst 0.458 ns; top-final-6 with the first ECO: 123); clock slew at TT 94.8 ps at tile_reset[0].stage (1 pin over 60 ps; top-final-6: 256.3 ps, 5 pins) | signoff-tile-7, signoff-top-9 | 8a62de0, 007122d |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-10, scan-shift-top-full on top-final-7 | 0a16b16, 007122d |
+| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-10, xcheck-top-netlist on top-final-7 | 0a16b16, 007122d |
+| approved cells only | 0 unapproved | tile 0; top 0 (top-final-7); block with the tiles 0 (views-3, top-final-6) | count-cells on tile-route-10 and top-final-7, views-3 | 0a16b16, 007122d, 9fda7a4 |
+| SLVT share | at most 25% | tile 11.0%, top 14.0% (top-final-7), block 11.5% (views-3, top-final-6) | count-cells, views-3 | 0a16b16, 007122d, 9fda7a4 |
+| cells | about 211,000 (plan) | 208,499 with the eight tiles: tile 20,130, top's own 47,459 (top-final-7; views-3 on top-final-6: 208,562) | count-cells on tile-route-10 and top-final-7 | 0a16b16, 007122d |
 
 ## Status
 
@@ -127,6 +128,23 @@ fails (flat-timing-6): setup -54.4 ps at slow/func, hold -22.6 ps at fast, and r
 into the crossbar). The shift sessions clock every register, since the flat check reads the kit's
 sequential libraries through scripts/flat_liberty.py (flat-one).
 
+The machine was replaced again before this landing, and both levels were rebuilt from synthesis
+(runs/rebuild_5.rst). The tile reproduced tile-route-8's markers pass by pass and signed off
+again (signoff-tile-10). The top was rebuilt with three flow changes, each from a cause read on
+the earlier databases: the flow SDC gives the proven scan inputs the functional mode's two cycles
+(c43a585); the clock tree stage gives a register far from its leaf a buffer chain of its own
+before the route (6 pins, among them three tile reset stages); and the global-route stage puts
+delay cells at the hold endpoints that the stock repair leaves, which had given up on all 944 of
+them with RSZ-0064 (007122d; hold at global route -32.3 ps to -18.1 ps). The route converged in
+6 passes (top-route-8, 1 h 35 min on 12 threads) and the top was finished without the first
+timing ECO (top-final-7). signoff-top-9 then read setup -26.2 ps, hold -6.4 ps at SS and -4.5 ps
+at FF (the trace-input class gone) and clock slew on one pin (94.8 ps), but output setup
+-105.7 ps and 209 slew pins, the classes that the first ECO repairs: output port buffers placed
+in the channels beside their south-edge pins, driven across the tile row. Own checks on
+top-final-7 pass apart from flat timing (flat-timing-7), where every tile has register pairs
+51.5 to 57.1 ps over the limit, the tiles' registers about 40 ps after the top's without the
+ECO's clock step.
+
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
 
@@ -134,10 +152,10 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -39.0 ps, 64 endpoints, TNS -0.76 ns; output -47.0 ps, 2 endpoints (top-final-5: -58.2 ps) | signoff-top-8 | the first ECO repairs on the extracted wires and then routes every net again, so its repair is timed on wires that the new route replaces (-20.7 ps on its read, -83.1 ps on the final report's, runs/top_eco_2.rst); the worst paths are the link reply inputs and cluster port heads. The scan-input class is closed by a proven functional-mode exception. Next: the second ECO, which keeps the untouched nets' wires (its repair read -22.1 ps on a copy of top-final-6, eco-post-test-5; route not yet finished) |
-| top hold at the trace inputs | -16.9 ps at FF, 108 endpoints; -8.4 ps at SS on one link reply input | signoff-top-8 | the ECO's setup repair swaps the hold cells of these paths and its hold repair does not restore them (RSZ-0064); every failing endpoint of top-final-5 had SS setup slack of at least 2.5 times its hold deficit (runs/top_eco_post_1.rst). Next: the second ECO's SLVT hold buffers at the endpoints (hold -9.2 ps on its estimates in eco-post-test-5) |
-| top slew and clock slew | 123 pins over 0.32 ns (worst 0.468 ns); clock slew 256.3 ps at TT at tile_reset[4].stage, 5 pins | signoff-top-8 | the ECO's slew repair is undone in part by the reroute; tile_reset[4].stage's clock pin lies 166 um from its leaf buffer, whose other five sinks lie within 4 um. Next: the second ECO's slew repair with a 15% margin on the first ECO's wires and its own buffer chain for such clock pins |
-| flat timing | setup -54.4 ps (slow/func), hold -22.6 ps (fast), pairs over 50 ps at tiles 2, 3, 4, 7 | flat-timing-6 | tiles 4 and 7 fail from the reset stages' slow clock edge (the clock slew above); tiles 2 and 3 by 55.3 and 58.3 ps on reply words into the crossbar |
+| top setup | -26.2 ps, 59 endpoints, TNS -0.48 ns; output -105.7 ps, 8 endpoints (sw0_slot[3]) | signoff-top-9 on top-final-7 (no ECO); top-final-6 with the first ECO: -39.0 ps and output -47.0 ps (signoff-top-8) | the output misses are port buffers placed in the channels beside their south-edge pins, driven from the spine by inverters through 42 fF across the tile row. The first ECO repairs such nets on extracted wires but routes the whole top again (2 h 51 min in top-eco-14), which did not fit after top-route-8. Next: run the ECO on top-route-8 (`make top-final`, the default starts from its stamp), and place the south-edge port buffers at their pins |
+| top hold | -6.4 ps at SS, -4.5 ps at FF on pc3_data[1] (1 to 2 endpoints) | signoff-top-9 | the trace-input class (-16.9 ps at FF on 108 endpoints in signoff-top-8) is closed by the global-route stage's delay cells; 32 trace endpoints were left at global route, where the cells would take too much of the setup slack: the trace registers' clock arrives about 90 ps after the budgets' reference register at FF (runs/rebuild_5.rst) |
+| top slew and clock slew | 209 pins over 0.32 ns at SS (worst 0.458 ns, output port buffers); clock slew 94.8 ps at TT at tile_reset[0].stage, 1 pin | signoff-top-9 | the slew misses are the output port nets above and the reply words into rsp_xbar.link[0], which the first ECO repairs (123 pins with it); tile_reset[0].stage read 52 ps or less on the placement estimate, so the tree stage's chain rule passed it over |
+| flat timing | setup -99.6 ps (slow/func), hold -1.4 ps (slow), -0.6 ps (fast), pairs 51.5 to 57.1 ps over at every tile | flat-timing-7 | the tiles' registers sit about 40 ps after the top's, which the first ECO's clock step balances on extracted wires; tile 0 also from its unchained reset stage, and tiles 2, 3, 6, 7 from one chained lane register (not traced further) |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
@@ -210,9 +228,9 @@ view and who reads it.
 
 ![dmu_top routed](doc/figures/dmu_top_final_routing.png)
 
-*dmu_top after its timing ECO and second detailed route (top-final-6, commit da4c1f8 with the ECO
-of 7c5b4e6): the eight tiles, the spine between the two rows with the trace stages at its ends,
-and the cluster and link port wires crossing the middle tiles; the router left no marker. Drawn by
+*dmu_top after its detailed route, without the timing ECO (top-final-7, commit 007122d): the eight
+tiles, the spine between the two rows with the trace stages at its ends, and the cluster and link
+port wires crossing the middle tiles; the router left no marker. Drawn by
 the flow's final report (OpenROAD-flow-scripts' final images).*
 
 ![dmu_top after placement](doc/figures/dmu_top_place.png)
