@@ -182,4 +182,9 @@ and its whole reroute is the cost: about as long as the route itself. With build
 session's ``make top-final`` (TOP_ECO=1, the default) starts from top-route-8's stamp and runs
 only the ECO and the final stage. The trace registers' clock window (about 90 ps late at FF
 against the budgets' reference) and the output port buffers placed in the channels beside their
-south-edge pins are causes read here and not yet fixed.
+south-edge pins are causes read here and not yet fixed. On top-final-7's database the core
+starts at y = 5.13 um, where the bottom tiles start, and no row or logic cell lies below it:
+flow/dmu_top/geometry.tcl stops the rows at the tiles' outer edges because a strip beyond them
+would reach no M8 strap. So a port buffer of a pin under a tile can stand only in a channel (soft
+blockages there) or in the spine, and the wire from the pin crosses to it unbuffered; a row strip
+at the edge needs a grid that reaches it, and a top rebuild.

@@ -152,7 +152,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -26.2 ps, 59 endpoints, TNS -0.48 ns; output -105.7 ps, 8 endpoints (sw0_slot[3]) | signoff-top-9 on top-final-7 (no ECO); top-final-6 with the first ECO: -39.0 ps and output -47.0 ps (signoff-top-8) | the output misses are port buffers placed in the channels beside their south-edge pins, driven from the spine by inverters through 42 fF across the tile row. The first ECO repairs such nets on extracted wires but routes the whole top again (2 h 51 min in top-eco-14), which did not fit after top-route-8. Next: run the ECO on top-route-8 (`make top-final`, the default starts from its stamp), and place the south-edge port buffers at their pins |
+| top setup | -26.2 ps, 59 endpoints, TNS -0.48 ns; output -105.7 ps, 8 endpoints (sw0_slot[3]) | signoff-top-9 on top-final-7 (no ECO); top-final-6 with the first ECO: -39.0 ps and output -47.0 ps (signoff-top-8) | the output misses are port buffers placed in the channels beside their south-edge pins, driven from the spine by inverters through 42 fF across the tile row. The first ECO repairs such nets on extracted wires but routes the whole top again (2 h 51 min in top-eco-14), which did not fit after top-route-8. Next: run the ECO on top-route-8 (`make top-final`, the default starts from its stamp), and give the port buffers rows at the die edge: the core's rows stop at the tiles' outer edges (core from y = 5.13 um, tiles from 5.13 um, flow/dmu_top/geometry.tcl, because a strip beyond them would reach no M8 strap), so a south-edge pin's buffer can only stand in a channel or in the spine; that needs a grid that reaches such a strip and a top rebuild |
 | top hold | -6.4 ps at SS, -4.5 ps at FF on pc3_data[1] (1 to 2 endpoints) | signoff-top-9 | the trace-input class (-16.9 ps at FF on 108 endpoints in signoff-top-8) is closed by the global-route stage's delay cells; 32 trace endpoints were left at global route, where the cells would take too much of the setup slack: the trace registers' clock arrives about 90 ps after the budgets' reference register at FF (runs/rebuild_5.rst) |
 | top slew and clock slew | 209 pins over 0.32 ns at SS (worst 0.458 ns, output port buffers); clock slew 94.8 ps at TT at tile_reset[0].stage, 1 pin | signoff-top-9 | the slew misses are the output port nets above and the reply words into rsp_xbar.link[0], which the first ECO repairs (123 pins with it); tile_reset[0].stage read 52 ps or less on the placement estimate, so the tree stage's chain rule passed it over |
 | flat timing | setup -99.6 ps (slow/func), hold -1.4 ps (slow), -0.6 ps (fast), pairs 51.5 to 57.1 ps over at every tile | flat-timing-7 | the tiles' registers sit about 40 ps after the top's, which the first ECO's clock step balances on extracted wires; tile 0 also from its unchained reset stage, and tiles 2, 3, 6, 7 from one chained lane register (not traced further) |
