@@ -1138,6 +1138,17 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - 007122d, on top-final-7
 
+   * - views-4
+     - both
+     - make views-write views-check VIEWS_TILE_RUN=tile-route-10 VIEWS_TOP_RUN=top-final-7 (VIEWS_TILE_COMMIT=0a16b16, VIEWS_TOP_COMMIT=007122d, TOP_ECO=0) at 68ce8fd, 7 min 45 s: views-check PASS, 26 files in the manifest, top GDS holds 8 tiles equal to the tile's GDS; block total 208,499 cells, 11.7% SLVT, 0 unapproved; the written SDCs on the flow's SPEF: top func slow setup -119.8 ps, hold -19.7 ps, fast hold -16.0 ps
+     - -119.8
+     - \-
+     - -19.7
+     - \-
+     - \-
+     - \-
+     - 68ce8fd, on tile-route-10 and top-final-7
+
 The records below give the cause and fix of each.
 
 .. toctree::

@@ -188,3 +188,14 @@ flow/dmu_top/geometry.tcl stops the rows at the tiles' outer edges because a str
 would reach no M8 strap. So a port buffer of a pin under a tile can stand only in a channel (soft
 blockages there) or in the spine, and the wire from the pin crosses to it unbuffered; a row strip
 at the edge needs a grid that reaches it, and a top rebuild.
+
+Views (views-4)
+===============
+
+``make views-write views-check VIEWS_TILE_RUN=tile-route-10 VIEWS_TOP_RUN=top-final-7
+VIEWS_TILE_COMMIT=0a16b16 VIEWS_TOP_COMMIT=007122d TOP_ECO=0`` at 68ce8fd (7 min 45 s):
+views-check PASS, 26 files in the manifest, the top's GDS holds 8 tiles equal to the tile's GDS,
+the LEFs and cell counts pass. The block total is 208,499 cells (RVT 82,549, LVT 101,654, SLVT
+24,296 = 11.7%), 0 unapproved. The written SDCs on the flow's SPEF read, for the top, func slow
+setup -119.8 ps and hold -19.7 ps, fast hold -16.0 ps; for the tile, func slow setup +66.1 ps and
+fast hold -2.5 ps. These are the views' own timing reads on the flow's extraction, not sign-off's.
