@@ -347,6 +347,21 @@ three netlists of tests/cases/scan_in_proof: good.v must pass, logic.v (a
 NAND2 before the SI pin) must fail on that gate, and inverted_se.v (SE is
 scan_en through one inverter) must fail on the inversion.
 
+Row strips of the top
+=====================
+
+The north and south row strips of the top (doc/plan.rst, Floorplan) reach the
+grid through one M6 strap pair each, which must lie whole inside the strip.
+flow/dmu_top/pdn.tcl stops the floorplan if a strip holds none
+(``dmu_top_strip_pair`` in flow/dmu_top/geometry.tcl). The target
+strip-pair-check runs that procedure under tclsh with the top's figures
+(tests/cases/strip_pair.tcl): the floorplan's strips must give the pairs at
+1.380 and 290.760 um, and strips that start 1.08 um inside the die edge, which
+cut the pairs at both edges, must be refused. It checks the arithmetic only;
+that pdngen draws the pair there was read once, on the strip probes' floorplan
+database (runs/top_strips.rst), and the sign-off command's grid and ir checks
+read the built top.
+
 Views
 =====
 

@@ -632,6 +632,21 @@ rounded up to that grid, become 11.016 um and 5.184 um across, and the channel
 stays within the specification's 12 um. Up, the edge margin is 5.13 um on the
 row grid. The edge margins hold the port buffers of their edges.
 
+The rows of the core reach into the north and south edge margins: a strip of 16
+rows (4.32 um) along each of those die edges, from 0.81 um inside the edge to the
+tiles' outer edges (flow/dmu_top/geometry.tcl). Until the strips existed, the core
+stopped at the tiles' outer edges, and the buffer of a north or south pin could
+only stand in a channel or in the spine, up to 56 um beside its pin, driven
+across the tile row (signoff-top-9: output setup -105.7 ps at sw0_slot[3] and 209
+slew pins, most of them output port nets). Each strip's rails reach the grid
+through one M6 strap pair of the grid's own pattern, which lies whole inside the
+strip at 0.81 um (flow/dmu_top/pdn.tcl stops the floorplan if it does not), and
+the M7 straps over it. The strips are a fence for the port buffers of those
+edges: blocked during global placement, then each buffer stands at its pin and
+every other cell, later repair buffers too, stays out (flow/dmu_top/
+edge_blockages.tcl, edge_buffers.tcl). The nets between a strip and the spine
+cross the tile row over the tile. The die does not grow.
+
 The plan drew the spine at 69 um, rounded up to the row grid as 69.12 um,
 which with the planned tile gave an outline of 1.99:1. Global routing of the
 top with that spine overflowed by 870 (run top-place-1), all of it on the

@@ -8,7 +8,7 @@ CI_FUNCTION_CORES := $(shell echo $$(( $(SIGNOFF_CORES) > 1 ? $(SIGNOFF_CORES) /
 CI_FLOW_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 CI_ONE_THREAD := THREADS=1 TOP_THREADS=1 SCAN_THREADS=1 SIGNOFF_CORES=1
 
-.PHONY: test ci-function-lane ci-flow-lane test-checks test-function test-tile-place test-tile-early \
+.PHONY: test ci-function-lane ci-flow-lane test-checks strip-pair-check test-function test-tile-place test-tile-early \
   test-tile-scan test-top-early model-self-test
 
 # the test command of every landing
@@ -27,7 +27,11 @@ ci-flow-lane: cells
 	$(MAKE) --no-print-directory ci-tile-place THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) --no-print-directory -j$(CI_FLOW_THREADS) test-tile-early test-tile-scan test-top-early $(CI_ONE_THREAD)
 
-test-checks: cells check-cells-bad tile-check-floorplan-bad xcheck xcheck-bad views-check-bad model-self-test spef-drop-check flat-liberty-check scan-in-proof-bad
+test-checks: cells check-cells-bad tile-check-floorplan-bad xcheck xcheck-bad views-check-bad model-self-test spef-drop-check flat-liberty-check scan-in-proof-bad strip-pair-check
+
+# the top's row strips each hold a whole M6 strap pair; the check must also refuse strips that do not
+strip-pair-check:
+	tclsh tests/cases/strip_pair.tcl
 
 model-self-test:
 	python3 model/dmu_model.py --self-test

@@ -27,7 +27,7 @@ TILE_INPUTS_floorplan = $(addprefix flow/common/,dont_use.tcl pins.tcl scan.tcl)
 TILE_INPUTS_gplace = flow/dmu_tile/global_place.tcl
 TILE_INPUTS_cts = flow/dmu_tile/cts.tcl flow/dmu_tile/post_cts.tcl
 TILE_INPUTS_route = flow/dmu_tile/global_route.tcl
-TILE_INPUTS_eco = flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/approved.tcl
+TILE_INPUTS_eco = flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/hold_cells.tcl flow/common/approved.tcl
 TILE_INPUTS_vt = flow/common/vt_swap.tcl
 TILE_INPUTS_abstract = flow/common/abstract.tcl flow/common/tile_lef.tcl
 

@@ -27,7 +27,7 @@ TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_WORK)/flow.sdc $(TOP_TILE_LEF) $(TOP_DON
   flow/dmu_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/dmu_top/,geometry.tcl outline.tcl pins.tcl tiles.tcl guides.tcl pdn.tcl scan_swap.tcl) \
   flow/common/scan.tcl flow/common/dont_use.tcl
-TOP_PLACE_INPUTS = flow/dmu_top/scan_stitch.tcl flow/dmu_top/trace_stages.tcl flow/dmu_top/place_repair.tcl \
+TOP_PLACE_INPUTS = flow/dmu_top/edge_blockages.tcl flow/dmu_top/edge_buffers.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/scan_stitch.tcl flow/dmu_top/trace_stages.tcl flow/dmu_top/place_repair.tcl \
   flow/common/dont_use.tcl flow/common/approved.tcl
 # Units held in boxes at their pins through global placement, on request (DMU_PLACE_PLAN=1). It spread
 # the cells but not the hub's wiring, and setup at placement fell to -840.7 ps (top-place-7), so the
@@ -143,7 +143,7 @@ TOP_ECO_REROUTE ?= 1
 TOP_ECO_STRAIGHTEN ?= 20
 
 top-eco: top-route
-	$(call top_stage,eco,route,flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/eco_paths.tcl scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK),\
+	$(call top_stage,eco,route,flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/hold_cells.tcl flow/common/eco_paths.tcl scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK),\
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && $(TOP_ORFS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl ECO_CLOCK_TCL=$(CURDIR)/flow/dmu_top/clock_eco.tcl ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_PASSES) \

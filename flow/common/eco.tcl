@@ -112,6 +112,12 @@ if { [env_var_exists_and_non_empty ECO_STRAIGHTEN] && $::env(ECO_STRAIGHTEN) > 0
   }
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# Delay cells at the hold endpoints that the stock repair leaves (hold_cells.tcl), within 10 ps of
+# their setup slack. In top-eco-15 the stock repair gave up on 135 endpoints at -36.3 ps
+# (RSZ-0064), mostly trace inputs, and sign-off of its route read hold -22.7 ps at FF on 42 of them
+# (signoff-top-10).
+source [file join [file dirname [info script]] hold_cells.tcl]
+dmu_hold_cells $::env(ECO_HOLD_MARGIN) 10.0 eco_hold
 source [file join [file dirname [info script]] approved.tcl]
 dmu_restore_approved
 

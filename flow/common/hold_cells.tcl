@@ -1,5 +1,5 @@
 # Delay cells at the hold endpoints that a repair_timing -hold leaves (RSZ-0064), used by the top's
-# global-route stage (flow/dmu_top/grt_post.tcl) and by the second timing ECO (eco_post.tcl).
+# global-route stage (flow/dmu_top/grt_post.tcl) and by both timing ECOs (eco.tcl, eco_post.tcl).
 # Of up to 3 long and 4 short cells, the mix whose fast delay covers need at the lowest slow delay,
 # as {cells slow_delay}; empty where none covers it.
 proc ::dmu_hold_mix { need fast slow long short } {
@@ -43,8 +43,12 @@ proc ::dmu_hold_cells { margin setup_margin prefix } {
   set plans {}
   foreach end $ends {
     lassign $end pin hold
-    set setup_path [find_timing_paths -path_delay max -corner slow -to $pin]
-    set setup [expr { $setup_path eq "" ? 1e6 : [$setup_path slack] * 1e12 }]
+    # the worst of the setup paths to the pin: the search can return more than one (strip-grt-5
+    # stopped on a pin with two)
+    set setup 1e6
+    foreach setup_path [find_timing_paths -path_delay max -corner slow -to $pin] {
+      set setup [expr { min($setup, [$setup_path slack] * 1e12) }]
+    }
     # the cheapest mix at the slow corner that meets the hold margin, or failing setup, hold itself
     set choice {}
     foreach target [list $margin 0.0] {

@@ -55,11 +55,28 @@ proc ::dmu_wire_at { inst x y } {
   return $total
 }
 
+# boxes of the fences (the edge strips of edge_buffers.tcl), each with its region
+proc ::dmu_fence_boxes { block } {
+  set boxes {}
+  foreach region [$block getRegions] {
+    if { [$region getRegionType] ne "EXCLUSIVE" } {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 # moves each placed cell that stands over a tile off it; returns one line for each
+# A point in a fence that the cell does not belong to is no choice: the legaliser would move the cell
+# out again (the south edge of a bottom tile faces the south strip).
 proc ::dmu_move_off_tiles { } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set boxes [::dmu_tile_boxes $block]
+  set fences [::dmu_fence_boxes $block]
   set step [ord::microns_to_dbu 0.6]
   set moved {}
   foreach inst [$block getInsts] {
@@ -72,6 +89,8 @@ proc ::dmu_move_off_tiles { } {
     set height [expr { [$box yMax] - [$box yMin] }]
     set x [expr { [$box xMin] + $width / 2 }]
     set y [expr { [$box yMin] + $height / 2 }]
+    set group [$inst getGroup]
+    set own_region [expr { $group eq "NULL" ? "NULL" : [$group getRegion] }]
     foreach tile $boxes {
       lassign $tile x0 y0 x1 y1
       if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
@@ -84,6 +103,17 @@ proc ::dmu_move_off_tiles { } {
         lassign $point px py
         if { $px - $width / 2 < [$core xMin] || $px + $width / 2 > [$core xMax] \
           || $py - $height / 2 < [$core yMin] || $py + $height / 2 > [$core yMax] } {
+          continue
+        }
+        set fenced 0
+        foreach fence $fences {
+          lassign $fence region fx0 fy0 fx1 fy1
+          if { $region ne $own_region && $px + $width / 2 > $fx0 && $px - $width / 2 < $fx1 \
+            && $py + $height / 2 > $fy0 && $py - $height / 2 < $fy1 } {
+            set fenced 1
+          }
+        }
+        if { $fenced } {
           continue
         }
         # the move itself counts, so that a repeater that a repair placed on its wire's path stays near
@@ -106,7 +136,65 @@ proc ::dmu_move_off_tiles { } {
   return $moved
 }
 
+# A repair that buffers an edge input between its pin and its port buffer (the tree stage's hold
+# repair did, strip-grt-3) adds cells that belong at the pin too: each repeater on that stretch
+# joins the port buffers' fence group, in line with its pin, so that the pin's wire does not run
+# across a tile to a channel and back (20 overflows over tile 2 in strip-grt-3). Returns the count.
+proc ::dmu_edge_port_cells { } {
+  set block [ord::get_db_block]
+  set group [$block findGroup edge_strips]
+  if { $group eq "NULL" } {
+    return 0
+  }
+  set boxes [[$group getRegion] getBoundaries]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    set strip ""
+    foreach box $boxes {
+      if { abs($pin_y - ([$box yMin] + [$box yMax]) / 2) < [ord::microns_to_dbu 5.0] } {
+        set strip $box
+      }
+    }
+    if { $strip eq "" } {
+      continue
+    }
+    set net [$bterm getNet]
+    for { set hops 0 } { $hops < 8 } { incr hops } {
+      set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+      if { [llength $loads] != 1 } {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if { [$inst getGroup] ne "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        break
+      }
+      $group addInst $inst
+      set y [expr { [$strip yMin] + ([$strip yMax] - [$strip yMin]) / 2 }]
+      $inst setLocation [expr { $pin_x - [[$inst getMaster] getWidth] / 2 }] $y
+      incr joined
+      set next "NULL"
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set next [$iterm getNet]
+        }
+      }
+      if { $next eq "NULL" } {
+        break
+      }
+      set net $next
+    }
+  }
+  return $joined
+}
+
 proc ::detailed_placement { args } {
+  puts "dmu_top: [::dmu_edge_port_cells] repeaters between an edge pin and its port buffer joined the edge strips"
   set moved [::dmu_move_off_tiles]
   puts "dmu_top: [llength $moved] cells moved off a tile before detailed placement"
   foreach line $moved {

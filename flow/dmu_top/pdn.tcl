@@ -28,6 +28,16 @@ set period [expr {round(($middle_high - $middle_low) / $periods * 1000) / 1000.0
 set anchor [expr {fmod($middle_low - $core_y0, $period)}]
 puts "dmu_top pdn: tile middles $middle_low and $middle_high um, M6 and M8 period $period um"
 
+# The row strips at the north and south die edges (geometry.tcl) get their supply from one M6
+# pair each, which must lie whole inside the strip.
+source $::env(DMU_TOP_FLOW)/geometry.tcl
+set geometry [dmu_top_geometry]
+foreach strip {strip_south strip_north} {
+  lassign [dict get $geometry $strip] y0 y1
+  set middle [dmu_top_strip_pair $y0 $y1 $middle_low $period]
+  puts "dmu_top pdn: $strip $y0 to $y1 um holds the M6 pair centred at [format %.3f $middle] um"
+}
+
 proc offset_in {value period} {
   set value [expr {fmod($value, $period)}]
   if { $value < 0 } {
