@@ -1149,6 +1149,57 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - 68ce8fd, on tile-route-10 and top-final-7
 
+   * - top-eco-15 / top-final-8
+     - dmu_top
+     - first timing ECO on top-route-8 (make top-final TOP_THREADS=12 from the route stamp): repair on extracted wires (clock step 8 leaf buffers and one delay buffer, tiles +21.0 to -1.9 ps; 116 slew buffers; setup 74 endpoints to 6 at -8.8 ps; stock hold repair gave up at -36.3 ps, RSZ-0064), whole reroute in 5 passes 25,975, 4,830, 3,447, 124, 0 markers, 1 h 41 min; final report (flow SDC) setup -39.8 ps (recovery into tile_reset[4].stage), hold -23.9 ps, 131 slew pins; runs/top_eco_3.rst
+     - -39.8
+     - -0.49
+     - -23.9
+     - \-
+     - 0 router markers
+     - \-
+     - 8104c95 (top flow of 007122d)
+   * - signoff-top-10
+     - dmu_top
+     - whole sign-off run on top-final-8 (-j 6 from a second checkout with a copy of its files, 68 min): SIGNOFF FAIL, 26 passed; failed: record (wire length 1.5446e6 um only); open: setup -41.3 ps (38 endpoints, 0.50 ns, lrx1 inputs), output setup -16.2 ps (2), hold -22.7 ps at FF (42 trace inputs), -9.9 ps at SS, 131 slew pins at SS, clock slew 135.2 ps at TT at tile_reset[0].stage (4 pins); not recorded
+     - -41.3
+     - -0.50
+     - -22.7
+     - \-
+     - 0 router markers, 0 DRC beyond stock (360 windows), LVS clean
+     - 172,963 um2 die
+     - 8104c95, on top-final-8
+   * - flat-timing-8
+     - dmu_top
+     - flat timing of top-final-8 with the tile of tile-route-10 (FLAT_THREADS=2): FAIL: setup -47.7 ps (slow/func), hold -5.0 ps (slow), -22.6 ps (fast); levels within 21 ps; pairs over 50 ps only from tile_reset[0].stage (tile 0) and req_lanes.source[3].lane[42] (every tile); scan-shift-top-full (36 chains), xcheck-top-netlist, scan-in-proof, routed-checks and count-cells (47,591 cells, 14.1% SLVT, 0 unapproved) pass
+     - -47.7
+     - -0.75
+     - -22.6
+     - \-
+     - \-
+     - \-
+     - 8104c95, on top-final-8
+   * - strip-place-1 to strip-place-4
+     - dmu_top
+     - row strips at the north and south die edges for the edge port buffers, placement probes in a second build folder (3 threads): a script fault; a region without a group that kept nothing out; DPL-0036 on 345 cells; placed with only the 1,679 port buffers in the strips (setup -1.1 ps, 62 slew pins on the estimate); runs/top_strips.rst
+     - -1.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - working copy on 8104c95
+   * - strip-grt-3 to strip-grt-5
+     - dmu_top
+     - the strips through the tree stage and global route: GRT-0116 with 20 overflows from the tree's hold buffers on pin nets (strip-grt-3); with those joined to the strips, global route without overflow, 61 slew nets, 63 setup endpoints (top-grt-13: 66 and 126); strip-grt-5 stopped on a fault of the delay-cell step (two path ends for one pin), fixed; runs/top_strips.rst
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - working copy on 8104c95
+
 The records below give the cause and fix of each.
 
 .. toctree::
@@ -1183,3 +1234,5 @@ The records below give the cause and fix of each.
    rebuild_4
    top_eco_2
    rebuild_5
+   top_eco_3
+   top_strips

@@ -19,16 +19,20 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 `dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on the tile built from an empty build
 folder at commit 8a62de0 (signoff-tile-7), and again after each machine change: at de7877b
 (signoff-tile-8), 56b656a (signoff-tile-9) and 0a16b16 (signoff-tile-10 on tile-route-10,
-runs/rebuild_5.rst). `dmu_top` is **not signed off**. Its latest routed database is top-final-7:
-the top rebuilt from synthesis at 007122d against tile-route-10's views, with hold delay cells
-placed by its global-route stage and clock chains from its tree stage, routed to 0 markers
-(top-route-8) and finished without the first timing ECO, whose whole reroute did not fit in the
-session (runs/rebuild_5.rst). Its whole sign-off run (signoff-top-9) passes 26 checks, LVS,
-routing and DRC among them, and leaves slack (setup -26.2 ps, output setup -105.7 ps, hold
--6.4 ps), clocks (slew at one reset stage) and electrical (209 slew pins) open; its record check
-fails on the setup and wire-length figures, which were not recorded. The top with the first ECO
-(top-final-6, signoff-top-8, on the machine before) read setup -39.0 ps, output setup -47.0 ps,
-hold -16.9 ps and 123 slew pins. The functional mode gives the core_clk scan inputs two cycles,
+runs/rebuild_5.rst). `dmu_top` is **not signed off**. Its latest routed database is top-final-8:
+the top rebuilt from synthesis at 007122d against tile-route-10's views (top-route-8), then
+repaired by the first timing ECO on its extracted wires and routed again whole to 0 markers
+(top-eco-15, 1 h 41 min; runs/top_eco_3.rst). Its whole sign-off run (signoff-top-10) passes 26
+checks, LVS, routing and DRC among them, and leaves slack (setup -41.3 ps, output setup
+-16.2 ps, hold -22.7 ps at FF on the trace inputs), clocks (slew at one reset stage) and
+electrical (131 slew pins) open; its record check fails on the wire length alone (1.5446e6 um,
+lower than the recorded figure), and the figures were not recorded. Without the ECO the same
+route read setup -26.2 ps, output setup -105.7 ps, hold -6.4 ps and 209 slew pins
+(signoff-top-9 on top-final-7). The committed flow carries three changes since, not yet run
+through a whole top build: row strips at the north and south die edges that hold the port
+buffers at their pins (runs/top_strips.rst, judged at global route), the delay-cell step in the
+first ECO for the hold endpoints its stock repair leaves, and a fault fixed in that step.
+The functional mode gives the core_clk scan inputs two cycles,
 by an exception that `make scan-in-proof` proves (doc/checks.rst).
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
 names its run and the commit of the flow that made it; runs/README.rst lists every run.
@@ -36,28 +40,28 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-10 on tile-route-10 (signoff-tile-9: 29, signoff-tile-7: 28) | 0a16b16 (tile flow of 8425c38) |
-| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open, record failed (setup and wire length, not recorded); 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir, exceptions and levels | signoff-top-9 on top-final-7 (signoff-top-8 on top-final-6: the same classes) | 007122d |
+| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open, record failed (wire length only, lower than recorded; not recorded); 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir, exceptions and levels | signoff-top-10 on top-final-8 (signoff-top-9 on top-final-7: the same classes) | 8104c95 (top flow of 007122d) |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -26.2 ps, 59 endpoints, TNS -0.48 ns (regs.chip_id[2] into a request lane's credit count); output setup -105.7 ps (sw0_slot[3], 8 endpoints), which the first ECO left out here repairs (top-final-6 with it: -39.0 ps and output -47.0 ps, signoff-top-8) | signoff-top-9 | 007122d |
-| core_clk, top, hold | slack >= 0 | -6.4 ps at SS, -4.8 ps at TT, -4.5 ps at FF (pc3_data[1], 1 to 2 endpoints); the trace-input class is closed by the global-route stage's delay cells (top-final-6: -16.9 ps at FF on 108 trace inputs, signoff-top-8) | signoff-top-9 | 007122d |
-| flat timing across the hierarchy | no miss | setup -99.6 ps at slow/func, hold -1.4 ps at slow, -0.6 ps at fast; pairs over 50 ps at every tile (51.5 to 57.1 ps), the tile registers about 40 ps after the top's without the ECO's clock step (flat-timing-6 on top-final-6: -54.4 ps, -22.6 ps, tiles 2, 3, 4, 7) | flat-timing-7 on top-final-7 | 007122d |
-| skew, top registers against tile registers | balanced by the tree | tile registers 819.6 ps, top registers 829.3 ps at SS on the extracted wires after the ECO's clock step (-9.7 ps; +13.7 ps before it) | top-eco-12 | 3f1ceaa |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -41.3 ps, 38 endpoints, TNS -0.50 ns (lrx1_req_data[36] into port[5].port_in.skid[36]); output setup -16.2 ps (ltx1_req_data[25], 2 endpoints). Without the first ECO: -26.2 ps and output -105.7 ps (signoff-top-9) | signoff-top-10 | 8104c95 (top flow of 007122d) |
+| core_clk, top, hold | slack >= 0 | -22.7 ps at FF (trace_in[22], 42 trace endpoints), -7.8 ps at TT, -9.9 ps at SS (lrx1_req_data[54], 2 endpoints): the first ECO's stock hold repair gave up on the trace inputs, which its delay-cell step (committed since, not yet run) covers. Without the ECO: -6.4 ps (signoff-top-9) | signoff-top-10 | 8104c95 (top flow of 007122d) |
+| flat timing across the hierarchy | no miss | setup -47.7 ps at slow/func, hold -5.0 ps at slow, -22.6 ps at fast (trace inputs); the levels are balanced (tile registers 14.1 ps before to 20.5 ps after the top's), and pairs over 50 ps are left at two registers: tile_reset[0].stage into tile 0 (118.7 ps over) and the chained req_lanes.source[3].lane[42] into each tile's lane register (70.2 to 89.5 ps) | flat-timing-8 on top-final-8 | 8104c95 (top flow of 007122d) |
+| skew, top registers against tile registers | balanced by the tree | tile registers 827.3 ps, top registers 829.2 ps at SS on the extracted wires after the ECO's clock step (-1.9 ps; +21.0 ps before it) | top-eco-15 | 8104c95 (top flow of 007122d) |
 | port-register clock skew | 45.5 ps | tile 27.9 ps; top 37.4 ps (signoff-top-5: 70.4 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
-| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-7 | 007122d |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-8 | 8104c95 |
 | static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.880% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst; top 209 pins over at SS (worst 0.458 ns; top-final-6 with the first ECO: 123); clock slew at TT 94.8 ps at tile_reset[0].stage (1 pin over 60 ps; top-final-6: 256.3 ps, 5 pins) | signoff-tile-7, signoff-top-9 | 8a62de0, 007122d |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-10, scan-shift-top-full on top-final-7 | 0a16b16, 007122d |
-| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-10, xcheck-top-netlist on top-final-7 | 0a16b16, 007122d |
-| approved cells only | 0 unapproved | tile 0; top 0 (top-final-7); block with the tiles 0 (views-3, top-final-6) | count-cells on tile-route-10 and top-final-7, views-3 | 0a16b16, 007122d, 9fda7a4 |
-| SLVT share | at most 25% | tile 11.0%, top 14.0% (top-final-7), block 11.5% (views-3, top-final-6) | count-cells, views-3 | 0a16b16, 007122d, 9fda7a4 |
-| cells | about 211,000 (plan) | 208,499 with the eight tiles: tile 20,130, top's own 47,459 (top-final-7; views-3 on top-final-6: 208,562) | count-cells on tile-route-10 and top-final-7 | 0a16b16, 007122d |
+| slew | at most 0.32 ns | tile 0.300 ns worst; top 131 pins over at SS, 82 at TT, 73 at FF (worst 0.468 ns; without the first ECO 209, signoff-top-9); clock slew at TT 135.2 ps at tile_reset[0].stage (4 pins over 60 ps; signoff-top-9: 94.8 ps, 1 pin) | signoff-tile-7, signoff-top-10 | 8a62de0, 8104c95 |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-10, scan-shift-top-full on top-final-8 | 0a16b16, 8104c95 |
+| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-10, xcheck-top-netlist on top-final-8 | 0a16b16, 8104c95 |
+| approved cells only | 0 unapproved | tile 0; top 0 (top-final-8); block with the tiles 0 (views-4, top-final-7) | count-cells on tile-route-10 and top-final-8, views-4 | 0a16b16, 8104c95, 68ce8fd |
+| SLVT share | at most 25% | tile 11.0%, top 14.1% (top-final-8), block 11.7% (views-4, top-final-7) | count-cells, views-4 | 0a16b16, 8104c95, 68ce8fd |
+| cells | about 211,000 (plan) | 208,631 with the eight tiles: tile 20,130, top's own 47,591 (top-final-8; views-4 on top-final-7: 208,499) | count-cells on tile-route-10 and top-final-8 | 0a16b16, 8104c95 |
 
 ## Status
 
@@ -145,6 +149,17 @@ top-final-7 pass apart from flat timing (flat-timing-7), where every tile has re
 51.5 to 57.1 ps over the limit, the tiles' registers about 40 ps after the top's without the
 ECO's clock step.
 
+With the build folder kept, the next session ran the first timing ECO on top-route-8
+(top-eco-15: repair on the extracted wires, whole reroute in 5 passes to 0 markers, 1 h 41 min on
+12 threads; top-final-8, runs/top_eco_3.rst). signoff-top-10 read output setup -16.2 ps (from
+-105.7) and 131 slew pins (from 209), so the ECO's repair of the port nets carried over, but
+setup -41.3 ps on the lrx1 inputs and hold -22.7 ps at FF on 42 trace inputs: the ECO's clock
+step delays the top's registers to balance the tiles (flat timing now reads the levels within
+21 ps), and its stock hold repair then gave up on the trace inputs (RSZ-0064 at -36.3 ps), which
+the first ECO had no delay-cell step to cover. It has one now. The same session built the row
+strips for the edge port buffers to global route in a separate build folder
+(runs/top_strips.rst), and started the second ECO on top-final-8's route (top-eco-post-1).
+
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
 
@@ -152,10 +167,10 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -26.2 ps, 59 endpoints, TNS -0.48 ns; output -105.7 ps, 8 endpoints (sw0_slot[3]) | signoff-top-9 on top-final-7 (no ECO); top-final-6 with the first ECO: -39.0 ps and output -47.0 ps (signoff-top-8) | the output misses are port buffers placed in the channels beside their south-edge pins, driven from the spine by inverters through 42 fF across the tile row. The first ECO repairs such nets on extracted wires but routes the whole top again (2 h 51 min in top-eco-14), which did not fit after top-route-8. Next: run the ECO on top-route-8 (`make top-final`, the default starts from its stamp), and give the port buffers rows at the die edge: the core's rows stop at the tiles' outer edges (core from y = 5.13 um, tiles from 5.13 um, flow/dmu_top/geometry.tcl, because a strip beyond them would reach no M8 strap), so a south-edge pin's buffer can only stand in a channel or in the spine; that needs a grid that reaches such a strip and a top rebuild |
-| top hold | -6.4 ps at SS, -4.5 ps at FF on pc3_data[1] (1 to 2 endpoints) | signoff-top-9 | the trace-input class (-16.9 ps at FF on 108 endpoints in signoff-top-8) is closed by the global-route stage's delay cells; 32 trace endpoints were left at global route, where the cells would take too much of the setup slack: the trace registers' clock arrives about 90 ps after the budgets' reference register at FF (runs/rebuild_5.rst) |
-| top slew and clock slew | 209 pins over 0.32 ns at SS (worst 0.458 ns, output port buffers); clock slew 94.8 ps at TT at tile_reset[0].stage, 1 pin | signoff-top-9 | the slew misses are the output port nets above and the reply words into rsp_xbar.link[0], which the first ECO repairs (123 pins with it); tile_reset[0].stage read 52 ps or less on the placement estimate, so the tree stage's chain rule passed it over |
-| flat timing | setup -99.6 ps (slow/func), hold -1.4 ps (slow), -0.6 ps (fast), pairs 51.5 to 57.1 ps over at every tile | flat-timing-7 | the tiles' registers sit about 40 ps after the top's, which the first ECO's clock step balances on extracted wires; tile 0 also from its unchained reset stage, and tiles 2, 3, 6, 7 from one chained lane register (not traced further) |
+| top setup | -41.3 ps, 38 endpoints, TNS -0.50 ns (lrx1 link inputs); output -16.2 ps, 2 endpoints | signoff-top-10 on top-final-8 (first ECO); signoff-top-9 on top-final-7 (no ECO): -26.2 ps, output -105.7 ps | the ECO repaired the output port nets (buffers up to 56 um beside their south-edge pins, driven across the tile row); the lasting fix is the row strips at the north and south die edges, which keep each port buffer at its pin (runs/top_strips.rst). They are committed and judged at global route (setup repair found 63 endpoints against 126 without them, no overflow); the next top build carries them |
+| top hold | -22.7 ps at FF on 42 trace inputs, -9.9 ps at SS | signoff-top-10 (without the ECO -6.4 ps, signoff-top-9) | the first ECO's clock step delays the top's registers by one buffer to balance the tiles, and its stock hold repair gave up on the trace inputs (RSZ-0064, 135 endpoints at -36.3 ps); the first ECO now runs the delay-cell step of the global-route stage after it (flow/common/eco.tcl), not yet run |
+| top slew and clock slew | 131 pins over 0.32 ns at SS (worst 0.468 ns); clock slew 135.2 ps at TT at tile_reset[0].stage, 4 pins | signoff-top-10 | the port-net slews go with the port buffers at their pins (the strips); tile_reset[0].stage read 52 ps or less on the placement estimate, so the tree stage's chain rule passed it over, and flat timing names the same register |
+| flat timing | setup -47.7 ps (slow/func), hold -5.0 ps (slow), -22.6 ps (fast); pairs over 50 ps at two registers | flat-timing-8 on top-final-8 | the ECO's clock step balanced the levels (within 21 ps, from about 40 ps); left are tile_reset[0].stage (118.7 ps over into tile 0) and the chained lane register req_lanes.source[3].lane[42] (70.2 to 89.5 ps over into each tile): the tree stage's chain rule, read on the placement estimate, missed the first and gave the second a chain that the route made too long |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
@@ -228,9 +243,9 @@ view and who reads it.
 
 ![dmu_top routed](doc/figures/dmu_top_final_routing.png)
 
-*dmu_top after its detailed route, without the timing ECO (top-final-7, commit 007122d): the eight
-tiles, the spine between the two rows with the trace stages at its ends, and the cluster and link
-port wires crossing the middle tiles; the router left no marker. Drawn by
+*dmu_top after the first timing ECO and its reroute (top-final-8, top flow of 007122d, run at
+8104c95): the eight tiles, the spine between the two rows with the trace stages at its ends, and
+the cluster and link port wires crossing the middle tiles; the router left no marker. Drawn by
 the flow's final report (OpenROAD-flow-scripts' final images).*
 
 ![dmu_top after placement](doc/figures/dmu_top_place.png)
