@@ -69,3 +69,7 @@ strips (the main build's 3_place.odb, top-grt-13's placement).
    * - strip-grt-5
      - as strip-grt-4
      - global route without overflow (usage 20.85%, main 21.23%); repair_design 61 slew nets (main 66); setup repair found 63 endpoints (main 126); stopped in the stage's delay-cell step by a fault of that step: the setup path search returned two path ends for one pin and the script took one. The step now takes the worst of them (flow/common/hold_cells.tcl)
+   * - strip-grt-6
+     - as strip-grt-5, with the delay-cell step fixed
+     - global route without overflow, but setup -96.4 ps, TNS -1.04 ns and hold -58.9 ps (trace_pipe.first[27]) after the stage's repairs, with 384 trace endpoints left by the delay-cell step, against -33.9 ps, -0.06 ns, -18.1 ps and 32 left in top-grt-13. The slew list named the cause: tile_clock_0/A and clock_delay_0_0/A at 842 ps. The rule that moves an edge input's pin-side repeaters into the strip had followed core_clk's own pin through its clock trunk buffers (single-load buffers, the walk's only test) and put them at the pin, so the trunk's last buffer drove the whole way to the tiles. The rule now moves a chain only where it ends at a port buffer of the strip
+

@@ -164,20 +164,25 @@ proc ::dmu_edge_port_cells { } {
     if { $strip eq "" } {
       continue
     }
+    # the repeaters from the pin up to the port buffer, which is in the group already; a chain that
+    # ends anywhere else is no port buffer's (a clock input's trunk buffers, strip-grt-6) and stays
     set net [$bterm getNet]
+    set chain {}
+    set reached 0
     for { set hops 0 } { $hops < 8 } { incr hops } {
       set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
       if { [llength $loads] != 1 } {
         break
       }
       set inst [[lindex $loads 0] getInst]
+      if { [$inst getGroup] eq $group } {
+        set reached 1
+        break
+      }
       if { [$inst getGroup] ne "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
         break
       }
-      $group addInst $inst
-      set y [expr { [$strip yMin] + ([$strip yMax] - [$strip yMin]) / 2 }]
-      $inst setLocation [expr { $pin_x - [[$inst getMaster] getWidth] / 2 }] $y
-      incr joined
+      lappend chain $inst
       set next "NULL"
       foreach iterm [$inst getITerms] {
         if { [$iterm isOutputSignal] } {
@@ -188,6 +193,15 @@ proc ::dmu_edge_port_cells { } {
         break
       }
       set net $next
+    }
+    if { !$reached } {
+      continue
+    }
+    foreach inst $chain {
+      $group addInst $inst
+      set y [expr { [$strip yMin] + ([$strip yMax] - [$strip yMin]) / 2 }]
+      $inst setLocation [expr { $pin_x - [[$inst getMaster] getWidth] / 2 }] $y
+      incr joined
     }
   }
   return $joined
