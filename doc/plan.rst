@@ -632,7 +632,8 @@ rounded up to that grid, become 11.016 um and 5.184 um across, and the channel
 stays within the specification's 12 um. Up, the edge margin is 5.13 um on the
 row grid. The edge margins hold the port buffers of their edges.
 
-The rows of the core reach into the north and south edge margins: a strip of 16
+With DMU_EDGE_STRIPS=1 (the flow's setting, mk/flow_top.mk) the rows of the core
+reach into the north and south edge margins: a strip of 16
 rows (4.32 um) along each of those die edges, from 0.81 um inside the edge to the
 tiles' outer edges (flow/dmu_top/geometry.tcl). Until the strips existed, the core
 stopped at the tiles' outer edges, and the buffer of a north or south pin could

@@ -39,6 +39,17 @@ TOP_PLACE_PLAN_ARGS = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/place_plan.tcl
   POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/place_ports.tcl GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
   DMU_PLAN_EDGE_GAP=1.08 DMU_PLAN_REPLY_HALF=25.0 DMU_PLAN_MIDDLE_HALF=30.0 DMU_PLAN_PIN_DENSITY=0.75
 endif
+# Row strips along the north and south die edges that hold the port buffers of those edges at
+# their pins (DMU_EDGE_STRIPS=1; runs/top_strips.rst): the floorplan extends the core into them,
+# global placement keeps out of them, and a fence then holds the port buffers there.
+DMU_EDGE_STRIPS ?= 1
+ifeq ($(DMU_EDGE_STRIPS),1)
+TOP_STRIP_ARGS = DMU_EDGE_STRIPS=1 PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/edge_blockages.tcl \
+  POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/edge_buffers.tcl PRE_DETAIL_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl
+TOP_STRIP_SETTING = strips=1
+else
+TOP_STRIP_ARGS = DMU_EDGE_STRIPS=0
+endif
 TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/dmu_top/clock_post.tcl flow/dmu_top/grt_pre.tcl flow/common/approved.tcl flow/dmu_top/tile_clock.tcl flow/dmu_top/gate_balance.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
 TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/hold_cells.tcl flow/common/approved.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
@@ -57,7 +68,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(CURDIR)/$(TOP_WORK)/flow.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints \
   DMU_TILE_LEF=$(abspath $(TOP_TILE_LEF)) DMU_TILE_LIB=$(abspath $(TOP_TILE_LIB)) DMU_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) DMU_TILE_CLOCK=$(abspath $(TOP_TILE_CLOCK)) \
   ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) \
-  DONT_USE_CELLS="$(TOP_DONT_USE_CELLS) DFFHQx4_ASAP7_75t_* $(TOP_SLOW_CELLS)" $(TOP_PLACE_PLAN_ARGS)
+  DONT_USE_CELLS="$(TOP_DONT_USE_CELLS) DFFHQx4_ASAP7_75t_* $(TOP_SLOW_CELLS)" $(TOP_STRIP_ARGS) $(TOP_PLACE_PLAN_ARGS)
 TOP_DONT_USE_CELLS = $(if $(wildcard $(TOP_DONT_USE)),$(shell cat $(TOP_DONT_USE)),$(error $(TOP_DONT_USE) is missing, run make cells))
 
 # A stage runs again only when the content of its inputs (scripts without their comment lines),
@@ -111,7 +122,7 @@ top-synth: top-views
 	$(call top_stage,synth,,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,dont_use=$(TOP_SLOW_CELLS))
 
 top-floorplan: top-synth
-	$(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_INPUTS),do-floorplan)
+	$(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_INPUTS),do-floorplan,$(TOP_STRIP_SETTING))
 
 top-place: top-floorplan
 	$(call top_stage,place,floorplan,$(TOP_PLACE_INPUTS),do-place)

@@ -49,12 +49,7 @@ export PDN_TCL = $(DMU_TOP_FLOW)/pdn.tcl
 export DMU_TRACE_REGION = 12.0
 export PLACE_DENSITY = 0.45
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
-export PRE_GLOBAL_PLACE_TCL = $(DMU_TOP_FLOW)/edge_blockages.tcl
-export POST_GLOBAL_PLACE_TCL = $(DMU_TOP_FLOW)/edge_buffers.tcl
-# the global-route stage's detailed placement rule (cells over a tile move off it first) holds
-# in the placement stage too: its repair puts wire buffers over the tiles on the nets from the
-# edge strips to the spine
-export PRE_DETAIL_PLACE_TCL = $(DMU_TOP_FLOW)/grt_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(DMU_TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DMU_TOP_FLOW)/place_repair.tcl
 export MAX_ROUTING_LAYER = M7
 export HOLD_BUF_CELL = HB1xp67_ASAP7_75t_R

@@ -37,17 +37,35 @@ proc dmu_top_geometry {} {
     error "dmu_top: channel of $channel um exceeds $::env(DMU_CHANNEL_MAX) um"
   }
 
-  # The rows go on past the tiles' outer edges into a strip along the north and south die edges,
-  # where the port buffers of those edges stand at their pins (edge_buffers.tcl). Each strip
-  # holds a whole number of rows and one M6 strap pair of the grid (pdn.tcl checks it).
+  # With DMU_EDGE_STRIPS=1 the rows go on past the tiles' outer edges into a strip along the north
+  # and south die edges, where the port buffers of those edges stand at their pins
+  # (edge_buffers.tcl); each strip holds a whole number of rows and one M6 strap pair of the grid
+  # (pdn.tcl checks it). Without it the rows stop at the tiles' outer edges. Where the variable is
+  # not set, a floorplanned block tells by its core.
   set bottom_y $margin_y
   set top_y [expr {$bottom_y + [snap_up [expr {$tile_h + $::env(DMU_SPINE)}] $row]}]
   set die_w [snap_up [expr {2 * $margin_x + ($columns - 1) * $pitch + $tile_w}] $site]
   set die_h [snap_up [expr {$top_y + $tile_h + $margin_y}] $row]
 
   set core_x1 [expr {$core_inset + [snap_down [expr {$die_w - 2 * $core_inset}] $site]}]
-  set core_y0 [expr {$bottom_y - [snap_down [expr {$bottom_y - $edge_gap}] $row]}]
-  set core_y1 [expr {$top_y + $tile_h + [snap_down [expr {$die_h - $top_y - $tile_h - $edge_gap}] $row]}]
+  if { [info exists ::env(DMU_EDGE_STRIPS)] } {
+    set strips [expr {$::env(DMU_EDGE_STRIPS) eq "1"}]
+  } else {
+    set block [ord::get_db_block]
+    set strips [expr {$block ne "NULL" && [[$block getCoreArea] dy] > 0
+      && [ord::dbu_to_microns [[$block getCoreArea] yMin]] < $bottom_y - 1e-3}]
+  }
+  if { $strips } {
+    set core_y0 [expr {$bottom_y - [snap_down [expr {$bottom_y - $edge_gap}] $row]}]
+    set core_y1 [expr {$top_y + $tile_h + [snap_down [expr {$die_h - $top_y - $tile_h - $edge_gap}] $row]}]
+    set strip_south [list $core_y0 $bottom_y]
+    set strip_north [list [expr {$top_y + $tile_h}] $core_y1]
+  } else {
+    set core_y0 $bottom_y
+    set core_y1 [expr {$top_y + $tile_h}]
+    set strip_south {}
+    set strip_north {}
+  }
 
   set columns_x {}
   for {set column 0} {$column < $columns} {incr column} {
@@ -64,7 +82,7 @@ proc dmu_top_geometry {} {
     middle_x0 [lindex $columns_x $middle_first] \
     middle_x1 [expr {[lindex $columns_x $middle_last] + $tile_w}] \
     east_x0 [lindex $columns_x end] \
-    strip_south [list $core_y0 $bottom_y] strip_north [list [expr {$top_y + $tile_h}] $core_y1] \
+    strip_south $strip_south strip_north $strip_north \
     die [list 0 0 $die_w $die_h] \
     core [list $core_inset $core_y0 $core_x1 $core_y1]]
 }

@@ -33,6 +33,9 @@ puts "dmu_top pdn: tile middles $middle_low and $middle_high um, M6 and M8 perio
 source $::env(DMU_TOP_FLOW)/geometry.tcl
 set geometry [dmu_top_geometry]
 foreach strip {strip_south strip_north} {
+  if { [dict get $geometry $strip] eq {} } {
+    continue
+  }
   lassign [dict get $geometry $strip] y0 y1
   set middle [dmu_top_strip_pair $y0 $y1 $middle_low $period]
   puts "dmu_top pdn: $strip $y0 to $y1 um holds the M6 pair centred at [format %.3f $middle] um"
