@@ -213,8 +213,12 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
 
 The tile's routed database goes through threshold-voltage swaps (flow/common/vt_swap.tcl) before
 its final stage. A swap keeps the cell's layout, so no wire changes. The top's routed database
-goes through the timing ECO stage (flow/common/eco.tcl): repair on the extracted wires, then the
-whole repaired top routed again to the router's own end (runs/top_eco_1.rst). A second ECO stage
+goes through the timing ECO stage (flow/common/eco.tcl): repair on the extracted wires, delay
+cells at the hold endpoints that the stock repair leaves (flow/common/hold_cells.tcl), then the
+whole repaired top routed again to the router's own end (runs/top_eco_1.rst, runs/top_eco_3.rst).
+`DMU_EDGE_STRIPS=1` (the default) gives the top row strips along its north and south die edges
+that hold the port buffers of those edges at their pins (runs/top_strips.rst); `=0` builds the
+floorplan of the runs before them. A second ECO stage
 (flow/common/eco_post.tcl, `make top-eco-post`, or `make top-final TOP_ECO_POST=1`) repairs on the
 wires of that route and routes again only the nets it touched (runs/top_eco_post_1.rst,
 runs/top_eco_2.rst); it is off by default until its incremental route has run to its end. `TOP_ECO=0` leaves the
