@@ -632,8 +632,8 @@ rounded up to that grid, become 11.016 um and 5.184 um across, and the channel
 stays within the specification's 12 um. Up, the edge margin is 5.13 um on the
 row grid. The edge margins hold the port buffers of their edges.
 
-With DMU_EDGE_STRIPS=1 (the flow's setting, mk/flow_top.mk) the rows of the core
-reach into the north and south edge margins: a strip of 16
+On request (DMU_EDGE_STRIPS=1, mk/flow_top.mk; off by default, see below) the rows
+of the core reach into the north and south edge margins: a strip of 16
 rows (4.32 um) along each of those die edges, from 0.81 um inside the edge to the
 tiles' outer edges (flow/dmu_top/geometry.tcl). Until the strips existed, the core
 stopped at the tiles' outer edges, and the buffer of a north or south pin could
@@ -646,7 +646,14 @@ the M7 straps over it. The strips are a fence for the port buffers of those
 edges: blocked during global placement, then each buffer stands at its pin and
 every other cell, later repair buffers too, stays out (flow/dmu_top/
 edge_blockages.tcl, edge_buffers.tcl). The nets between a strip and the spine
-cross the tile row over the tile. The die does not grow.
+cross the tile row over the tile. The die does not grow. Built to global route
+(strip-grt-7, runs/top_strips.rst), the strips cleared the output port nets but
+cost the link inputs from the north edge about 100 ps: the port buffer's delay
+comes on top of the wire across the tile row, and the tree stage's hold repair
+puts its delay cells right after the port buffer, where legalizing leaves a weak
+delay cell to drive that wire. Setup at global route read -113.9 ps against
+-33.9 ps without the strips, so the flow builds without them until the input
+side is arranged otherwise.
 
 The plan drew the spine at 69 um, rounded up to the row grid as 69.12 um,
 which with the planned tile gave an outline of 1.99:1. Global routing of the

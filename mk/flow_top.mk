@@ -40,9 +40,12 @@ TOP_PLACE_PLAN_ARGS = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/place_plan.tcl
   DMU_PLAN_EDGE_GAP=1.08 DMU_PLAN_REPLY_HALF=25.0 DMU_PLAN_MIDDLE_HALF=30.0 DMU_PLAN_PIN_DENSITY=0.75
 endif
 # Row strips along the north and south die edges that hold the port buffers of those edges at
-# their pins (DMU_EDGE_STRIPS=1; runs/top_strips.rst): the floorplan extends the core into them,
-# global placement keeps out of them, and a fence then holds the port buffers there.
-DMU_EDGE_STRIPS ?= 1
+# their pins, on request (DMU_EDGE_STRIPS=1; runs/top_strips.rst): the floorplan extends the core
+# into them, global placement keeps out of them, and a fence then holds the port buffers there.
+# At global route they cost the link inputs more than they gave the outputs (strip-grt-7: setup
+# -113.9 ps on the lrx inputs, TNS -2.03 ns, against -33.9 ps and -0.06 ns without them), so the
+# flow leaves them out by default.
+DMU_EDGE_STRIPS ?= 0
 ifeq ($(DMU_EDGE_STRIPS),1)
 TOP_STRIP_ARGS = DMU_EDGE_STRIPS=1 PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/edge_blockages.tcl \
   POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/dmu_top/edge_buffers.tcl PRE_DETAIL_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl

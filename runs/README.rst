@@ -1200,6 +1200,27 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - working copy on 8104c95
 
+   * - strip-grt-6
+     - dmu_top
+     - the strips to global route: no overflow, but the pin-side repeater rule had moved core_clk's trunk buffers to its pin (tile clock slew 842 ps); rule fixed; runs/top_strips.rst
+     - -96.4
+     - -1.04
+     - -58.9
+     - 0
+     - \-
+     - \-
+     - 93731b1 (working copy)
+   * - strip-grt-7
+     - dmu_top
+     - the strips to global route with the rule fixed (8 threads): no overflow, setup repair found 25 endpoints (top-grt-13: 126), but after the hold repairs -113.9 ps on the lrx link inputs (port buffer and a tree-stage delay cell ahead of the wire across the tile); the strips are left off by default (DMU_EDGE_STRIPS=0); runs/top_strips.rst
+     - -113.9
+     - -2.03
+     - -30.7
+     - 0
+     - \-
+     - \-
+     - fccf206
+
 The records below give the cause and fix of each.
 
 .. toctree::

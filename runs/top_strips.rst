@@ -72,4 +72,30 @@ strips (the main build's 3_place.odb, top-grt-13's placement).
    * - strip-grt-6
      - as strip-grt-5, with the delay-cell step fixed
      - global route without overflow, but setup -96.4 ps, TNS -1.04 ns and hold -58.9 ps (trace_pipe.first[27]) after the stage's repairs, with 384 trace endpoints left by the delay-cell step, against -33.9 ps, -0.06 ns, -18.1 ps and 32 left in top-grt-13. The slew list named the cause: tile_clock_0/A and clock_delay_0_0/A at 842 ps. The rule that moves an edge input's pin-side repeaters into the strip had followed core_clk's own pin through its clock trunk buffers (single-load buffers, the walk's only test) and put them at the pin, so the trunk's last buffer drove the whole way to the tiles. The rule now moves a chain only where it ends at a port buffer of the strip
+   * - strip-grt-7
+     - the chain rule fixed (8 threads, from the floorplan)
+     - global route without overflow (20.85%); repair_design 60 slew nets, 73 buffers; setup repair found 25 endpoints (top-grt-13: 126); the tree stage's hold repair had put 827 delay cells on input pin nets, which joined the strips, and 153 more at global route; the delay-cell step placed 475 cells at 415 endpoints and left 27 (top-grt-13: 457, 356, 32). After the stage: setup -113.9 ps, TNS -2.03 ns, hold -30.7 ps, against -33.9 ps, -0.06 ns and -18.1 ps in top-grt-13
+
+Reading of strip-grt-7
+======================
+
+The failing endpoints are the skid registers of the link receive ports (port[5] and port[4],
+lrx1 and lrx0, north edge), -132.7 ps at worst on the probe's placement estimate. The worst path,
+lrx1_req_data[38], runs from the pin through a tree-stage delay cell in the strip (HB4xp67,
+108.7 ps), the port buffer (BUFx4, 21.6 fF across the tile row, 53.0 ps), and a second HB4xp67
+that the tree stage's hold repair had put right after the port buffer: legalizing left it outside
+the strip, where it drives 11.3 fF with 201.6 ps of slew (256.6 ps). Without the strips, the
+external driver of the budget drives the wire to a port buffer beside the receiving registers,
+and these inputs read -41.3 ps at sign-off with the first ECO (signoff-top-10). So the strips
+trade the output nets (sw0_slot[3] from -0.3 to +230.7 ps at placement) for the link inputs.
+
+Decision and next step
+======================
+
+Judged at global route, the strips as built are worse: the flow leaves them out by default
+(``DMU_EDGE_STRIPS ?= 0`` in mk/flow_top.mk, which keeps the floorplan of top-final-8 exactly:
+the same rows, tap cells and grid, read on a floorplan built each way at 7c5bc18). The next
+attempt keeps the outputs' buffers in the strips and gives the inputs theirs beside the receiving
+registers, or places the inputs' hold cells at the registers (the delay-cell step does) instead of
+after the port buffer. No detailed route was made with the strips.
 

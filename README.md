@@ -28,10 +28,12 @@ checks, LVS, routing and DRC among them, and leaves slack (setup -41.3 ps, outpu
 electrical (131 slew pins) open; its record check fails on the wire length alone (1.5446e6 um,
 lower than the recorded figure), and the figures were not recorded. Without the ECO the same
 route read setup -26.2 ps, output setup -105.7 ps, hold -6.4 ps and 209 slew pins
-(signoff-top-9 on top-final-7). The committed flow carries three changes since, not yet run
-through a whole top build: row strips at the north and south die edges that hold the port
-buffers at their pins (runs/top_strips.rst, judged at global route), the delay-cell step in the
-first ECO for the hold endpoints its stock repair leaves, and a fault fixed in that step.
+(signoff-top-9 on top-final-7). The committed flow carries two changes since, not yet run
+through a whole top build: the delay-cell step in the first ECO for the hold endpoints its stock
+repair leaves, and a fault fixed in that step. Row strips at the north and south die edges that
+hold the port buffers at their pins were built to global route and left off by default
+(`DMU_EDGE_STRIPS=1`), since there they cost the link inputs about 100 ps of setup
+(runs/top_strips.rst).
 The functional mode gives the core_clk scan inputs two cycles,
 by an exception that `make scan-in-proof` proves (doc/checks.rst).
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
@@ -167,9 +169,9 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -41.3 ps, 38 endpoints, TNS -0.50 ns (lrx1 link inputs); output -16.2 ps, 2 endpoints | signoff-top-10 on top-final-8 (first ECO); signoff-top-9 on top-final-7 (no ECO): -26.2 ps, output -105.7 ps | the ECO repaired the output port nets (buffers up to 56 um beside their south-edge pins, driven across the tile row); the lasting fix is the row strips at the north and south die edges, which keep each port buffer at its pin (runs/top_strips.rst). They are committed and judged at global route (setup repair found 63 endpoints against 126 without them, no overflow); the next top build carries them |
+| top setup | -41.3 ps, 38 endpoints, TNS -0.50 ns (lrx1 link inputs); output -16.2 ps, 2 endpoints | signoff-top-10 on top-final-8 (first ECO); signoff-top-9 on top-final-7 (no ECO): -26.2 ps, output -105.7 ps | the ECO repaired the output port nets (buffers up to 56 um beside their south-edge pins, driven across the tile row). Row strips at the north and south die edges, which keep each port buffer at its pin, were built to global route (strip-grt-7, runs/top_strips.rst): no overflow and 25 setup endpoints before repair (126 without), but -113.9 ps after the stage's hold repairs on the lrx inputs, whose port buffer now adds its delay ahead of the wire across the tile and whose tree-stage hold cells stand right after it, a weak cell driving that wire. They stay off by default (`DMU_EDGE_STRIPS=1`); next: strips for the output buffers only, or input hold cells at the receiving register |
 | top hold | -22.7 ps at FF on 42 trace inputs, -9.9 ps at SS | signoff-top-10 (without the ECO -6.4 ps, signoff-top-9) | the first ECO's clock step delays the top's registers by one buffer to balance the tiles, and its stock hold repair gave up on the trace inputs (RSZ-0064, 135 endpoints at -36.3 ps); the first ECO now runs the delay-cell step of the global-route stage after it (flow/common/eco.tcl), not yet run |
-| top slew and clock slew | 131 pins over 0.32 ns at SS (worst 0.468 ns); clock slew 135.2 ps at TT at tile_reset[0].stage, 4 pins | signoff-top-10 | the port-net slews go with the port buffers at their pins (the strips); tile_reset[0].stage read 52 ps or less on the placement estimate, so the tree stage's chain rule passed it over, and flat timing names the same register |
+| top slew and clock slew | 131 pins over 0.32 ns at SS (worst 0.468 ns); clock slew 135.2 ps at TT at tile_reset[0].stage, 4 pins | signoff-top-10 | most slew pins are port nets driven across a tile row, which the strips for output buffers would shorten (see top setup); tile_reset[0].stage read 52 ps or less on the placement estimate, so the tree stage's chain rule passed it over, and flat timing names the same register |
 | flat timing | setup -47.7 ps (slow/func), hold -5.0 ps (slow), -22.6 ps (fast); pairs over 50 ps at two registers | flat-timing-8 on top-final-8 | the ECO's clock step balanced the levels (within 21 ps, from about 40 ps); left are tile_reset[0].stage (118.7 ps over into tile 0) and the chained lane register req_lanes.source[3].lane[42] (70.2 to 89.5 ps over into each tile): the tree stage's chain rule, read on the placement estimate, missed the first and gave the second a chain that the route made too long |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
@@ -216,9 +218,10 @@ its final stage. A swap keeps the cell's layout, so no wire changes. The top's r
 goes through the timing ECO stage (flow/common/eco.tcl): repair on the extracted wires, delay
 cells at the hold endpoints that the stock repair leaves (flow/common/hold_cells.tcl), then the
 whole repaired top routed again to the router's own end (runs/top_eco_1.rst, runs/top_eco_3.rst).
-`DMU_EDGE_STRIPS=1` (the default) gives the top row strips along its north and south die edges
-that hold the port buffers of those edges at their pins (runs/top_strips.rst); `=0` builds the
-floorplan of the runs before them. A second ECO stage
+`DMU_EDGE_STRIPS=1` gives the top row strips along its north and south die edges that hold the
+port buffers of those edges at their pins (runs/top_strips.rst); the default, `=0`, builds the
+floorplan of top-final-8, since at global route the strips cost the link inputs more than they
+gave the outputs (strip-grt-7). A second ECO stage
 (flow/common/eco_post.tcl, `make top-eco-post`, or `make top-final TOP_ECO_POST=1`) repairs on the
 wires of that route and routes again only the nets it touched (runs/top_eco_post_1.rst,
 runs/top_eco_2.rst); it is off by default until its incremental route has run to its end. `TOP_ECO=0` leaves the
