@@ -168,9 +168,10 @@ top-eco: top-route
 # that route and route again only the nets it touched, with the cells beside them
 # (flow/common/eco_post.tcl, eco_post_route.tcl). Where the router stops with DRT-1231 on a pin, the
 # recipe lists the pin, whose net's wires then go too, and routes again, TOP_ECO_POST_ATTEMPTS times at most.
-# On request only (TOP_ECO_POST=1) until its route has run: a trial of its repair on top-route-7's
-# database ended at setup -45.4 ps on one endpoint and hold +1.7 ps on its estimates (eco-post-test-4,
-# runs/top_eco_post_1.rst).
+# On request (TOP_ECO_POST=1). Its route ran to its end once, on top-final-8 (top-eco-post-1):
+# 4,543 nets in 8 passes and 2 h 58 min on 6 threads, no shorter than a whole reroute; sign-off of
+# the result read hold -8.2 ps and 47 slew pins, but setup -55.0 ps (signoff-top-11,
+# runs/top_eco_3.rst).
 TOP_ECO_POST ?= 0
 TOP_ECO_POST_ATTEMPTS ?= 3
 TOP_ECO_POST_INPUTS = flow/common/eco_post_extract.tcl flow/common/eco_post.tcl flow/common/hold_cells.tcl flow/common/eco_post_route.tcl \

@@ -1221,6 +1221,27 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - fccf206
 
+   * - top-eco-post-1 / top-final-9
+     - dmu_top
+     - second timing ECO on top-final-8's route (make top-final TOP_ECO_POST=1 TOP_THREADS=6): repair read -40.6 / -22.4 ps on its extraction; 252 slew nets, 67 setup endpoints, delay cells at 50 hold endpoints (none left); -27.0 / -5.5 ps on estimates; route of 4,543 nets in its first attempt, 8 passes 29,889, 1,636, 1,162, 32, 2, 1, 1, 0 markers, 2 h 58 min; final report (flow SDC) setup -52.0 ps (recovery into tile_reset[4].stage), hold -10.0 ps, 47 slew pins; runs/top_eco_3.rst
+     - -52.0
+     - -0.37
+     - -10.0
+     - \-
+     - 0 router markers
+     - \-
+     - 8104c95 (top flow of 007122d)
+   * - signoff-top-11
+     - dmu_top
+     - whole sign-off run on top-final-9 (-j 14 from a third checkout with a copy of its files): 33 min: SIGNOFF FAIL, 26 passed; failed: clocks (its pending row is stale: every clock item passes), electrical (1 capacitance pin), record (wire length 1.5473e6 um only); open: slack; not recorded; setup -55.0 ps (25 endpoints, 0.32 ns), output setup -32.2 ps (4), hold -8.2 ps at SS, -7.3 ps at FF (lrx1 inputs), 47 slew pins at SS, 1 capacitance pin (0.15 fF over), clock slew passes; count-cells (47,955 cells, 14.2% SLVT, 0 unapproved), xcheck-top-netlist, routed-checks and scan-in-proof pass; flat-timing-9 fails: setup -79.1 ps (slow/func), hold -16.8 ps (fast/func), pairs over 50 ps at tile_reset[0] and [4].stage and request-lane registers (the fast/shift session was still running at landing)
+     - -55.0
+     - -0.32
+     - -7.3
+     - \-
+     - 0 router markers, 0 DRC beyond stock (360 windows), LVS clean
+     - 172,963 um2 die
+     - 8104c95, on top-final-9
+
 The records below give the cause and fix of each.
 
 .. toctree::

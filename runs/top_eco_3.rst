@@ -97,3 +97,80 @@ What is left are two single registers:
 
 Setup reads -47.7 ps and hold -5.0 ps at slow/func, hold -22.6 ps at fast/func (the trace
 inputs).
+
+The second ECO on top-final-8's route (top-eco-post-1)
+======================================================
+
+``make top-final TOP_ECO_POST=1 TOP_THREADS=6`` in the main build folder, started at 8104c95 beside
+signoff-top-10 (which read a copy of top-final-8's files from a second checkout). The stage
+(flow/common/eco_post.tcl) read the routed top on its own extraction at setup -40.6 ps, hold
+-22.4 ps and TNS -0.51 ns, close to sign-off's -41.3 ps, -22.7 ps and -0.50 ns. Its repair:
+252 slew nets (245 buffers), setup 67 endpoints (75 resized, 69 of them threshold-voltage swaps;
+RSZ-0062), stock hold repair 87 endpoints with 7 buffers (RSZ-0064), then the delay-cell step at
+50 endpoints with 73 cells and none left. After it, on estimates for the changed nets: setup
+-27.0 ps, hold -5.5 ps, TNS -85.0 ps. It marked 4,543 nets to route again, 3,767 of them only
+for standing beside a changed cell.
+
+Its route (flow/common/eco_post_route.tcl, the first to run to its end on the top) keeps the
+wires of every other net. It was not faster than a whole reroute: the first pass took 59 min
+on 6 threads and ended with 29,889 markers (more than the whole route's first pass, 25,975 on 12
+threads); in all 8 passes with 29,889, 1,636, 1,162, 32, 2, 1, 1 and 0 markers, 2 h 58 min
+(03:51 to 06:49), in its first attempt (no DRT-1231 stop). The whole second ECO took 3 h 04 min
+on 6 threads beside other runs; a whole reroute of the first ECO took 1 h 28 min on 12 threads
+alone. So the route of the second ECO keeps its promise of leaving untouched nets alone, but
+not of a short route: 4,543 marked nets in a full die give the router as much work as all of
+them. The result is top-final-9.
+
+top-final-9's final report (6_report.json, flow SDC) reads setup -52.0 ps (the recovery check
+core_reset.second into tile_reset[4].stage, as in top-final-8), TNS -0.37 ns on 21 endpoints,
+hold -10.0 ps on 15 endpoints, and 47 slew pins over 320 ps (worst _37651_/A, 590 ps), against
+top-final-8's -39.8 ps, -0.49 ns, -23.9 ps on 48 endpoints and 131 slew pins.
+
+
+signoff-top-11
+==============
+
+``signoff run signoff/dmu_top.toml -j 14`` on top-final-9, from a third checkout of 8104c95 with a
+copy of top-final-9's files (33 min)::
+
+    SIGNOFF FAIL dmu_top (not signed off): 26 passed; failed: clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+clocks fails only on its pending row, which no longer names a miss (every clock item passes,
+the clock slew at tile_reset[0].stage among them, after the second ECO's clock chains); the row
+is removed. electrical fails on one capacitance pin that no pending row names; a row now does.
+record fails on the wire length alone (1.5473e6 um against 1.5808e6). lvs, routing, drc (360
+windows), gatesim, ir, exceptions and mutants pass. The figures were not recorded: setup and
+output setup are worse than top-final-8's, and the record keeps the earlier figures until one
+database is better on every class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-top-11 (top-final-9, both ECOs)
+     - signoff-top-10 (top-final-8, first ECO)
+   * - setup at SS
+     - -55.0 ps, pc2_data[48] into port[2].port_in.head[48]; 25 endpoints, 0.32 ns
+     - -41.3 ps, 38 endpoints, 0.50 ns
+   * - output setup at SS
+     - -32.2 ps, ltx1_req_data[27]; 4 endpoints
+     - -16.2 ps, 2 endpoints
+   * - hold
+     - -8.2 ps at SS (lrx1_rsp_data[68], 4 endpoints), -6.8 ps at TT, -7.3 ps at FF (lrx1_req_data[38] into port[5].port_in.filled[38], 4 endpoints)
+     - -22.7 ps at FF on 42 trace inputs
+   * - slew over 0.32 ns
+     - 47 pins at SS, 30 at TT, 28 at FF; worst _37651_/A 0.590 ns
+     - 131 at SS, 82 at TT, 73 at FF
+   * - capacitance
+     - 1 pin over: _43887_/Y 23.19 fF at SS (limit 23.04 fF), a new miss with no pending row, so electrical fails
+     - none
+
+Own checks on top-final-9, from the same copy beside the sign-off run: count-cells reads 47,955
+cells (14.2% SLVT, 0 unapproved); xcheck-top-netlist, routed-checks and scan-in-proof pass;
+scan-shift-top-full was not run on it. flat-timing-9 fails in the three sessions read at landing
+(the fast/shift session was still running): setup -79.1 ps at slow/func, hold +12.5 ps at slow
+and -16.8 ps at fast/func, the levels within 18 ps of each other, and register pairs over 50 ps
+at tile_reset[0].stage (159.2 ps over, into tile 0), tile_reset[4].stage (tile 4) and
+request-lane registers such as req_lanes.source[3].lane[43] into every tile's lane register
+(67.9 to 87.1 ps over).
+

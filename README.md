@@ -19,21 +19,22 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 `dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on the tile built from an empty build
 folder at commit 8a62de0 (signoff-tile-7), and again after each machine change: at de7877b
 (signoff-tile-8), 56b656a (signoff-tile-9) and 0a16b16 (signoff-tile-10 on tile-route-10,
-runs/rebuild_5.rst). `dmu_top` is **not signed off**. Its latest routed database is top-final-8:
-the top rebuilt from synthesis at 007122d against tile-route-10's views (top-route-8), then
-repaired by the first timing ECO on its extracted wires and routed again whole to 0 markers
-(top-eco-15, 1 h 41 min; runs/top_eco_3.rst). Its whole sign-off run (signoff-top-10) passes 26
-checks, LVS, routing and DRC among them, and leaves slack (setup -41.3 ps, output setup
--16.2 ps, hold -22.7 ps at FF on the trace inputs), clocks (slew at one reset stage) and
-electrical (131 slew pins) open; its record check fails on the wire length alone (1.5446e6 um,
-lower than the recorded figure), and the figures were not recorded. Without the ECO the same
-route read setup -26.2 ps, output setup -105.7 ps, hold -6.4 ps and 209 slew pins
-(signoff-top-9 on top-final-7). The committed flow carries two changes since, not yet run
-through a whole top build: the delay-cell step in the first ECO for the hold endpoints its stock
-repair leaves, and a fault fixed in that step. Row strips at the north and south die edges that
-hold the port buffers at their pins were built to global route and left off by default
-(`DMU_EDGE_STRIPS=1`), since there they cost the link inputs about 100 ps of setup
-(runs/top_strips.rst).
+runs/rebuild_5.rst). `dmu_top` is **not signed off**. Its latest routed database is top-final-9:
+the top rebuilt from synthesis at 007122d against tile-route-10's views (top-route-8), repaired by
+the first timing ECO and routed again whole (top-eco-15, top-final-8), then repaired by the
+second ECO on that route's wires and routed again on the 4,543 nets it marked (top-eco-post-1,
+the first run of that stage to its end; runs/top_eco_3.rst). Its whole sign-off run
+(signoff-top-11) passes lvs, routing, gatesim, ir and exceptions, with every clock item
+passing (clock slew too), drc on its 360 windows, and leaves setup -55.0 ps, output setup -32.2 ps, hold -8.2 ps and 47 slew pins open;
+electrical fails on one capacitance pin (0.15 fF over) that no pending row names, and clocks
+fails only because its pending row is stale (removed since). top-final-8, with the first ECO
+alone, read setup -41.3 ps, output -16.2 ps, hold -22.7 ps at FF and 131 slew pins
+(signoff-top-10); top-final-7, with none, -26.2 ps, -105.7 ps, -6.4 ps and 209 (signoff-top-9).
+The committed flow carries two changes since, not yet run through a whole top build: the
+delay-cell step in the first ECO for the hold endpoints its stock repair leaves, and a fault
+fixed in that step. Row strips at the north and south die edges that hold the port buffers at
+their pins were built to global route and left off by default (`DMU_EDGE_STRIPS=1`), since
+there they cost the link inputs about 100 ps of setup (runs/top_strips.rst).
 The functional mode gives the core_clk scan inputs two cycles,
 by an exception that `make scan-in-proof` proves (doc/checks.rst).
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
@@ -42,28 +43,28 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-10 on tile-route-10 (signoff-tile-9: 29, signoff-tile-7: 28) | 0a16b16 (tile flow of 8425c38) |
-| top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical open, record failed (wire length only, lower than recorded; not recorded); 26 checks pass, among them lvs, routing (0 markers), drc, gatesim, ir, exceptions and levels | signoff-top-10 on top-final-8 (signoff-top-9 on top-final-7: the same classes) | 8104c95 (top flow of 007122d) |
+| top sign-off | SIGNOFF PASS | not passed: slack and electrical open, electrical failed (1 capacitance pin), clocks failed on its stale pending row only (clock slew passes); lvs, routing (0 markers), gatesim, ir, exceptions pass; drc on 360 windows passes; record fails on wire length alone (1.5473e6 um against the recorded 1.5808e6), not recorded | signoff-top-11 on top-final-9 (signoff-top-10 on top-final-8: slack, clocks, electrical open) | 8104c95 (top flow of 007122d) |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -41.3 ps, 38 endpoints, TNS -0.50 ns (lrx1_req_data[36] into port[5].port_in.skid[36]); output setup -16.2 ps (ltx1_req_data[25], 2 endpoints). Without the first ECO: -26.2 ps and output -105.7 ps (signoff-top-9) | signoff-top-10 | 8104c95 (top flow of 007122d) |
-| core_clk, top, hold | slack >= 0 | -22.7 ps at FF (trace_in[22], 42 trace endpoints), -7.8 ps at TT, -9.9 ps at SS (lrx1_req_data[54], 2 endpoints): the first ECO's stock hold repair gave up on the trace inputs, which its delay-cell step (committed since, not yet run) covers. Without the ECO: -6.4 ps (signoff-top-9) | signoff-top-10 | 8104c95 (top flow of 007122d) |
-| flat timing across the hierarchy | no miss | setup -47.7 ps at slow/func, hold -5.0 ps at slow, -22.6 ps at fast (trace inputs); the levels are balanced (tile registers 14.1 ps before to 20.5 ps after the top's), and pairs over 50 ps are left at two registers: tile_reset[0].stage into tile 0 (118.7 ps over) and the chained req_lanes.source[3].lane[42] into each tile's lane register (70.2 to 89.5 ps) | flat-timing-8 on top-final-8 | 8104c95 (top flow of 007122d) |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -55.0 ps, 25 endpoints, TNS -0.32 ns (pc2_data[48] into port[2].port_in.head[48]); output setup -32.2 ps (ltx1_req_data[27], 4 endpoints). First ECO alone: -41.3 ps and output -16.2 ps (signoff-top-10); no ECO: -26.2 ps and -105.7 ps (signoff-top-9) | signoff-top-11 | 8104c95 (top flow of 007122d) |
+| core_clk, top, hold | slack >= 0 | -8.2 ps at SS, -6.8 ps at TT, -7.3 ps at FF (lrx1 inputs, 3 to 4 endpoints): the second ECO's delay cells closed the trace-input class that the first ECO had reopened (-22.7 ps at FF on 42 trace inputs, signoff-top-10) | signoff-top-11 | 8104c95 (top flow of 007122d) |
+| flat timing across the hierarchy | no miss | setup -79.1 ps at slow/func, hold +12.5 ps at slow, -16.8 ps at fast/func; levels within 18 ps; pairs over 50 ps from tile_reset[0].stage into tile 0 (159.2 ps over) and tile_reset[4].stage into tile 4, and from request-lane registers into tiles 1, 2, 3, 5, 6, 7 (67.9 to 87.1 ps over) | flat-timing-9 on top-final-9 (three of its four sessions read at landing; flat-timing-8 on top-final-8: setup -47.7 ps, hold -22.6 ps) | 8104c95 (top flow of 007122d) |
 | skew, top registers against tile registers | balanced by the tree | tile registers 827.3 ps, top registers 829.2 ps at SS on the extracted wires after the ECO's clock step (-1.9 ps; +21.0 ps before it) | top-eco-15 | 8104c95 (top flow of 007122d) |
 | port-register clock skew | 45.5 ps | tile 27.9 ps; top 37.4 ps (signoff-top-5: 70.4 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
 | tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
-| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-8 | 8104c95 |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-9 | 8104c95 |
 | static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.880% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst; top 131 pins over at SS, 82 at TT, 73 at FF (worst 0.468 ns; without the first ECO 209, signoff-top-9); clock slew at TT 135.2 ps at tile_reset[0].stage (4 pins over 60 ps; signoff-top-9: 94.8 ps, 1 pin) | signoff-tile-7, signoff-top-10 | 8a62de0, 8104c95 |
+| slew | at most 0.32 ns | tile 0.300 ns worst; top 47 pins over at SS, 30 at TT, 28 at FF (worst 0.590 ns; signoff-top-10: 131, signoff-top-9: 209); clock slew within 60 ps at every clock pin (signoff-top-10: 135.2 ps at tile_reset[0].stage); capacitance 1 pin over (_43887_/Y, 23.19 fF against 23.04 fF) | signoff-tile-7, signoff-top-11 | 8a62de0, 8104c95 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-10, scan-shift-top-full on top-final-8 | 0a16b16, 8104c95 |
-| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-10, xcheck-top-netlist on top-final-8 | 0a16b16, 8104c95 |
-| approved cells only | 0 unapproved | tile 0; top 0 (top-final-8); block with the tiles 0 (views-4, top-final-7) | count-cells on tile-route-10 and top-final-8, views-4 | 0a16b16, 8104c95, 68ce8fd |
-| SLVT share | at most 25% | tile 11.0%, top 14.1% (top-final-8), block 11.7% (views-4, top-final-7) | count-cells, views-4 | 0a16b16, 8104c95, 68ce8fd |
-| cells | about 211,000 (plan) | 208,631 with the eight tiles: tile 20,130, top's own 47,591 (top-final-8; views-4 on top-final-7: 208,499) | count-cells on tile-route-10 and top-final-8 | 0a16b16, 8104c95 |
+| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-10, xcheck-top-netlist on top-final-9 | 0a16b16, 8104c95 |
+| approved cells only | 0 unapproved | tile 0; top 0 (top-final-9); block with the tiles 0 (views-4, top-final-7) | count-cells on tile-route-10 and top-final-9, views-4 | 0a16b16, 8104c95, 68ce8fd |
+| SLVT share | at most 25% | tile 11.0%, top 14.2% (top-final-9), block 11.7% (views-4, top-final-7) | count-cells, views-4 | 0a16b16, 8104c95, 68ce8fd |
+| cells | about 211,000 (plan) | 208,995 with the eight tiles: tile 20,130, top's own 47,955 (top-final-9; views-4 on top-final-7: 208,499) | count-cells on tile-route-10 and top-final-9 | 0a16b16, 8104c95 |
 
 ## Status
 
@@ -160,7 +161,12 @@ step delays the top's registers to balance the tiles (flat timing now reads the 
 21 ps), and its stock hold repair then gave up on the trace inputs (RSZ-0064 at -36.3 ps), which
 the first ECO had no delay-cell step to cover. It has one now. The same session built the row
 strips for the edge port buffers to global route in a separate build folder
-(runs/top_strips.rst), and started the second ECO on top-final-8's route (top-eco-post-1).
+(runs/top_strips.rst), and ran the second ECO on top-final-8's route (top-eco-post-1): its
+repair read the route at -40.6 ps and -22.4 ps, as sign-off did, and its route of the 4,543
+nets it marked converged in 8 passes in its first attempt, but took 2 h 58 min, no shorter than
+a whole reroute. signoff-top-11 on its result (top-final-9) read hold -8.2 ps (trace inputs
+closed), 47 slew pins and no clock slew miss, but setup -55.0 ps, output setup -32.2 ps and one
+capacitance pin 0.15 fF over.
 
 The RTL changes, the grid, the placement plan study and the lane-relay study are recorded in
 runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change list.
@@ -169,10 +175,10 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -41.3 ps, 38 endpoints, TNS -0.50 ns (lrx1 link inputs); output -16.2 ps, 2 endpoints | signoff-top-10 on top-final-8 (first ECO); signoff-top-9 on top-final-7 (no ECO): -26.2 ps, output -105.7 ps | the ECO repaired the output port nets (buffers up to 56 um beside their south-edge pins, driven across the tile row). Row strips at the north and south die edges, which keep each port buffer at its pin, were built to global route (strip-grt-7, runs/top_strips.rst): no overflow and 25 setup endpoints before repair (126 without), but -113.9 ps after the stage's hold repairs on the lrx inputs, whose port buffer now adds its delay ahead of the wire across the tile and whose tree-stage hold cells stand right after it, a weak cell driving that wire. They stay off by default (`DMU_EDGE_STRIPS=1`); next: strips for the output buffers only, or input hold cells at the receiving register |
-| top hold | -22.7 ps at FF on 42 trace inputs, -9.9 ps at SS | signoff-top-10 (without the ECO -6.4 ps, signoff-top-9) | the first ECO's clock step delays the top's registers by one buffer to balance the tiles, and its stock hold repair gave up on the trace inputs (RSZ-0064, 135 endpoints at -36.3 ps); the first ECO now runs the delay-cell step of the global-route stage after it (flow/common/eco.tcl), not yet run |
-| top slew and clock slew | 131 pins over 0.32 ns at SS (worst 0.468 ns); clock slew 135.2 ps at TT at tile_reset[0].stage, 4 pins | signoff-top-10 | most slew pins are port nets driven across a tile row, which the strips for output buffers would shorten (see top setup); tile_reset[0].stage read 52 ps or less on the placement estimate, so the tree stage's chain rule passed it over, and flat timing names the same register |
-| flat timing | setup -47.7 ps (slow/func), hold -5.0 ps (slow), -22.6 ps (fast); pairs over 50 ps at two registers | flat-timing-8 on top-final-8 | the ECO's clock step balanced the levels (within 21 ps, from about 40 ps); left are tile_reset[0].stage (118.7 ps over into tile 0) and the chained lane register req_lanes.source[3].lane[42] (70.2 to 89.5 ps over into each tile): the tree stage's chain rule, read on the placement estimate, missed the first and gave the second a chain that the route made too long |
+| top setup | -55.0 ps, 25 endpoints, TNS -0.32 ns (cluster port 2 inputs); output -32.2 ps, 4 endpoints | signoff-top-11 on top-final-9 (both ECOs); signoff-top-10 on top-final-8 (first ECO): -41.3 ps, output -16.2 ps; signoff-top-9 (none): -26.2 ps, -105.7 ps | each ECO routes again (the second 4,543 nets, the first every net), and the repair made on the old wires only partly carries over to the new ones. The output and port-net misses come from port buffers that stand beside their pins, driven across a tile row. Row strips at the north and south die edges, which keep each port buffer at its pin, were built to global route (strip-grt-7, runs/top_strips.rst): no overflow and 25 setup endpoints before repair (126 without), but -113.9 ps after the stage's hold repairs on the lrx inputs, whose port buffer adds its delay ahead of the wire across the tile and whose tree-stage hold cells stand right after it. They stay off by default (`DMU_EDGE_STRIPS=1`); next: strips for the output buffers only, or input hold cells at the receiving register |
+| top hold | -8.2 ps at SS, -7.3 ps at FF (lrx1 inputs, 3 to 4 endpoints) | signoff-top-11 | the trace-input class is closed by the second ECO's delay cells (signoff-top-10 with the first ECO alone: -22.7 ps at FF on 42); the first ECO now runs the same step (flow/common/eco.tcl), not yet run |
+| top slew and capacitance | 47 pins over 0.32 ns at SS (worst 0.590 ns); 1 capacitance pin 0.15 fF over; clock slew passes | signoff-top-11 | most slew pins are port nets driven across a tile row, which strips for the output buffers would shorten (see top setup); the capacitance pin came with the second ECO's route and has not been read; the clock slew at tile_reset[0].stage (135.2 ps in signoff-top-10) is gone after the second ECO's clock chains |
+| flat timing | setup -79.1 ps (slow/func), hold -16.8 ps (fast/func); pairs over 50 ps at single registers | flat-timing-9 on top-final-9 | the ECOs' clock steps balanced the levels (within 18 ps); left are tile_reset[0].stage (159.2 ps over into tile 0), tile_reset[4].stage, and request-lane registers such as req_lanes.source[3].lane[43] into the lane registers of every tile: the tree stage's chain rule, read on the placement estimate, misses the first and the route makes the chains of the others too long |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
@@ -224,7 +230,7 @@ floorplan of top-final-8, since at global route the strips cost the link inputs 
 gave the outputs (strip-grt-7). A second ECO stage
 (flow/common/eco_post.tcl, `make top-eco-post`, or `make top-final TOP_ECO_POST=1`) repairs on the
 wires of that route and routes again only the nets it touched (runs/top_eco_post_1.rst,
-runs/top_eco_2.rst); it is off by default until its incremental route has run to its end. `TOP_ECO=0` leaves the
+runs/top_eco_2.rst); it is on request: its route ran to its end once (top-eco-post-1, 2 h 58 min, no shorter than a whole reroute), and its result traded setup for hold and slew (runs/top_eco_3.rst). `TOP_ECO=0` leaves the
 ECO out; the tile runs it only with `TILE_ECO=1`. A stage's settings from the command line
 (pass limits, ECO options) enter its stamp with its input files.
 
@@ -250,7 +256,7 @@ view and who reads it.
 
 ![dmu_top routed](doc/figures/dmu_top_final_routing.png)
 
-*dmu_top after the first timing ECO and its reroute (top-final-8, top flow of 007122d, run at
+*dmu_top after both timing ECOs and their routes (top-final-9, top flow of 007122d, run at
 8104c95): the eight tiles, the spine between the two rows with the trace stages at its ends, and
 the cluster and link port wires crossing the middle tiles; the router left no marker. Drawn by
 the flow's final report (OpenROAD-flow-scripts' final images).*
