@@ -26,15 +26,15 @@ second ECO on that route's wires and routed again on the 4,543 nets it marked (t
 the first run of that stage to its end; runs/top_eco_3.rst). Its whole sign-off run
 (signoff-top-11) passes lvs, routing, gatesim, ir and exceptions, with every clock item
 passing (clock slew too), drc on its 360 windows, and leaves setup -55.0 ps, output setup -32.2 ps, hold -8.2 ps and 47 slew pins open;
-electrical fails on one capacitance pin (0.15 fF over) that no pending row names, and clocks
-fails only because its pending row is stale (removed since). top-final-8, with the first ECO
+electrical fails on one capacitance pin (0.15 fF over) that no pending row named then (one
+does now), and clocks fails only because its pending row was stale (removed since). top-final-8, with the first ECO
 alone, read setup -41.3 ps, output -16.2 ps, hold -22.7 ps at FF and 131 slew pins
 (signoff-top-10); top-final-7, with none, -26.2 ps, -105.7 ps, -6.4 ps and 209 (signoff-top-9).
 The committed flow carries two changes since, not yet run through a whole top build: the
 delay-cell step in the first ECO for the hold endpoints its stock repair leaves, and a fault
 fixed in that step. Row strips at the north and south die edges that hold the port buffers at
-their pins were built to global route and left off by default (`DMU_EDGE_STRIPS=1`), since
-there they cost the link inputs about 100 ps of setup (runs/top_strips.rst).
+their pins were built to global route and left off by default (`DMU_EDGE_STRIPS=1` turns
+them on), since there they cost the link inputs about 100 ps of setup (runs/top_strips.rst).
 The functional mode gives the core_clk scan inputs two cycles,
 by an exception that `make scan-in-proof` proves (doc/checks.rst).
 Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
