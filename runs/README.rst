@@ -1233,7 +1233,7 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 8104c95 (top flow of 007122d)
    * - signoff-top-11
      - dmu_top
-     - whole sign-off run on top-final-9 (-j 14 from a third checkout with a copy of its files): 33 min: SIGNOFF FAIL, 26 passed; failed: clocks (its pending row is stale: every clock item passes), electrical (1 capacitance pin), record (wire length 1.5473e6 um only); open: slack; not recorded; setup -55.0 ps (25 endpoints, 0.32 ns), output setup -32.2 ps (4), hold -8.2 ps at SS, -7.3 ps at FF (lrx1 inputs), 47 slew pins at SS, 1 capacitance pin (0.15 fF over), clock slew passes; count-cells (47,955 cells, 14.2% SLVT, 0 unapproved), xcheck-top-netlist, routed-checks and scan-in-proof pass; flat-timing-9 fails: setup -79.1 ps (slow/func), hold -16.8 ps (fast/func), pairs over 50 ps at tile_reset[0] and [4].stage and request-lane registers (the fast/shift session was still running at landing)
+     - whole sign-off run on top-final-9 (-j 14 from a third checkout with a copy of its files): 33 min: SIGNOFF FAIL, 26 passed; failed: clocks (its pending row is stale: every clock item passes), electrical (1 capacitance pin), record (wire length 1.5473e6 um only); open: slack; not recorded; setup -55.0 ps (25 endpoints, 0.32 ns), output setup -32.2 ps (4), hold -8.2 ps at SS, -7.3 ps at FF (lrx1 inputs), 47 slew pins at SS, 1 capacitance pin (0.15 fF over), clock slew passes; count-cells (47,955 cells, 14.2% SLVT, 0 unapproved), xcheck-top-netlist, routed-checks and scan-in-proof pass; flat-timing-9 fails: setup -79.1 ps (slow/func), hold -16.8 ps (fast/func), pairs over 50 ps at tile_reset[0] and [4].stage and request-lane registers (fast/shift: hold, tile 0 pairs)
      - -55.0
      - -0.32
      - -7.3

@@ -167,8 +167,8 @@ database is better on every class.
 
 Own checks on top-final-9, from the same copy beside the sign-off run: count-cells reads 47,955
 cells (14.2% SLVT, 0 unapproved); xcheck-top-netlist, routed-checks and scan-in-proof pass;
-scan-shift-top-full was not run on it. flat-timing-9 fails in the three sessions read at landing
-(the fast/shift session was still running): setup -79.1 ps at slow/func, hold +12.5 ps at slow
+scan-shift-top-full was not run on it. flat-timing-9 fails in all four sessions (fast/shift on hold and tile 0's
+pairs): setup -79.1 ps at slow/func, hold +12.5 ps at slow
 and -16.8 ps at fast/func, the levels within 18 ps of each other, and register pairs over 50 ps
 at tile_reset[0].stage (159.2 ps over, into tile 0), tile_reset[4].stage (tile 4) and
 request-lane registers such as req_lanes.source[3].lane[43] into every tile's lane register

@@ -48,7 +48,7 @@ names its run and the commit of the flow that made it; runs/README.rst lists eve
 | core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | -55.0 ps, 25 endpoints, TNS -0.32 ns (pc2_data[48] into port[2].port_in.head[48]); output setup -32.2 ps (ltx1_req_data[27], 4 endpoints). First ECO alone: -41.3 ps and output -16.2 ps (signoff-top-10); no ECO: -26.2 ps and -105.7 ps (signoff-top-9) | signoff-top-11 | 8104c95 (top flow of 007122d) |
 | core_clk, top, hold | slack >= 0 | -8.2 ps at SS, -6.8 ps at TT, -7.3 ps at FF (lrx1 inputs, 3 to 4 endpoints): the second ECO's delay cells closed the trace-input class that the first ECO had reopened (-22.7 ps at FF on 42 trace inputs, signoff-top-10) | signoff-top-11 | 8104c95 (top flow of 007122d) |
-| flat timing across the hierarchy | no miss | setup -79.1 ps at slow/func, hold +12.5 ps at slow, -16.8 ps at fast/func; levels within 18 ps; pairs over 50 ps from tile_reset[0].stage into tile 0 (159.2 ps over) and tile_reset[4].stage into tile 4, and from request-lane registers into tiles 1, 2, 3, 5, 6, 7 (67.9 to 87.1 ps over) | flat-timing-9 on top-final-9 (three of its four sessions read at landing; flat-timing-8 on top-final-8: setup -47.7 ps, hold -22.6 ps) | 8104c95 (top flow of 007122d) |
+| flat timing across the hierarchy | no miss | setup -79.1 ps at slow/func, hold +12.5 ps at slow, -16.8 ps at fast/func; levels within 18 ps; pairs over 50 ps from tile_reset[0].stage into tile 0 (159.2 ps over) and tile_reset[4].stage into tile 4, and from request-lane registers into tiles 1, 2, 3, 5, 6, 7 (67.9 to 87.1 ps over) | flat-timing-9 on top-final-9 (all four sessions fail; flat-timing-8 on top-final-8: setup -47.7 ps, hold -22.6 ps) | 8104c95 (top flow of 007122d) |
 | skew, top registers against tile registers | balanced by the tree | tile registers 827.3 ps, top registers 829.2 ps at SS on the extracted wires after the ECO's clock step (-1.9 ps; +21.0 ps before it) | top-eco-15 | 8104c95 (top flow of 007122d) |
 | port-register clock skew | 45.5 ps | tile 27.9 ps; top 37.4 ps (signoff-top-5: 70.4 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
