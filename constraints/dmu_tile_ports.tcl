@@ -46,6 +46,9 @@ port_budget input $core $outside [get_ports {lane_valid* lane_data* wm_step* wm_
 port_budget input $core $outside [get_ports rsp_credit]
 port_budget output $core $outside [get_ports {rsp_valid rsp_data* lane_credit* tile_up}]
 
+# least held step to the hub
+port_budget output $core $outside [get_ports {held_step* held_valid}]
+
 # core reset from the top's register stage
 port_budget input $core $outside [get_ports core_rst_n]
 

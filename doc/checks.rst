@@ -134,9 +134,9 @@ The same bench runs on the final netlists. The target xcheck-top-netlist reads
 the top's final netlist with the tile's final netlist in every tile, and
 xcheck-tile-netlist reads the tile's alone under a bench of its own
 (tests/xcheck/dmu_tile_xcheck_tb.sv). The tile bench holds core_rst_n low for
-20 core_clk cycles with every input at 0, then samples lane_credit, rsp_valid
-and tile_up at each falling edge for 100 cycles and requires tile_up to read 1
-at the end. Cells are simulated by the kit's Verilog models, read where the
+20 core_clk cycles with every input at 0, then samples lane_credit, rsp_valid,
+held_valid and tile_up at each falling edge for 100 cycles and requires tile_up
+to read 1 at the end. Cells are simulated by the kit's Verilog models, read where the
 platform installs them (asap7sc7p5t_*_RVT_*.v, with their flop and latch
 primitives). The kit models the RVT cells only, so each LVT or SLVT master
 becomes a module of its own name around the RVT model, written under build.

@@ -306,7 +306,8 @@ signoff/dmu_tile.ports.toml).
        scan_in
      - 500
      - \-
-   * - rsp_valid, rsp_data, lane_credit, tile_up, scan_out
+   * - rsp_valid, rsp_data, lane_credit, held_step, held_valid, tile_up,
+       scan_out
      - \-
      - 500
 

@@ -882,6 +882,15 @@ core_clk.
      - in
      - 1
      - one cycle high returns one credit of the top's reply-crossbar buffer
+   * - held_step
+     - out
+     - 12
+     - least step, as a signed 12-bit difference, over the heads of the six
+       source queues, MARKs included, registered
+   * - held_valid
+     - out
+     - 1
+     - at least one source queue holds an entry
    * - tile_up
      - out
      - 1

@@ -15,6 +15,8 @@ module dmu_tile
   output logic                     rsp_valid,
   output logic [RSP_W-1:0]         rsp_data,
   input  logic                     rsp_credit,
+  output logic [STEP_W-1:0]        held_step,
+  output logic                     held_valid,
   output logic                     tile_up
 );
 
@@ -29,6 +31,11 @@ module dmu_tile
   logic [SOURCES-1:0][TW_W-1:TW_ROW_LSB] head_body;
   logic [SOURCES-1:0][STEP_W-1:0] keep_step;
   logic [SOURCES-1:0][STEP_W-1:0] pop_step;
+  logic [SOURCES-1:0] head_valid;
+  logic [SOURCES-1:0][STEP_W-1:0] head_step;
+  logic [SOURCES-1:0][SOURCES-1:0] head_below;
+  logic [SOURCES-1:0] head_least;
+  logic [STEP_W-1:0] least_step;
   logic [SOURCES-1:0] grant;
   logic reserve;
   logic reply_space;
@@ -81,8 +88,53 @@ module dmu_tile
       .head_body  (head_body[j]),
       .keep_step  (keep_step[j]),
       .pop_step   (pop_step[j]),
+      .head_valid (head_valid[j]),
+      .head_step  (head_step[j]),
       .credit     (lane_credit[j])
     );
+  end
+
+  // least held step
+  // Heads that tie are all taken and OR to the same step.
+  for (genvar i = 0; i < SOURCES; i++) begin : held
+    assign head_below[i][i] = 1'b0;
+
+    for (genvar k = i + 1; k < SOURCES; k++) begin : pair
+      logic [STEP_W-1:0] difference;
+
+      assign difference = head_step[i] - head_step[k];
+      assign head_below[i][k] = difference[STEP_W-1];
+      assign head_below[k][i] = !difference[STEP_W-1] && difference != '0;
+    end
+  end
+
+  for (genvar i = 0; i < SOURCES; i++) begin : lowest
+    logic [SOURCES-1:0] under;
+
+    for (genvar k = 0; k < SOURCES; k++) begin : other
+      assign under[k] = head_valid[k] && head_below[k][i];
+    end
+
+    assign head_least[i] = head_valid[i] && !(|under);
+  end
+
+  always_comb begin
+    least_step = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      least_step = least_step | (head_step[i] & {STEP_W{head_least[i]}});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= |head_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    held_step <= least_step;
   end
 
   tile_step_pick pick (

@@ -143,6 +143,8 @@ module dmu_top
   logic [TILES-1:0] tile_rsp_valid;
   logic [TILES-1:0][RSP_W-1:0] tile_rsp_data;
   logic [TILES-1:0] tile_rsp_credit;
+  logic [TILES-1:0][STEP_W-1:0] tile_held_step;
+  logic [TILES-1:0] tile_held_valid;
 
   logic [5:0] error_route;
   logic [RSP_W-1:0] error_head;
@@ -376,6 +378,8 @@ module dmu_top
       .rsp_valid   (tile_rsp_valid[t]),
       .rsp_data    (tile_rsp_data[t]),
       .rsp_credit  (tile_rsp_credit[t]),
+      .held_step   (tile_held_step[t]),
+      .held_valid  (tile_held_valid[t]),
       .tile_up     (tile_up[t])
     );
   end

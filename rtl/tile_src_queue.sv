@@ -14,6 +14,8 @@ module tile_src_queue
   output logic [TW_W-1:TW_ROW_LSB]  head_body,
   output logic [STEP_W-1:0]         keep_step,
   output logic [STEP_W-1:0]         pop_step,
+  output logic                      head_valid,
+  output logic [STEP_W-1:0]         head_step,
   output logic                      credit
 );
 
@@ -32,7 +34,6 @@ module tile_src_queue
   logic [1:0] third_op;
   logic [STEP_W-1:0] write_step;
   logic write_read;
-  logic [STEP_W-1:0] head_step;
   logic [STEP_W-1:0] second_step;
   logic second_read;
   logic keep_read;
@@ -98,6 +99,7 @@ module tile_src_queue
     end
   end
 
+  assign head_valid = filled[0];
   assign keep_valid = filled[0] || write;
   assign pop_valid = filled[1] || write;
   assign head_op = head_word[TW_OP_LSB +: 2];

@@ -87,7 +87,7 @@ def edge_order(ports):
     order = []
     for source in range(3):
         order += lane(source)
-    middle_names = ["wm_step", "wm_valid", "rsp_credit", "rsp_valid", "rsp_data",
+    middle_names = ["wm_step", "wm_valid", "held_step", "held_valid", "rsp_credit", "rsp_valid", "rsp_data",
                     "core_clk", "core_rst_n", "scan_en", "test_mode", "scan_in",
                     "scan_out", "tile_up"]
     for name in middle_names:

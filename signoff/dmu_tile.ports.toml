@@ -14,6 +14,10 @@ name = ["rsp_valid", "rsp_data*", "lane_credit*", "tile_up"]   # replies and lan
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
+name = ["held_step*", "held_valid"]                            # least held step to the hub
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
 name = ["core_rst_n"]                                          # reset from the top's register stage
 input_ns = [0.0, 0.5]
 

@@ -16,11 +16,11 @@ proc lane { source } {
     [expr { 102 * $source + 101 }]] "lane_credit\[$source\]"]
 }
 
-# South edge, west to east: lanes 0 to 2, watermark and replies, the clock
+# South edge, west to east: lanes 0 to 2, watermark, held step and replies, the clock
 # at the middle, control and scan, lanes 3 to 5. The top mirrors bottom-row
 # tiles (MX), so this edge always faces the spine.
 set west [concat [lane 0] [lane 1] [lane 2] wm_valid [bus wm_step 0 11] \
-  rsp_credit rsp_valid [bus rsp_data 0 42]]
+  held_valid [bus held_step 0 11] rsp_credit rsp_valid [bus rsp_data 0 42]]
 set east [concat [bus rsp_data 43 84] core_rst_n scan_en test_mode \
   [bus scan_in 0 3] [bus scan_out 0 3] tile_up [lane 3] [lane 4] [lane 5]]
 

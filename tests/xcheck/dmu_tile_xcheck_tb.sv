@@ -12,7 +12,9 @@ module dmu_tile_xcheck_tb;
 
   logic [5:0] lane_credit;
   logic rsp_valid;
+  logic held_valid;
   logic tile_up;
+  wire [11:0] held_step;
   wire [84:0] rsp_data;
   wire [3:0] scan_out;
 
@@ -33,6 +35,8 @@ module dmu_tile_xcheck_tb;
     .rsp_valid   (rsp_valid),
     .rsp_data    (rsp_data),
     .rsp_credit  (1'b0),
+    .held_step   (held_step),
+    .held_valid  (held_valid),
     .tile_up     (tile_up)
   );
 
@@ -54,6 +58,7 @@ module dmu_tile_xcheck_tb;
       checks++;
       if ((^lane_credit) === 1'bx) report("lane_credit", $sformatf("%b", lane_credit));
       if ((^rsp_valid) === 1'bx) report("rsp_valid", $sformatf("%b", rsp_valid));
+      if ((^held_valid) === 1'bx) report("held_valid", $sformatf("%b", held_valid));
       if ((^tile_up) === 1'bx) report("tile_up", $sformatf("%b", tile_up));
     end
   end
