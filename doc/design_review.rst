@@ -54,8 +54,11 @@ runs are named as the bench's +test argument.
      - ahb_hresetn pulses alone on a running chip 5. The core takes the
        register defaults, and replies for chip 5 are dropped as misrouted.
      - high
-     - The registers live in the core domain. An AHB reset alone aborts the
-       access in flight and changes nothing in the core.
+     - The registers live in the core domain, so an AHB reset alone leaves
+       them as they are. It aborts the access in flight, but a write whose
+       request has reached the core domain (from one ahb_hclk cycle after its
+       address phase) may still take effect, so software repeats the aborted
+       access.
      - ahb_reset
    * - R6
      - core_rst_n pulses while ltx0's far buffer holds 3 requests. A counter

@@ -204,6 +204,14 @@ the request flop are not scanned. test_mode bypasses every synchronizer but
 the request's, so the tester drives the resets directly. The two resets are
 independent, and either may be asserted alone.
 
+ahb_hresetn must be deasserted synchronously after a rising edge of ahb_hclk,
+as AHB-Lite requires, and the bus must give ahb_hreadyout as HREADY from the
+assertion of ahb_hresetn until the first transfer to this slave is accepted.
+The slave's state machine is held in reset for the first two ahb_hclk edges
+after ahb_hresetn rises. An interconnect that gives HREADY from another slave
+or from its default slave in those cycles lets an address phase to this slave
+be taken on the bus and lost, and its data phase ends OKAY.
+
 Scan
 ====
 

@@ -251,7 +251,8 @@ AHB-Lite slave
    * - ahb_hreadyout
      - out
      - 1
-     - this slave's transfer complete, low while the AHB side is in reset
+     - this slave's transfer complete, low around an AHB reset (see
+       `AHB-Lite behaviour`_)
    * - ahb_hresp
      - out
      - 1
@@ -441,14 +442,14 @@ payload[13:12], and it is routed like any reply. A dropped or failed request
 still counts as having left its source's input stage for step ordering.
 
 While a request port is enabled, its ready falls only when the port register
-and its skid entry both hold a request. A port therefore takes one request per
-cycle, local or remote, while its requests can leave. A local request needs a
-credit for its tile's queue, a remote request a credit of its link transmit
-port and W_c at its own step, and a failed READ an entry in the error-reply
-unit. A remote request that directly follows a remote or failed request of
-another step on the same port leaves a cycle later than it otherwise could. A
-request or MARK that follows a waiting remote or failed request of another
-step waits until that request has left.
+and its skid entry both hold a request. A port whose SRC_MASK bit is 0 holds
+ready low. A port therefore takes one request per cycle, local or remote, while
+its requests can leave. A local request needs a credit for its tile's queue, a
+remote request a credit of its link transmit port and W_c at its own step, and
+a failed READ an entry in the error-reply unit. A remote request that directly
+follows a remote or failed request of another step on the same port leaves a
+cycle later than it otherwise could. A request or MARK that follows a waiting
+remote or failed request of another step waits until that request has left.
 
 Replies
 =======
@@ -536,6 +537,12 @@ is then the signed greatest of W, if STATUS[1] is 1, and, for a cluster port,
 each step of LINK_STEP whose valid bit is 1. A source that starts not valid
 has no lower bound on its first step, and W stays not valid until it sends.
 
+Once any source has sent since the last core reset, SRC_MASK must keep at
+least one source enabled, and a source may be enabled only while CTRL.enable
+is 1. Otherwise the block starts the source at the greatest step of LINK_STEP
+or not valid, below steps that the tiles may already have served, and its
+writes can land after reads of a later step.
+
 Board network contract
 ----------------------
 
@@ -571,6 +578,9 @@ credit pulse in the same cycle as a send is counted. A link transmit port
 sends MARK(W_c) whenever the lane is free, a credit is held and W_c lies above
 the last step that the port sent (or the port has sent nothing since reset),
 so a marker delayed by a lack of credit leaves when a credit returns.
+
+A lane counts at most 63 credits. Pulses beyond that are dropped, so a far end
+with more than 63 entries is used to 63.
 
 Where requests meet
 ===================
@@ -618,7 +628,8 @@ Registers
 =========
 
 The registers live in the core domain and are reached from AHB-Lite through a
-handshake. Offsets are byte offsets on ahb_haddr.
+handshake. Offsets are byte offsets on ahb_haddr. ahb_haddr[1:0] is ignored,
+so an access reaches the register of the word that holds its offset.
 
 .. list-table::
    :header-rows: 1
@@ -686,13 +697,27 @@ handshake. Offsets are byte offsets on ahb_haddr.
      - [11:0] last step sent on ltx0, [15] ltx0 has sent since reset,
        [27:16] last step sent on ltx1, [31] ltx1 has sent since reset
 
+Bits that the table does not name read 0, and writes to them are ignored.
+Writes to STATUS and LINK_STEP are ignored. A step field of LINK_STEP reads 0
+while its valid bit is 0. The last step of a link transmit port counts
+requests and markers alike.
+
 Software changes CHIP_ID, STRIPE and ROUTE only while CTRL.enable is 0.
-SRC_MASK, EPOCH and the counters may be written at any time. A write of any
-value to a counter clears it, and an event that occurred before the write
-is not counted after it. Writes to STATUS and LINK_STEP are ignored. A
-step field of LINK_STEP reads 0 while its valid bit is 0. The last step of a
-link transmit port counts requests and markers alike and keeps its value
-while CTRL.enable is 0.
+EPOCH and the counters may be written at any time, and SRC_MASK within the
+rules of `Sources enabled while running`_.
+
+Clearing CTRL.enable stops the request ports and the link transmit ports.
+Every request already taken is kept and served, at the latest once
+CTRL.enable is set again. The watermarks and W are not cleared, and the last
+steps of the link transmit ports keep their values. pcN_ready,
+lrxN_req_ready and lrxN_rsp_ready fall at the latest at the third core_clk
+edge after the clear takes effect in the core domain, and stay low until
+CTRL.enable is set again.
+
+A write of any value to a counter clears it, and an event that occurred
+before the write is not counted after it. An event reaches its counter within
+four core_clk cycles of the edge at which its request leaves the input stage
+or its reply is taken at lrxN_rsp.
 
 AHB-Lite behaviour
 ------------------
@@ -701,11 +726,18 @@ Every access to a register is extended with wait states (ahb_hreadyout low)
 until the core domain has acknowledged it, so the number of wait states
 depends on the phase of the two clocks.
 
-ahb_hreadyout is held low while ahb_hresetn is asserted and until the AHB
-side's reset synchronizer releases, so the first transfer is accepted 4
-ahb_hclk cycles after ahb_hresetn rises. This departs from the usual AHB-Lite
-practice of driving HREADYOUT high in reset, because no port may accept a
-transfer while the logic behind it is in reset.
+ahb_hreadyout is low from the first ahb_hclk edge at which ahb_hresetn is low
+until the AHB side's reset synchronizer releases. No transfer is lost at that
+first edge, because AHB-Lite masters drive HTRANS IDLE during reset. This
+departs from the usual AHB-Lite practice of driving HREADYOUT high in reset,
+because no port may accept a transfer while the logic behind it is in reset.
+
+ahb_hresetn must be deasserted synchronously after a rising edge of ahb_hclk,
+as AHB-Lite requires, and the bus must give ahb_hreadyout as HREADY from the
+assertion of ahb_hresetn until the first transfer to this slave is accepted.
+The slave's state machine is held in reset for the first two ahb_hclk edges
+after ahb_hresetn rises, so an address phase taken at either edge on an
+HREADY from elsewhere is lost, and its data phase ends OKAY.
 
 The following accesses get an ERROR response, which takes two cycles with
 ahb_hresp high, the first with ahb_hreadyout low and the second with it high.
@@ -713,7 +745,10 @@ ahb_hresp high, the first with ahb_hreadyout low and the second with it high.
 * An access to an offset that is not in the map, which is every offset from
   0x2C up.
 * Any access while the core domain is in reset, including an access whose
-  wait states are running when core_rst_n is asserted.
+  wait states are running when core_rst_n is asserted, unless the core domain
+  has already performed it, in which case it may end OKAY. Such a read
+  returns the value held before the reset, and such a write took effect
+  before the reset returned the registers to their defaults.
 
 An ERROR write changes no register.
 
@@ -743,6 +778,10 @@ can make a reset edge.
    * - queues and requests in flight
      - emptied and dropped
      - unchanged
+   * - SRAM contents
+     - kept, and a word written by a request in flight at the reset holds its
+       old or its new value
+     - unchanged
    * - watermarks, valid bits, last_sent of the link transmit ports
      - cleared
      - unchanged
@@ -760,9 +799,12 @@ can make a reset edge.
        ltxN_up 0 meanwhile
      - unchanged, traffic continues
    * - AHB-Lite
-     - every access gets ERROR until the core domain is out of reset
-     - the access in flight is aborted and changes nothing in the core,
-       ahb_hreadyout is low until the synchronizer releases
+     - every access gets ERROR until the core domain is out of reset, unless
+       the core domain performed it before the reset
+     - the access in flight is aborted. A write whose request has reached the
+       core domain (from one ahb_hclk cycle after its address phase) may
+       still take effect, so software repeats the aborted access.
+       ahb_hreadyout is low until the synchronizer releases.
    * - trace bus
      - passes unchanged
      - passes unchanged
@@ -773,10 +815,10 @@ change EPOCH before it sets CTRL.enable again, so that replies to remote READs
 issued before the reset arrive with the old epoch and are dropped instead of
 writing a reused slot.
 
-The first transfers after each reset take the cycles below, as measured by
-the testbench with core_clk at 0.909 ns and ahb_hclk at 4.0 ns. The
-synchronizer and clock-gate cells are simulated with the sign-off tool's
-models of the kit cells.
+The first transfers after each reset take the cycles below. The testbench
+runs named in the table measure them with test_mode at 0, core_clk at
+0.909 ns and ahb_hclk at 4.0 ns. The synchronizer and clock-gate cells are
+simulated with the sign-off tool's models of the kit cells.
 
 .. list-table::
    :header-rows: 1
@@ -797,7 +839,7 @@ models of the kit cells.
      - core_reset
    * - ahb_hresetn rises
      - the first AHB transfer accepted
-     - 4 ahb_hclk
+     - 4 ahb_hclk (2 ahb_hclk with test_mode at 1)
      - ahb_reset
 
 The first figure depends on the phase of the two clocks and on when the

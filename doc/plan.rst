@@ -188,7 +188,9 @@ reset clears. It sends MARK(W_c) when W_c is valid, last_sent is not valid or
 lies below W_c, the lane is free and a credit is held. The rule is a
 comparison, not an event, so a marker that cannot leave for lack of a credit
 leaves as soon as a credit returns. Such a MARK carries op 0 and step W_c, and
-every other field is 0.
+every other field is 0. With no cluster port enabled, W_c is not valid and the
+link transmit ports send no MARK, so the board network must not wait on their
+streams.
 
 A MARK from a cluster port updates that port's watermark and is consumed in
 the top. A MARK from a link receive port updates that port's watermark only. No
@@ -415,8 +417,9 @@ which the cluster samples swN_valid high.
    * - 11
      - none, the cluster samples swN_valid
 
-The latency is 11 cycles, within the specification's limit of 12. The spare
-cycle may buy one retiming stage if placed timing needs it. The testbench
+The latency is 11 cycles, within the specification's limit of 12. With six
+tiles the decode stage adds a cycle, so the latency is 12. With eight tiles the
+spare cycle may buy one retiming stage if placed timing needs it. The testbench
 prints it as FIGURE read_latency_cycles.
 
 Throughput
@@ -427,12 +430,12 @@ six sources inject at most six requests per cycle against a peak of eight at
 the tiles.
 
 The sustained workload run has all six sources offering a request every cycle,
-with addresses uniform over the local tiles, READs and full writes only, and
-steps advancing every 64 requests per source. It prints FIGURE
+with addresses drawn uniformly at random from the local words, READs and full
+writes only, and steps advancing every 64 requests per source. It prints FIGURE
 req_per_kcycle, the requests accepted per 1000 cycles over its steady window.
-The goal is at least 5,400, which is 90% of the ports' peak. The same run gives
-the activity for power. With 6 tiles every tile would carry a full load, so the
-goal would then be at risk.
+The goal is at least 5,400, which is 90% of the ports' peak, and applies to
+TILES = 8. The same run gives the activity for power. With 6 tiles every tile
+would carry a full load, so the goal would then be at risk.
 
 A cluster port sends remote requests at the same rate. In the link run pc0
 streams remote writes to ltx0, whose far end returns every credit at once,
@@ -496,9 +499,11 @@ DFFASRHQNx1_ASAP7_75t_R cell and is not scanned.
 
 A core reset alone empties every queue, clears watermarks, credits and the
 merges' last_sent, and returns the registers to their defaults. An AHB reset
-alone aborts the access in flight and changes nothing in the core. The trace
-bus passes through either reset unchanged. The interface specification gives
-the full behaviour.
+alone leaves the core running with its registers as they are and aborts the
+access in flight. A write whose request has reached the core domain (from one
+ahb_hclk cycle after its address phase) may still take effect, so software
+repeats the aborted access. The trace bus passes through either reset
+unchanged. The interface specification gives the full behaviour.
 
 The design has full scan and clock gating throughout. Chains never mix
 clocks, so no lock-up latch is needed. Each tile has four chains on core_clk.
