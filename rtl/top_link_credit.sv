@@ -4,6 +4,7 @@ module top_link_credit #(
   input  logic clk,
   input  logic rst_n,
   input  logic up,
+  input  logic up_next,
   input  logic credit,
   input  logic take,
   output logic ok
@@ -30,7 +31,9 @@ module top_link_credit #(
     end
   end
 
-  assign ok = count != '0;
+  // A send is registered for the next edge, so it is gated with the value that up takes there. Without
+  // it a word would leave at the edge where up falls, after the far end has dropped its credits.
+  assign ok = up_next && count != '0;
 
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(take && count == '0));
 

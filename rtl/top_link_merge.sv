@@ -6,6 +6,7 @@ module top_link_merge
   input  logic                                  scan_en,
 
   input  logic                                  up,
+  input  logic                                  up_next,
   input  logic                                  hold,
   input  logic [CLUSTER_PORTS-1:0]              request,
   input  logic [CLUSTER_PORTS-1:0][REQ_W-1:0]   word,
@@ -34,12 +35,13 @@ module top_link_merge
   logic out_clk;
 
   top_link_credit credit_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .up     (up),
-    .credit (out_credit),
-    .take   (send_request || send_mark),
-    .ok     (credit_ok)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .up      (up),
+    .up_next (up_next),
+    .credit  (out_credit),
+    .take    (send_request || send_mark),
+    .ok      (credit_ok)
   );
 
   // A request is sent when its step is the least over the enabled cluster ports. least is one

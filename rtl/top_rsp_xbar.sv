@@ -30,6 +30,7 @@ module top_rsp_xbar
   output logic [CLUSTER_PORTS-1:0]             slot_error,
 
   input  logic [LINK_PORTS-1:0]                up,
+  input  logic [LINK_PORTS-1:0]                up_next,
   output logic [LINK_PORTS-1:0]                reply_valid,
   output logic [LINK_PORTS-1:0][RSP_W-1:0]     reply_data,
   input  logic [LINK_PORTS-1:0]                reply_credit,
@@ -173,12 +174,13 @@ module top_rsp_xbar
   // link transmit reply credits
   for (genvar n = 0; n < LINK_PORTS; n++) begin : reply_lane
     top_link_credit credit_count (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .up     (up[n]),
-      .credit (reply_credit[n]),
-      .take   (|grant[CLUSTER_PORTS + n]),
-      .ok     (reply_credit_ok[n])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .up      (up[n]),
+      .up_next (up_next[n]),
+      .credit  (reply_credit[n]),
+      .take    (|grant[CLUSTER_PORTS + n]),
+      .ok      (reply_credit_ok[n])
     );
   end
 

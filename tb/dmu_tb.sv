@@ -252,6 +252,7 @@ module dmu_tb;
   int far_rsp_given [2] = '{default: 0};
   int far_rsp_got [2] = '{default: 0};
   int far_rate [2] = '{default: 100};
+  int far_depth = FAR_DEPTH;
   bit far_hold [2] = '{default: 0};
   bit far_rsp_hold [2] = '{default: 0};
   int far_release [2] = '{default: 0};
@@ -811,9 +812,13 @@ module dmu_tb;
     word = treq_data[lane];
     step = int'(word[STEP_LSB +: 12]);
     if (txn_log) $display("TXN ltxq %0d %0d %h", cycle, lane, word);
-    if (!up_seen[lane]) fail($sformatf("ltx%0d: request while the link is down", lane));
+    // the far end takes nothing while ltxN_up is low, so the request stays owed to it
+    if (!up_seen[lane]) begin
+      fail($sformatf("ltx%0d: request %h while the link is down", lane, word));
+      return;
+    end
     if (far_req_got[lane] >= far_req_given[lane]) fail($sformatf("ltx%0d: request sent without a credit", lane));
-    if (far_req[lane].size() >= FAR_DEPTH) fail($sformatf("ltx%0d: far request buffer overrun", lane));
+    if (far_req[lane].size() >= far_depth) fail($sformatf("ltx%0d: far request buffer overrun", lane));
     far_req_got[lane]++;
     progress++;
     far_req[lane].push_back(word);
@@ -853,9 +858,12 @@ module dmu_tb;
     word = trsp_data[lane];
     chip = int'(word[RSP_OCHIP_LSB +: 4]);
     if (txn_log) $display("TXN ltxr %0d %0d %h", cycle, lane, word);
-    if (!up_seen[lane]) fail($sformatf("ltx%0d: reply while the link is down", lane));
+    if (!up_seen[lane]) begin
+      fail($sformatf("ltx%0d: reply %h while the link is down", lane, word));
+      return;
+    end
     if (far_rsp_got[lane] >= far_rsp_given[lane]) fail($sformatf("ltx%0d: reply sent without a credit", lane));
-    if (far_rsp[lane].size() >= FAR_DEPTH) fail($sformatf("ltx%0d: far reply buffer overrun", lane));
+    if (far_rsp[lane].size() >= far_depth) fail($sformatf("ltx%0d: far reply buffer overrun", lane));
     far_rsp_got[lane]++;
     progress++;
     far_rsp[lane].push_back(word);
@@ -907,6 +915,16 @@ module dmu_tb;
       void'(far_rsp[lane].pop_front());
       far_rsp_owed[lane]++;
     end
+  endfunction
+
+  // a cluster READ that the far end discards when ltxN_up falls is never answered
+  function automatic void drop_remote_read(logic [111:0] word);
+    int key;
+    if (word[OP_LSB +: 2] != OP_READ) return;
+    key = sw_key(int'(word[OPORT_LSB +: 2]), int'(word[PAYLOAD_LSB +: 12]));
+    if (!pending.exists(key) || pending[key].kind != KIND_REMOTE || pending[key].answered) return;
+    pending.delete(key);
+    slot_busy[key >> 12][key & 'hFFF] = 0;
   endfunction
 
   function automatic void on_accept_reply(int lane);
@@ -991,18 +1009,21 @@ module dmu_tb;
     for (int j = 0; j < 6; j++) accepted[j] = 0;
     for (int l = 0; l < 2; l++) reply_taken[l] = 0;
     if (checks_on) begin
+      // values seen here are those before the edge, so a flop cleared by this edge still shows high
+      if (core_reset_edges == 1) check_reset_outputs("first core_clk edge of a core reset");
       check_quiet();
       for (int n = 0; n < 4; n++) if (sw_valid[n] === 1'b1) on_slot_write(n);
       for (int l = 0; l < 2; l++) begin
         if (up_seen[l] && tx_up[l] !== 1'b1) begin
+          foreach (far_req[l][i]) drop_remote_read(far_req[l][i]);
           far_req[l].delete();
           far_rsp[l].delete();
           far_req_owed[l] = 0;
           far_rsp_owed[l] = 0;
         end
         if (!up_seen[l] && tx_up[l] === 1'b1) begin
-          far_req_owed[l] = FAR_DEPTH - far_req[l].size();
-          far_rsp_owed[l] = FAR_DEPTH - far_rsp[l].size();
+          far_req_owed[l] = far_depth - far_req[l].size();
+          far_rsp_owed[l] = far_depth - far_rsp[l].size();
           far_req_given[l] = 0;
           far_req_got[l] = 0;
           far_rsp_given[l] = 0;
@@ -1950,6 +1971,14 @@ module dmu_tb;
     end
   endfunction
 
+  // a reset check means something only if the ports were open when the reset began
+  function automatic void expect_ports_ready(string label);
+    for (int j = 0; j < 6; j++) if (src_ready[j] !== 1'b1) fail($sformatf("%s: source %0d not ready", label, j));
+    for (int l = 0; l < 2; l++)
+      if (lrsp_ready[l] !== 1'b1 || tx_up[l] !== 1'b1)
+        fail($sformatf("%s: lrx%0d_rsp_ready or ltx%0d_up low", label, l, l));
+  endfunction
+
   task automatic finish_bench();
     $display("run %s seed %0d: %0d cycles, %0d requests accepted, %0d reads with a free order", test_name, seed,
              cycle, accepted_total, ambiguous_reads);
@@ -2753,8 +2782,45 @@ module dmu_tb;
     drain("link rotation");
     reply_burst();
     remote_stream();
+    disable_under_traffic();
     check_counters();
     check_status();
+  endtask
+
+  // CTRL.enable falls while every lane of both links is busy. No word may leave while ltxN_up is low, and each
+  // one waiting in the block leaves once the link is up again and the far end has returned credits.
+  task automatic disable_under_traffic();
+    int s;
+    int lane;
+    logic [19:0] addr;
+    full_rates();
+    reg_write(A_CTRL, 0);
+    wait_cycles(30);
+    far_depth = 16;
+    reg_write(A_CTRL, 1);
+    wait_links_up("link disable");
+    s = top_step() + 1;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 64; n++) begin
+        lane = (n / 4) % 2;
+        addr = make_addr(chip_on_lane(lane), urange(0, 'hFFFF));
+        if (n % 3 == 0) pc_read(n % 4, s + n / 16, addr);
+        else pc_write(n % 4, s + n / 16, addr, random64());
+      end
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 24; n++)
+        lrx_read_from(n % 2, chip_on_lane(n % 2), urange(0, 3), s + n / 8, make_addr(reg_chip, pool_index(64)));
+      mark_all(s + 4);
+      wait_cycles(urange(12, 30));
+      reg_write(A_CTRL, 0);
+      wait_cycles(urange(8, 40));
+      reg_write(A_CTRL, 1);
+      wait_links_up("link disable");
+      s = s + 5;
+    end
+    drain("link disable");
   endtask
 
   // Replies to remote reads are held at the far end of ltx0 and then sent back to back on lrx0, while local reads keep
@@ -3112,11 +3178,9 @@ module dmu_tb;
     test_mode = 1'b1;
     @(posedge core_clk);
     #0.27;
+    expect_ports_ready("test_mode reset");
     core_rst_n = 1'b0;
-    @(posedge core_clk);
-    #0.05;
-    check_reset_outputs("first core_clk edge of a reset in test_mode");
-    wait_cycles(3);
+    wait_cycles(4);
     @(negedge core_clk);
     forget_core_state();
     src_pause = 0;
@@ -3147,6 +3211,50 @@ module dmu_tb;
       fail($sformatf("ltx0: pc%0d went first after the core reset, expected pc0",
                      lane_order[0].size() > 0 ? lane_order[0][0] : -1));
     drain("test mode reset");
+
+    // every port idle and ready when core_rst_n falls mid-cycle
+    src_pause = 1;
+    wait_cycles(2);
+    #0.30;
+    expect_ports_ready("mid-cycle reset");
+    core_rst_n = 1'b0;
+    wait_cycles(5);
+    @(negedge core_clk);
+    forget_core_state();
+    src_pause = 0;
+    core_reset_end();
+    configure(6, 0, 'h9696, 1, 'h3F);
+    wait_cycles(20);
+
+    // the same while requests are presented and slot writes and link words leave
+    s = top_step() + 1;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 96; n++) begin
+      pc_read(n % 4, s, make_addr(reg_chip, pool_index(64)));
+      pc_write(n % 4, s, make_addr(chip_on_lane(n % 2), urange(0, 'hFFFF)), random64());
+      lrx_read_from(n % 2, chip_on_lane(n % 2), urange(0, 3), s, make_addr(reg_chip, pool_index(64)));
+    end
+    mark_all(s + 1);
+    late = 1;
+    for (int n = 0; n < 400 && late; n++) begin
+      @(posedge core_clk);
+      #0.30;
+      if ((sw_valid[0] || sw_valid[1] || sw_valid[2] || sw_valid[3]) && (treq_valid[0] || treq_valid[1]) &&
+          (trsp_valid[0] || trsp_valid[1]) && (src_valid[0] && src_ready[0] === 1'b1))
+        late = 0;
+    end
+    if (late) fail("bench: no cycle with slot writes, link words and a request presented at once");
+    src_pause = 1;
+    core_rst_n = 1'b0;
+    wait_cycles(5);
+    @(negedge core_clk);
+    forget_core_state();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 2; l++) lrsp_q[l].delete();
+    src_pause = 0;
+    core_reset_end();
+    configure(6, 0, 'h9696, 2, 'h3F);
+    wait_cycles(20);
 
     // S2: W after a reset with the board at 4095, pc0 past the wrap and a read of lrx0 at 4095
     restart(3, 'h11);
