@@ -5,9 +5,11 @@ Urukan-DMU design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets. Findings R1
 to R13 come from that review, S1 to S4 from a second review of the plan, and
-M1 to M3 from model checking of the step-ordering protocol. F1 to F3 were
-found after the RTL freeze, F1 and F3 by sign-off and F2 as a known weakness,
-and each was fixed by an RTL change that the plan lists under the freeze.
+M1 to M3 from model checking of the step-ordering protocol. F1 to F5 were
+found after the RTL freeze, F1 and F3 by sign-off, F2 as a known weakness, and
+F4 and F5 by cases worked against the interface specification's link credit
+and reset rules. Each was fixed by an RTL change that the plan lists under the
+freeze.
 Every fix is now part of the plan or the interface specification. Testbench
 runs are named as the bench's +test argument.
 
@@ -212,3 +214,28 @@ runs are named as the bench's +test argument.
      - every run that sends replies on lrx0 or lrx1, with noise on the
        reply data while valid is low, and the link run's reply burst
        (run rtl-changes-2); the top's timing after its rebuild
+   * - F4
+     - pc0 to pc3 stream remote READs and WRITEs to both links and lrx0 and
+       lrx1 send READs whose replies leave on the link reply lanes. Software
+       clears CTRL.enable. At the first edge at which ltxN_up is 0 and at
+       the edge after it, ltxN_req_valid or ltxN_rsp_valid is still 1, and
+       the far end, which has discarded its buffer, loses the word.
+     - high
+     - Each lane sends only while the value that ltxN_up takes at the next
+       edge is 1. The word waits in the block until CTRL.enable is set
+       again and the far end returns credits.
+     - link (CTRL.enable cleared four times under traffic on both lanes of
+       both links, with no valid while ltxN_up is 0 and every remote request
+       and READ reply delivered afterwards)
+   * - F5
+     - With every request port idle and ready, core_rst_n falls 300 ps after
+       a core_clk edge. At the next edge the six request ports still show
+       ready, so a request presented there is taken and then dropped, and
+       the valid outputs and ltxN_up keep their values.
+     - high
+     - pcN_ready, lrxN_req_ready, lrxN_rsp_ready, swN_valid, ltxN_req_valid,
+       ltxN_rsp_valid and ltxN_up are ANDed with the synchronized core reset,
+       which is asserted at once.
+     - every run's core resets, checked at the first core_clk edge of each,
+       and core_reset (a reset with every port ready, and one with slot
+       writes, link words and a presented request in flight)

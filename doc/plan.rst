@@ -230,7 +230,10 @@ request lane and a reply lane, each with its own credit counter and credit
 input, and one output ltxN_up. The counters are 0 when ltxN_up rises. The far
 end then returns one credit for each free buffer entry, and it discards
 whatever it held when ltxN_up fell. ltxN_up is low while the core is in reset
-or CTRL.enable is clear.
+or CTRL.enable is clear. A word is registered for the next edge, so each lane
+sends only while the value that ltxN_up takes at that edge is 1. A word that
+cannot leave waits in its port stage or reply buffer until the far end has
+returned credits.
 
 Inside the block every transfer is backed by a credit or a ready. The top
 holds a credit counter of depth 8 for each source's queue in each tile
@@ -484,7 +487,10 @@ reaches each tile through a register stage in the top, one
 DFFASRHQNx1_ASAP7_75t_R cell per tile behind a wrapper, which the synchronized
 core reset sets at once and which releases one core_clk cycle after it. A tile
 is therefore in reset from the first core_clk edge at which core_rst_n is low,
-whatever state its flops start in, and it uses the reset synchronously.
+whatever state its flops start in, and it uses the reset synchronously. The
+ready, valid and up outputs of the core ports come from flops with a
+synchronous reset, so each is ANDed with the synchronized core reset at the
+port and is low from that same edge.
 
 The bus side sees the core reset through a third synchronizer on ahb_hclk
 (core_alive), and a fourth, fed by core_alive and never bypassed, holds the
@@ -1058,6 +1064,25 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        top-eco-10). The registered valid alone marks a reply, so the enable
        need not see the pin (run rtl-changes-2).
      - de7877b
+   * - top_link_credit holds its ok low while the value that ltxN_up takes
+       at the next edge (link_up_next in dmu_top) is 0, so the request
+       merges and the link reply lanes send nothing then.
+     - With CTRL.enable cleared under traffic, a request or reply word left
+       at the edge where ltxN_up fell and at the edge after it, because the
+       credit count is cleared only after ltxN_up is seen low. The far end
+       has dropped its buffer by then, so the word was lost. The link run
+       failed with a request on ltx0 while the link was down.
+     - e80a55b
+   * - pcN_ready, lrxN_req_ready, lrxN_rsp_ready, swN_valid, ltxN_req_valid,
+       ltxN_rsp_valid and ltxN_up are ANDed in dmu_top with the synchronized
+       core reset.
+     - These flops have a synchronous reset and kept their values at the
+       first core_clk edge of a core reset, where the interface
+       specification has them low. A request presented at that edge was
+       taken and then dropped. The core_reset and regs runs failed with
+       every request port ready at that edge. The synchronized reset is a
+       flop output in func mode, so no input reaches an output.
+     - e80a55b
 
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:
