@@ -23,7 +23,8 @@ $(APPROVED_FILE) $(CELL_DIR)/physical.txt $(CELL_DIR)/removed.txt $(DONT_USE_FIL
 check-cells-bad: $(APPROVED_FILE)
 	@$(CELL_COUNT) tests/cases/cell_count_unapproved.v > $(CELL_DIR)/check-cells-bad.log 2>&1; \
 	status=$$?; cat $(CELL_DIR)/check-cells-bad.log; \
-	if [ $$status -eq 1 ] && grep -q "AOI211xp5_ASAP7_75t_R" $(CELL_DIR)/check-cells-bad.log; then \
+	if [ $$status -eq 1 ] && grep -q "AOI211xp5_ASAP7_75t_R" $(CELL_DIR)/check-cells-bad.log \
+	  && grep -q "HB1xp67_ASAP7_75t_R .*weakest drive of function" $(CELL_DIR)/check-cells-bad.log; then \
 		echo "check-cells-bad: the count rejected the unapproved cells as expected"; \
 	else \
 		echo "check-cells-bad: the count did not reject tests/cases/cell_count_unapproved.v (exit $$status)"; exit 1; \

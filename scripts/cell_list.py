@@ -15,7 +15,9 @@ COMPOUND_PREFIXES = ("AO", "OA", "A2O1A1", "O2A1O1", "MAJ", "FA", "HA")
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP"}
 NAME_PATTERN = re.compile(r"^(?P<family>.+?)(?:x(?P<drive>p\d+|\d+(?:p\d+)?)(?P<variant>f|DC)?)?_ASAP7_75t_(?P<flavor>R|L|SL)$")
 TREE_DRIVES = ["4", "8", "12"]
-HOLD_FAMILIES = ["HB1", "HB2"]
+# by delay per area at the fast corner
+HOLD_BUFFERS = ["BUFx4", "BUFx3"]
+STATE_EXPRESSIONS = ("clocked_on", "next_state", "clear", "preset", "enable", "data_in")
 
 
 def read_text(path):
@@ -25,10 +27,10 @@ def read_text(path):
 
 
 def read_liberty(path):
-    """{cell: {"outputs": {pin: function}, "kind": None, "flop", "latch" or "clock gate"}}."""
+    """{cell: {"outputs": {pin: function}, "state": {attribute: value}, "kind": None, "flop", "latch" or "clock gate"}}."""
     header = re.compile(r"^\s*(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
     attribute = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
-    cells, stack, cell, pin = {}, [], None, None
+    cells, stack, cell, pin, storage = {}, [], None, None, None
     for line in read_text(path).splitlines():
         opens, closes = line.count("{"), line.count("}")
         opened = header.match(line) if opens else None
@@ -36,13 +38,16 @@ def read_liberty(path):
             kind, name = opened.groups()
             stack.append(kind)
             if kind == "cell" and len(stack) == 2:
-                cell = cells.setdefault(name, {"outputs": {}, "direction": {}, "kind": None})
+                cell = cells.setdefault(name, {"outputs": {}, "direction": {}, "state": {}, "kind": None})
             elif kind == "pin" and len(stack) == 3:
                 pin = name
-            elif kind in ("ff", "ff_bank") and len(stack) == 3:
-                cell["kind"] = "flop"
-            elif kind in ("latch", "latch_bank") and len(stack) == 3 and cell["kind"] is None:
-                cell["kind"] = "latch"
+            elif kind in ("ff", "ff_bank", "latch", "latch_bank") and len(stack) == 3:
+                if kind.startswith("ff"):
+                    cell["kind"] = "flop"
+                elif cell["kind"] is None:
+                    cell["kind"] = "latch"
+                storage = kind
+                cell["state"][kind] = name
             opens -= 1
         stack.extend([""] * opens)
         found = attribute.match(line) if cell is not None and not opened else None
@@ -50,12 +55,15 @@ def read_liberty(path):
             key, value = found[1], found[2].strip()
             if key == "clock_gating_integrated_cell" and len(stack) == 2:
                 cell["kind"] = "clock gate"
-            elif key in ("direction", "function") and len(stack) == 3 and pin:
+                cell["state"][key] = value
+            elif key in ("direction", "function", "state_function") and len(stack) == 3 and pin:
                 cell[key if key == "direction" else "outputs"][pin] = value
+            elif storage and len(stack) == 3 and key != "power_down_function":
+                cell["state"][f"{storage}.{key}"] = value
         for _ in range(closes):
             stack.pop()
             if len(stack) == 2:
-                pin = None
+                pin, storage = None, None
             elif len(stack) == 1:
                 cell = None
     for data in cells.values():
@@ -228,6 +236,20 @@ def stack_height(function):
     return height
 
 
+def function_key(data):
+    """Truth tables of a cell's outputs and storage over its own pin and state names."""
+    expressions, fixed = dict(data["outputs"]), []
+    for key, value in data["state"].items():
+        if key.rpartition(".")[2] in STATE_EXPRESSIONS:
+            expressions[key] = value
+        else:
+            fixed.append((key, value))
+    parsed = {key: Expression(text) for key, text in expressions.items()}
+    names = sorted({name for expression in parsed.values() for name in expression.names})
+    tables = sorted((key, expression.table(names)) for key, expression in parsed.items())
+    return data["kind"], tuple(names), tuple(tables), tuple(sorted(fixed))
+
+
 def drive_value(drive):
     if drive is None:
         return None
@@ -272,14 +294,30 @@ def main():
 
     reasons = {name: [] for name in cells}
 
-    # weakest drive
+    # weakest drive of each family
     for (flavor, family), members in families.items():
         drives = {drive_value(parsed[name]["drive"]) for name in members}
         if len(drives) > 1 and None not in drives:
             weakest = min(drives)
             for name in members:
                 if drive_value(parsed[name]["drive"]) == weakest:
-                    reasons[name].append(f"weakest drive of {family}")
+                    reasons[name].append(f"weakest drive of family {family}")
+
+    # weakest drive of each function
+    # Cells of one function can carry different family names (BUF and HB, INV and CKINVDC), so the
+    # Liberty functions are compared as truth tables as well.
+    functions = {}
+    for name, data in cells.items():
+        if data["outputs"]:
+            functions.setdefault((parsed[name]["flavor"], function_key(data)), []).append(name)
+    for members in functions.values():
+        drives = {drive_value(parsed[name]["drive"]) for name in members}
+        if len(drives) > 1 and None not in drives:
+            weakest = min(drives)
+            label = "/".join(sorted({parsed[name]["family"] for name in members}))
+            for name in members:
+                if drive_value(parsed[name]["drive"]) == weakest:
+                    reasons[name].append(f"weakest drive of function {label}")
 
     # stack height of compound gates
     # height: longest product in the minimal SOP of the function or of its complement, whichever is taller (pull-up and pull-down stacks)
@@ -313,10 +351,9 @@ def main():
 
     # hold buffer
     hold = None
-    for flavor, family in itertools.product(options.hold_flavors.split(","), HOLD_FAMILIES):
-        found = [name for name in families.get((flavor, family), []) if name in approved]
-        if found:
-            hold = found[0]
+    for flavor, stem in itertools.product(options.hold_flavors.split(","), HOLD_BUFFERS):
+        if f"{stem}_ASAP7_75t_{flavor}" in approved:
+            hold = f"{stem}_ASAP7_75t_{flavor}"
             break
     if hold is None:
         sys.exit("cell_list: no approved delay cell for hold repair")

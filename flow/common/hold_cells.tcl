@@ -23,16 +23,17 @@ proc ::dmu_hold_mix { need fast slow long short } {
 # 146 endpoints at the trace inputs (RSZ-0064; trace_pipe.first[10] at -17.5 ps through 280 iterations
 # and 11 buffers). A probe with sign-off's constraints and parasitics of signoff-top-7 read 130 trace
 # endpoints failing hold at FF, each with a setup slack at SS at least 2.5 times its hold deficit,
-# so there is room; the cells are the kit's hold buffers in SLVT, whose slow-to-fast delay ratio is the
-# lowest of the three flavours (HB4xp67 1.67, HB1xp67 1.76 at 15 ps and 1.5 fF, against 1.98 and 1.95
-# in RVT). Each cell's delay is taken as its fast-corner delay with the early derate (29 and 12 ps),
-# and it goes in only where the slow-corner delay with the late derate (57 and 26 ps) leaves the
-# endpoint's setup slack above setup_margin.
+# so there is room. The kit's hold buffers (HBnxp67) are off the approved list, so the cells are BUFx4
+# and BUFx3 in SLVT, whose slow-to-fast delay ratio is the lowest of the three flavours (BUFx4 1.67,
+# BUFx3 1.72 at 15 ps and 1.5 fF, against 2.05 and 1.95 in RVT). Each cell's delay is taken as its
+# fast-corner delay with the early derate (14.5 and 10.0 ps), and it goes in only where the
+# slow-corner delay with the late derate (26.8 and 19.0 ps) leaves the endpoint's setup slack above
+# setup_margin. The largest mix covers 83.5 ps.
 proc ::dmu_hold_cells { margin setup_margin prefix } {
-  set long HB4xp67_ASAP7_75t_SL
-  set short HB1xp67_ASAP7_75t_SL
-  set fast [dict create $long 29.0 $short 12.0]
-  set slow [dict create $long 57.0 $short 26.0]
+  set long BUFx4_ASAP7_75t_SL
+  set short BUFx3_ASAP7_75t_SL
+  set fast [dict create $long 14.5 $short 10.0]
+  set slow [dict create $long 26.8 $short 19.0]
   set paths [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $margin]
   # a later search frees the path ends of this one, so their pins and slacks are read first

@@ -21,7 +21,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
-# BUFx2 is the weakest buffer and off the approved list
+# BUFx2 and the HBnxp67 delay cells are off the approved list
 export MIN_BUF_CELL_AND_PORTS = BUFx3_ASAP7_75t_L A Y
 export ABC_DRIVER_CELL = BUFx3_ASAP7_75t_L
 
@@ -59,6 +59,7 @@ export PLACE_DENSITY = 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place.tcl
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 export SCAN_CHAINS = 4
 
 # clock tree

@@ -52,7 +52,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(DMU_TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DMU_TOP_FLOW)/place_repair.tcl
 export MAX_ROUTING_LAYER = M7
-export HOLD_BUF_CELL = HB1xp67_ASAP7_75t_R
+export HOLD_BUF_CELL = BUFx4_ASAP7_75t_R
 
 # global route
 # The platform's layer adjustment of 0.25 stays. The tile's M2 0.50 and M3 0.40 left the top's hub with
