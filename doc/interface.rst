@@ -831,7 +831,7 @@ simulated with the sign-off tool's models of the kit cells.
    * - core_rst_n rises
      - the end of the first register access answered OKAY, in which
        STATUS[0] reads 1
-     - 40 to 49 core_clk (43 in regs, 44 in core_reset)
+     - 39 to 49 core_clk (43 in regs, 44 in core_reset)
      - regs, core_reset
    * - the CTRL.enable write takes effect in the core domain
      - pcN_ready, lrxN_req_ready and ltxN_up high
@@ -844,7 +844,7 @@ simulated with the sign-off tool's models of the kit cells.
 
 The first figure depends on the phase of the two clocks and on when the
 master starts the access. A master that reads back to back through the
-release sees 40 to 49 core_clk, and one that starts its first read one
+release sees 39 to 49 core_clk, and one that starts its first read one
 ahb_hclk cycle after the release sees 44 to 49 core_clk. The testbench issues reads
 back to back, so that each ERROR response is followed at once by the next
 read. The write of CTRL.enable takes effect in the core domain before its AHB
