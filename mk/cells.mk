@@ -49,3 +49,30 @@ vt-swap-case: $(DONT_USE_FILE)
 	    openroad -exit -no_init -threads 1 $(VT_CASE)/vt_ring.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
 	  echo "$$netlist: $$(grep '^master SDFH' $$log | sed 's/^master //' | tr '\n' ' ')"; \
 	done
+
+# The setup pass of vt_swap.tcl on a routed ring whose worst setup path sits at +5 ps, under a 10 ps
+# margin: the pass must find that path and leave the ring at 10 ps or more.
+VT_MARGIN_CASE := tests/cases/vt_swap_margin
+VT_MARGIN_DIR := $(CELL_DIR)/vt_margin
+
+.PHONY: vt-margin-case
+vt-margin-case: $(DONT_USE_FILE)
+	@rm -rf $(VT_MARGIN_DIR); mkdir -p $(VT_MARGIN_DIR); \
+	export SLOW_LIB_FILES="$(call vt_case_libs,SLOW)" FAST_LIB_FILES="$(call vt_case_libs,FAST)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(CURDIR)/$(VT_MARGIN_DIR); \
+	NETLIST=$(CURDIR)/$(VT_CASE)/vt_ring.v SLACK=5 openroad -exit -no_init -threads 1 $(VT_MARGIN_CASE)/prep.tcl \
+	  > $(VT_MARGIN_DIR)/prep.log 2>&1 || { cat $(VT_MARGIN_DIR)/prep.log; exit 1; }; \
+	grep '^prep:' $(VT_MARGIN_DIR)/prep.log; \
+	CORNERS="slow fast" SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$$RESULTS_DIR LOG_DIR=$$RESULTS_DIR OBJECTS_DIR=$$RESULTS_DIR \
+	  OPENROAD_HIERARCHICAL=0 RCX_RULES=$$PLATFORM_DIR/rcx_patterns.rules VT_SOURCE=5_4_routed.odb ECO_SDC=$$RESULTS_DIR/5_route.sdc \
+	  DONT_USE_CELLS="$(CELL_DONT_USE)" VT_HOLD_MARGIN=5 VT_SETUP_MARGIN=10 \
+	  openroad -exit -no_init -threads 1 flow/common/vt_swap.tcl > $(VT_MARGIN_DIR)/vt_swap.log 2>&1 \
+	  || { cat $(VT_MARGIN_DIR)/vt_swap.log; exit 1; }; \
+	grep '^vt_swap' $(VT_MARGIN_DIR)/vt_swap.log; \
+	after=$$(sed -n 's/^vt_swap after: setup \([-0-9.]*\) ps.*/\1/p' $(VT_MARGIN_DIR)/vt_swap.log); \
+	if [ -n "$$after" ] && grep -q '^vt_swap setup:' $(VT_MARGIN_DIR)/vt_swap.log \
+	  && awk -v slack="$$after" 'BEGIN { exit !(slack >= 10) }'; then \
+	  echo "vt-margin-case: the setup pass kept the 10 ps margin ($$after ps)"; \
+	else \
+	  echo "vt-margin-case: the setup pass left the ring at $${after:-no} ps, under its 10 ps margin"; exit 1; \
+	fi

@@ -16,6 +16,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_5_vt.spef
 }
 
+# find_timing_paths -slack_max takes ps, the library's unit, while a path's slack reads in seconds
 set hold_margin [expr { $::env(VT_HOLD_MARGIN) * 1e-12 }]
 set setup_margin [expr { $::env(VT_SETUP_MARGIN) * 1e-12 }]
 
@@ -98,7 +99,7 @@ foreach pair $pairs {
 # the hold paths through the cell keep theirs. The paths are read into names first, because a swap
 # frees the timer's path objects.
 set failing {}
-foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $::env(VT_SETUP_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
