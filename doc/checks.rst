@@ -362,6 +362,18 @@ that pdngen draws the pair there was read once, on the strip probes' floorplan
 database (runs/top_strips.rst), and the sign-off command's grid and ir checks
 read the built top.
 
+Threshold-voltage stage
+=======================
+
+The target vt-margin-case runs flow/common/vt_swap.tcl on a small routed
+block, the ring of four flops of tests/cases/vt_swap_dont_use, which
+tests/cases/vt_swap_margin/prep.tcl places, routes and extracts. The clock
+period is set so that the worst setup path reads +5 ps on the extracted wires,
+and the stage runs with a setup margin of 10 ps. It must swap at least one
+cell and leave the worst setup slack at 10 ps or more. Only the setup pass is
+judged. The hold, skew and slew passes and the write of the routed database
+run but are not checked.
+
 Views
 =====
 

@@ -8,6 +8,8 @@ to R13 come from that review, S1 to S4 from a second review of the plan, and
 M1 to M3 from model checking of the step-ordering protocol. F1 to F3 were
 found after the RTL freeze, F1 and F3 by sign-off and F2 as a known weakness,
 and each was fixed by an RTL change that the plan lists under the freeze.
+F7 and F8 are faults of the cell list and of the flow, found against the
+requirements and the flow's own settings, and were fixed in the scripts.
 Every fix is now part of the plan or the interface specification. Testbench
 runs are named as the bench's +test argument.
 
@@ -212,3 +214,25 @@ runs are named as the bench's +test argument.
      - every run that sends replies on lrx0 or lrx1, with noise on the
        reply data while valid is low, and the link run's reply burst
        (run rtl-changes-2); the top's timing after its rebuild
+   * - F7
+     - The buffer function is offered at drive 0.67 (HB1xp67 to HB4xp67) and
+       at 2 to 24 (BUFx2 to BUFx24). The list compared drives within a name
+       family only, so it kept the twelve HBnxp67 cells, its hold buffer was
+       HB1xp67_ASAP7_75t_R, and the hold repair of both levels, the tile's
+       port buffers and the top's delay cells used HB cells.
+     - high
+     - The list also removes the weakest drive of every Liberty function,
+       compared by truth table. The hold buffer is BUFx4_ASAP7_75t_R, the
+       delay cells are BUFx4 and BUFx3 in SLVT, and the tile's port buffers
+       are BUFx3_ASAP7_75t_L.
+     - check-cells-bad (an HB1xp67 cell must be reported as removed by the
+       function rule), and the cell count of both levels
+   * - F8
+     - The threshold-voltage stage searched its setup paths with
+       -slack_max 1e-11, its 10 ps margin in seconds, where the option takes
+       ps. A path at +5 ps was not found, so the stage kept 0 ps of setup
+       slack instead of 10 ps.
+     - medium
+     - The search takes the margin in ps. Path slacks, which read in
+       seconds, are compared with the margin in seconds.
+     - vt-margin-case (a routed ring at +5 ps must end at 10 ps or more)

@@ -512,11 +512,20 @@ Cell list
 =========
 
 The approved list is generated at build time from the installed Liberty of
-the RVT, LVT and SLVT flavors, so the kit's decks apply unchanged.
+the RVT, LVT and SLVT flavors, so the kit's decks apply unchanged. The yield
+review removed three groups of cells, and the script reads each group from
+the Liberty as follows.
 
-* A family is a cell name without its drive code, which is x followed by the
-  drive (xp33, x1p5, x4f or x2p67DC, for example). In each flavor every family
-  offered in several drives loses its weakest drive.
+* The weakest drive of every function offered in several drives is removed.
+  Two cells of one flavor have the same function when the Liberty functions
+  of their output pins give the same truth tables, and for a flop, latch or
+  clock gate when their storage (clock, next state, clear and preset, or
+  enable and data) does as well. The drive is the number in the cell name's
+  drive code, which is x followed by the drive (0.67 in HB1xp67, 1.5 in
+  NAND2x1p5, 4 in BUFx4f).
+* The same rule is applied to each family, which is a cell name without its
+  drive code. It removes BUFx2 and CKINVDCx5p33, which share their function
+  with weaker cells of another family.
 * Compound cells (AO, OA, AOI, OAI, A2O1A1, O2A1O1, MAJ, FA and HA) are judged
   by the stack height of their function. The height is the largest number of
   literals in a product of the minimal sum of products of the Liberty function
@@ -526,9 +535,95 @@ the RVT, LVT and SLVT flavors, so the kit's decks apply unchanged.
 * The kit's physical cells (tap, filler and decap), which have no Liberty
   function, stay approved.
 
-The list feeds DONT_USE, the clock-tree buffer list and the hold buffer. A
-script counts instances against it at each level, and SLVT cells may be at
-most 25% of each level's cells.
+In every other function the weakest drive is one family's weakest, so the two
+drive rules differ only on the buffer and the inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Function
+     - Cells and drives
+     - Removed by the drive rules
+   * - buffer
+     - HB1xp67 to HB4xp67 (0.67), BUFx2 to BUFx24 (2 to 24)
+     - HB1xp67, HB2xp67, HB3xp67 and HB4xp67 (weakest of the function),
+       BUFx2 (weakest of its family)
+   * - inverter
+     - INVxp33 to INVx13 (0.33 to 13), CKINVDCx5p33 to CKINVDCx20 (5.33 to
+       20)
+     - INVxp33 (weakest of the function and its family), CKINVDCx5p33
+       (weakest of its family)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavor
+     - Cells
+     - Approved
+     - Removed
+     - Weakest drive
+     - Stack height
+     - SLVT storage
+   * - RVT
+     - 212
+     - 116
+     - 96
+     - 50
+     - 59
+     - 0
+   * - LVT
+     - 212
+     - 116
+     - 96
+     - 50
+     - 59
+     - 0
+   * - SLVT
+     - 212
+     - 90
+     - 122
+     - 50
+     - 59
+     - 33
+
+A cell can be removed by more than one rule. The counts include the ten
+physical cells of each flavor.
+
+The list feeds DONT_USE, the clock-tree buffer list and the hold buffer. Hold
+repair therefore uses approved buffers only. The list's hold buffer is the
+approved buffer with the most delay per area at the fast corner, and the
+delay cells that the top's flow adds where the repair stops are the SLVT
+buffers, whose slow delay is the smallest multiple of their fast delay. The
+delays below are taken at 15 ps input slew and 1.5 fF load, the smaller of
+rise and fall at FF and the larger at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - FF delay
+     - SS delay
+     - Area
+   * - BUFx4_ASAP7_75t_R
+     - hold buffer
+     - 19.8 ps
+     - 40.4 ps
+     - 0.102 um2
+   * - BUFx4_ASAP7_75t_SL
+     - long delay cell
+     - 15.3 ps
+     - 25.6 ps
+     - 0.102 um2
+   * - BUFx3_ASAP7_75t_SL
+     - short delay cell
+     - 10.6 ps
+     - 18.1 ps
+     - 0.087 um2
+
+A script counts instances against the list at each level, and SLVT cells may
+be at most 25% of each level's cells.
 
 Floorplan
 =========

@@ -32,6 +32,8 @@ proc constraints { period } {
   create_clock -name clk -period $period [get_ports clk]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports se]
+  # si arrives late, so that no hold path starts at a port: the hold pass takes the cell of each
+  # startpoint and stops on a port
   set_input_delay 60 -clock clk [get_ports si]
   set_output_delay 0 -clock clk [get_ports q]
 }
