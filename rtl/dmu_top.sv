@@ -120,6 +120,8 @@ module dmu_top
   logic [SOURCES-1:0] error_take;
   logic [SOURCES-1:0] wait_valid;
   logic [SOURCES-1:0][STEP_W-1:0] wait_step;
+  logic [STEP_W-1:0] floor_step;
+  logic floor_valid;
   logic [SOURCES-1:0] decode_error_event;
   logic [SOURCES-1:0] request_misroute_event;
 
@@ -272,6 +274,8 @@ module dmu_top
       .error_take         (error_take[j]),
       .wait_valid         (wait_valid[j]),
       .wait_step          (wait_step[j]),
+      .floor_step         (floor_step),
+      .floor_valid        (floor_valid),
       .decode_error_event (decode_error_event[j]),
       .misroute_event     (request_misroute_event[j])
     );
@@ -283,7 +287,9 @@ module dmu_top
                                  link_word[SOURCES-1:CLUSTER_PORTS]};
 
   // watermarks
-  top_watermark watermark (
+  top_watermark #(
+    .TILES (TILES)
+  ) watermark (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .running         (config_enable),
@@ -293,13 +299,17 @@ module dmu_top
     .wait_step       (wait_step),
     .last_sent       (last_sent),
     .last_sent_valid (last_sent_valid),
+    .held_step       (tile_held_step),
+    .held_valid      (tile_held_valid),
     .accept_enable   (accept_enable),
     .hold            (hold),
     .cluster_least   (cluster_least),
     .cluster_step    (cluster_step),
     .cluster_valid   (cluster_valid),
     .step            (watermark_step),
-    .valid           (watermark_valid)
+    .valid           (watermark_valid),
+    .floor_step      (floor_step),
+    .floor_valid     (floor_valid)
   );
 
   // link transmit request lanes

@@ -34,6 +34,8 @@ module top_port_in
 
   output logic                  wait_valid,
   output logic [STEP_W-1:0]     wait_step,
+  input  logic [STEP_W-1:0]     floor_step,
+  input  logic                  floor_valid,
 
   output logic                  decode_error_event,
   output logic                  misroute_event
@@ -63,6 +65,8 @@ module top_port_in
   logic is_mark;
   logic is_read;
   logic [REQ_W-1:0] filled;
+  logic [STEP_W-1:0] floor_margin;
+  logic head_due;
 
   logic home;
   logic [INDEX_W-1:0] index;
@@ -175,6 +179,11 @@ module top_port_in
     end
   end
 
+  // A head 2,048 or more steps above the floor waits here, and the skid entry and then ready
+  // hold the port. The head still counts in W, which therefore keeps moving up to F + 2047.
+  assign floor_margin = head_step - floor_step;
+  assign head_due = !floor_valid || !floor_margin[STEP_W-1];
+
   // Decode stage. A request that does not leave from the head moves in here with its flags, so
   // the head is free for the next one. The watermark follows the older of the two requests, so
   // the head may leave ahead of the decode stage only at the same step, or the watermark would
@@ -182,8 +191,8 @@ module top_port_in
   assign decoded_step = decoded[STEP_LSB +: STEP_W];
   assign decoded_read = decoded[OP_LSB +: 2] == OP_READ;
   assign head_pass = !decoded_valid || decoded_step == head_step;
-  assign to_decode = head_valid && !is_mark && !head_local && (!decoded_valid || decoded_leave);
-  assign head_leave = head_send || (head_valid && is_mark && head_pass) || to_decode;
+  assign to_decode = head_valid && head_due && !is_mark && !head_local && (!decoded_valid || decoded_leave);
+  assign head_leave = head_send || (head_valid && head_due && is_mark && head_pass) || to_decode;
 
   dmu_clock_gate decoded_gate (
     .clk       (clk),
@@ -221,7 +230,7 @@ module top_port_in
     // read latency at 11 cycles.
     assign decode_error = |index[15:13];
     assign head_local = home && !decode_error;
-    assign local_ok = head_valid && !is_mark && head_local && head_pass;
+    assign local_ok = head_valid && head_due && !is_mark && head_local && head_pass;
     assign local_word = filled;
     assign bank = index[4:3];
     assign row = index[12:5];
@@ -362,7 +371,7 @@ module top_port_in
   endfunction
 
   head_single_exit: assert property (@(posedge clk) disable iff (!rst_n)
-    32'(head_send) + 32'(head_valid && is_mark && head_pass) + 32'(to_decode) <= 1);
+    32'(head_send) + 32'(head_valid && head_due && is_mark && head_pass) + 32'(to_decode) <= 1);
 
   decoded_single_exit: assert property (@(posedge clk) disable iff (!rst_n)
     32'(|link_take) + 32'(error_take) + 32'(drop) + 32'(decoded_send) <= 1);

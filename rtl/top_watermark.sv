@@ -1,6 +1,8 @@
 module top_watermark
   import dmu_pkg::*;
-(
+#(
+  parameter int TILES = 8
+) (
   input  logic                                 clk,
   input  logic                                 rst_n,
 
@@ -12,6 +14,8 @@ module top_watermark
   input  logic [SOURCES-1:0][STEP_W-1:0]       wait_step,
   input  logic [LINK_PORTS-1:0][STEP_W-1:0]    last_sent,
   input  logic [LINK_PORTS-1:0]                last_sent_valid,
+  input  logic [TILES-1:0][STEP_W-1:0]         held_step,
+  input  logic [TILES-1:0]                     held_valid,
 
   output logic [SOURCES-1:0]                   accept_enable,
   output logic                                 hold,
@@ -19,8 +23,17 @@ module top_watermark
   output logic [STEP_W-1:0]                    cluster_step,
   output logic                                 cluster_valid,
   output logic [STEP_W-1:0]                    step,
-  output logic                                 valid
+  output logic                                 valid,
+  output logic [STEP_W-1:0]                    floor_step,
+  output logic                                 floor_valid
 );
+
+  // W enters the floor FLOOR_DELAY cycles late. A word that leaves an input stage in cycle t is
+  // last sure to be covered by the W of cycle t + 1, and reaches the arrival registers here at
+  // t + 5 (request lane, tile lane register, queue head, tile held register). The floor adds two
+  // register levels to both, so the delay must be at least 3. Two cycles of margin are added.
+  localparam int FLOOR_DELAY = 5;
+  localparam int GROUPS = 3;
 
   logic [SOURCES-1:0] enabled;
   logic [SOURCES-1:0] seen;
@@ -53,6 +66,22 @@ module top_watermark
   logic [SOURCES-1:0] start_seen;
   logic [STEP_W-1:0] candidate;
   logic candidate_valid;
+
+  logic [SOURCES-1:0][STEP_W-1:0] clamped;
+  logic [TILES-1:0][STEP_W-1:0] arrived_step;
+  logic [TILES-1:0] arrived_valid;
+  logic [FLOOR_DELAY-1:0][STEP_W-1:0] delayed_step;
+  logic [FLOOR_DELAY-1:0] delayed_valid;
+  logic [LINK_PORTS-1:0] link_counted;
+  logic [GROUPS-1:0][3:0][STEP_W-1:0] group_step;
+  logic [GROUPS-1:0][3:0] group_present;
+  logic [GROUPS-1:0][STEP_W:0] group_least;
+  logic [GROUPS-1:0][STEP_W-1:0] part_step;
+  logic [GROUPS-1:0] part_valid;
+  logic watermark_counted;
+  logic [STEP_W:0] floor_least;
+  logic [STEP_W-1:0] floor_top;
+  logic [STEP_W-1:0] step_margin;
 
   // The effective step is the step of the oldest request waiting in the input stage, else the
   // step of the last request or marker that left. mark follows that step, and the input stage
@@ -115,9 +144,19 @@ module top_watermark
     end
   end
 
+  // A source at or above F + 2048 enters the compare registers as F + 2047, so W and W_c never
+  // run 2,048 steps past a step that the block still holds. The pick above still compares the
+  // sources' own steps.
+  for (genvar j = 0; j < SOURCES; j++) begin : clamp
+    logic [STEP_W-1:0] margin;
+
+    assign margin = effective[j] - floor_step;
+    assign clamped[j] = floor_valid && margin[STEP_W-1] ? floor_top : effective[j];
+  end
+
   always_ff @(posedge clk) begin
     if (capture) begin
-      effective_q <= effective;
+      effective_q <= clamped;
     end
   end
 
@@ -218,6 +257,120 @@ module top_watermark
       end
     end
   end
+
+  // step floor
+  // Held steps cross the spine, so they are registered on arrival.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_valid <= '0;
+      delayed_valid <= '0;
+    end else begin
+      arrived_valid <= held_valid;
+      delayed_valid <= {delayed_valid[FLOOR_DELAY-2:0], valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_step <= held_step;
+    delayed_step <= {delayed_step[FLOOR_DELAY-2:0], step};
+  end
+
+  // A link's last step counts only while a cluster port is enabled, because without one no
+  // marker moves it and it would hold the floor for good.
+  assign link_counted = last_sent_valid & {LINK_PORTS{|source_mask[CLUSTER_PORTS-1:0]}};
+
+  always_comb begin
+    group_step = '0;
+    group_present = '0;
+    for (int t = 0; t < TILES; t++) begin
+      group_step[t / 4][t % 4] = arrived_step[t];
+      group_present[t / 4][t % 4] = arrived_valid[t];
+    end
+    group_step[2] = {STEP_W'(0), last_sent[1], last_sent[0], delayed_step[FLOOR_DELAY-1]};
+    group_present[2] = {1'b0, link_counted, delayed_valid[FLOOR_DELAY-1]};
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : floor_group
+    assign group_least[g] = least_of(group_step[g], group_present[g]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_valid <= '0;
+      watermark_counted <= 1'b0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        part_valid[g] <= group_least[g][STEP_W];
+      end
+      watermark_counted <= delayed_valid[FLOOR_DELAY-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      part_step[g] <= group_least[g][STEP_W-1:0];
+    end
+  end
+
+  // The floor is kept only while W is counted in it. A source that has sent nothing yet may
+  // start below the steps held in the tiles, and a floor taken from those would gate it and
+  // clamp it out of W.
+  assign floor_least = least_of({STEP_W'(0), part_step}, {1'b0, part_valid});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      floor_valid <= 1'b0;
+    end else begin
+      floor_valid <= watermark_counted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    floor_step <= floor_least[STEP_W-1:0];
+    floor_top <= floor_least[STEP_W-1:0] + STEP_W'(2047);
+  end
+
+  // Every held step and W lie in [F, F + 2047].
+  for (genvar t = 0; t < TILES; t++) begin : held_check
+    logic [STEP_W-1:0] held_margin;
+
+    assign held_margin = arrived_step[t] - floor_step;
+
+    held_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+      !(floor_valid && arrived_valid[t] && held_margin[STEP_W-1]));
+  end
+
+  assign step_margin = step - floor_step;
+
+  step_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+    !(floor_valid && valid && step_margin[STEP_W-1]));
+
+  // signed least of up to four steps, with a valid bit on top
+  function automatic logic [STEP_W:0] least_of(input logic [3:0][STEP_W-1:0] steps, input logic [3:0] present);
+    logic [3:0][3:0] order;
+    logic [3:0] leading;
+    logic [STEP_W-1:0] result;
+    logic [STEP_W-1:0] difference;
+
+    order = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = i + 1; k < 4; k++) begin
+        difference = steps[i] - steps[k];
+        order[i][k] = difference[STEP_W-1];
+        order[k][i] = !difference[STEP_W-1] && difference != '0;
+      end
+    end
+
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      leading[i] = present[i];
+      for (int k = 0; k < 4; k++) begin
+        leading[i] = leading[i] && !(present[k] && order[k][i]);
+      end
+      result = result | (steps[i] & {STEP_W{leading[i]}});
+    end
+    return {|present, result};
+  endfunction
 
   function automatic logic greater(input logic [STEP_W-1:0] a, input logic [STEP_W-1:0] b);
     logic [STEP_W-1:0] difference;

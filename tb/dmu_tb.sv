@@ -3434,6 +3434,102 @@ module dmu_tb;
     check_status();
   endtask
 
+  // A: a step that moves 2,048 past requests still queued in one tile
+  task automatic held_jump_case(int tile);
+    int s;
+    int stalled;
+    int waited;
+    logic [19:0] word;
+    logic [19:0] jumped;
+    s = top_step();
+
+    // lrx1 holds W at s while the other five queue eight requests each in the tile
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 5; j++) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 8; n++) begin
+        word = make_addr(reg_chip, word_index(tile, n % 4, 200 + 2 * j + n / 4));
+        if (n == 5) begin
+          if (j < 4) pc_read(j, s + 1, word);
+          else lrx_read_own(0, 1, s + 1, word);
+        end else if (n % 2 == 1) begin
+          request(j, OP_WRITE_MASKED, s + 1, word, random_mask(), random64());
+        end else begin
+          request(j, OP_WRITE, s + 1, word, 0, random64());
+        end
+      end
+    end
+    wait_cycles(40);
+    if (!sources_empty()) fail("held steps A: the tile did not take all 40 requests");
+    mark(5, s + 1);
+    mark_all(s + 2);
+
+    waited = 0;
+    while (!(lane_marker_at(0, s + 2) && lane_marker_at(1, s + 2)) && waited < 60) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 60) fail("held steps A: the lanes did not send MARK(s+2)");
+
+    // pc0 jumps 2,047 steps ahead of the others, then every source follows
+    jumped = make_addr(reg_chip, word_index(tile, 2, 230));
+    pc_write(0, s + 2049, jumped, random64());
+    mark_all(s + 2049);
+    stalled = 0;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 120; n++) begin
+      @(posedge core_clk);
+      if (src_ready[0] === 1'b0) stalled++;
+    end
+    if (stalled == 0) fail("held steps A: pc0 kept ready high while the tile still held step s+1");
+    if (verbose) $display("held steps A: pc0 stalled for %0d cycles", stalled);
+    pc_read(1, s + 2050, jumped);
+    drain("held steps A");
+  endtask
+
+  // B: READs that wait in a tile for a link reply credit while W moves 2,100 steps on
+  task automatic held_credit_case(int tile);
+    int s;
+    int chip;
+    int waited;
+    drain("held steps B setup");
+    s = top_step();
+    chip = chip_on_lane(0);
+
+    // seven replies fill ltx0's far end, which then has one entry left and returns no credit
+    far_rsp_hold[0] = 1;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < FAR_DEPTH - 1; n++)
+      lrx_read_from(0, chip, -1, s, make_addr(reg_chip, word_index(n % TILES, 1, 240)));
+    waited = 0;
+    while (far_rsp[0].size() < FAR_DEPTH - 1 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 200) fail("held steps B: the far end did not fill");
+
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 16; n++)
+      lrx_read_from(0, chip, -1, s + 1, make_addr(reg_chip, word_index(tile, n % 4, 241 + n / 4)));
+
+    // Later writes in the same tile wait behind the READs, so the floor must take lrx0's head. The
+    // write at s+255 has bit 9 set where s+1 has it clear.
+    wait_cycles(30);
+    mark_all(s + 1);
+    pc_write(0, s + 2, make_addr(reg_chip, word_index(tile, 0, 246)), random64());
+    pc_write(1, s + 255, make_addr(reg_chip, word_index(tile, 1, 246)), random64());
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 21; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 6; j++) if (src_last_push[j] < s + 1 + 100 * k) mark(j, s + 1 + 100 * k);
+    end
+    wait_cycles(200);
+    if (pending.num() == 0) fail("held steps B: every read was answered while the far end gave no credit");
+    if (verbose) $display("held steps B: %0d reads wait for the far end", pending.num());
+    far_rsp_hold[0] = 0;
+    drain("held steps B");
+  endtask
+
   // R4: whole local capacity, written and read back in index order
   task automatic test_capacity();
     int s;
@@ -3469,6 +3565,13 @@ module dmu_tb;
       pc_read(1, s, make_addr(reg_chip, WORDS));
       drain("capacity stripe");
     end
+
+    // Both cases run with steps in the upper half of the 12-bit range, where a floor read as 0
+    // would hold every port.
+    advance_to(2300);
+    held_jump_case(2);
+    advance_to(6400);
+    held_credit_case(0);
     check_counters();
     check_status();
   endtask
