@@ -7,9 +7,10 @@ They worked concrete cases through it and recomputed its budgets. Findings R1
 to R13 come from that review, S1 to S4 from a second review of the plan, and
 M1 to M3 from model checking of the step-ordering protocol. F1 to F3 were
 found after the RTL freeze, F1 and F3 by sign-off and F2 as a known weakness,
-and each was fixed by an RTL change that the plan lists under the freeze.
-Every fix is now part of the plan or the interface specification. Testbench
-runs are named as the bench's +test argument.
+and F4 from a worked case. Each was fixed by an RTL change that the plan lists
+under the freeze. Every fix is now part of the plan or the interface
+specification. Rows O1 to O3 are open, with their reasons. Testbench runs are
+named as the bench's +test argument.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +172,12 @@ runs are named as the bench's +test argument.
        credit. The signed comparison then no longer finds W_c above
        last_sent, and no marker leaves.
      - medium
-     - The step-ordering contract of the interface specification counts the
-       last step sent on each link transmit port as live.
-     - no testbench run, as it is a contract on the sources
+     - The step floor (F4) counts each merge's last_sent while a cluster port
+       is enabled and clamps W_c to F + 2047, so W_c stays within 2,047 of
+       last_sent. The contract no longer names the link transmit ports.
+     - no run of its own. The assertion step_in_window checks W against F
+       in every run, and held steps B in capacity has both lanes send
+       markers while a READ waits.
    * - F1
      - The top powers up with core_rst_n low and its flops at random or all
        ones. The register that carries the core reset to each tile starts
@@ -212,3 +216,54 @@ runs are named as the bench's +test argument.
      - every run that sends replies on lrx0 or lrx1, with noise on the
        reply data while valid is low, and the link run's reply burst
        (run rtl-changes-2); the top's timing after its rebuild
+   * - F4
+     - Five sources queue 40 requests at step s+1 in one tile while lrx1
+       holds W at s. W reaches s+2 and the tile drains one request per cycle,
+       while pc0 sends a WRITE at s+2049 and every source MARK(s+2049). W
+       reaches s+2049 with about 30 requests still queued, the pick reads
+       them as above W, and the tile stops. In a second case 16 lrx0 READs
+       at s+1 wait in a tile for a link reply credit while W moves to s+2101,
+       and the four still in the source queue are never answered.
+     - high
+     - Each tile reports the least step of its queue heads (held_step). The
+       watermark unit keeps the step floor F over those, W delayed by 5
+       cycles and the merges' last_sent. A port's head leaves only while it
+       lies less than 2,048 above F, and every effective step is clamped to
+       F + 2047 before W and W_c are taken.
+     - capacity (held steps A and B, in the upper half of the step range,
+       with pc0's ready seen low in A), and the assertions held_in_window and
+       step_in_window in every run
+   * - O1
+     - While W is not valid (an enabled source has sent nothing since reset,
+       or was enabled while running with no start value), F is not kept. The
+       tiles serve nothing then, but the other sources can move 2,048 steps
+       past a queued request with MARKs, and the pick then misreads it.
+     - medium
+     - Open. F cannot be taken from the held steps alone, because the silent
+       source may start below them, and a floor above its first step would
+       hold it at its port and clamp it out of W.
+     - none
+   * - O2
+     - All cluster ports are disabled while link receive traffic moves W
+       2,048 or more steps past a merge's last_sent. A cluster port is then
+       enabled while running. Its start value compares W with the stale
+       last_sent and reads it as up to 2,047 steps above W, and last_sent
+       enters F outside its window.
+     - medium
+     - Open. A mend needs a flag per merge that marks last_sent as passed
+       once W reaches it while no cluster port is enabled.
+     - none
+   * - O3
+     - A READ at s+1 waits in a tile for a link reply credit. Every source
+       moves to s+2048, then pc1 to lrx1 send MARK(s+4095), whose heads are
+       held. pc0, with an empty input stage, sends MARK(s+6142) and a WRITE
+       at s+6142, both within 2,047 of every live step. Its head reads as
+       2,045 above F and leaves, the tile serves the WRITE at once, and
+       pc1's later WRITE at s+5000 to the same word lands after it. A READ
+       at s+6143 returns pc1's data.
+     - high
+     - Open. A head can lie 4,096 or more steps above F, because the
+       contract bounds a new step by the other sources' live steps, and
+       those can be held heads up to F + 4094. The 12-bit difference with F
+       then wraps. The contract or the step width must change.
+     - none

@@ -445,10 +445,12 @@ and its skid entry both hold a request. A port therefore takes one request per
 cycle, local or remote, while its requests can leave. A local request needs a
 credit for its tile's queue, a remote request a credit of its link transmit
 port and W_c at its own step, and a failed READ an entry in the error-reply
-unit. A remote request that directly follows a remote or failed request of
-another step on the same port leaves a cycle later than it otherwise could. A
-request or MARK that follows a waiting remote or failed request of another
-step waits until that request has left.
+unit. Any request or MARK also waits while its step lies 2,048 or more steps
+above the step floor (see `Step ordering contract`_). A remote request that
+directly follows a remote or failed request of another step on the same port
+leaves a cycle later than it otherwise could. A request or MARK that follows a
+waiting remote or failed request of another step waits until that request has
+left.
 
 Replies
 =======
@@ -487,11 +489,7 @@ Every source must keep these rules, and the DMU orders its service by them.
 
 * Each source sends its requests and MARKs in non-decreasing step order,
   compared as signed 12-bit differences.
-* The live steps of all sources and the last step that each link transmit
-  port has sent lie within 2,047 of each other. A link transmit port compares
-  W_c with its last step as a signed difference, so a W_c that ran 2,048 or
-  more steps ahead of it would never count as above it, and the port would
-  send no further marker.
+* The live steps of all sources lie within 2,047 of each other.
 * An enabled source keeps its step advancing with requests or MARKs. While an
   enabled source sends nothing, no tile serves a step above its last one.
 * A source that SRC_MASK enables while CTRL.enable is 1 starts at a start
@@ -503,6 +501,17 @@ Every source must keep these rules, and the DMU orders its service by them.
 A tile serves a request only when every enabled source has passed its step.
 A READ therefore sees every write of a lower step, from every source and every
 chip, provided the board network keeps its contract.
+
+A request can wait in a tile for any time, for example a READ whose reply
+waits for a link reply credit. The block therefore keeps its own bound. The
+step floor is the oldest step that the block still holds or compares: the
+heads of the tile queues, requests on their way to a tile, W, W_c, and the
+last step of each link transmit port while SRC_MASK enables a cluster port.
+A port holds its next request or MARK while that step lies 2,048 or more
+steps above the step floor, and its ready falls once its skid entry is full.
+W and W_c never run more than 2,047 steps above the step floor, so the held
+requests become due, the floor rises and the port continues. The step floor
+is kept while W is valid.
 
 Sources enabled while running
 -----------------------------

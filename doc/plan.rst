@@ -130,12 +130,10 @@ Sources and watermarks
 
 Sources are numbered j = 0 to 3 for pc0 to pc3 and j = 4 and 5 for lrx0 and
 lrx1. Every source presents its requests in non-decreasing step order, modulo
-4096. The live steps of all sources and the last step sent on each link
-transmit port lie within 2,047 of each other. The last step sent must count,
-because a merge compares W_c with it as a signed difference, and a W_c that
-ran 2,048 steps ahead of it would no longer count as above it, so the merge
-would stop sending markers for good. A MARK with step s states that the
-source will send nothing below s.
+4096, and the live steps of all sources lie within 2,047 of each other. A MARK
+with step s states that the source will send nothing below s. The sources
+cannot see how long a request waits in a tile, so the block bounds the steps
+that it holds itself (see `Step floor`_).
 
 The watermark unit keeps a watermark wm_j and a valid bit v_j for each source.
 wm_j is the step of the last request or MARK that left the source's input
@@ -155,6 +153,73 @@ steps, with no earlier W as a reference, because after a reset no earlier value
 has a meaning. W reaches the tiles through a pipeline exactly as long as the
 request path from the input stage to the tile queue, so no tile sees a
 watermark before the requests that it covers.
+
+Step floor
+----------
+
+Every step that is compared as a signed 12-bit difference must lie within
+2,047 of every step that it is compared with. A request can wait in a tile
+without limit (a READ waiting for a link reply credit, or W held by a silent
+source), while the sources move on. The step floor F is the signed least of
+the steps that the block still holds or compares, and the block keeps all of
+them in [F, F + 2047] while W is valid, apart from the cases that the design
+review lists as open (O2 and O3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Term of F
+     - Counted while
+   * - held_step of each tile, the least head over its six queues, MARKs
+       included, registered in the tile and again on arrival at the hub
+     - held_valid, some queue of the tile is not empty
+   * - W delayed by DW cycles
+     - W was valid
+   * - last_sent of each merge
+     - last_sent is valid and SRC_MASK enables a cluster port
+
+F is found in two register levels (tiles 0 to 3, tiles 4 to 7, and W with
+both last_sent values, each a four-input signed least, then the least of the
+three). F + 2047 is registered with it. F is valid only while its W term is
+valid.
+
+F in cycle c is taken from the arrival registers of cycle c - 2 and the W of
+cycle c - 2 - DW. A word that leaves an input stage in cycle t is covered by
+the W of cycle t + 1 at the latest. It passes the request lane register and
+the tile's lane register, is the queue head or behind one from t + 3, is in
+the tile's held register at t + 4 and in the arrival register at t + 5, so it
+counts in F from t + 7. Up to t + 6 the W term must be from cycle t + 1 or
+earlier, which needs DW >= 3. A word for a merge is in last_sent from t + 1
+and counts from t + 3. DW is 5, two cycles of margin. The assertions
+held_in_window and step_in_window in the watermark unit check every arrived
+held_step and W against F while F is valid. With DW = 1 held_in_window fires
+in the testbench (random, seed 11).
+
+The head of each port's input stage, request or MARK for any destination, may
+leave only while (step - F) mod 4096 < 2048 or F is not valid. A held head
+stays counted in the port's effective step, and the port's ready falls when
+its skid entry fills. Each effective step is clamped before the compare
+registers: a value with (e_j - F) mod 4096 >= 2048 is registered as F + 2047.
+The pick of the least source still uses the unclamped steps, which the
+sources' contract keeps within 2,047 of each other, and the least of the
+clamped values is the clamp of the least, so W and W_c never exceed F + 2047.
+W keeps moving while a head is held, the held requests become due, F rises,
+and the head leaves. Without the clamp W could pass a held request by 2,048
+again, and without the held head in W a source that jumps while it is the
+least would hold W for good.
+
+The compare at the head is exact only while the head lies below F + 4096. The
+contract bounds a new step by the other sources' live steps alone, and those
+can be held heads up to F + 4094, so a source whose input stage is empty can
+send a step 4,096 or more above F, which then reads as due (open case O3).
+
+F is not kept while W is not valid, because a source that has sent nothing
+yet has no lower bound on its first step and may start below steps that the
+tiles hold. A floor taken from those steps would hold that source at its port
+and clamp it out of W. While W is not valid no tile serves a request, but the
+sources can still move on with MARKs, so the bound is not kept then (see the
+open rows of the design review).
 
 Tile issue
 ----------
@@ -207,7 +272,13 @@ port, because W stays not valid while a link receive port has sent nothing
 since reset, and the merges may have sent steps in that time.
 
 The watermark unit holds the merges for four cycles while it takes the start
-value, so that last_sent does not move meanwhile. Register LINK_STEP shows
+value, so that last_sent does not move meanwhile. While no cluster port is
+enabled, no marker moves last_sent, so it is left out of F and W can run past
+it. The start of a cluster port enabled then compares W with a last_sent that
+may lie 2,048 or more steps behind. The signed comparison then reads that
+last_sent as up to 2,047 steps above W, the port starts there, and that
+last_sent enters F as soon as SRC_MASK enables the port, outside the window
+of F. This case is open in the design review. Register LINK_STEP shows
 each merge's last_sent and its valid bit, and STATUS shows W, so that software
 can find the start value and keep the new source at or above it.
 
@@ -249,6 +320,9 @@ The argument for deadlock freedom runs from the replies back to the requests.
   merges carry W_c to the other chips as markers, whatever the request lanes
   hold, and the effective step stops a waiting cluster head from holding W_c
   below its own step.
+* A head held by the step floor counts in W at F + 2047, so W still reaches
+  every held request, the tiles drain them and F rises past the head's step
+  minus 2,047.
 * Error replies have their own source in the reply crossbar with a small FIFO.
   When the FIFO is full the port stages wait, so a failed READ neither blocks a
   lane nor loses its reply.
@@ -278,7 +352,8 @@ Top units
      - step-ordered merge, markers, request credit counter
      - 2,000
    * - watermark
-     - source watermarks and valid bits, W, W_c, matched pipeline
+     - source watermarks and valid bits, W, W_c, matched pipeline, step floor
+       and clamp
      - 700
    * - err_rsp
      - error replies for failed READs, small FIFO that holds back port_in
@@ -333,7 +408,7 @@ Tile units
      - 8 entries of 85 bits, credit-based output
      - 1,400
    * - control and status
-     - credit and status counters, reset, scan
+     - credit and status counters, reset, scan, least held step
      - 800
    * - Total
      -
@@ -1058,6 +1133,15 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        top-eco-10). The registered valid alone marks a reply, so the enable
        need not see the pin (run rtl-changes-2).
      - de7877b
+   * - Each tile reports the least step of its queue heads (held_step,
+       held_valid). The watermark unit keeps the step floor F, a port's head
+       leaves only while it lies less than 2,048 steps above F, and each
+       effective step is clamped to F + 2047 before W and W_c are taken (see
+       `Step floor`_).
+     - A request that waits in a tile while W moves 2,048 steps past it read
+       as above W, and the tile stopped for good. The capacity run's held
+       steps cases failed with 6 and 3 reads never answered before the change.
+     - 814bc27, 2d5e02d
 
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:
