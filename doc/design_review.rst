@@ -7,12 +7,12 @@ They worked concrete cases through it and recomputed its budgets. Findings R1
 to R13 come from that review, S1 to S4 from a second review of the plan, and
 M1 to M3 from model checking of the step-ordering protocol. F1 to F8 were
 found after the RTL freeze: F1 and F3 by sign-off, F2 as a known weakness, F4
-and F5 by cases worked against the interface specification's link credit and
-reset rules, and F7 and F8 against the requirements and the flow's own
-settings. F1 to F5 were fixed by RTL changes that the plan lists under the
-freeze, F7 and F8 in the scripts.
-Every fix is now part of the plan or the interface specification. Testbench
-runs are named as the bench's +test argument.
+to F6 by cases worked against the interface specification's link credit,
+reset and step-ordering rules, and F7 and F8 against the requirements and the
+flow's own settings. F1 to F6 were fixed by RTL changes that the plan lists
+under the freeze, F7 and F8 in the scripts. Every fix is now part of the plan
+or the interface specification. Rows O1 and O2 are open, with their reasons.
+Testbench runs are named as the bench's +test argument.
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +177,12 @@ runs are named as the bench's +test argument.
        credit. The signed comparison then no longer finds W_c above
        last_sent, and no marker leaves.
      - medium
-     - The step-ordering contract of the interface specification counts the
-       last step sent on each link transmit port as live.
-     - no testbench run, as it is a contract on the sources
+     - The step floor (F6) counts each merge's last_sent while a cluster port
+       is enabled and clamps W_c to F + 2047, so W_c stays within 2,047 of
+       last_sent. The contract no longer names the link transmit ports.
+     - no run of its own. The assertion step_in_window checks W against F
+       in every run, and held steps B in capacity has both lanes send
+       markers while a READ waits.
    * - F1
      - The top powers up with core_rst_n low and its flops at random or all
        ones. The register that carries the core reset to each tile starts
@@ -243,6 +246,23 @@ runs are named as the bench's +test argument.
      - every run's core resets, checked at the first core_clk edge of each,
        and core_reset (a reset with every port ready, and one with slot
        writes, link words and a presented request in flight)
+   * - F6
+     - Five sources queue 40 requests at step s+1 in one tile while lrx1
+       holds W at s. W reaches s+2 and the tile drains one request per cycle,
+       while pc0 sends a WRITE at s+2049 and every source MARK(s+2049). W
+       reaches s+2049 with about 30 requests still queued, the pick reads
+       them as above W, and the tile stops. In a second case 16 lrx0 READs
+       at s+1 wait in a tile for a link reply credit while W moves to s+2101,
+       and the four still in the source queue are never answered.
+     - high
+     - Each tile reports the least step of its queue heads (held_step). The
+       watermark unit keeps the step floor F over those, W delayed by 5
+       cycles and the merges' last_sent. A port's head leaves only while it
+       lies less than 2,048 above F, and every effective step is clamped to
+       F + 2047 before W and W_c are taken.
+     - capacity (held steps A and B, in the upper half of the step range,
+       with pc0's ready seen low in A), and the assertions held_in_window and
+       step_in_window in every run
    * - F7
      - The buffer function is offered at drive 0.67 (HB1xp67 to HB4xp67) and
        at 2 to 24 (BUFx2 to BUFx24). The list compared drives within a name
@@ -265,3 +285,23 @@ runs are named as the bench's +test argument.
      - The search takes the margin in ps. Path slacks, which read in
        seconds, are compared with the margin in seconds.
      - vt-margin-case (a routed ring at +5 ps must end at 10 ps or more)
+   * - O1
+     - While W is not valid (an enabled source has sent nothing since reset,
+       or was enabled while running with no start value), F is not kept. The
+       tiles serve nothing then, but the other sources can move 2,048 steps
+       past a queued request with MARKs, and the pick then misreads it.
+     - medium
+     - Open. F cannot be taken from the held steps alone, because the silent
+       source may start below them, and a floor above its first step would
+       hold it at its port and clamp it out of W.
+     - none
+   * - O2
+     - All cluster ports are disabled while link receive traffic moves W
+       2,048 or more steps past a merge's last_sent. A cluster port is then
+       enabled while running. Its start value compares W with the stale
+       last_sent and reads it as up to 2,047 steps above W, and last_sent
+       enters F outside its window.
+     - medium
+     - Open. A mend needs a flag per merge that marks last_sent as passed
+       once W reaches it while no cluster port is enabled.
+     - none
