@@ -279,36 +279,40 @@ module top_watermark
   // marker moves it and it would hold the floor for good.
   assign link_counted = last_sent_valid & {LINK_PORTS{|source_mask[CLUSTER_PORTS-1:0]}};
 
-  always_comb begin
-    group_step = '0;
-    group_present = '0;
-    for (int t = 0; t < TILES; t++) begin
-      group_step[t / 4][t % 4] = arrived_step[t];
-      group_present[t / 4][t % 4] = arrived_valid[t];
+  for (genvar t = 0; t < 8; t++) begin : arrival_group
+    if (t < TILES) begin : tile
+      assign group_step[t / 4][t % 4] = arrived_step[t];
+      assign group_present[t / 4][t % 4] = arrived_valid[t];
+    end else begin : none
+      assign group_step[t / 4][t % 4] = '0;
+      assign group_present[t / 4][t % 4] = 1'b0;
     end
-    group_step[2] = {STEP_W'(0), last_sent[1], last_sent[0], delayed_step[FLOOR_DELAY-1]};
-    group_present[2] = {1'b0, link_counted, delayed_valid[FLOOR_DELAY-1]};
   end
+
+  assign group_step[2] = {STEP_W'(0), last_sent[1], last_sent[0], delayed_step[FLOOR_DELAY-1]};
+  assign group_present[2] = {1'b0, link_counted, delayed_valid[FLOOR_DELAY-1]};
 
   for (genvar g = 0; g < GROUPS; g++) begin : floor_group
     assign group_least[g] = least_of(group_step[g], group_present[g]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        part_valid[g] <= 1'b0;
+      end else begin
+        part_valid[g] <= group_least[g][STEP_W];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      part_step[g] <= group_least[g][STEP_W-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_valid <= '0;
       watermark_counted <= 1'b0;
     end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        part_valid[g] <= group_least[g][STEP_W];
-      end
       watermark_counted <= delayed_valid[FLOOR_DELAY-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      part_step[g] <= group_least[g][STEP_W-1:0];
     end
   end
 
@@ -347,7 +351,7 @@ module top_watermark
 
   // signed least of up to four steps, with a valid bit on top
   function automatic logic [STEP_W:0] least_of(input logic [3:0][STEP_W-1:0] steps, input logic [3:0] present);
-    logic [3:0][3:0] order;
+    logic [15:0] order;
     logic [3:0] leading;
     logic [STEP_W-1:0] result;
     logic [STEP_W-1:0] difference;
@@ -356,8 +360,8 @@ module top_watermark
     for (int i = 0; i < 4; i++) begin
       for (int k = i + 1; k < 4; k++) begin
         difference = steps[i] - steps[k];
-        order[i][k] = difference[STEP_W-1];
-        order[k][i] = !difference[STEP_W-1] && difference != '0;
+        order[i * 4 + k] = difference[STEP_W-1];
+        order[k * 4 + i] = !difference[STEP_W-1] && difference != '0;
       end
     end
 
@@ -365,7 +369,7 @@ module top_watermark
     for (int i = 0; i < 4; i++) begin
       leading[i] = present[i];
       for (int k = 0; k < 4; k++) begin
-        leading[i] = leading[i] && !(present[k] && order[k][i]);
+        leading[i] = leading[i] && !(present[k] && order[k * 4 + i]);
       end
       result = result | (steps[i] & {STEP_W{leading[i]}});
     end
