@@ -86,6 +86,7 @@ module dmu_top
 );
 
   logic core_reset_n;
+  logic port_reset_n;
   logic ahb_reset_n;
   logic core_alive;
   logic request_allow;
@@ -181,6 +182,15 @@ module dmu_top
     .rst_sync_n (core_reset_n)
   );
 
+  // A copy of the core reset synchronizer drives only the gates on the port outputs, so that
+  // its net reaches the die edge within the output budget instead of through the core reset's tree.
+  dmu_reset_sync port_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (port_reset_n)
+  );
+
   dmu_reset_sync ahb_reset (
     .clk        (ahb_hclk),
     .rst_n      (ahb_hresetn),
@@ -235,8 +245,8 @@ module dmu_top
   // Ready, valid and up outputs are gated with the synchronized core reset, which is asserted
   // asynchronously. Their flops clear only at the first edge of a reset, and the outputs must
   // already be low at that edge.
-  assign ltx0_up = link_up[0] && core_reset_n;
-  assign ltx1_up = link_up[1] && core_reset_n;
+  assign ltx0_up = link_up[0] && port_reset_n;
+  assign ltx1_up = link_up[1] && port_reset_n;
 
   // The tile chains run through the tiles. The top's own chains are stitched by the flow.
   assign scan_out[4*TILES+3:4*TILES] = scan_in[4*TILES+3:4*TILES];
@@ -244,12 +254,12 @@ module dmu_top
   // request ports in source order
   assign in_valid = {lrx1_req_valid, lrx0_req_valid, pc3_valid, pc2_valid, pc1_valid, pc0_valid};
   assign in_data = {lrx1_req_data, lrx0_req_data, pc3_data, pc2_data, pc1_data, pc0_data};
-  assign pc0_ready = in_ready[0] && core_reset_n;
-  assign pc1_ready = in_ready[1] && core_reset_n;
-  assign pc2_ready = in_ready[2] && core_reset_n;
-  assign pc3_ready = in_ready[3] && core_reset_n;
-  assign lrx0_req_ready = in_ready[4] && core_reset_n;
-  assign lrx1_req_ready = in_ready[5] && core_reset_n;
+  assign pc0_ready = in_ready[0] && port_reset_n;
+  assign pc1_ready = in_ready[1] && port_reset_n;
+  assign pc2_ready = in_ready[2] && port_reset_n;
+  assign pc3_ready = in_ready[3] && port_reset_n;
+  assign lrx0_req_ready = in_ready[4] && port_reset_n;
+  assign lrx1_req_ready = in_ready[5] && port_reset_n;
 
   for (genvar j = 0; j < SOURCES; j++) begin : port
     top_port_in #(
@@ -357,9 +367,9 @@ module dmu_top
     end
   end
 
-  assign ltx0_req_valid = link_out_valid[0] && core_reset_n;
+  assign ltx0_req_valid = link_out_valid[0] && port_reset_n;
   assign ltx0_req_data = link_out_data[0];
-  assign ltx1_req_valid = link_out_valid[1] && core_reset_n;
+  assign ltx1_req_valid = link_out_valid[1] && port_reset_n;
   assign ltx1_req_data = link_out_data[1];
 
   // tile request lanes
@@ -419,8 +429,8 @@ module dmu_top
   // reply crossbar
   assign rsp_in_valid = {lrx1_rsp_valid, lrx0_rsp_valid};
   assign rsp_in_data = {lrx1_rsp_data, lrx0_rsp_data};
-  assign lrx0_rsp_ready = rsp_in_ready[0] && core_reset_n;
-  assign lrx1_rsp_ready = rsp_in_ready[1] && core_reset_n;
+  assign lrx0_rsp_ready = rsp_in_ready[0] && port_reset_n;
+  assign lrx1_rsp_ready = rsp_in_ready[1] && port_reset_n;
   assign reply_credit = {ltx1_rsp_credit, ltx0_rsp_credit};
 
   top_rsp_xbar #(
@@ -455,25 +465,25 @@ module dmu_top
     .stale_event    (stale_event)
   );
 
-  assign sw0_valid = slot_valid[0] && core_reset_n;
+  assign sw0_valid = slot_valid[0] && port_reset_n;
   assign sw0_slot = slot_index[0];
   assign sw0_data = slot_data[0];
   assign sw0_err = slot_error[0];
-  assign sw1_valid = slot_valid[1] && core_reset_n;
+  assign sw1_valid = slot_valid[1] && port_reset_n;
   assign sw1_slot = slot_index[1];
   assign sw1_data = slot_data[1];
   assign sw1_err = slot_error[1];
-  assign sw2_valid = slot_valid[2] && core_reset_n;
+  assign sw2_valid = slot_valid[2] && port_reset_n;
   assign sw2_slot = slot_index[2];
   assign sw2_data = slot_data[2];
   assign sw2_err = slot_error[2];
-  assign sw3_valid = slot_valid[3] && core_reset_n;
+  assign sw3_valid = slot_valid[3] && port_reset_n;
   assign sw3_slot = slot_index[3];
   assign sw3_data = slot_data[3];
   assign sw3_err = slot_error[3];
-  assign ltx0_rsp_valid = reply_valid[0] && core_reset_n;
+  assign ltx0_rsp_valid = reply_valid[0] && port_reset_n;
   assign ltx0_rsp_data = reply_data[0];
-  assign ltx1_rsp_valid = reply_valid[1] && core_reset_n;
+  assign ltx1_rsp_valid = reply_valid[1] && port_reset_n;
   assign ltx1_rsp_data = reply_data[1];
 
   // registers and the bus crossing

@@ -8,18 +8,18 @@ dmu_tile,bench_link_read_latency_cycles,10
 dmu_tile,bench_read_latency_cycles,11
 dmu_tile,bench_remote_req_per_kcycle,984
 dmu_tile,bench_req_per_kcycle,6000
-dmu_tile,cell_area_um2,3869.11
+dmu_tile,cell_area_um2,4186.91
 dmu_tile,core_area_um2,12648.1
 dmu_tile,die_area_um2,13146.8
 dmu_tile,excepted_endpoints,0
 dmu_tile,exceptions,4
-dmu_tile,hold_slack_ns,0.008294
+dmu_tile,hold_slack_ns,0.007931
 dmu_tile,period_ns,0.909
-dmu_tile,power_mw,28.9677
-dmu_tile,setup_slack_ns,0.031494
-dmu_tile,synth_cells,17427
-dmu_tile,timed_endpoints,28704
-dmu_tile,wire_length_um,227739
+dmu_tile,power_mw,29.7531
+dmu_tile,setup_slack_ns,0.013833
+dmu_tile,synth_cells,18999
+dmu_tile,timed_endpoints,28782
+dmu_tile,wire_length_um,250019
 dmu_top,bench_ahb_reset_to_ready_cycles,4
 dmu_top,bench_core_reset_to_register_cycles,44
 dmu_top,bench_cycles,2901

@@ -51,9 +51,9 @@ reason = "loaded with the acknowledge and held until the next request, and taken
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["core_reset.first", "core_reset.second", "core_reset_seen.first", "core_reset_seen.second"]
+to = ["core_reset.first", "core_reset.second", "port_reset.first", "port_reset.second", "core_reset_seen.first", "core_reset_seen.second"]
 modes = ["func"]
-reason = "core reset, synchronised to core_clk and, for the bus side, to ahb_hclk"
+reason = "core reset, synchronised to core_clk (a second copy for the port output gates) and, for the bus side, to ahb_hclk"
 
 [[crossing]]
 scheme = "reset"
