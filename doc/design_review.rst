@@ -241,8 +241,9 @@ Testbench runs are named as the bench's +test argument.
        the valid outputs and ltxN_up keep their values.
      - high
      - pcN_ready, lrxN_req_ready, lrxN_rsp_ready, swN_valid, ltxN_req_valid,
-       ltxN_rsp_valid and ltxN_up are ANDed with the synchronized core reset,
-       which is asserted at once.
+       ltxN_rsp_valid and ltxN_up are ANDed with the synchronized core reset
+       (a copy of the synchronizer that drives only these gates), which is
+       asserted at once.
      - every run's core resets, checked at the first core_clk edge of each,
        and core_reset (a reset with every port ready, and one with slot
        writes, link words and a presented request in flight)

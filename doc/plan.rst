@@ -570,7 +570,11 @@ is therefore in reset from the first core_clk edge at which core_rst_n is low,
 whatever state its flops start in, and it uses the reset synchronously. The
 ready, valid and up outputs of the core ports come from flops with a
 synchronous reset, so each is ANDed with the synchronized core reset at the
-port and is low from that same edge.
+port and is low from that same edge. A copy of the synchronizer (port_reset)
+drives only these 18 gates, because the core reset's own tree reached the die
+edge up to 191 ps after the output budget at global route. The path from
+core_rst_n through the synchronizer's asynchronous set to the outputs is held
+to one core_clk period less the output budget by the bound on core_rst_n.
 
 The bus side sees the core reset through a third synchronizer on ahb_hclk
 (core_alive), and a fourth, fed by core_alive and never bypassed, holds the
@@ -1257,9 +1261,11 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        first core_clk edge of a core reset, where the interface
        specification has them low. A request presented at that edge was
        taken and then dropped. The core_reset and regs runs failed with
-       every request port ready at that edge. The synchronized reset is a
-       flop output in func mode, so no input reaches an output.
-     - e80a55b
+       every request port ready at that edge. The gates take a copy of the
+       synchronizer (port_reset) of their own, because at the top's global
+       route the shared core reset's tree left these outputs up to 191 ps
+       late.
+     - e80a55b, cee13d6
    * - Each tile reports the least step of its queue heads (held_step,
        held_valid). The watermark unit keeps the step floor F, a port's head
        leaves only while it lies less than 2,048 steps above F, and each
