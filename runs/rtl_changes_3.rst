@@ -1,0 +1,197 @@
+==================================================================
+Held steps, link words, reset edge, cell list and VT margin
+==================================================================
+
+Three design faults and two flow faults were mended together, and both levels were laid out
+again from synthesis on a new machine with an empty build folder. The design review lists the
+cases as F4 to F8, and the plan's change list gives each RTL change with its reason.
+
+The changes
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Review
+     - Change
+     - Commits
+   * - F6
+     - Each tile reports the least step of its queue heads (held_step, held_valid). The
+       watermark unit keeps the step floor F over those, W five cycles late and the merges'
+       last_sent; a port's head leaves only while it lies less than 2,048 steps above F, and
+       the effective steps are clamped to F + 2047 before W and W_c are taken.
+     - 814bc27, 2d5e02d, f94fcfc
+   * - F4
+     - top_link_credit holds its ok low while the next value of ltxN_up is 0, so neither a
+       merge nor a link reply lane sends at the edge where ltxN_up falls or the one after.
+     - e80a55b, c96638a
+   * - F5
+     - The seventeen ready, valid and up outputs of the core ports are ANDed with the
+       synchronized core reset.
+     - e80a55b, c96638a
+   * - F7
+     - scripts/cell_list.py also removes the weakest drive of every Liberty function (by truth
+       table), which removes HB1xp67 to HB4xp67 in all three flavours (334 to 322 approved
+       cells). The hold buffer is BUFx4_ASAP7_75t_R, the delay cells BUFx4 and BUFx3 in SLVT,
+       the tile's port buffers BUFx3_ASAP7_75t_L.
+     - a78e5c7, a76a06d
+   * - F8
+     - flow/common/vt_swap.tcl searches its setup paths with the margin in ps.
+     - f1d9651
+
+The specification's text on resets and the gaps that it left were written in the same round
+(7b470bc, 30ccc11, 5b580a5). The range of the first register access after a core reset (39 to
+49 core_clk) comes from a simulation of the register path over random phases of the two clocks
+in a scratch bench that is not part of the repository; the testbench's own figures (43 in regs,
+44 in core_reset) stand beside it in the table.
+
+Tests
+=====
+
+Each new test failed on the RTL before its change and passes after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run (case)
+     - Before the change
+     - After
+   * - capacity (held steps A)
+     - ``held steps A: pc0 kept ready high while the tile still held step s+1``, then ``no
+       progress, 6 reads outstanding``
+     - BENCH PASS, pc0's ready low for 54 of 120 watched cycles
+   * - capacity (held steps B, run alone on a copy of the bench)
+     - ``held steps B: no progress, 3 reads outstanding``
+     - BENCH PASS
+   * - link (disable_under_traffic)
+     - ``FAIL cycle 5158: ltx0: request ... while the link is down``
+     - BENCH PASS
+   * - core_reset (idle ports, reset 300 ps after an edge)
+     - ``FAIL cycle 439: first core_clk edge of a core reset: source 3 ready``
+     - BENCH PASS
+   * - check-cells-bad
+     - HB1xp67_ASAP7_75t_R accepted by the old list
+     - reported as removed by the function rule
+   * - vt-margin-case
+     - 0 swaps, setup +5.0 ps on a 10 ps margin
+     - one swap, setup +10.2 ps
+
+The old test_mode check of core_reset sampled the outputs 50 ps after the edge, when the flops
+had cleared, so it could not see F5; every core reset of every run is now checked at its first
+edge. DW = 1 makes the assertion held_in_window fire in random (seed 11).
+
+Function checks on 15ee73b (``signoff run ... --only lock,design,bench,coverage,mutants -j 3``,
+beside the top's placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - dmu_top
+     - 99.3%
+     - 98.4%
+     - 28 of 30
+     - 19 of 20
+   * - dmu_tile
+     - 100%
+     - 100%
+     - 30 of 30
+     - 19 of 20
+
+The top's survivors are 24 (a tile clock gate's clock at a reset stage), 29 (a difference bit
+of tile 2's held-step compare, which the equivalence proof did not settle; it appears to change
+only which of two equal steps is taken) and 108 (a reset of the reply crossbar's tile credit).
+The tile's survivor is 96 (a queue's keep_read condition).
+
+The tile (tile-route-11, signoff-tile-11, signoff-tile-12)
+==========================================================
+
+``make tile-final tile-abstract THREADS=8`` at 814bc27 with the cell list of a78e5c7 took
+47 min 36 s. The clock tree stage's hold repair inserted 1,950 BUFx4_ASAP7_75t_R at 1,328
+endpoints. The detailed route converged in seven passes (11,663, 1,450, 946, 7, 1, 1, 0
+markers). The threshold-voltage stage, now searching within its 10 ps, read setup -5.3 ps
+before and +16.6 ps after two swaps::
+
+    vt_swap setup: place3002 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
+    vt_swap setup: _17750_ NOR5xp2_ASAP7_75t_R -> NOR5xp2_ASAP7_75t_L
+    vt_swap after: setup 16.6 ps, hold 5.4 ps
+
+signoff-tile-11 (``-j 6``, 8 min) read SIGNOFF FAIL with 28 passed and only record failed,
+on figures that the change moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-10 (recorded)
+     - tile-route-11
+   * - setup at SS
+     - +31.5 ps
+     - +13.8 ps
+   * - hold at FF
+     - +8.3 ps
+     - +7.9 ps
+   * - cells after synthesis
+     - 17,427
+     - 18,999
+   * - cell area
+     - 3,869.1 um2
+     - 4,186.9 um2
+   * - utilization (routed)
+     - 53.09%
+     - 55.60%
+   * - wire length
+     - 2.2774e5 um
+     - 2.5002e5 um
+   * - power
+     - 28.968 mW
+     - 29.753 mW
+
+count-cells on its final netlist reads 22,773 cells (RVT 10,800, LVT 9,743, SLVT 2,230 = 9.8%),
+0 unapproved against the corrected list (tile-route-10: 20,130).
+
+signoff-tile-12 (``signoff run signoff/dmu_tile.toml -j 4 --record``, started at 15ee73b; the
+top's watermark unit, which the tile's bench reads, was rewritten during the run into the
+equivalent form of 6c65e0f) reads::
+
+    SIGNOFF PASS dmu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the figures above to runs/signoff.csv (mutants 30 of 30, control 19 of 20; port
+register skew 22.9 ps; IR drop 0.302%).
+
+The top's first global route (top-grt-14, stopped)
+==================================================
+
+The top was synthesized at 15ee73b and placed against the tile's clock-tree views (9 min 36 s on
+6 threads), then taken through the clock tree and global route against tile-route-11's views on
+14 threads. The global route had no overflow, but its report read::
+
+    worst slack max -180.4
+    tns max -2318.1
+    worst slack min -8.8
+
+against -33.9 ps and -0.06 ns at top-grt-13. A probe of its database (83 endpoints below 0 ps
+on placement estimates) found the cause in the new port gates: every one of the 18 gated ready,
+valid and up outputs failed, from core_reset.second (-79.5 to -191.1 ps) and from core_rst_n
+through the synchronizer's asynchronous set (-9.8 to -107.1 ps). The core reset reaches the
+die edge through the tree that also carries it to every register with a synchronous reset and
+to the tile reset stages (fanouts of 15 and 16 at its last buffers). The other failing
+endpoints were the known link receive inputs (-43.2 ps worst) and six reply crossbar paths.
+
+The detailed route was stopped in its first pass. The gates now take a copy of the synchronizer
+of their own, port_reset, which drives only them (cee13d6), and the top was built again from
+synthesis with ``make top-final TOP_ECO=0 TOP_THREADS=14`` and the tile's final views. The
+timing ECO is left out of this build, because its whole reroute would not end within the
+session.
+
+The four-state check (``make xcheck``, Icarus Verilog) could not read the first form of the
+step floor, which indexed two-dimensional packed arrays with loop variables. 6c65e0f writes the
+same logic with one variable index per select; a Yosys equivalence run of the unit before and
+after (equiv_make, equiv_simple and equiv_induct over 5 cycles) proved all 1,339 compare cells,
+and the same run refused a copy that clamps to F + 2046 (12 unproven).
