@@ -1241,6 +1241,46 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - 0 router markers, 0 DRC beyond stock (360 windows), LVS clean
      - 172,963 um2 die
      - 8104c95, on top-final-9
+   * - tile-route-11
+     - dmu_tile
+     - make tile-final tile-abstract THREADS=8 from an empty build folder on a new machine, tile RTL of 814bc27 (held_step), cell list of a78e5c7 (no HBnxp67), 47 min 36 s; clock-tree hold repair 1,950 BUFx4_ASAP7_75t_R at 1,328 endpoints; markers per pass 11,663, 1,450, 946, 7, 1, 1, 0; threshold-voltage stage with its margin in ps: setup -5.3 to +16.6 ps, 2 swaps; runs/rtl_changes_3.rst
+     - +16.6
+     - 0
+     - +5.4
+     - \-
+     - 0 router markers
+     - 4,186.9 um2 cells
+     - 814bc27 tile RTL, flow of f1d9651
+   * - signoff-tile-11
+     - dmu_tile
+     - whole sign-off run on tile-route-11 (-j 6, 8 min): SIGNOFF FAIL, 28 passed; failed: record only (cell area 4,186.9 um2, synth cells 18,999, wire length 2.5002e5 um, power 29.753 mW, moved by the held-step logic and the new hold cells)
+     - +13.8
+     - 0
+     - +7.9
+     - \-
+     - 0 router markers, 0 DRC (36 windows), LVS clean
+     - 13,147 um2 die
+     - 15ee73b working tree, on tile-route-11
+   * - signoff-tile-12
+     - dmu_tile
+     - whole sign-off run on tile-route-11 with --record (-j 4, 13 min): SIGNOFF PASS, 28 passed; mutants 30 of 30, control 19 of 20; utilization 55.60%; count-cells 22,773 cells (9.8% SLVT, 0 unapproved against the corrected list)
+     - +13.8
+     - 0
+     - +7.9
+     - \-
+     - 0 router markers, 0 DRC (36 windows), LVS clean
+     - 13,147 um2 die
+     - 15ee73b to 6c65e0f (equivalent watermark rewrite during the run), on tile-route-11
+   * - top-grt-14
+     - dmu_top
+     - synthesis at 15ee73b, placement against the tile's clock-tree views (6 threads, 9 min 36 s: WNS -382.6 ps), clock tree and global route against tile-route-11's views (14 threads): no overflow, setup -180.4 ps, TNS -2.32 ns, hold -8.8 ps; the 18 port outputs gated by the shared core reset failed from core_reset.second (to -191.1 ps) and from core_rst_n (to -107.1 ps); detailed route stopped in its first pass; runs/rtl_changes_3.rst
+     - -180.4
+     - -2.32
+     - -8.8
+     - 0
+     - \-
+     - \-
+     - 15ee73b
 
 The records below give the cause and fix of each.
 
@@ -1278,3 +1318,4 @@ The records below give the cause and fix of each.
    rebuild_5
    top_eco_3
    top_strips
+   rtl_changes_3
