@@ -16,69 +16,69 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 
 ## Targets and results
 
-`dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on the tile built from an empty build
-folder at commit 8a62de0 (signoff-tile-7), and again after each machine change: at de7877b
-(signoff-tile-8), 56b656a (signoff-tile-9) and 0a16b16 (signoff-tile-10 on tile-route-10,
-runs/rebuild_5.rst). `dmu_top` is **not signed off**. Its latest routed database is top-final-9:
-the top rebuilt from synthesis at 007122d against tile-route-10's views (top-route-8), repaired by
-the first timing ECO and routed again whole (top-eco-15, top-final-8), then repaired by the
-second ECO on that route's wires and routed again on the 4,543 nets it marked (top-eco-post-1,
-the first run of that stage to its end; runs/top_eco_3.rst). Its whole sign-off run
-(signoff-top-11) passes lvs, routing, gatesim, ir and exceptions, with every clock item
-passing (clock slew too), drc on its 360 windows, and leaves setup -55.0 ps, output setup -32.2 ps, hold -8.2 ps and 47 slew pins open;
-electrical fails on one capacitance pin (0.15 fF over) that no pending row named then (one
-does now), and clocks fails only because its pending row was stale (removed since). top-final-8, with the first ECO
-alone, read setup -41.3 ps, output -16.2 ps, hold -22.7 ps at FF and 131 slew pins
-(signoff-top-10); top-final-7, with none, -26.2 ps, -105.7 ps, -6.4 ps and 209 (signoff-top-9).
-The committed flow carries two changes since, not yet run through a whole top build: the
-delay-cell step in the first ECO for the hold endpoints its stock repair leaves, and a fault
-fixed in that step. Row strips at the north and south die edges that hold the port buffers at
-their pins were built to global route and left off by default (`DMU_EDGE_STRIPS=1` turns
-them on), since there they cost the link inputs about 100 ps of setup (runs/top_strips.rst).
-The functional mode gives the core_clk scan inputs two cycles,
-by an exception that `make scan-in-proof` proves (doc/checks.rst).
-Open items stand in `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure
-names its run and the commit of the flow that made it; runs/README.rst lists every run.
+`dmu_tile` is signed off: `signoff run` reads SIGNOFF PASS on tile-route-11 (signoff-tile-12),
+the tile with the held-step outputs of 814bc27, built from an empty build folder on the corrected
+cell list and flow of f1d9651 (runs/rtl_changes_3.rst). `dmu_top` is **not signed off**. The
+RTL changes of that record (the step floor that keeps every held step within 2,047 of W, link
+words gated by the next ltxN_up, and the port outputs low from the first edge of a core reset)
+and the corrected cell list, which removes the HBnxp67 buffers, need the top laid out again.
+Its first global route (top-grt-14) found the reset gates on the 18 port outputs up to 191 ps
+late through the shared core reset tree and was stopped; the gates now have a synchronizer of
+their own (cee13d6), and the top is being rebuilt from synthesis at that commit, without the
+timing ECO. **The top figures in the table below (top-final-9, signoff-top-11) come from the top
+before these changes** (RTL of 007122d, flow of 8104c95, the old cell list with HBnxp67 cells)
+and do not describe the committed design. The functional mode gives the core_clk scan inputs two
+cycles, by an exception that `make scan-in-proof` proves (doc/checks.rst). Open items stand in
+`signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure names its run and
+the commit of the flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-10 on tile-route-10 (signoff-tile-9: 29, signoff-tile-7: 28) | 0a16b16 (tile flow of 8425c38) |
+| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-12 on tile-route-11 (signoff-tile-10 on tile-route-10 before the changes: 29) | 15ee73b (tile RTL of 814bc27, flow of f1d9651) |
 | top sign-off | SIGNOFF PASS | not passed: slack and electrical open, electrical failed (1 capacitance pin), clocks failed on its stale pending row only (clock slew passes); lvs, routing (0 markers), gatesim, ir, exceptions pass; drc on 360 windows passes; record fails on wire length alone (1.5473e6 um against the recorded 1.5808e6), not recorded | signoff-top-11 on top-final-9 (signoff-top-10 on top-final-8: slack, clocks, electrical open) | 8104c95 (top flow of 007122d) |
-| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +31.5 ps (TT +97.5, FF +131.2) | signoff-tile-7 | 8a62de0 |
-| core_clk, tile, hold | slack >= 0 | +8.3 ps at FF, +15.6 at TT, +21.7 at SS | signoff-tile-7 | 8a62de0 |
+| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-12 | 15ee73b |
+| core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-12 | 15ee73b |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | -55.0 ps, 25 endpoints, TNS -0.32 ns (pc2_data[48] into port[2].port_in.head[48]); output setup -32.2 ps (ltx1_req_data[27], 4 endpoints). First ECO alone: -41.3 ps and output -16.2 ps (signoff-top-10); no ECO: -26.2 ps and -105.7 ps (signoff-top-9) | signoff-top-11 | 8104c95 (top flow of 007122d) |
 | core_clk, top, hold | slack >= 0 | -8.2 ps at SS, -6.8 ps at TT, -7.3 ps at FF (lrx1 inputs, 3 to 4 endpoints): the second ECO's delay cells closed the trace-input class that the first ECO had reopened (-22.7 ps at FF on 42 trace inputs, signoff-top-10) | signoff-top-11 | 8104c95 (top flow of 007122d) |
 | flat timing across the hierarchy | no miss | setup -79.1 ps at slow/func, hold +12.5 ps at slow, -16.8 ps at fast/func; levels within 18 ps; pairs over 50 ps from tile_reset[0].stage into tile 0 (159.2 ps over) and tile_reset[4].stage into tile 4, and from request-lane registers into tiles 1, 2, 3, 5, 6, 7 (67.9 to 87.1 ps over) | flat-timing-9 on top-final-9 (all four sessions fail; flat-timing-8 on top-final-8: setup -47.7 ps, hold -22.6 ps) | 8104c95 (top flow of 007122d) |
 | skew, top registers against tile registers | balanced by the tree | tile registers 827.3 ps, top registers 829.2 ps at SS on the extracted wires after the ECO's clock step (-1.9 ps; +21.0 ps before it) | top-eco-15 | 8104c95 (top flow of 007122d) |
-| port-register clock skew | 45.5 ps | tile 27.9 ps; top 37.4 ps (signoff-top-5: 70.4 ps) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
-| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-7 bench | 8a62de0 |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-7 bench | 8a62de0 |
-| tile utilization (routed, no fill) | 53% | 53.09% (6,714 um2) | signoff-tile-7 | 8a62de0 |
+| port-register clock skew | 45.5 ps | tile 22.9 ps; top 37.4 ps before the changes (signoff-top-5: 70.4 ps) | signoff-tile-12, signoff-top-7 | 15ee73b, 3f1ceaa |
+| unloaded local read latency | at most 12 cycles | 11 | signoff-tile-12 bench | 15ee73b |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-tile-12 bench | 15ee73b |
+| tile utilization (routed, no fill) | 53% | **55.60%, missed** (cell area 4,186.9 um2 against 3,869.1 at tile-route-10; see Open) | signoff-tile-12 | 15ee73b |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-9 | 8104c95 |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.173% VDD, 0.317% VSS; top 0.880% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.302% on the worse rail (signoff-tile-12); top 0.880% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-12, signoff-top-7 | 15ee73b, 3f1ceaa |
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
 | slew | at most 0.32 ns | tile 0.300 ns worst; top 47 pins over at SS, 30 at TT, 28 at FF (worst 0.590 ns; signoff-top-10: 131, signoff-top-9: 209); clock slew within 60 ps at every clock pin (signoff-top-10: 135.2 ps at tile_reset[0].stage); capacitance 1 pin over (_43887_/Y, 23.19 fF against 23.04 fF) | signoff-tile-7, signoff-top-11 | 8a62de0, 8104c95 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-10, scan-shift-top-full on top-final-8 | 0a16b16, 8104c95 |
 | four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-10, xcheck-top-netlist on top-final-9 | 0a16b16, 8104c95 |
-| approved cells only | 0 unapproved | tile 0; top 0 (top-final-9); block with the tiles 0 (views-4, top-final-7) | count-cells on tile-route-10 and top-final-9, views-4 | 0a16b16, 8104c95, 68ce8fd |
-| SLVT share | at most 25% | tile 11.0%, top 14.2% (top-final-9), block 11.7% (views-4, top-final-7) | count-cells, views-4 | 0a16b16, 8104c95, 68ce8fd |
-| cells | about 211,000 (plan) | 208,995 with the eight tiles: tile 20,130, top's own 47,955 (top-final-9; views-4 on top-final-7: 208,499) | count-cells on tile-route-10 and top-final-9 | 0a16b16, 8104c95 |
+| approved cells only | 0 unapproved | tile 0 against the corrected list (22,773 cells); top 0 against the old list (top-final-9, before the changes); block with the tiles 0 (views-4, top-final-7, old list) | count-cells on tile-route-11 and top-final-9, views-4 | 15ee73b, 8104c95, 68ce8fd |
+| SLVT share | at most 25% | tile 9.8% (tile-route-11), top 14.2% (top-final-9, before the changes), block 11.7% (views-4, top-final-7) | count-cells, views-4 | 15ee73b, 8104c95, 68ce8fd |
+| cells | about 211,000 (plan) | tile 22,773 (tile-route-11, 20,130 before the changes); the top's own count waits for its rebuild (47,955 at top-final-9 before the changes) | count-cells on tile-route-11 and top-final-9 | 15ee73b, 8104c95 |
 
 ## Status
 
-**dmu_tile: signed off.** The tile built from an empty build folder with `make tile-abstract
-THREADS=8` at commit 8a62de0 (tile-route-7) reproduced the signed-off tile of tile-route-6 exactly:
-the same detailed-route markers in each of its seven passes, the same threshold-voltage swaps and a
-byte-identical layout picture. `signoff run signoff/dmu_tile.toml` on it reads SIGNOFF PASS with 28
-checks passed (signoff-tile-7). The project's own checks pass on it: the routed-layout check (43
-items), scan shift through the 4 chains, the four-state check on the final netlist, and the cell
-count (20,130 cells, 11.0% SLVT, 0 unapproved). Sign-off's drc runs the deck on 36 of the die's 140
-windows. A whole-die run of the same deck in one process did not finish (68 minutes, 29.8 GB,
-stopped); run window by window (make tile-drc-full, 48 minutes on two CPUs) it finds 1,509 markers in 6 rules beyond those of the flow's stock gcd, five of which sign-off's own drc lists as rules that stock blocks break too (see Open).
+**dmu_tile: signed off.** The tile with the held-step outputs (814bc27) was built from an
+empty build folder on a new machine with `make tile-final tile-abstract THREADS=8` (tile-route-11,
+47 min 36 s) on the corrected cell list: its hold repair now uses BUFx4_ASAP7_75t_R and its port
+buffers BUFx3_ASAP7_75t_L, and its threshold-voltage stage keeps the 10 ps setup margin that its
+settings name (setup -5.3 to +16.6 ps after two swaps). The detailed route converged in seven
+passes. `signoff run signoff/dmu_tile.toml --record` reads SIGNOFF PASS with 28 checks passed
+(signoff-tile-12): setup +13.8 ps at SS, hold +7.9 ps at FF, mutants 30 of 30 and 19 of 20. Its
+cell area grew from 3,869.1 to 4,186.9 um2, so the routed utilization is 55.60% against the
+specification's 53% (see Open). The cell count reads 22,773 cells, 9.8% SLVT and 0 unapproved
+against the corrected list. Sign-off's drc runs the deck on 36 of the die's 140 windows; a
+whole-die run of the tile before the changes (tile-drc-full-1) found 1,509 markers in 6 rules
+beyond those of the flow's stock gcd, five of which sign-off's own drc lists as rules that stock
+blocks break too (see Open).
 
-**dmu_top: not signed off.** The top was built from synthesis at 4aecdec, with the tile
+**dmu_top: rebuild in progress.** The top is being laid out again from synthesis at cee13d6
+(`make top-final TOP_ECO=0 TOP_THREADS=14` with the tile's final views). The paragraphs below
+describe the top before the changes, whose figures the table still shows.
+
+**dmu_top before the changes: not signed off.** The top was built from synthesis at 4aecdec, with the tile
 abstract that blocks M5 in its pin band and without NAND5xp2 and NOR5xp2, against the routed
 tile: global route without overflow at setup -23.0 ps (top-grt-9), detailed route to 0 markers in
 eight passes (top-route-6, 1 h 33 min on 12 threads, 31.6 GB). Finished without the ECO
@@ -180,6 +180,9 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 | top slew and capacitance | 47 pins over 0.32 ns at SS (worst 0.590 ns); 1 capacitance pin 0.15 fF over; clock slew passes | signoff-top-11 | most slew pins are port nets driven across a tile row, which strips for the output buffers would shorten (see top setup); the capacitance pin came with the second ECO's route and has not been read; the clock slew at tile_reset[0].stage (135.2 ps in signoff-top-10) is gone after the second ECO's clock chains |
 | flat timing | setup -79.1 ps (slow/func), hold -16.8 ps (fast/func); pairs over 50 ps at single registers | flat-timing-9 on top-final-9 | the ECOs' clock steps balanced the levels (within 18 ps); left are tile_reset[0].stage (159.2 ps over into tile 0), tile_reset[4].stage, and request-lane registers such as req_lanes.source[3].lane[43] into the lane registers of every tile: the tree stage's chain rule, read on the placement estimate, misses the first and the route makes the chains of the others too long |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
+| top layout of the current RTL | in progress | top-grt-14 (stopped) | the RTL changes of runs/rtl_changes_3.rst and the corrected cell list need the top laid out again; the first global route found the 18 gated port outputs late through the shared core reset tree, and the rebuild at cee13d6 gives them a synchronizer of their own. It runs without the timing ECO, whose whole reroute takes about 1 h 40 min more |
+| tile utilization | 55.60% against 53% | signoff-tile-12 | the tile's cell area grew by 317.8 um2 (8.2%) with the held-step compare and the hold repair's BUFx4 cells (synthesis alone 17,427 to 18,999 cells, whose split has not been read); the outline stays at 137.16 x 95.85 um, because 53% would need about 13,700 um2 of die against the 13,340 um2 limit. Next: read which logic grew, and size the held-step compare down (a tree instead of the pairwise matrix) |
+| step floor while W is not valid (review O1) and a cluster port enabled after W passed a stale last_sent (O2) | open | doc/design_review.rst | F is kept only while W is valid, and last_sent counts in F only while a cluster port is enabled; the review rows give the inputs and the mend each needs |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
 ### RTL freeze
@@ -199,6 +202,13 @@ request every cycle (984 per 1000 cycles in the link run, against 500 before), a
 still takes 11 cycles. The third (commit de7877b, run rtl-changes-2) lets each link reply port
 register load whenever its port is ready, so the reply valid pin no longer drives a clock gate's
 enable, which failed setup by 77.7 ps in signoff-top-4. top-final-3 to top-final-5 carry all three.
+
+The round of runs/rtl_changes_3.rst changed the RTL again, each from a worked case against the
+specification with a test that failed before: the tiles report their least held step and the
+top keeps every compared step within 2,047 of it (814bc27, 2d5e02d, 6c65e0f), the link lanes
+send only while the next ltxN_up is 1 and the port outputs are gated by the core reset at its
+first edge (e80a55b, cee13d6). tile-route-11 carries the tile's change; the top's layout of them
+is in progress.
 
 ## Tools
 
