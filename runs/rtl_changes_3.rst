@@ -195,3 +195,19 @@ step floor, which indexed two-dimensional packed arrays with loop variables. 6c6
 same logic with one variable index per select; a Yosys equivalence run of the unit before and
 after (equiv_make, equiv_simple and equiv_induct over 5 cycles) proved all 1,339 compare cells,
 and the same run refused a copy that clamps to F + 2046 (12 unproven).
+
+Own checks on tile-route-11: scan-shift-tile passes (4 chains of 1,740 flops, 57 s). The
+four-state check of the final netlist (xcheck-tile-netlist) fails with 293 unknown control
+outputs after reset::
+
+    XCHECK FAIL 20.020 ns, after reset: lane_credit = 0x0000
+    XCHECK FAIL 20.020 ns, after reset: held_valid = x
+    XCHECK FAIL 293 unknown control outputs
+
+A VCD of the netlist at 18 ns, traced backward from the unknown nets, leads to
+source[4].queue.filled[0] and from there to pick.candidate[4], a register with a reset whose
+next state after the release reads the unreset step registers of queue 4
+(source[4].queue.second_step[8]) through a MAJIxp5 and AOI21 structure. In the RTL the queue's
+empty flag masks those steps; in this synthesized structure it no longer masks an unknown value.
+Sign-off's gatesim, which starts from random values and all ones, passes on the same netlist.
+tile-route-10 passed the check. It is listed as open; no mend was made.

@@ -52,8 +52,8 @@ the commit of the flow that made it; runs/README.rst lists every run.
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
 | slew | at most 0.32 ns | tile 0.300 ns worst; top 47 pins over at SS, 30 at TT, 28 at FF (worst 0.590 ns; signoff-top-10: 131, signoff-top-9: 209); clock slew within 60 ps at every clock pin (signoff-top-10: 135.2 ps at tile_reset[0].stage); capacitance 1 pin over (_43887_/Y, 23.19 fF against 23.04 fF) | signoff-tile-7, signoff-top-11 | 8a62de0, 8104c95 |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,737 flops at most) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-10, scan-shift-top-full on top-final-8 | 0a16b16, 8104c95 |
-| four-state check on final netlists | no control output unknown after reset | tile passes; top passes | xcheck-tile-netlist on tile-route-10, xcheck-top-netlist on top-final-9 | 0a16b16, 8104c95 |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,740 flops each, tile-route-11) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-11, scan-shift-top-full on top-final-8 | 0a16b16, 8104c95 |
+| four-state check on final netlists | no control output unknown after reset | **tile fails** on tile-route-11 (see Open; passed on tile-route-10); top passes (top-final-9, before the changes) | xcheck-tile-netlist on tile-route-11, xcheck-top-netlist on top-final-9 | 0a16b16, 8104c95 |
 | approved cells only | 0 unapproved | tile 0 against the corrected list (22,773 cells); top 0 against the old list (top-final-9, before the changes); block with the tiles 0 (views-4, top-final-7, old list) | count-cells on tile-route-11 and top-final-9, views-4 | 15ee73b, 8104c95, 68ce8fd |
 | SLVT share | at most 25% | tile 9.8% (tile-route-11), top 14.2% (top-final-9, before the changes), block 11.7% (views-4, top-final-7) | count-cells, views-4 | 15ee73b, 8104c95, 68ce8fd |
 | cells | about 211,000 (plan) | tile 22,773 (tile-route-11, 20,130 before the changes); the top's own count waits for its rebuild (47,955 at top-final-9 before the changes) | count-cells on tile-route-11 and top-final-9 | 15ee73b, 8104c95 |
@@ -183,6 +183,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 | top layout of the current RTL | in progress | top-grt-14 (stopped) | the RTL changes of runs/rtl_changes_3.rst and the corrected cell list need the top laid out again; the first global route found the 18 gated port outputs late through the shared core reset tree, and the rebuild at cee13d6 gives them a synchronizer of their own. It runs without the timing ECO, whose whole reroute takes about 1 h 40 min more |
 | tile utilization | 55.60% against 53% | signoff-tile-12 | the tile's cell area grew by 317.8 um2 (8.2%) with the held-step compare and the hold repair's BUFx4 cells (synthesis alone 17,427 to 18,999 cells, whose split has not been read); the outline stays at 137.16 x 95.85 um, because 53% would need about 13,700 um2 of die against the 13,340 um2 limit. Next: read which logic grew, and size the held-step compare down (a tree instead of the pairwise matrix) |
 | step floor while W is not valid (review O1) and a cluster port enabled after W passed a stale last_sent (O2) | open | doc/design_review.rst | F is kept only while W is valid, and last_sent counts in F only while a cluster port is enabled; the review rows give the inputs and the mend each needs |
+| four-state check of the tile's final netlist (own check) | fails on tile-route-11: 293 unknown control outputs after reset (lane_credit[4], rsp_valid, held_valid) | xcheck-tile-netlist on tile-route-11 | a trace of the unknown values (a VCD of the netlist at 18 ns) leads to pick.candidate[4], whose next state reads the unreset step registers of queue 4 (source[4].queue.second_step) through a MAJ and AOI structure in which the queue's empty flag no longer masks an unknown step. In two-state values the empty flag decides, and sign-off's gatesim passes on the same netlist from three random starts and all ones; tile-route-10 passed the check. Not mended: a reset on the queue's step registers, or a mask that synthesis keeps, would remove it |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
 ### RTL freeze
