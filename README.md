@@ -52,8 +52,8 @@ the commit of the flow that made it; runs/README.rst lists every run.
 | DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
 | slew | at most 0.32 ns | tile 0.300 ns worst; top 47 pins over at SS, 30 at TT, 28 at FF (worst 0.590 ns; signoff-top-10: 131, signoff-top-9: 209); clock slew within 60 ps at every clock pin (signoff-top-10: 135.2 ps at tile_reset[0].stage); capacitance 1 pin over (_43887_/Y, 23.19 fF against 23.04 fF) | signoff-tile-7, signoff-top-11 | 8a62de0, 8104c95 |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,740 flops each, tile-route-11) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-11, scan-shift-top-full on top-final-8 | 0a16b16, 8104c95 |
-| four-state check on final netlists | no control output unknown after reset | **tile fails** on tile-route-11 (see Open; passed on tile-route-10); top passes (top-final-9, before the changes) | xcheck-tile-netlist on tile-route-11, xcheck-top-netlist on top-final-9 | 0a16b16, 8104c95 |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,740 flops each, tile-route-11) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-11, scan-shift-top-full on top-final-8 | 15ee73b, 8104c95 |
+| four-state check on final netlists | no control output unknown after reset | **tile fails** on tile-route-11 (see Open; passed on tile-route-10); top passes (top-final-9, before the changes) | xcheck-tile-netlist on tile-route-11, xcheck-top-netlist on top-final-9 | 15ee73b, 8104c95 |
 | approved cells only | 0 unapproved | tile 0 against the corrected list (22,773 cells); top 0 against the old list (top-final-9, before the changes); block with the tiles 0 (views-4, top-final-7, old list) | count-cells on tile-route-11 and top-final-9, views-4 | 15ee73b, 8104c95, 68ce8fd |
 | SLVT share | at most 25% | tile 9.8% (tile-route-11), top 14.2% (top-final-9, before the changes), block 11.7% (views-4, top-final-7) | count-cells, views-4 | 15ee73b, 8104c95, 68ce8fd |
 | cells | about 211,000 (plan) | tile 22,773 (tile-route-11, 20,130 before the changes); the top's own count waits for its rebuild (47,955 at top-final-9 before the changes) | count-cells on tile-route-11 and top-final-9 | 15ee73b, 8104c95 |
