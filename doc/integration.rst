@@ -469,10 +469,13 @@ views are read by nothing in the project.
    * - dmu_top LEF, Liberty, GDS, SPEF
      - the chip
 
-The cell counts below are taken against the approved list made from the
-installed Liberty. The tile's row counts the final netlist of tile-route-7
-with scripts/cell_count.py. The top's rows are those of views-2, the top's
-own cells of top-final-2 and the block with its eight tiles of tile-route-7.
+The cell counts below are taken with scripts/cell_count.py against the
+approved list made from the installed Liberty. The tile's row counts the
+final netlist of tile-route-11 against the list that removes the weakest
+drive of every Liberty function. The top's rows are those of views-2, the
+top's own cells of top-final-2 and the block with its eight tiles of
+tile-route-7, counted against the list before that rule, which kept the
+HBnxp67 buffers.
 
 .. list-table::
    :header-rows: 1
@@ -485,11 +488,11 @@ own cells of top-final-2 and the block with its eight tiles of tile-route-7.
      - SLVT share
      - Unapproved
    * - dmu_tile
-     - 20,130
-     - 8,146
-     - 9,775
-     - 2,209
-     - 11.0%
+     - 22,773
+     - 10,800
+     - 9,743
+     - 2,230
+     - 9.8%
      - 0
    * - dmu_top, own cells
      - 48,469
