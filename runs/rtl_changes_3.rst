@@ -211,3 +211,26 @@ next state after the release reads the unreset step registers of queue 4
 empty flag masks those steps; in this synthesized structure it no longer masks an unknown value.
 Sign-off's gatesim, which starts from random values and all ones, passes on the same netlist.
 tile-route-10 passed the check. It is listed as open; no mend was made.
+
+The top's rebuild (top-grt-15)
+==============================
+
+``make top-final TOP_ECO=0 TOP_THREADS=14`` at cee13d6 with tile-route-11's views: synthesis and
+placement (WNS -320.6 ps, TNS -4.81 ns at placement, against -382.6 ps and -5.38 ns at
+top-grt-14's), the clock tree (35 setup endpoints before its repair, 4,674 hold buffers) and the
+global route in 31 min 36 s. The global route had no overflow; its repair found 148 setup
+endpoints, inserted 1,083 hold buffers and left::
+
+    worst slack max -134.0
+    tns max -1053.1
+    worst slack min -6.5
+
+The worst path of the flow's report is the recovery check from core_reset.second into
+tile_reset[1].stage (-134.0 ps). A probe of the database on placement estimates (57 endpoints
+below 0 ps) shows the port outputs no longer failing from core_reset.second, but 15 still
+failing from core_rst_n through port_reset's asynchronous set (lrx0_rsp_ready -95.5 ps,
+lrx0_req_ready -76.8 ps, sw0_valid -69.2 ps, ltx1_up -42.7 ps): the path from the reset pin
+across the die to the output pins is longer than one period less the output budget. The others
+are the reply crossbar's head-gate enables from tile 6's head_route (-49.4 ps and 14 more) and
+the link receive inputs (-52.3 ps on lrx1_rsp_data[4], 17 on the request data). The detailed
+route was let run, because a further rebuild would not reach sign-off within the session.
