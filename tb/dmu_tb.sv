@@ -3638,6 +3638,22 @@ module dmu_tb;
     drain("held steps B");
   endtask
 
+  // C: link steps left behind while no cluster port is enabled, which must not hold the link receive ports
+  task automatic stale_link_case(int tile);
+    int s;
+    logic [19:0] word;
+    drain("stale link steps setup");
+    reg_write(A_SRC_MASK, 'h30);
+    s = top_step();
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 25; k++) mark_all(s + 100 * k);
+    word = make_addr(reg_chip, word_index(tile, 3, 250));
+    lrx_write(0, s + 2500, word, random64());
+    lrx_read_own(1, 0, s + 2501, word);
+    mark_all(s + 2502);
+    drain("stale link steps");
+  endtask
+
   // R4: whole local capacity, written and read back in index order
   task automatic test_capacity();
     int s;
@@ -3682,6 +3698,7 @@ module dmu_tb;
     held_credit_case(0);
     check_counters();
     check_status();
+    stale_link_case(3);
   endtask
 
   // everything at once, at random rates
