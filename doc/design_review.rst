@@ -262,8 +262,10 @@ Testbench runs are named as the bench's +test argument.
        lies less than 2,048 above F, and every effective step is clamped to
        F + 2047 before W and W_c are taken.
      - capacity (held steps A and B, in the upper half of the step range,
-       with pc0's ready seen low in A), and the assertions held_in_window and
-       step_in_window in every run
+       with pc0's ready seen low in A, and link receive traffic 2,500 steps
+       past the link transmit ports' last steps with no cluster port
+       enabled), and the assertions held_in_window and step_in_window in
+       every run
    * - F7
      - The buffer function is offered at drive 0.67 (HB1xp67 to HB4xp67) and
        at 2 to 24 (BUFx2 to BUFx24). The list compared drives within a name
