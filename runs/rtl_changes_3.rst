@@ -93,10 +93,15 @@ beside the top's placement):
      - Branches
      - Mutants, all
      - Mutants, control
-   * - dmu_top
+   * - dmu_top (15ee73b)
      - 99.3%
      - 98.4%
      - 28 of 30
+     - 19 of 20
+   * - dmu_top (2c40315)
+     - 99.3%
+     - 98.5%
+     - 26 of 30
      - 19 of 20
    * - dmu_tile
      - 100%
@@ -104,9 +109,23 @@ beside the top's placement):
      - 30 of 30
      - 19 of 20
 
-The top's survivors are 24 (a tile clock gate's clock at a reset stage), 29 (a difference bit
-of tile 2's held-step compare, which the equivalence proof did not settle; it appears to change
-only which of two equal steps is taken) and 108 (a reset of the reply crossbar's tile credit).
+The top's survivors there were 24 (a tile clock gate's clock at a reset stage), 29 (a difference
+bit of tile 2's held-step compare, which the equivalence proof did not settle; it appears to
+change only which of two equal steps is taken) and 108 (a reset of the reply crossbar's tile
+credit).
+
+The port gates' own synchronizer (cee13d6) moved the draw. CI on 34fbf04 then failed its
+mutants check with 25 of 30, the new survivors being 6 (port_reset's test_mode bypass stuck at
+0), 14 (the step floor counting the link transmit ports' last steps whatever SRC_MASK holds) and
+17 (tiles_up's reset value). Survivor 14 is a real gap: no test ran link receive traffic far past
+a last step with every cluster port disabled. The capacity run now ends with that case (stale
+link steps: SRC_MASK 0x30, lrx0 and lrx1 move 2,500 steps on with MARKs, then a write and a read
+in tile 3), which fails on a copy of the RTL with the mutant applied by hand (``FAIL cycle 6499:
+stale link steps: no progress``). On 2c40315 the top's function checks (fn-top-2, -j 3) pass
+with mutants 26 of 30 and control 19 of 20; the survivors are 6, 17, 24, 29 and 107. Survivor 6
+changes the port gates only after a core reset in test mode, where the registers have just been
+reset and no output can be high, and 17 only the first cycles after a reset, when CTRL.enable is
+0; neither has a test.
 The tile's survivor is 96 (a queue's keep_read condition).
 
 The tile (tile-route-11, signoff-tile-11, signoff-tile-12)
