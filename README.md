@@ -24,8 +24,11 @@ words gated by the next ltxN_up, and the port outputs low from the first edge of
 and the corrected cell list, which removes the HBnxp67 buffers, need the top laid out again.
 Its first global route (top-grt-14) found the reset gates on the 18 port outputs up to 191 ps
 late through the shared core reset tree and was stopped; the gates now have a synchronizer of
-their own (cee13d6), and the top is being rebuilt from synthesis at that commit, without the
-timing ECO. **The top figures in the table below (top-final-9, signoff-top-11) come from the top
+their own (cee13d6), and the top was built again from synthesis at that commit, without the
+timing ECO: its global route has no overflow and reads setup -134.0 ps, TNS -1.05 ns and hold
+-6.5 ps (top-grt-15), against -33.9 ps, -0.06 ns and -18.1 ps for the top before the changes
+(top-grt-13). Its detailed route was still running at this landing (second pass, 18,141
+markers at 60%), so the top of the current RTL has no routed database and no sign-off run yet. **The top figures in the table below (top-final-9, signoff-top-11) come from the top
 before these changes** (RTL of 007122d, flow of 8104c95, the old cell list with HBnxp67 cells)
 and do not describe the committed design. The functional mode gives the core_clk scan inputs two
 cycles, by an exception that `make scan-in-proof` proves (doc/checks.rst). Open items stand in
@@ -74,9 +77,14 @@ whole-die run of the tile before the changes (tile-drc-full-1) found 1,509 marke
 beyond those of the flow's stock gcd, five of which sign-off's own drc lists as rules that stock
 blocks break too (see Open).
 
-**dmu_top: rebuild in progress.** The top is being laid out again from synthesis at cee13d6
-(`make top-final TOP_ECO=0 TOP_THREADS=14` with the tile's final views). The paragraphs below
-describe the top before the changes, whose figures the table still shows.
+**dmu_top: not laid out to the end.** The top was laid out again from synthesis at cee13d6
+(`make top-final TOP_ECO=0 TOP_THREADS=14` with the tile's final views) to global route
+(top-grt-15, runs/rtl_changes_3.rst). Its worst paths are the recovery check from the core reset
+into the tile reset stages (-134.0 ps), the port outputs from core_rst_n through port_reset's
+asynchronous set (to -95.5 ps on placement estimates), tile 6's reply head into the reply
+crossbar's head gates (to -49.4 ps) and the link receive inputs (to -52.3 ps). The detailed
+route had not ended when the session closed. The paragraphs below describe the top before the
+changes, whose figures the table still shows.
 
 **dmu_top before the changes: not signed off.** The top was built from synthesis at 4aecdec, with the tile
 abstract that blocks M5 in its pin band and without NAND5xp2 and NOR5xp2, against the routed
@@ -180,7 +188,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 | top slew and capacitance | 47 pins over 0.32 ns at SS (worst 0.590 ns); 1 capacitance pin 0.15 fF over; clock slew passes | signoff-top-11 | most slew pins are port nets driven across a tile row, which strips for the output buffers would shorten (see top setup); the capacitance pin came with the second ECO's route and has not been read; the clock slew at tile_reset[0].stage (135.2 ps in signoff-top-10) is gone after the second ECO's clock chains |
 | flat timing | setup -79.1 ps (slow/func), hold -16.8 ps (fast/func); pairs over 50 ps at single registers | flat-timing-9 on top-final-9 | the ECOs' clock steps balanced the levels (within 18 ps); left are tile_reset[0].stage (159.2 ps over into tile 0), tile_reset[4].stage, and request-lane registers such as req_lanes.source[3].lane[43] into the lane registers of every tile: the tree stage's chain rule, read on the placement estimate, misses the first and the route makes the chains of the others too long |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
-| top layout of the current RTL | in progress | top-grt-14 (stopped) | the RTL changes of runs/rtl_changes_3.rst and the corrected cell list need the top laid out again; the first global route found the 18 gated port outputs late through the shared core reset tree, and the rebuild at cee13d6 gives them a synchronizer of their own. It runs without the timing ECO, whose whole reroute takes about 1 h 40 min more |
+| top layout of the current RTL | global route: setup -134.0 ps, TNS -1.05 ns, hold -6.5 ps, no overflow; no routed database | top-grt-15 at cee13d6 (top-grt-14 at 15ee73b: -180.4 ps, stopped) | the RTL changes of runs/rtl_changes_3.rst and the corrected cell list need the top laid out again. The gated port outputs still fail from core_rst_n, whose path through port_reset's asynchronous set crosses the die to the output pins in more than one period less the output budget; the recovery check into the tile reset stages is worse than before (-134.0 ps, against -52.0 ps in top-final-9's final report). Next: finish the route and the timing ECO from top-grt-15's stamp (`make top-final`), then sign off; place port_reset at the middle of the pins it drives, or give each die edge its own copy |
 | tile utilization | 55.60% against 53% | signoff-tile-12 | the tile's cell area grew by 317.8 um2 (8.2%) with the held-step compare and the hold repair's BUFx4 cells (synthesis alone 17,427 to 18,999 cells, whose split has not been read); the outline stays at 137.16 x 95.85 um, because 53% would need about 13,700 um2 of die against the 13,340 um2 limit. Next: read which logic grew, and size the held-step compare down (a tree instead of the pairwise matrix) |
 | step floor while W is not valid (review O1) and a cluster port enabled after W passed a stale last_sent (O2) | open | doc/design_review.rst | F is kept only while W is valid, and last_sent counts in F only while a cluster port is enabled; the review rows give the inputs and the mend each needs |
 | four-state check of the tile's final netlist (own check) | fails on tile-route-11: 293 unknown control outputs after reset (lane_credit[4], rsp_valid, held_valid) | xcheck-tile-netlist on tile-route-11 | a trace of the unknown values (a VCD of the netlist at 18 ns) leads to pick.candidate[4], whose next state reads the unreset step registers of queue 4 (source[4].queue.second_step) through a MAJ and AOI structure in which the queue's empty flag no longer masks an unknown step. In two-state values the empty flag decides, and sign-off's gatesim passes on the same netlist from three random starts and all ones; tile-route-10 passed the check. Not mended: a reset on the queue's step registers, or a mask that synthesis keeps, would remove it |
