@@ -1281,6 +1281,16 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - 15ee73b
+   * - top-grt-15
+     - dmu_top
+     - make top-final TOP_ECO=0 TOP_THREADS=14 at cee13d6 (port outputs gated by port_reset) with tile-route-11's views: placement WNS -320.6 ps, TNS -4.81 ns; clock tree 35 setup endpoints, 4,674 hold buffers; global route 31 min 36 s, no overflow, 148 setup endpoints before repair, 1,083 hold buffers; worst the recovery check core_reset.second into tile_reset[1].stage; probe: port outputs from core_rst_n to -95.5 ps, reply crossbar head gates to -49.4 ps, link receive inputs to -52.3 ps; detailed route not ended at the landing (first pass 31,822 markers in 44 min); runs/rtl_changes_3.rst
+     - -134.0
+     - -1.05
+     - -6.5
+     - 0
+     - \-
+     - \-
+     - cee13d6
 
 The records below give the cause and fix of each.
 
