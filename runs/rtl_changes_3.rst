@@ -253,3 +253,10 @@ across the die to the output pins is longer than one period less the output budg
 are the reply crossbar's head-gate enables from tile 6's head_route (-49.4 ps and 14 more) and
 the link receive inputs (-52.3 ps on lrx1_rsp_data[4], 17 on the request data). The detailed
 route was let run, because a further rebuild would not reach sign-off within the session.
+
+The detailed route's first pass took 44 min on 14 threads and left 31,822 markers (top-route-8's
+first pass, before the changes: 25,975 in its ECO reroute); its second pass stood at 18,141
+markers at 60% after 27 min and 30.2 GB when the session's results were landed. No routed
+database of the current RTL, no timing ECO and no sign-off run of the top exist yet, and the
+top's own checks (cell count against the corrected list, scan shift, four-state check, flat
+timing) were not run on it.
