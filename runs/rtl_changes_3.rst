@@ -260,3 +260,9 @@ markers at 60% after 27 min and 30.2 GB when the session's results were landed. 
 database of the current RTL, no timing ECO and no sign-off run of the top exist yet, and the
 top's own checks (cell count against the corrected list, scan shift, four-state check, flat
 timing) were not run on it.
+
+The tile's growth was read after the landing of the figures above: a generic synthesis of the
+tile's RTL at 2266380 and at 814bc27 (Yosys ``synth -flatten``, then ``abc -g`` to two-input
+gates, with the SRAM and clock-gate cells as black boxes) gives 24,562 and 25,760 cells, 6,947
+and 6,960 of them flops. The held-step compare, 15 pairwise 12-bit subtractions and their
+select, accounts for most of the 1,572 cells that the tile's own synthesis gained.

@@ -189,7 +189,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 | flat timing | setup -79.1 ps (slow/func), hold -16.8 ps (fast/func); pairs over 50 ps at single registers | flat-timing-9 on top-final-9 | the ECOs' clock steps balanced the levels (within 18 ps); left are tile_reset[0].stage (159.2 ps over into tile 0), tile_reset[4].stage, and request-lane registers such as req_lanes.source[3].lane[43] into the lane registers of every tile: the tree stage's chain rule, read on the placement estimate, misses the first and the route makes the chains of the others too long |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | top layout of the current RTL | global route: setup -134.0 ps, TNS -1.05 ns, hold -6.5 ps, no overflow; no routed database | top-grt-15 at cee13d6 (top-grt-14 at 15ee73b: -180.4 ps, stopped) | the RTL changes of runs/rtl_changes_3.rst and the corrected cell list need the top laid out again. The gated port outputs still fail from core_rst_n, whose path through port_reset's asynchronous set crosses the die to the output pins in more than one period less the output budget; the recovery check into the tile reset stages is worse than before (-134.0 ps, against -52.0 ps in top-final-9's final report). Next: finish the route and the timing ECO from top-grt-15's stamp (`make top-final`), then sign off; place port_reset at the middle of the pins it drives, or give each die edge its own copy |
-| tile utilization | 55.60% against 53% | signoff-tile-12 | the tile's cell area grew by 317.8 um2 (8.2%) with the held-step compare and the hold repair's BUFx4 cells (synthesis alone 17,427 to 18,999 cells, whose split has not been read); the outline stays at 137.16 x 95.85 um, because 53% would need about 13,700 um2 of die against the 13,340 um2 limit. Next: read which logic grew, and size the held-step compare down (a tree instead of the pairwise matrix) |
+| tile utilization | 55.60% against 53% | signoff-tile-12 | the tile's cell area grew by 317.8 um2 (8.2%) with the held-step compare and the hold repair's BUFx4 cells (synthesis alone 17,427 to 18,999 cells; a generic-gate synthesis of the tile's RTL before and after the held-step outputs, Yosys synth and abc to two-input gates, grows from 24,562 to 25,760 gates, 12 of them flops, so the compare's 15 pairwise subtractions account for most of it); the outline stays at 137.16 x 95.85 um, because 53% would need about 13,700 um2 of die against the 13,340 um2 limit. Next: size the held-step compare down (a tree of five compares instead of the pairwise matrix) |
 | step floor while W is not valid (review O1) and a cluster port enabled after W passed a stale last_sent (O2) | open | doc/design_review.rst | F is kept only while W is valid, and last_sent counts in F only while a cluster port is enabled; the review rows give the inputs and the mend each needs |
 | four-state check of the tile's final netlist (own check) | fails on tile-route-11: 293 unknown control outputs after reset (lane_credit[4], rsp_valid, held_valid) | xcheck-tile-netlist on tile-route-11 | a trace of the unknown values (a VCD of the netlist at 18 ns) leads to pick.candidate[4], whose next state reads the unreset step registers of queue 4 (source[4].queue.second_step) through a MAJ and AOI structure in which the queue's empty flag no longer masks an unknown step. In two-state values the empty flag decides, and sign-off's gatesim passes on the same netlist from three random starts and all ones; tile-route-10 passed the check. Not mended: a reset on the queue's step registers, or a mask that synthesis keeps, would remove it |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
