@@ -1291,6 +1291,26 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - \-
      - \-
      - cee13d6
+   * - top-route-9 / top-final-10
+     - dmu_top
+     - detailed route of top-grt-15 and the final stage without the timing ECO (make top-final TOP_ECO=0 TOP_THREADS=14 at cee13d6, 2 h 53 min from synthesis): 8 passes 31,822, 6,767, 5,242, 215, 22, 2, 2, 0 markers, 1 h 54 min, 31.7 GB; final report (flow SDC) setup -125.4 ps (recovery into tile_reset[1].stage), TNS -6.20 ns, 259 slew pins; count-cells 52,562 cells, 10.7% SLVT, 0 unapproved; runs/rtl_changes_3.rst
+     - -125.4
+     - -6.20
+     - \-
+     - \-
+     - 0 router markers
+     - \-
+     - cee13d6
+   * - signoff-top-12
+     - dmu_top
+     - whole sign-off run on top-final-10 (-j 14): 22 checks pass, hold among them (+21.6 ps at FF, +35.7 ps at TT, +54.3 ps at SS); open: setup -55.3 ps (336 endpoints, 3.13 ns), output setup -53.4 ps (4); failed: electrical (259 slew pins at SS; the capacitance pending row stale), clocks (clock slew 171.5 ps at TT, 14 pins), lvs (2 shorts); not recorded
+     - -55.3
+     - -3.13
+     - +21.6
+     - \-
+     - 0 router markers, LVS 2 shorts
+     - 172,963 um2 die
+     - cee13d6, on top-final-10
 
 The records below give the cause and fix of each.
 

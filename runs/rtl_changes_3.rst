@@ -266,3 +266,53 @@ tile's RTL at 2266380 and at 814bc27 (Yosys ``synth -flatten``, then ``abc -g`` 
 gates, with the SRAM and clock-gate cells as black boxes) gives 24,562 and 25,760 cells, 6,947
 and 6,960 of them flops. The held-step compare, 15 pairwise 12-bit subtractions and their
 select, accounts for most of the 1,572 cells that the tile's own synthesis gained.
+
+The top's route and sign-off (top-route-9, top-final-10, signoff-top-12)
+========================================================================
+
+The detailed route ended after this record's first landing: 8 passes with 31,822, 6,767,
+5,242, 215, 22, 2, 2 and 0 markers, 1 h 54 min on 14 threads and 31.7 GB, and the final stage
+made top-final-10 (no timing ECO; ``make top-final`` took 2 h 53 min from synthesis). Its final
+report (flow SDC) reads setup -125.4 ps (the recovery check from core_reset.second into
+tile_reset[1].stage), TNS -6.20 ns and 259 slew pins.
+
+signoff-top-12 (``signoff run signoff/dmu_top.toml -j 14``) passes lock, size, placement,
+structure, bench, design, crossings (with port_reset), equiv, coverage, grid, macros, gatesim,
+parasitics, power, corners, rtl, mutants, ir, routing, exceptions, constrained and sdc, and reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - top-final-10 (current RTL, no ECO)
+     - top-final-9 (before the changes, both ECOs)
+   * - setup at SS
+     - -55.3 ps, 336 endpoints, 3.13 ns (reply crossbar, tile 4's head route into destination 2's arbiter)
+     - -55.0 ps, 25 endpoints, 0.32 ns
+   * - output setup
+     - -53.4 ps, 4 endpoints (lrx0_rsp_ready)
+     - -32.2 ps, 4 endpoints
+   * - hold
+     - passes: +21.6 ps at FF, +35.7 ps at TT, +54.3 ps at SS
+     - -8.2 ps at SS, -7.3 ps at FF
+   * - slew pins over 0.32 ns (SS / TT / FF)
+     - 259 / 192 / 219, worst 0.439 ns
+     - 47 / 30 / 28
+   * - clock slew
+     - 171.5 ps at TT, 14 pins (merge[1].link_merge.out_data)
+     - passes
+   * - capacitance
+     - passes
+     - 1 pin
+   * - LVS
+     - 2 shorts (net25971 to net25980, net26605 to net26623)
+     - clean
+
+Hold passes at every corner for the first time. The setup, slew and clock-slew classes are
+those that the timing ECO repairs, and it has not run on this route. The two shorts came from a
+route that the router finished with 0 markers; where they lie has not been read.
+
+Own checks on top-final-10: count-cells reads 52,562 cells (RVT 24,740, LVT 22,184, SLVT 5,638
+= 10.7%), 0 unapproved against the corrected list; with the eight tiles of tile-route-11 the
+block holds 234,746 cells. Scan shift, the four-state check of the netlist, the routed checks and
+flat timing were not run on it.

@@ -27,10 +27,13 @@ late through the shared core reset tree and was stopped; the gates now have a sy
 their own (cee13d6), and the top was built again from synthesis at that commit, without the
 timing ECO: its global route has no overflow and reads setup -134.0 ps, TNS -1.05 ns and hold
 -6.5 ps (top-grt-15), against -33.9 ps, -0.06 ns and -18.1 ps for the top before the changes
-(top-grt-13). Its detailed route was still running at this landing (second pass, 18,141
-markers at 60%), so the top of the current RTL has no routed database and no sign-off run yet. **The top figures in the table below (top-final-9, signoff-top-11) come from the top
-before these changes** (RTL of 007122d, flow of 8104c95, the old cell list with HBnxp67 cells)
-and do not describe the committed design. The functional mode gives the core_clk scan inputs two
+(top-grt-13). Its detailed route ended with 0 markers in 8 passes (1 h 54 min), and top-final-10, finished
+without the timing ECO, was run through sign-off: signoff-top-12 passes hold at every corner for the first
+time (+21.6 ps at FF) and 22 checks in all, and leaves setup -55.3 ps (336 endpoints), output
+setup -53.4 ps, 259 slew pins and clock slew at 14 pins, the classes that the ECO repairs, and
+2 LVS shorts whose cause has not been read. The top's figures in the table come from top-final-10 (signoff-top-12) unless a row names
+top-final-9 or an earlier run, which describe the top before these changes (RTL of 007122d,
+flow of 8104c95, the old cell list). The functional mode gives the core_clk scan inputs two
 cycles, by an exception that `make scan-in-proof` proves (doc/checks.rst). Open items stand in
 `signoff/pending`, in doc/checks.rst (known weaknesses) and below. Each figure names its run and
 the commit of the flow that made it; runs/README.rst lists every run.
@@ -38,11 +41,11 @@ the commit of the flow that made it; runs/README.rst lists every run.
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-12 on tile-route-11 (signoff-tile-10 on tile-route-10 before the changes: 29) | 15ee73b (tile RTL of 814bc27, flow of f1d9651) |
-| top sign-off | SIGNOFF PASS | not passed: slack and electrical open, electrical failed (1 capacitance pin), clocks failed on its stale pending row only (clock slew passes); lvs, routing (0 markers), gatesim, ir, exceptions pass; drc on 360 windows passes; record fails on wire length alone (1.5473e6 um against the recorded 1.5808e6), not recorded | signoff-top-11 on top-final-9 (signoff-top-10 on top-final-8: slack, clocks, electrical open) | 8104c95 (top flow of 007122d) |
+| top sign-off | SIGNOFF PASS | not passed on top-final-10 (current RTL, no timing ECO): slack open (setup, output setup), electrical failed (259 slew pins), clocks failed (clock slew at 14 pins), lvs failed (2 shorts); 22 checks pass, hold among them | signoff-top-12 on top-final-10 (top-final-9 before the changes: signoff-top-11) | cee13d6 |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-12 | 15ee73b |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-12 | 15ee73b |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | -55.0 ps, 25 endpoints, TNS -0.32 ns (pc2_data[48] into port[2].port_in.head[48]); output setup -32.2 ps (ltx1_req_data[27], 4 endpoints). First ECO alone: -41.3 ps and output -16.2 ps (signoff-top-10); no ECO: -26.2 ps and -105.7 ps (signoff-top-9) | signoff-top-11 | 8104c95 (top flow of 007122d) |
-| core_clk, top, hold | slack >= 0 | -8.2 ps at SS, -6.8 ps at TT, -7.3 ps at FF (lrx1 inputs, 3 to 4 endpoints): the second ECO's delay cells closed the trace-input class that the first ECO had reopened (-22.7 ps at FF on 42 trace inputs, signoff-top-10) | signoff-top-11 | 8104c95 (top flow of 007122d) |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | -55.3 ps, 336 endpoints, TNS -3.13 ns (reply crossbar: tile 4's head route into destination 2's arbiter); output setup -53.4 ps (lrx0_rsp_ready, 4 endpoints); no timing ECO. Before the changes, with both ECOs: -55.0 ps and output -32.2 ps (signoff-top-11) | signoff-top-12 | cee13d6 |
+| core_clk, top, hold | slack >= 0 | **passes**: +21.6 ps at FF, +35.7 ps at TT, +54.3 ps at SS (before the changes: -8.2 ps at SS, signoff-top-11) | signoff-top-12 | cee13d6 |
 | flat timing across the hierarchy | no miss | setup -79.1 ps at slow/func, hold +12.5 ps at slow, -16.8 ps at fast/func; levels within 18 ps; pairs over 50 ps from tile_reset[0].stage into tile 0 (159.2 ps over) and tile_reset[4].stage into tile 4, and from request-lane registers into tiles 1, 2, 3, 5, 6, 7 (67.9 to 87.1 ps over) | flat-timing-9 on top-final-9 (all four sessions fail; flat-timing-8 on top-final-8: setup -47.7 ps, hold -22.6 ps) | 8104c95 (top flow of 007122d) |
 | skew, top registers against tile registers | balanced by the tree | tile registers 827.3 ps, top registers 829.2 ps at SS on the extracted wires after the ECO's clock step (-1.9 ps; +21.0 ps before it) | top-eco-15 | 8104c95 (top flow of 007122d) |
 | port-register clock skew | 45.5 ps | tile 22.9 ps; top 37.4 ps before the changes (signoff-top-5: 70.4 ps) | signoff-tile-12, signoff-top-7 | 15ee73b, 3f1ceaa |
@@ -52,14 +55,14 @@ the commit of the flow that made it; runs/README.rst lists every run.
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.03:1) | signoff-tile-7, top-place-8 | 8a62de0, 8b2e4c4 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-9 | 8104c95 |
 | static IR drop per rail | 0.5% tile, 2.5% top | tile 0.302% on the worse rail (signoff-tile-12); top 0.880% on the worse rail (bumps to the tile pins; signoff-top-3: 0.88% VDD, 0.80% VSS) | signoff-tile-12, signoff-top-7 | 15ee73b, 3f1ceaa |
-| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
+| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top-final-10: 0 router markers, LVS **2 shorts** (signoff-top-12); top-final-7 before the changes: 0 DRC markers beyond stock rules on 360 of 1,800 windows, LVS clean | signoff-tile-7, signoff-top-7 | 8a62de0, 3f1ceaa |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst; top 47 pins over at SS, 30 at TT, 28 at FF (worst 0.590 ns; signoff-top-10: 131, signoff-top-9: 209); clock slew within 60 ps at every clock pin (signoff-top-10: 135.2 ps at tile_reset[0].stage); capacitance 1 pin over (_43887_/Y, 23.19 fF against 23.04 fF) | signoff-tile-7, signoff-top-11 | 8a62de0, 8104c95 |
+| slew | at most 0.32 ns | tile 0.300 ns worst (signoff-tile-7); top 259 pins over at SS, 192 at TT, 219 at FF (worst 0.439 ns) without the timing ECO (signoff-top-12; 47 at SS with both ECOs before the changes, signoff-top-11); clock slew 171.5 ps at TT at 14 pins (merge[1].link_merge.out_data); capacitance passes | signoff-tile-7, signoff-top-12 | 8a62de0, cee13d6 |
 | scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,740 flops each, tile-route-11) and through all 36 chains of the top with the tiles' netlists (2,953 stages at most) | scan-shift-tile on tile-route-11, scan-shift-top-full on top-final-8 | 15ee73b, 8104c95 |
 | four-state check on final netlists | no control output unknown after reset | **tile fails** on tile-route-11 (see Open; passed on tile-route-10); top passes (top-final-9, before the changes) | xcheck-tile-netlist on tile-route-11, xcheck-top-netlist on top-final-9 | 15ee73b, 8104c95 |
-| approved cells only | 0 unapproved | tile 0 against the corrected list (22,773 cells); top 0 against the old list (top-final-9, before the changes); block with the tiles 0 (views-4, top-final-7, old list) | count-cells on tile-route-11 and top-final-9, views-4 | 15ee73b, 8104c95, 68ce8fd |
-| SLVT share | at most 25% | tile 9.8% (tile-route-11), top 14.2% (top-final-9, before the changes), block 11.7% (views-4, top-final-7) | count-cells, views-4 | 15ee73b, 8104c95, 68ce8fd |
-| cells | about 211,000 (plan) | tile 22,773 (tile-route-11, 20,130 before the changes); the top's own count waits for its rebuild (47,955 at top-final-9 before the changes) | count-cells on tile-route-11 and top-final-9 | 15ee73b, 8104c95 |
+| approved cells only | 0 unapproved | tile 0 and top 0 against the corrected list (tile 22,773 cells, top's own 52,562) | count-cells on tile-route-11 and top-final-10 | 15ee73b, cee13d6 |
+| SLVT share | at most 25% | tile 9.8%, top 10.7% | count-cells on tile-route-11 and top-final-10 | 15ee73b, cee13d6 |
+| cells | about 211,000 (plan) | 234,746 with the eight tiles: tile 22,773, top's own 52,562 (before the changes: 208,995); 11% above the plan's estimate, the tile's held-step compare and the top's step floor and hold cells being the growth | count-cells on tile-route-11 and top-final-10 | 15ee73b, cee13d6 |
 
 ## Status
 
@@ -77,14 +80,15 @@ whole-die run of the tile before the changes (tile-drc-full-1) found 1,509 marke
 beyond those of the flow's stock gcd, five of which sign-off's own drc lists as rules that stock
 blocks break too (see Open).
 
-**dmu_top: not laid out to the end.** The top was laid out again from synthesis at cee13d6
+**dmu_top: not signed off.** The top was laid out again from synthesis at cee13d6
 (`make top-final TOP_ECO=0 TOP_THREADS=14` with the tile's final views) to global route
-(top-grt-15, runs/rtl_changes_3.rst). Its worst paths are the recovery check from the core reset
+(top-grt-15, runs/rtl_changes_3.rst). Its worst paths there are the recovery check from the core reset
 into the tile reset stages (-134.0 ps), the port outputs from core_rst_n through port_reset's
 asynchronous set (to -95.5 ps on placement estimates), tile 6's reply head into the reply
 crossbar's head gates (to -49.4 ps) and the link receive inputs (to -52.3 ps). The detailed
-route had not ended when the session closed. The paragraphs below describe the top before the
-changes, whose figures the table still shows.
+route converged in 8 passes and the top was finished without the ECO (top-final-10);
+signoff-top-12's figures are in the table and runs/rtl_changes_3.rst. The paragraphs below
+describe the top before the changes.
 
 **dmu_top before the changes: not signed off.** The top was built from synthesis at 4aecdec, with the tile
 abstract that blocks M5 in its pin band and without NAND5xp2 and NOR5xp2, against the routed
@@ -183,12 +187,12 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -55.0 ps, 25 endpoints, TNS -0.32 ns (cluster port 2 inputs); output -32.2 ps, 4 endpoints | signoff-top-11 on top-final-9 (both ECOs); signoff-top-10 on top-final-8 (first ECO): -41.3 ps, output -16.2 ps; signoff-top-9 (none): -26.2 ps, -105.7 ps | each ECO routes again (the second 4,543 nets, the first every net), and the repair made on the old wires only partly carries over to the new ones. The output and port-net misses come from port buffers that stand beside their pins, driven across a tile row. Row strips at the north and south die edges, which keep each port buffer at its pin, were built to global route (strip-grt-7, runs/top_strips.rst): no overflow and 25 setup endpoints before repair (126 without), but -113.9 ps after the stage's hold repairs on the lrx inputs, whose port buffer adds its delay ahead of the wire across the tile and whose tree-stage hold cells stand right after it. They stay off by default (`DMU_EDGE_STRIPS=1`); next: strips for the output buffers only, or input hold cells at the receiving register |
-| top hold | -8.2 ps at SS, -7.3 ps at FF (lrx1 inputs, 3 to 4 endpoints) | signoff-top-11 | the trace-input class is closed by the second ECO's delay cells (signoff-top-10 with the first ECO alone: -22.7 ps at FF on 42); the first ECO now runs the same step (flow/common/eco.tcl), not yet run |
-| top slew and capacitance | 47 pins over 0.32 ns at SS (worst 0.590 ns); 1 capacitance pin 0.15 fF over; clock slew passes | signoff-top-11 | most slew pins are port nets driven across a tile row, which strips for the output buffers would shorten (see top setup); the capacitance pin came with the second ECO's route and has not been read; the clock slew at tile_reset[0].stage (135.2 ps in signoff-top-10) is gone after the second ECO's clock chains |
+| top setup | -55.3 ps, 336 endpoints, TNS -3.13 ns (reply crossbar); output -53.4 ps, 4 endpoints (lrx0_rsp_ready), without the timing ECO | signoff-top-12 on top-final-10 (before the changes, both ECOs: -55.0 ps, output -32.2 ps, signoff-top-11) | the timing ECO has not run on top-final-10's route (`make top-final` from its route stamp, about 1 h 40 min with its whole reroute). The classes new at global route are the port gates' path from core_rst_n through port_reset across the die, and tile 6's reply head into the reply crossbar's head gates. Row strips for the edge port buffers stay off by default (runs/top_strips.rst) |
+| top hold | passes: +21.6 ps at FF | signoff-top-12 | closed on top-final-10; the hold repairs use the approved BUFx4 cells |
+| top slew, clock slew and LVS | 259 pins over 0.32 ns at SS (worst 0.439 ns); clock slew 171.5 ps at 14 pins; 2 LVS shorts; capacitance passes | signoff-top-12 | slew and clock slew are what the ECO's repair and clock chains address (47 pins and no clock slew miss with both ECOs before the changes); the two shorts (net25971 to net25980, net26605 to net26623) came from a route with 0 markers and have not been located |
 | flat timing | setup -79.1 ps (slow/func), hold -16.8 ps (fast/func); pairs over 50 ps at single registers | flat-timing-9 on top-final-9 | the ECOs' clock steps balanced the levels (within 18 ps); left are tile_reset[0].stage (159.2 ps over into tile 0), tile_reset[4].stage, and request-lane registers such as req_lanes.source[3].lane[43] into the lane registers of every tile: the tree stage's chain rule, read on the placement estimate, misses the first and the route makes the chains of the others too long |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
-| top layout of the current RTL | global route: setup -134.0 ps, TNS -1.05 ns, hold -6.5 ps, no overflow; no routed database | top-grt-15 at cee13d6 (top-grt-14 at 15ee73b: -180.4 ps, stopped) | the RTL changes of runs/rtl_changes_3.rst and the corrected cell list need the top laid out again. The gated port outputs still fail from core_rst_n, whose path through port_reset's asynchronous set crosses the die to the output pins in more than one period less the output budget; the recovery check into the tile reset stages is worse than before (-134.0 ps, against -52.0 ps in top-final-9's final report). Next: finish the route and the timing ECO from top-grt-15's stamp (`make top-final`), then sign off; place port_reset at the middle of the pins it drives, or give each die edge its own copy |
+| top layout of the current RTL | routed and finished without the ECO (top-final-10) | top-grt-15, signoff-top-12 at cee13d6 (top-grt-14 at 15ee73b: -180.4 ps, stopped) | the gated port outputs still fail from core_rst_n at global route, whose path through port_reset's asynchronous set crosses the die to the output pins; the recovery check into the tile reset stages reads -125.4 ps in the final report (flow SDC). Next: the timing ECO, then sign-off; place port_reset at the middle of the pins it drives, or give each die edge its own copy |
 | tile utilization | 55.60% against 53% | signoff-tile-12 | the tile's cell area grew by 317.8 um2 (8.2%) with the held-step compare and the hold repair's BUFx4 cells (synthesis alone 17,427 to 18,999 cells; a generic-gate synthesis of the tile's RTL before and after the held-step outputs, Yosys synth and abc to two-input gates, grows from 24,562 to 25,760 gates, 12 of them flops, so the compare's 15 pairwise subtractions account for most of it); the outline stays at 137.16 x 95.85 um, because 53% would need about 13,700 um2 of die against the 13,340 um2 limit. Next: size the held-step compare down (a tree of five compares instead of the pairwise matrix) |
 | step floor while W is not valid (review O1) and a cluster port enabled after W passed a stale last_sent (O2) | open | doc/design_review.rst | F is kept only while W is valid, and last_sent counts in F only while a cluster port is enabled; the review rows give the inputs and the mend each needs |
 | four-state check of the tile's final netlist (own check) | fails on tile-route-11: 293 unknown control outputs after reset (lane_credit[4], rsp_valid, held_valid) | xcheck-tile-netlist on tile-route-11 | a trace of the unknown values (a VCD of the netlist at 18 ns) leads to pick.candidate[4], whose next state reads the unreset step registers of queue 4 (source[4].queue.second_step) through a MAJ and AOI structure in which the queue's empty flag no longer masks an unknown step. In two-state values the empty flag decides, and sign-off's gatesim passes on the same netlist from three random starts and all ones; tile-route-10 passed the check. Not mended: a reset on the queue's step registers, or a mask that synthesis keeps, would remove it |
@@ -275,10 +279,10 @@ view and who reads it.
 
 ![dmu_top routed](doc/figures/dmu_top_final_routing.png)
 
-*dmu_top after both timing ECOs and their routes (top-final-9, top flow of 007122d, run at
-8104c95): the eight tiles, the spine between the two rows with the trace stages at its ends, and
-the cluster and link port wires crossing the middle tiles; the router left no marker. Drawn by
-the flow's final report (OpenROAD-flow-scripts' final images).*
+*dmu_top routed and finished without the timing ECO (top-final-10, at cee13d6): the eight tiles,
+the spine between the two rows with the trace stages at its ends, and the cluster and link port
+wires crossing the middle tiles; the router left no marker, and sign-off's LVS found 2 shorts.
+Drawn by the flow's final report (OpenROAD-flow-scripts' final images).*
 
 ![dmu_top after placement](doc/figures/dmu_top_place.png)
 
