@@ -26,9 +26,11 @@ Memory MPSoCs", section 3.2). Its request queues and its reply queue let the
 owner accept the next request while a reply drains.
 
 The block is closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) on the approved
-cell list. With eight tiles it has 32 SRAM macros and about 169,000 cells at
-synthesis (runs tile-synth-1 and top-synth-2), against the 211,000 first
-planned. The ports, words, registers and the outcome of every collision are
+cell list. With eight tiles it has 32 SRAM macros and about 185,000 cells at
+synthesis (the tile's 18,999 and the top's own 32,733 at cee13d6, with the
+held-step compare and the step floor; 169,000 in runs tile-synth-1 and
+top-synth-2), and 234,746 routed (tile-route-11 and top-final-10), against the
+211,000 first planned. The ports, words, registers and the outcome of every collision are
 specified in the interface specification.
 
 Levels
