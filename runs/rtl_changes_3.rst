@@ -293,7 +293,7 @@ parasitics, power, corners, rtl, mutants, ir, routing, exceptions, constrained a
      - -53.4 ps, 4 endpoints (lrx0_rsp_ready)
      - -32.2 ps, 4 endpoints
    * - hold
-     - passes: +21.6 ps at FF, +35.7 ps at TT, +54.3 ps at SS
+     - passes: +7.2 ps at FF, +7.9 ps at TT, +6.3 ps at SS
      - -8.2 ps at SS, -7.3 ps at FF
    * - slew pins over 0.32 ns (SS / TT / FF)
      - 259 / 192 / 219, worst 0.439 ns
@@ -307,6 +307,18 @@ parasitics, power, corners, rtl, mutants, ir, routing, exceptions, constrained a
    * - LVS
      - 2 shorts (net25971 to net25980, net26605 to net26623)
      - clean
+
+The run ended with::
+
+    SIGNOFF FAIL dmu_top (not signed off): 23 passed; failed: drc, lvs, clocks, electrical, levels, record; open: slack
+
+drc found 2 markers of M5.S.2 (M5 vertical spacing) at (258.44, 100.89) um beyond the stock
+rules on its 360 windows. levels failed because signoff-tile-12's report predates cee13d6, which
+changed rtl/dmu_top.sv, a file of the tile's bench; the tile was run through sign-off again
+afterwards (signoff-tile-13), but the top's run was not repeated. record failed on figures that
+the changes move (cell area 8,833.1 um2, synthesis cells 32,733, power 286.8 mW, hold +6.3 ps,
+excepted endpoints 2,434), and nothing was recorded, because the top is not better than
+top-final-9 on every class.
 
 Hold passes at every corner for the first time. The setup, slew and clock-slew classes are
 those that the timing ECO repairs, and it has not run on this route. The two shorts came from a

@@ -29,7 +29,7 @@ timing ECO: its global route has no overflow and reads setup -134.0 ps, TNS -1.0
 -6.5 ps (top-grt-15), against -33.9 ps, -0.06 ns and -18.1 ps for the top before the changes
 (top-grt-13). Its detailed route ended with 0 markers in 8 passes (1 h 54 min), and top-final-10, finished
 without the timing ECO, was run through sign-off: signoff-top-12 passes hold at every corner for the first
-time (+21.6 ps at FF) and 22 checks in all, and leaves setup -55.3 ps (336 endpoints), output
+time (+6.3 ps at SS, +7.2 ps at FF) and 22 checks in all, and leaves setup -55.3 ps (336 endpoints), output
 setup -53.4 ps, 259 slew pins and clock slew at 14 pins, the classes that the ECO repairs, and
 2 LVS shorts whose cause has not been read. The top's figures in the table come from top-final-10 (signoff-top-12) unless a row names
 top-final-9 or an earlier run, which describe the top before these changes (RTL of 007122d,
@@ -45,7 +45,7 @@ the commit of the flow that made it; runs/README.rst lists every run.
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-12 | 15ee73b |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-12 | 15ee73b |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | -55.3 ps, 336 endpoints, TNS -3.13 ns (reply crossbar: tile 4's head route into destination 2's arbiter); output setup -53.4 ps (lrx0_rsp_ready, 4 endpoints); no timing ECO. Before the changes, with both ECOs: -55.0 ps and output -32.2 ps (signoff-top-11) | signoff-top-12 | cee13d6 |
-| core_clk, top, hold | slack >= 0 | **passes**: +21.6 ps at FF, +35.7 ps at TT, +54.3 ps at SS (before the changes: -8.2 ps at SS, signoff-top-11) | signoff-top-12 | cee13d6 |
+| core_clk, top, hold | slack >= 0 | **passes**: +7.2 ps at FF, +7.9 ps at TT, +6.3 ps at SS (before the changes: -8.2 ps at SS, signoff-top-11) | signoff-top-12 | cee13d6 |
 | flat timing across the hierarchy | no miss | setup -79.1 ps at slow/func, hold +12.5 ps at slow, -16.8 ps at fast/func; levels within 18 ps; pairs over 50 ps from tile_reset[0].stage into tile 0 (159.2 ps over) and tile_reset[4].stage into tile 4, and from request-lane registers into tiles 1, 2, 3, 5, 6, 7 (67.9 to 87.1 ps over) | flat-timing-9 on top-final-9 (all four sessions fail; flat-timing-8 on top-final-8: setup -47.7 ps, hold -22.6 ps) | 8104c95 (top flow of 007122d) |
 | skew, top registers against tile registers | balanced by the tree | tile registers 827.3 ps, top registers 829.2 ps at SS on the extracted wires after the ECO's clock step (-1.9 ps; +21.0 ps before it) | top-eco-15 | 8104c95 (top flow of 007122d) |
 | port-register clock skew | 45.5 ps | tile 22.9 ps; top 37.4 ps before the changes (signoff-top-5: 70.4 ps) | signoff-tile-12, signoff-top-7 | 15ee73b, 3f1ceaa |
@@ -188,7 +188,7 @@ runs/ (rtl_changes_1, top_grid, top_place_plan) and in doc/plan.rst's change lis
 | item | best figure | run | cause and next step |
 |---|---|---|---|
 | top setup | -55.3 ps, 336 endpoints, TNS -3.13 ns (reply crossbar); output -53.4 ps, 4 endpoints (lrx0_rsp_ready), without the timing ECO | signoff-top-12 on top-final-10 (before the changes, both ECOs: -55.0 ps, output -32.2 ps, signoff-top-11) | the timing ECO has not run on top-final-10's route (`make top-final` from its route stamp, about 1 h 40 min with its whole reroute). The classes new at global route are the port gates' path from core_rst_n through port_reset across the die, and tile 6's reply head into the reply crossbar's head gates. Row strips for the edge port buffers stay off by default (runs/top_strips.rst) |
-| top hold | passes: +21.6 ps at FF | signoff-top-12 | closed on top-final-10; the hold repairs use the approved BUFx4 cells |
+| top hold | passes: +7.2 ps at FF | signoff-top-12 | closed on top-final-10; the hold repairs use the approved BUFx4 cells |
 | top slew, clock slew and LVS | 259 pins over 0.32 ns at SS (worst 0.439 ns); clock slew 171.5 ps at 14 pins; 2 LVS shorts; capacitance passes | signoff-top-12 | slew and clock slew are what the ECO's repair and clock chains address (47 pins and no clock slew miss with both ECOs before the changes); the two shorts (net25971 to net25980, net26605 to net26623) came from a route with 0 markers and have not been located |
 | flat timing | setup -79.1 ps (slow/func), hold -16.8 ps (fast/func); pairs over 50 ps at single registers | flat-timing-9 on top-final-9 | the ECOs' clock steps balanced the levels (within 18 ps); left are tile_reset[0].stage (159.2 ps over into tile 0), tile_reset[4].stage, and request-lane registers such as req_lanes.source[3].lane[43] into the lane registers of every tile: the tree stage's chain rule, read on the placement estimate, misses the first and the route makes the chains of the others too long |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
