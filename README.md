@@ -29,9 +29,10 @@ timing ECO: its global route has no overflow and reads setup -134.0 ps, TNS -1.0
 -6.5 ps (top-grt-15), against -33.9 ps, -0.06 ns and -18.1 ps for the top before the changes
 (top-grt-13). Its detailed route ended with 0 markers in 8 passes (1 h 54 min), and top-final-10, finished
 without the timing ECO, was run through sign-off: signoff-top-12 passes hold at every corner for the first
-time (+6.3 ps at SS, +7.2 ps at FF) and 22 checks in all, and leaves setup -55.3 ps (336 endpoints), output
-setup -53.4 ps, 259 slew pins and clock slew at 14 pins, the classes that the ECO repairs, and
-2 LVS shorts whose cause has not been read. The top's figures in the table come from top-final-10 (signoff-top-12) unless a row names
+time (+6.3 ps at SS, +7.2 ps at FF) and 23 checks in all, and leaves setup -55.3 ps (336 endpoints), output
+setup -53.4 ps, 259 slew pins and clock slew at 14 pins, the classes that the ECO repairs,
+2 LVS shorts and 2 M5 spacing markers whose cause has not been read, and a levels failure
+because the tile's sign-off report predates cee13d6. The top's figures in the table come from top-final-10 (signoff-top-12) unless a row names
 top-final-9 or an earlier run, which describe the top before these changes (RTL of 007122d,
 flow of 8104c95, the old cell list). The functional mode gives the core_clk scan inputs two
 cycles, by an exception that `make scan-in-proof` proves (doc/checks.rst). Open items stand in
@@ -41,7 +42,7 @@ the commit of the flow that made it; runs/README.rst lists every run.
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-12 on tile-route-11 (signoff-tile-10 on tile-route-10 before the changes: 29) | 15ee73b (tile RTL of 814bc27, flow of f1d9651) |
-| top sign-off | SIGNOFF PASS | not passed on top-final-10 (current RTL, no timing ECO): slack open (setup, output setup), electrical failed (259 slew pins), clocks failed (clock slew at 14 pins), lvs failed (2 shorts); 22 checks pass, hold among them | signoff-top-12 on top-final-10 (top-final-9 before the changes: signoff-top-11) | cee13d6 |
+| top sign-off | SIGNOFF PASS | not passed on top-final-10 (current RTL, no timing ECO): SIGNOFF FAIL with 23 checks passed, hold among them; slack open (setup, output setup); failed: electrical (259 slew pins), clocks (clock slew at 14 pins), lvs (2 shorts), drc (2 M5.S.2 markers), levels (the tile's report predates cee13d6), record (not written) | signoff-top-12 on top-final-10 (top-final-9 before the changes: signoff-top-11) | cee13d6 |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-12 | 15ee73b |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-12 | 15ee73b |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | -55.3 ps, 336 endpoints, TNS -3.13 ns (reply crossbar: tile 4's head route into destination 2's arbiter); output setup -53.4 ps (lrx0_rsp_ready, 4 endpoints); no timing ECO. Before the changes, with both ECOs: -55.0 ps and output -32.2 ps (signoff-top-11) | signoff-top-12 | cee13d6 |
