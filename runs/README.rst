@@ -1303,7 +1303,7 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - cee13d6
    * - signoff-top-12
      - dmu_top
-     - whole sign-off run on top-final-10 (-j 14, 34 min): SIGNOFF FAIL, 23 passed, hold among them (+7.2 ps at FF, +7.9 ps at TT, +6.3 ps at SS); open: setup -55.3 ps (336 endpoints, 3.13 ns), output setup -53.4 ps (4); failed: electrical (259 slew pins at SS; the capacitance pending row stale, removed), clocks (clock slew 171.5 ps at TT, 14 pins), lvs (2 shorts), drc (2 M5.S.2 markers), levels (tile report predates cee13d6), record (not written)
+     - whole sign-off run on top-final-10 (-j 14, 28 min): SIGNOFF FAIL, 23 passed, hold among them (+7.2 ps at FF, +7.9 ps at TT, +6.3 ps at SS); open: setup -55.3 ps (336 endpoints, 3.13 ns), output setup -53.4 ps (4); failed: electrical (259 slew pins at SS; the capacitance pending row stale, removed), clocks (clock slew 171.5 ps at TT, 14 pins), lvs (2 shorts), drc (2 M5.S.2 markers), levels (tile report predates cee13d6), record (not written)
      - -55.3
      - -3.13
      - +7.2
