@@ -1313,14 +1313,14 @@ the placed design area (cells, taps and macros). A dash means the stage did not 
      - cee13d6, on top-final-10
    * - signoff-tile-13
      - dmu_tile
-     - whole sign-off run on tile-route-11 at b9e0d8e (RTL of cee13d6; -j 14, 5 min 12 s), after signoff-top-12's levels check found signoff-tile-12's report older than rtl/dmu_top.sv: SIGNOFF PASS, 29 passed
+     - whole sign-off run on tile-route-11 at 5667961 (RTL of cee13d6; -j 14, 5 min 12 s), after signoff-top-12's levels check found signoff-tile-12's report older than rtl/dmu_top.sv: SIGNOFF PASS, 29 passed
      - +13.8
      - 0
      - +7.9
      - \-
      - 0 router markers, 0 DRC (36 windows), LVS clean
      - 13,147 um2 die
-     - b9e0d8e, on tile-route-11
+     - 5667961, on tile-route-11
 
 The records below give the cause and fix of each.
 

@@ -315,7 +315,7 @@ The run ended with::
 drc found 2 markers of M5.S.2 (M5 vertical spacing) at (258.44, 100.89) um beyond the stock
 rules on its 360 windows. levels failed because signoff-tile-12's report predates cee13d6, which
 changed rtl/dmu_top.sv, a file of the tile's bench; the tile was run through sign-off again
-afterwards (signoff-tile-13 at b9e0d8e: SIGNOFF PASS, 29 passed, 5 min 12 s), but the top's run was not repeated. record failed on figures that
+afterwards (signoff-tile-13 at 5667961: SIGNOFF PASS, 29 passed, 5 min 12 s), but the top's run was not repeated. record failed on figures that
 the changes move (cell area 8,833.1 um2, synthesis cells 32,733, power 286.8 mW, hold +6.3 ps,
 excepted endpoints 2,434), and nothing was recorded, because the top is not better than
 top-final-9 on every class.

@@ -43,7 +43,7 @@ the commit of the flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-13 on tile-route-11 with the RTL of cee13d6 (signoff-tile-12 with --record: 28; signoff-tile-10 before the changes: 29) | b9e0d8e (tile RTL of 814bc27, flow of f1d9651) |
+| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-13 on tile-route-11 with the RTL of cee13d6 (signoff-tile-12 with --record: 28; signoff-tile-10 before the changes: 29) | 5667961 (tile RTL of 814bc27, flow of f1d9651) |
 | top sign-off | SIGNOFF PASS | not passed on top-final-10 (current RTL, no timing ECO): SIGNOFF FAIL with 23 checks passed, hold among them; slack open (setup, output setup); failed: electrical (259 slew pins), clocks (clock slew at 14 pins), lvs (2 shorts), drc (2 M5.S.2 markers), levels (the tile's report predates cee13d6), record (not written) | signoff-top-12 on top-final-10 (top-final-9 before the changes: signoff-top-11) | cee13d6 |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-12 | 15ee73b |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-12 | 15ee73b |
