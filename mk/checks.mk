@@ -152,3 +152,21 @@ scan-in-proof-bad:
 	    echo "scan-in-proof-bad: $$name failed as expected"; \
 	  else echo "scan-in-proof-bad: $$name did not fail on '$$expect'"; exit 1; fi; \
 	done
+
+# The tile's abstract must hide every wire of the routed tile from the top: metal outside the
+# abstract's obstructions and pins is where a wire of the top can short to the tile.
+.PHONY: abstract-cover abstract-cover-bad
+ABSTRACT_PYTHON := $(or $(PYTHON_EXE),python3)
+abstract-cover:
+	$(ABSTRACT_PYTHON) scripts/abstract_cover.py --lef $(SCAN_TILE_RESULTS)/dmu_tile.lef --gds $(SCAN_TILE_RESULTS)/6_final.gds --cell dmu_tile
+
+# An abstract that leaves a strap's column open below the strap's end, over a wire of another net,
+# must fail; the same cell with that part blocked must pass.
+ABSTRACT_CASE := tests/cases/abstract_cover
+abstract-cover-bad:
+	@mkdir -p $(BUILD)/abstract_cover
+	$(ABSTRACT_PYTHON) $(ABSTRACT_CASE)/make_gds.py $(BUILD)/abstract_cover/case.gds
+	$(ABSTRACT_PYTHON) scripts/abstract_cover.py --lef $(ABSTRACT_CASE)/good.lef --gds $(BUILD)/abstract_cover/case.gds --cell case
+	@if $(ABSTRACT_PYTHON) scripts/abstract_cover.py --lef $(ABSTRACT_CASE)/bad.lef --gds $(BUILD)/abstract_cover/case.gds --cell case; then \
+	  echo "abstract-cover-bad: the open strap column passed"; exit 1; \
+	else echo "abstract-cover-bad: the open strap column failed as expected"; fi

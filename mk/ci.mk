@@ -27,7 +27,7 @@ ci-flow-lane: cells
 	$(MAKE) --no-print-directory ci-tile-place THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) --no-print-directory -j$(CI_FLOW_THREADS) test-tile-early test-tile-scan test-top-early $(CI_ONE_THREAD)
 
-test-checks: cells check-cells-bad vt-margin-case tile-check-floorplan-bad xcheck xcheck-bad views-check-bad model-self-test spef-drop-check flat-liberty-check scan-in-proof-bad strip-pair-check
+test-checks: cells check-cells-bad vt-margin-case abstract-cover-bad tile-check-floorplan-bad xcheck xcheck-bad views-check-bad model-self-test spef-drop-check flat-liberty-check scan-in-proof-bad strip-pair-check
 
 # the top's row strips each hold a whole M6 strap pair; the check must also refuse strips that do not
 strip-pair-check:

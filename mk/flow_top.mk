@@ -12,6 +12,9 @@ TOP_DONT_USE ?= $(BUILD)/cells/dont_use.txt
 # Tile views: preliminary ones from the tile's clock tree. Views made from the tile's ports
 # alone ($(TOP_WORK)/tile/dmu_tile.lef and .lib) can stand in before the tile is placed.
 TOP_TILE_LEF ?= $(TOP_WORK)/tile_views/dmu_tile.lef
+# The abstract whose obstructions the timing ECO's whole reroute respects (flow/dmu_top/tile_obs.tcl):
+# the one read at synthesis unless a corrected abstract is named here.
+TOP_TILE_ROUTE_LEF ?= $(TOP_TILE_LEF)
 TOP_TILE_LIB ?= $(TOP_WORK)/tile_views/dmu_tile.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_LIB)
 TOP_TILE_GDS ?= $(BUILD)/dmu_tile/results/asap7/dmu_tile/base/6_final.gds
@@ -119,7 +122,7 @@ $(TOP_WORK)/tile_views/dmu_tile.lef $(TOP_WORK)/tile_views/dmu_tile.lib $(TOP_WO
 	  DMU_TILE_LIBS="$(TOP_SLOW_LIBS)" DMU_TILE_VIEWS=$(TOP_WORK)/tile_views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -exit -threads $(TOP_THREADS) flow/dmu_top/tile_views.tcl
 
-top-views: $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_CLOCK) $(TOP_WORK)/tile/dmu_tile.sv $(TOP_WORK)/flow.sdc
+top-views: $(TOP_TILE_LEF) $(TOP_TILE_ROUTE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_CLOCK) $(TOP_WORK)/tile/dmu_tile.sv $(TOP_WORK)/flow.sdc
 
 top-synth: top-views
 	$(call top_stage,synth,,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,dont_use=$(TOP_SLOW_CELLS))
@@ -156,8 +159,14 @@ TOP_ECO_PASSES ?=
 TOP_ECO_REROUTE ?= 1
 TOP_ECO_STRAIGHTEN ?= 20
 
+# The whole reroute respects the obstructions of TOP_TILE_ROUTE_LEF, which are first added to the tile
+# master of the routed database; a route that keeps wires cannot take a changed abstract.
 top-eco: top-route
-	$(call top_stage,eco,route,flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/hold_cells.tcl flow/common/eco_paths.tcl scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_eco.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK),\
+	@if ! cmp -s $(TOP_TILE_LEF) $(TOP_TILE_ROUTE_LEF) && [ "$(TOP_ECO_REROUTE)" != 1 ]; then \
+	  echo "top-eco: TOP_TILE_ROUTE_LEF differs from TOP_TILE_LEF, which needs TOP_ECO_REROUTE=1"; exit 1; fi
+	$(call top_stage,eco,route,flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/hold_cells.tcl flow/common/eco_paths.tcl scripts/spef_drop_nets.py flow/common/approved.tcl flow/dmu_top/grt_pre.tcl flow/dmu_top/clock_eco.tcl flow/dmu_top/tile_obs.tcl $(TOP_TILE_ROUTE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK),\
+	  run RUN_SCRIPT=$(CURDIR)/flow/dmu_top/tile_obs.tcl RUN_LOG_NAME_STEM=5_4_eco_obstructions \
+	  DMU_TILE_OBS_DB=$(CURDIR)/$(TOP_RESULTS)/5_4_routed.odb DMU_TILE_ROUTE_LEF=$(abspath $(TOP_TILE_ROUTE_LEF)) && $(TOP_ORFS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && $(TOP_ORFS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_PLACE_TCL=$(CURDIR)/flow/dmu_top/grt_pre.tcl ECO_CLOCK_TCL=$(CURDIR)/flow/dmu_top/clock_eco.tcl ECO_SDC=$(CURDIR)/$(TOP_WORK)/flow.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_PASSES) \
@@ -195,6 +204,8 @@ top-eco-post: top-eco
 
 TOP_FINAL_AFTER = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_POST)),eco_post,eco),route)
 top-final: top-$(subst _,-,$(TOP_FINAL_AFTER))
+	@if [ "$(TOP_ECO)" != 1 ] && ! cmp -s $(TOP_TILE_LEF) $(TOP_TILE_ROUTE_LEF); then \
+	  echo "top-final: without the timing ECO the route keeps the abstract of synthesis; TOP_TILE_ROUTE_LEF differs"; exit 1; fi
 	$(call top_stage,final,$(TOP_FINAL_AFTER),$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # hand-off views of the routed top: its abstract and a timing model per corner, one session a corner,

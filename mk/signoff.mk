@@ -20,7 +20,7 @@ signoff-top: signoff-tile
 	signoff run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dmu_top
 
 signoff-own: signoff-top
-	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top-full xcheck xcheck-netlists scan-in-proof
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top-full xcheck xcheck-netlists scan-in-proof abstract-cover
 	$(MAKE) --no-print-directory flat-timing routed-checks
 	$(MAKE) --no-print-directory count-cells NETLIST=$(BUILD)/dmu_tile/results/asap7/dmu_tile/base/6_final.v TOP=dmu_tile MACROS=fakeram_256x64
 	$(MAKE) --no-print-directory count-cells NETLIST=$(BUILD)/dmu_top/results/asap7/dmu_top/base/6_final.v TOP=dmu_top MACROS=dmu_tile
