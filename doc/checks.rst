@@ -11,7 +11,8 @@ which sign-off leaves out, and the routed-layout check measures the tile's
 utilization, the channels and the outline. The scan-input proof backs the one
 multicycle path of the functional mode. The views check reads the hand-off
 views, and the whole-die DRC runs the kit's deck on the whole layout where
-sign-off samples windows.
+sign-off samples windows. The abstract check compares the tile's LEF with the
+metal of its GDS.
 
 Scan shift
 ==========
@@ -361,6 +362,26 @@ cut the pairs at both edges, must be refused. It checks the arithmetic only;
 that pdngen draws the pair there was read once, on the strip probes' floorplan
 database (runs/top_strips.rst), and the sign-off command's grid and ir checks
 read the built top.
+
+Tile abstract
+=============
+
+The top routes against the tile's LEF, so every wire of the routed tile must
+lie under an obstruction or a pin shape of that LEF on its layer. The target
+abstract-cover (scripts/abstract_cover.py) reads the tile's GDS with KLayout,
+merges its metal on M1 to M5 and subtracts the LEF's obstructions and pin
+shapes, supply straps included. Any metal left over fails, with its area and
+the first locations. On tile-route-11 the abstract of a2ba0cd passes and the
+abstract before it fails with 33 pieces on M5, the ends of the strap columns
+and the gaps beside the pins where the top's wires shorted to the tile's
+(signoff-top-12).
+
+The target abstract-cover-bad writes a small cell (tests/cases/abstract_cover)
+with a pin, a strap that starts 1 um above the edge and a wire of another net
+in the strap's column below it. bad.lef, which opens the whole column, must
+fail, and good.lef, which opens it only over the strap, must pass. The check
+reads the GDS without nets, so a pin's own wire outside its pin shape counts
+as a miss too.
 
 Threshold-voltage stage
 =======================

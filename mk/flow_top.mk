@@ -96,7 +96,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-post top-final top-power-sources top-place-report
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-post top-master top-final top-power-sources top-place-report
 
 $(TOP_WORK)/flow.sdc: $(TOP_SDC_SOURCE) flow/dmu_top/ocv.sdc
 	@mkdir -p $(dir $@)
@@ -203,10 +203,18 @@ top-eco-post: top-eco
 	  done,passes=$(TOP_ECO_PASSES) setup=10 hold=5 slew=15)
 
 TOP_FINAL_AFTER = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_POST)),eco_post,eco),route)
-top-final: top-$(subst _,-,$(TOP_FINAL_AFTER))
+
+# the routed top read back with the route's tile abstract (flow/dmu_top/tile_master.tcl)
+TOP_MASTER_ENV = DMU_TILE_ROUTE_LEF=$(abspath $(TOP_TILE_ROUTE_LEF))
+top-master: top-$(subst _,-,$(TOP_FINAL_AFTER))
 	@if [ "$(TOP_ECO)" != 1 ] && ! cmp -s $(TOP_TILE_LEF) $(TOP_TILE_ROUTE_LEF); then \
-	  echo "top-final: without the timing ECO the route keeps the abstract of synthesis; TOP_TILE_ROUTE_LEF differs"; exit 1; fi
-	$(call top_stage,final,$(TOP_FINAL_AFTER),$(TOP_FINAL_INPUTS),do-finish do-gds)
+	  echo "top-master: without the timing ECO the route keeps the abstract of synthesis; TOP_TILE_ROUTE_LEF differs"; exit 1; fi
+	$(call top_stage,master,$(TOP_FINAL_AFTER),flow/dmu_top/tile_master.tcl $(TOP_TILE_ROUTE_LEF),\
+	  run RUN_SCRIPT=$(CURDIR)/flow/dmu_top/tile_master.tcl RUN_LOG_NAME_STEM=5_6_tile_master_write DMU_TILE_MASTER_STEP=write $(TOP_MASTER_ENV) \
+	  && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dmu_top/tile_master.tcl RUN_LOG_NAME_STEM=5_6_tile_master_read DMU_TILE_MASTER_STEP=read $(TOP_MASTER_ENV))
+
+top-final: top-master
+	$(call top_stage,final,master,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # hand-off views of the routed top: its abstract and a timing model per corner, one session a corner,
 # with the routed tile's view of the same corner
