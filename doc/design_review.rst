@@ -5,12 +5,12 @@ Urukan-DMU design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets. Findings R1
 to R13 come from that review, S1 to S4 from a second review of the plan, and
-M1 to M3 from model checking of the step-ordering protocol. F1 to F8 were
-found after the RTL freeze: F1 and F3 by sign-off, F2 as a known weakness, F4
+M1 to M3 from model checking of the step-ordering protocol. F1 to F9 were
+found after the RTL freeze: F1, F3 and F9 by sign-off, F2 as a known weakness, F4
 to F6 by cases worked against the interface specification's link credit,
 reset and step-ordering rules, and F7 and F8 against the requirements and the
 flow's own settings. F1 to F6 were fixed by RTL changes that the plan lists
-under the freeze, F7 and F8 in the scripts. Every fix is now part of the plan
+under the freeze, F7 to F9 in the scripts. Every fix is now part of the plan
 or the interface specification. Rows O1 and O2 are open, with their reasons.
 Testbench runs are named as the bench's +test argument.
 
@@ -288,6 +288,20 @@ Testbench runs are named as the bench's +test argument.
      - The search takes the margin in ps. Path slacks, which read in
        seconds, are compared with the margin in seconds.
      - vt-margin-case (a routed ring at +5 ps must end at 10 ps or more)
+   * - F9
+     - The tile's abstract left each M5 supply strap's column open over the
+       tile's whole height, but the straps start 1.057 um above the pin edge
+       and the tile routes its own M5 wires through the empty column end and
+       through the gaps beside its pins. The top's router placed wires there,
+       which shorted to the tile's (two LVS shorts and two M5 spacing markers
+       of signoff-top-12, at the pins of tiles 1 and 2).
+     - high
+     - The abstract opens M5 only over each pin's and strap's own height, and
+       blocks every tile M5 wire of another net that reaches into an open
+       column. The top's timing ECO routes against it, and the final stage
+       reads the routed top back with it.
+     - abstract-cover (the tile's metal must lie under the abstract's
+       obstructions or pins), abstract-cover-bad
    * - O1
      - While W is not valid (an enabled source has sent nothing since reset,
        or was enabled while running with no start value), F is not kept. The

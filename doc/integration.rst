@@ -406,8 +406,10 @@ signoff-tile-3.
        supply the memory's layout.
    * - LEVEL.lef
      - the abstract: signal pins, supply pins on M5 (tile) or M9 (top), and
-       obstructions. The tile's blocks M1 to M4 whole and M5 apart from its
-       pins and straps. The top's blocks every layer whole.
+       obstructions. The tile's blocks M1 to M4 whole, and M5 everywhere but
+       over the height of each pin and strap, with any tile wire of another
+       net in those openings blocked too (make abstract-cover compares it with
+       the tile's GDS). The top's blocks every layer whole.
    * - LEVEL_slow.lib, _fast.lib, _typical.lib
      - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
        25 C), written from the routed database and its SPEF in one session
