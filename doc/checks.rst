@@ -6,7 +6,8 @@ Seven checks of the project stand beside sign-off. The scan-shift check
 simulates the scan chains of a laid-out netlist, since sign-off does not trace
 chains. The X check simulates the RTL and the final netlists from an unknown
 state and requires every control output to be known once reset has been
-applied. Flat timing times dmu_top with the tile's netlist in every tile,
+applied. On the tile's netlist a proof settles the unknown values that the
+cell models leave. Flat timing times dmu_top with the tile's netlist in every tile,
 which sign-off leaves out, and the routed-layout check measures the tile's
 utilization, the channels and the outline. The scan-input proof backs the one
 multicycle path of the functional mode. The views check reads the hand-off
@@ -145,6 +146,37 @@ path delays of the models are not used. The target xcheck-netlist-bad connects
 every load of core_rst_n inside a copy of the tile's netlist to a net that
 nothing drives, and must fail with tile_up unknown after reset.
 
+The kit's models evaluate each cell on its own, so a net that reaches a cell
+both directly and through an inverter gives an unknown output where two-state
+logic gives a constant. The target xcheck-tile-proof decides such cases on the
+tile's netlist with SymbiYosys and the ABC bmc3 engine
+(scripts/xcheck_proof.py). Two copies of the netlist start from independent
+free states and receive the inputs of the tile bench
+(tests/xcheck/dmu_tile_xcheck_proof.sv). Each step of the proof is half a
+core_clk cycle, so clock gates, their latches and the gated flops work as they
+are built. The proof requires the following at the 100 falling edges that the
+bench samples:
+
+* lane_credit, rsp_valid, held_valid and tile_up are equal in both copies,
+* tile_up is 1 in both copies at the last sample.
+
+An output that is equal for every pair of starting states is fixed by reset
+alone, which is what the simulation asks of a known value. The cells keep the
+function part of the kit's RVT models as written. Their flop and latch
+primitives become plain flops and latches, and the delayed pin copies of the
+timing checks become the pins. The SRAM's read data is a free value at every
+step in each copy, which covers any array content and the unknown read of
+sign-off's model. Undriven nets and constant unknowns are free in the same
+way. A proof that is not decided in 240 steps or within 900 s fails.
+
+The target xcheck-tile-netlist runs the simulation and then the proof, and
+prints the verdict of each. It passes when the proof passes and the simulation
+either passes or fails only on unknown samples (tile_up unknown at the end
+included). Any other failure of the simulation fails the target, and so does a
+failed proof, whatever the simulation found. The target xcheck-tile-proof-bad
+runs xcheck-netlist-bad and then the proof on the same copy without
+core_rst_n, which must fail at the first sample and fail the whole check.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 46 24
@@ -167,6 +199,28 @@ nothing drives, and must fail with tile_up unknown after reset.
    * - xcheck-netlist-bad
      - dmu_tile of tile-route-5, core_rst_n cut
      - FAIL as required, 201 unknown samples
+   * - xcheck-tile-netlist
+     - dmu_tile of tile-route-11
+     - simulation FAIL, 293 unknown samples; proof PASS, 240 steps; PASS
+   * - xcheck-tile-proof-bad
+     - dmu_tile of tile-route-11, core_rst_n cut
+     - simulation FAIL, 401 unknown samples; proof FAIL at sample 1 (held_valid); FAIL as required
+   * - xcheck-top-netlist
+     - dmu_top of top-final-10, tiles of tile-route-11
+     - FAIL, 491 unknown samples (swN_valid)
+
+On tile-route-11 every unknown sample of the tile comes from
+pick.candidate[4], which the simulation leaves unknown through reset although
+its next state is 0 in two-state logic. The next state reads the unreset step
+registers of queue 4 (source[4].queue.second_step and the lane word
+lane_in.lane[4].value) through a MAJIxp5 chain that compares the watermark
+with pop_step. The output c of the chain's MAJIxp5 _26283_ enters AOI21xp5
+_26297_ at A1 directly and at B through INVx1 _26284_ and OA21x2 _26296_.
+While queue 4 is empty and no word arrives, the other inputs of those cells are
+1, and the AOI21 gives !(c | !c), which is 0 in two-state logic and unknown in
+the models. With that flop forced to its two-state value from the end of
+reset, the tile bench and the top bench both pass. The top's unknown samples
+are not settled, since the proof covers the tile under the tile bench alone.
 
 In RTL an unknown condition of an if statement takes the else branch, so an
 unknown that a gate-level simulation would carry can be lost there. The

@@ -18,7 +18,7 @@ SCAN_TOP_ARGS := --top dmu_top --chains $(SCAN_TOP_RESULTS)/scan_chains_core.jso
   --clock core_clk --clock ahb_hclk --hold core_rst_n=1 --hold ahb_hresetn=1
 
 .PHONY: spef-drop-check flat-liberty-check scan-shift-tile scan-shift-top scan-shift-top-full scan-shift-bad xcheck xcheck-bad \
-  xcheck-netlists xcheck-tile-netlist xcheck-top-netlist xcheck-netlist-bad
+  xcheck-netlists xcheck-tile-netlist xcheck-top-netlist xcheck-netlist-bad xcheck-tile-proof xcheck-tile-proof-bad
 
 scan-shift-tile:
 	@$(call scan_database,$(SCAN_TILE_RESULTS)); \
@@ -73,8 +73,19 @@ XCHECK_TILE_ARGS := --bench tests/xcheck/dmu_tile_xcheck_tb.sv --top dmu_tile_xc
 
 xcheck-netlists: xcheck-tile-netlist xcheck-top-netlist
 
+XCHECK_PROOF = python3 scripts/xcheck_proof.py --netlist $(XCHECK_TILE_NETLIST)
+
+# the simulation, then the proof, which settles the simulation's unknown outputs
 xcheck-tile-netlist:
-	python3 scripts/xcheck.py --work $(BUILD)/xcheck/tile_netlist --netlist $(XCHECK_TILE_NETLIST) $(XCHECK_TILE_ARGS)
+	@mkdir -p $(BUILD)/xcheck/tile_netlist; \
+	python3 scripts/xcheck.py --work $(BUILD)/xcheck/tile_netlist --netlist $(XCHECK_TILE_NETLIST) $(XCHECK_TILE_ARGS) \
+	  > $(BUILD)/xcheck/tile_netlist/check.log 2>&1; \
+	cat $(BUILD)/xcheck/tile_netlist/check.log; \
+	$(XCHECK_PROOF) --work $(BUILD)/xcheck/tile_proof --simulation $(BUILD)/xcheck/tile_netlist/check.log
+
+# two copies of the tile from different unknown states, with the bench's reset and idle inputs
+xcheck-tile-proof:
+	$(XCHECK_PROOF) --work $(BUILD)/xcheck/tile_proof
 
 # the tiles as their own netlist
 xcheck-top-netlist:
@@ -90,6 +101,20 @@ xcheck-netlist-bad:
 	  echo "xcheck-netlist-bad: the tile without its reset failed the check as expected"; \
 	else \
 	  echo "xcheck-netlist-bad: expected unknown outputs after reset, the check returned $$status"; exit 1; \
+	fi
+
+# The copy without core_rst_n of xcheck-netlist-bad must also fail the proof, and with it the
+# whole check, although every failure of its simulation is an unknown output.
+xcheck-tile-proof-bad: xcheck-netlist-bad
+	@mkdir -p $(BUILD)/xcheck/tile_proof_cut; \
+	$(XCHECK_PROOF) --work $(BUILD)/xcheck/tile_proof_cut --cut dmu_tile:core_rst_n \
+	  --simulation $(BUILD)/xcheck/tile_cut/check.log > $(BUILD)/xcheck/tile_proof_cut/check.log 2>&1; status=$$?; \
+	cat $(BUILD)/xcheck/tile_proof_cut/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL \w*_known at step [0-9]*, sample 1 after reset' $(BUILD)/xcheck/tile_proof_cut/check.log \
+	  && grep -q '^FAIL X check of dmu_tile: the proof failed' $(BUILD)/xcheck/tile_proof_cut/check.log; then \
+	  echo "xcheck-tile-proof-bad: the tile without its reset failed the proof and the check as expected"; \
+	else \
+	  echo "xcheck-tile-proof-bad: expected the copies to differ at the first sample, the proof returned $$status"; exit 1; \
 	fi
 
 # the timing ECO's SPEF filter (scripts/spef_drop_nets.py): drops a listed net written with the
