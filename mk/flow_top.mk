@@ -91,7 +91,7 @@ define top_stage
 	  echo "dmu_top $(1): inputs unchanged"; \
 	else \
 	  rm -f $(TOP_STAMPS)/$(1).hash; \
-	  $(TOP_ORFS) $(4); \
+	  $(TOP_ORFS) $(4) || exit 1; \
 	  echo $$hash > $(TOP_STAMPS)/$(1).hash; \
 	fi
 endef
