@@ -18,7 +18,9 @@ commit 24b0b0e) and contains the tile of tile-route-7 in all eight places.
 top-route-4 was bounded at six detailed-route passes and left 5 router
 markers in the hub.
 
-dmu_top is not signed off. The views and the tables below are of
+dmu_top is not signed off. Its current layout is top-final-11 (RTL of
+cee13d6, flow of 798b5ef, signoff-top-13); the cell counts below are of it,
+and its views have not been written. The other views and tables below are of
 top-final-2. The top has since been built again twice: with the link reply change of
 de7877b (top-final-3, signoff-top-5), and with the corrected tile abstract at 4aecdec
 (top-final-4 without the timing ECO, signoff-top-6; top-final-5 through it, signoff-top-7). Their
@@ -473,11 +475,9 @@ views are read by nothing in the project.
 
 The cell counts below are taken with scripts/cell_count.py against the
 approved list made from the installed Liberty. The tile's row counts the
-final netlist of tile-route-11 against the list that removes the weakest
-drive of every Liberty function. The top's rows are those of views-2, the
-top's own cells of top-final-2 and the block with its eight tiles of
-tile-route-7, counted against the list before that rule, which kept the
-HBnxp67 buffers.
+final netlists of tile-route-11 and top-final-11 against the list that
+removes the weakest drive of every Liberty function. The block's row adds
+eight tiles to the top's own cells.
 
 .. list-table::
    :header-rows: 1
@@ -497,23 +497,22 @@ HBnxp67 buffers.
      - 9.8%
      - 0
    * - dmu_top, own cells
-     - 48,469
-     - 19,658
-     - 22,595
-     - 6,216
-     - 12.8%
+     - 52,797
+     - 24,675
+     - 22,188
+     - 5,934
+     - 11.2%
      - 0
    * - dmu_top with the tiles
-     - 209,509
-     - 84,826
-     - 100,795
-     - 23,888
-     - 11.4%
+     - 234,981
+     - 111,075
+     - 100,132
+     - 23,774
+     - 10.1%
      - 0
 
 The SLVT share may be at most 25% and no cell may be unapproved, and every
-row passes. The five unapproved SDFHx2_ASAP7_75t_SL flops of top-final-1 are
-gone from top-final-2. The block contains 32 fakeram_256x64. The logical
+row passes. The block contains 32 fakeram_256x64. The logical
 netlists leave out the physical cells, which are 1,249 taps, 19,297 fill and
 24,796 decap cells in the tile of tile-route-7 (read from its final DEF), and
 11,576 taps, 34,531 fill and 166,482 decap cells in the top of top-final-2
