@@ -146,5 +146,11 @@ xcheck-top-netlist fails with 491 unknown samples of swN_valid, which trace to p
 in the tiles, the register whose unknown value the tile's proof settles at its own level
 (doc/checks.rst). abstract-cover passes on tile-route-11.
 
-Not done: a second sign-off run with the updated pending list, the flat timing and the
-second ECO stage are recorded below as they ran.
+With the stale LVS and M5.S.2 rows removed from the pending list and a row added for the port
+skew, signoff-top-14 reads SIGNOFF OPEN with 27 checks passed (drc, lvs and record among them)
+and slack, clocks and electrical open. flat-timing-10 on top-final-11 fails: setup -71.9 ps at
+slow/func, hold -18.2 ps at fast/func (link merge 1 again), and register pairs up to 71.7 ps
+apart between the request lanes and six tiles.
+
+Not run on top-final-11: the second ECO stage, the whole-die DRC and the hand-off views. This
+build's top was placed against the old abstract; a clean build has not been run with the new one.

@@ -19,21 +19,22 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 `dmu_tile` is signed off: `signoff run signoff/dmu_tile.toml` reads SIGNOFF PASS with 29 checks
 on tile-route-11 (signoff-tile-14 at a2ba0cd). `dmu_top` is **not signed off**. Its current
 layout, top-final-11, carries the RTL of cee13d6 and the timing ECO of 798b5ef, routed against
-the corrected tile abstract (runs/top_eco_4.rst). signoff-top-13 on it passes 24 checks, LVS,
-levels and the function checks among them, and leaves setup, hold, slew, port-register skew and
-clock slew at link merge 1 open. Open items stand in `signoff/pending`, in doc/checks.rst
+the corrected tile abstract (runs/top_eco_4.rst). Sign-off reads SIGNOFF OPEN on it
+(signoff-top-14): 27 checks pass, LVS, DRC, levels, record and the function checks among them,
+and every miss is on the pending list: setup, hold, slew, and port-register skew and clock slew
+at link merge 1. Open items stand in `signoff/pending`, in doc/checks.rst
 (known weaknesses) and in the Open table below. Each figure names its run and the commit of the
 flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-14 on tile-route-11 | a2ba0cd (tile RTL of 814bc27, flow of f1d9651) |
-| top sign-off | SIGNOFF PASS | not passed: 24 checks pass; open setup, hold and slew; clocks fail on port skew and clock slew at link merge 1 | signoff-top-13 on top-final-11 | 798b5ef (RTL of cee13d6) |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass; open: slack (setup, hold), clocks (port skew, clock slew), electrical (slew) | signoff-top-14 on top-final-11 (signoff-top-13 with --record: 24 passed before the pending list was updated) | 2ec626d (flow of 798b5ef, RTL of cee13d6) |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-14 | a2ba0cd |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-14 | a2ba0cd |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | **-62.7 ps**, 140 endpoints, TNS -4.05 ns (configuration registers and port heads into the ports' head clock gates); output setup -21.2 ps (3 endpoints, ltx1_req_data). Without the ECO: -55.3 ps on 336 endpoints, output -53.4 ps (signoff-top-12) | signoff-top-13 | 798b5ef |
 | core_clk, top, hold | slack >= 0 | **-18.2 ps at FF** (9 scan paths inside link merge 1), -1.9 ps at SS (1). Without the ECO every corner passed (+7.2 ps at FF, signoff-top-12) | signoff-top-13 | 798b5ef |
-| flat timing across the hierarchy | no miss | setup -79.1 ps at slow/func, hold -16.8 ps at fast/func (top before the RTL changes) | flat-timing-9 on top-final-9 | 8104c95 |
+| flat timing across the hierarchy | no miss | **fails**: setup -71.9 ps at slow/func, hold -18.2 ps at fast/func; register pairs up to 71.7 ps apart between the request lanes and six tiles | flat-timing-10 on top-final-11 | 798b5ef |
 | port-register clock skew | 45.5 ps | tile 22.9 ps; top **134.8 ps** (4 of 2,978 registers, link merge 1; 39.8 ps without the ECO) | signoff-tile-14, signoff-top-13 | a2ba0cd, 798b5ef |
 | unloaded local read latency | at most 12 cycles | 11 | signoff-top-13 bench | 798b5ef |
 | sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-top-13 bench | 798b5ef |
@@ -81,7 +82,7 @@ history of the top's layouts is in runs/README.rst and its records.
 | top setup | -55.3 ps (no ECO, 336 endpoints) and -62.7 ps (ECO, 140 endpoints, TNS 4.05 ns); output -21.2 ps | signoff-top-12, signoff-top-13 | the whole reroute of the ECO replaces the wires that its repair timed, as on every earlier top (runs/top_eco_1.rst to runs/top_eco_4.rst); the worst class enters the ports' head clock gates, whose enable is checked against the gate's early clock (11 cells from regs.stripe_above[1]). Next: a register stage or a proven exception on the quasi-static configuration inputs of the head gates, and the reply crossbar's 67-load head-route net split at synthesis |
 | top hold, port skew and clock slew at link merge 1 | hold -18.2 ps at FF (9 paths), port skew 134.8 ps (4 registers), clock slew 176.4 ps at TT (10 pins) | signoff-top-13 | the ECO's clock step moves a leaf buffer toward the middle of its far sinks; link merge 1's seven registers on clkbuf_3_0_0 span 65 by 40 um, so the move left the far ones late. Next: flow/dmu_top/clock_eco.tcl gives a spread leaf a second buffer at its far registers instead of moving it |
 | top slew | 342 pins over 0.32 ns at SS (worst 0.474 ns); 259 without the ECO | signoff-top-13 | repaired on the route before the reroute; the second ECO stage (repair on the final wires, route of the touched nets) ran once before, in 2 h 58 min |
-| flat timing | setup -79.1 ps (slow/func), hold -16.8 ps (fast/func) | flat-timing-9 on top-final-9 | not yet read on top-final-11; register pairs over 50 ps at single registers (tile_reset stages, request-lane registers into every tile) |
+| flat timing | setup -71.9 ps (slow/func), hold -18.2 ps (fast/func) | flat-timing-10 on top-final-11 | the hold miss is link merge 1's (above); register pairs over 50 ps (up to 71.7 ps) run from the request lanes' tile_valid and lane registers into the tiles' lane inputs and from the tiles' credit registers back, with the tiles' registers 11 to 28 ps after the top's; the ECO's clock step balanced the means, not these pairs |
 | four-state check of the top's final netlist (own check) | 491 unknown samples of swN_valid | xcheck-top-netlist on top-final-11 | the unknown value of the tiles' pick.candidate[4], which the tile's two-copy proof settles only under the tile's own bench; the proof does not scale to the top as written |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | tile utilization | 55.60% against 53% | routed-checks on tile-route-11 | the held-step compare (15 pairwise 12-bit subtractions) and the BUFx4 hold cells grew the cell area from 3,869.1 to 4,186.9 um2; 53% would need about 13,700 um2 of die against the 13,340 um2 limit. Next: a tree of five compares in place of the pairwise matrix, then the tile and the top laid out again |
