@@ -80,7 +80,7 @@ history of the top's layouts is in runs/README.rst and its records.
 | item | best figure | run | cause and next step |
 |---|---|---|---|
 | top setup | -55.3 ps (no ECO, 336 endpoints) and -62.7 ps (ECO, 140 endpoints, TNS 4.05 ns); output -21.2 ps | signoff-top-12, signoff-top-13 | the whole reroute of the ECO replaces the wires that its repair timed, as on every earlier top (runs/top_eco_1.rst to runs/top_eco_4.rst); the worst class enters the ports' head clock gates, whose enable is checked against the gate's early clock (11 cells from regs.stripe_above[1]). Next: a register stage or a proven exception on the quasi-static configuration inputs of the head gates, and the reply crossbar's 67-load head-route net split at synthesis |
-| top hold, port skew and clock slew at link merge 1 | hold -18.2 ps at FF (9 paths), port skew 134.8 ps (4 registers), clock slew 176.4 ps at TT (10 pins) | signoff-top-13 | the ECO's clock step moves a leaf buffer toward the middle of its far sinks; link merge 1's seven registers on clkbuf_3_0_0 span 65 by 40 um, so the move left the far ones late. Next: flow/dmu_top/clock_eco.tcl gives a spread leaf a second buffer at its far registers instead of moving it |
+| top hold, port skew and clock slew at link merge 1 | hold -18.2 ps at FF (9 paths), port skew 134.8 ps (4 registers), clock slew 176.4 ps at TT (10 pins) | signoff-top-13 | the ECO's clock step moves a leaf buffer toward its sink of worst slew; link merge 1's seven registers on clkbuf_3_0_0 span 65 by 40 um, and the 50 um move toward out_data[25] left the others late and on long wires. Next: flow/dmu_top/clock_eco.tcl gives a spread leaf a second buffer at its far registers instead of moving it |
 | top slew | 342 pins over 0.32 ns at SS (worst 0.474 ns); 259 without the ECO | signoff-top-13 | repaired on the route before the reroute; the second ECO stage (repair on the final wires, route of the touched nets) ran once before, in 2 h 58 min |
 | flat timing | setup -71.9 ps (slow/func), hold -18.2 ps (fast/func) | flat-timing-10 on top-final-11 | the hold miss is link merge 1's (above); register pairs over 50 ps (up to 71.7 ps) run from the request lanes' tile_valid and lane registers into the tiles' lane inputs and from the tiles' credit registers back, with the tiles' registers 11 to 28 ps after the top's; the ECO's clock step balanced the means, not these pairs |
 | four-state check of the top's final netlist (own check) | 491 unknown samples of swN_valid | xcheck-top-netlist on top-final-11 | the unknown value of the tiles' pick.candidate[4], which the tile's two-copy proof settles only under the tile's own bench; the proof does not scale to the top as written |
