@@ -362,18 +362,19 @@ flow and the committed files into build/views, and checks them (README,
 section Views). The folder holds a manifest (manifest.tsv) that names each
 file, the run and commit it comes from, how it was made and its sha256.
 
-The current views are views-2, made at commit 17b1f3e from dmu_tile of
-tile-route-7 and dmu_top of top-final-2::
+The current views are views-5, made at commit 40bac9e from dmu_tile of
+tile-route-11 and dmu_top of top-final-11, after `make top-abstract` with the
+settings of top-final-11 (README, section Use)::
 
-   make views-write VIEWS_TILE_RUN=tile-route-7 VIEWS_TOP_RUN=top-final-2 \
-        VIEWS_TILE_COMMIT=8a62de0 VIEWS_TOP_COMMIT=24b0b0e
+   make views-write VIEWS_TILE_RUN=tile-route-11 VIEWS_TOP_RUN=top-final-11 \
+        VIEWS_TILE_COMMIT=f1d9651 VIEWS_TOP_COMMIT=798b5ef VIEWS_THREADS=4
    make views-check
 
-views-check passes with 26 files in the manifest and no problem. The top's
-GDS places dmu_tile eight times, and that cell equals the delivered
-dmu_tile GDS (664,648 shapes and instances). views-1, made from top-final-1,
-failed this comparison because that top still held the tile of
-signoff-tile-3.
+views-check passes with 26 files in the manifest and no problem (4 min 50 s).
+The top's GDS places dmu_tile eight times, and that cell equals the delivered
+dmu_tile GDS (735,568 shapes and instances). The top in these views is not
+signed off. The pin, clock and LEF tables below that name views-2 were read
+from the views of top-final-2, made at commit 17b1f3e.
 
 .. list-table::
    :header-rows: 1

@@ -176,11 +176,11 @@ Drawn by `make top-place-figure` (flow/dmu_top/place_report.tcl).*
 
 No release has been made. Release 1.0 is the run of `make signoff` from a clean checkout of the
 release commit, recorded in runs/, and the commit is tagged v1.0 only from that run. The hand-off
-views of tile-route-10 and top-final-7 pass their check (views-4, `make views-write views-check
-VIEWS_TILE_RUN=tile-route-10 VIEWS_TOP_RUN=top-final-7 VIEWS_TILE_COMMIT=0a16b16
-VIEWS_TOP_COMMIT=007122d TOP_ECO=0` at 68ce8fd, 7 min 45 s: 26 files, block total 208,499 cells,
-11.7% SLVT, 0 unapproved); the top in them is not signed off. views-3 (top-final-6) was lost
-with the machine before.
+views of tile-route-11 and top-final-11 pass their check (views-5, `make views-write views-check
+VIEWS_TILE_RUN=tile-route-11 VIEWS_TOP_RUN=top-final-11 VIEWS_TILE_COMMIT=f1d9651
+VIEWS_TOP_COMMIT=798b5ef VIEWS_THREADS=4` at 40bac9e after `make top-abstract` with the settings
+of top-final-11, 4 min 50 s: 26 files, block total 234,981 cells, 10.1% SLVT, 0 unapproved); the
+top in them is not signed off.
 
 ## Layout
 
