@@ -852,10 +852,9 @@ simulated with the sign-off tool's models of the kit cells.
      - ahb_reset
 
 The first figure depends on the phase of the two clocks and on when the
-master starts the access. A master that reads back to back through the
-release sees 39 to 49 core_clk, and one that starts its first read one
-ahb_hclk cycle after the release sees 44 to 49 core_clk. The testbench issues reads
-back to back, so that each ERROR response is followed at once by the next
+master starts the access. The figure holds for a master that reads back to
+back from at most one ahb_hclk cycle after the release. The testbench issues
+reads back to back, so that each ERROR response is followed at once by the next
 read. The write of CTRL.enable takes effect in the core domain before its AHB
 transfer completes, so the request ports can assert ready before the bus sees
 the write complete. The ports do not show the cycle in which the write takes
