@@ -124,6 +124,7 @@ module dmu_top
   logic [SOURCES-1:0][STEP_W-1:0] wait_step;
   logic [STEP_W-1:0] floor_step;
   logic floor_valid;
+  logic floor_wait;
   logic [SOURCES-1:0] decode_error_event;
   logic [SOURCES-1:0] request_misroute_event;
 
@@ -292,6 +293,7 @@ module dmu_top
       .wait_step          (wait_step[j]),
       .floor_step         (floor_step),
       .floor_valid        (floor_valid),
+      .floor_wait         (floor_wait),
       .decode_error_event (decode_error_event[j]),
       .misroute_event     (request_misroute_event[j])
     );
@@ -325,7 +327,8 @@ module dmu_top
     .step            (watermark_step),
     .valid           (watermark_valid),
     .floor_step      (floor_step),
-    .floor_valid     (floor_valid)
+    .floor_valid     (floor_valid),
+    .floor_wait      (floor_wait)
   );
 
   // link transmit request lanes

@@ -36,6 +36,7 @@ module top_port_in
   output logic [STEP_W-1:0]     wait_step,
   input  logic [STEP_W-1:0]     floor_step,
   input  logic                  floor_valid,
+  input  logic                  floor_wait,
 
   output logic                  decode_error_event,
   output logic                  misroute_event
@@ -182,7 +183,7 @@ module top_port_in
   // A head 2,048 or more steps above the floor waits here, and the skid entry and then ready
   // hold the port. The head still counts in W, which therefore keeps moving up to F + 2047.
   assign floor_margin = head_step - floor_step;
-  assign head_due = !floor_valid || !floor_margin[STEP_W-1];
+  assign head_due = floor_valid ? !floor_margin[STEP_W-1] : !floor_wait;
 
   // Decode stage. A request that does not leave from the head moves in here with its flags, so
   // the head is free for the next one. The watermark follows the older of the two requests, so

@@ -25,7 +25,8 @@ module top_watermark
   output logic [STEP_W-1:0]                    step,
   output logic                                 valid,
   output logic [STEP_W-1:0]                    floor_step,
-  output logic                                 floor_valid
+  output logic                                 floor_valid,
+  output logic                                 floor_wait
 );
 
   // W enters the floor FLOOR_DELAY cycles late. A word that leaves an input stage in cycle t is
@@ -46,12 +47,18 @@ module top_watermark
   logic [SOURCES-1:0][SOURCES-1:0] below;
   logic [SOURCES-1:0] least;
   logic [CLUSTER_PORTS-1:0] least_cluster;
+  logic [SOURCES-1:0] active;
   logic all_valid;
+  logic any_valid;
   logic cluster_all_valid;
+  logic cluster_none;
   logic [SOURCES-1:0] least_q;
   logic [SOURCES-1:0][STEP_W-1:0] effective_q;
   logic all_valid_q;
+  logic any_valid_q;
   logic cluster_all_valid_q;
+  logic cluster_none_q;
+  logic clamp_valid;
   logic [STEP_W-1:0] least_cluster_step;
   logic capture;
 
@@ -72,7 +79,14 @@ module top_watermark
   logic [TILES-1:0] arrived_valid;
   logic [FLOOR_DELAY-1:0][STEP_W-1:0] delayed_step;
   logic [FLOOR_DELAY-1:0] delayed_valid;
-  logic [LINK_PORTS-1:0] link_counted;
+  logic [FLOOR_DELAY-1:0] delayed_all;
+  logic [SOURCES-1:0][STEP_W-1:0] offset_q;
+  logic [STEP_W-1:0] origin;
+  logic [STEP_W-1:0] offset_floor;
+  logic [STEP_W-1:0] greatest_offset;
+  logic [STEP_W-1:0] bound_step;
+  logic bound_valid;
+  logic bound_counted;
   logic [GROUPS-1:0][3:0][STEP_W-1:0] group_step;
   logic [GROUPS-1:0][3:0] group_present;
   logic [GROUPS-1:0][STEP_W:0] group_least;
@@ -93,6 +107,17 @@ module top_watermark
 
   assign effective_valid = wait_valid | seen;
   assign counted = enabled | wait_valid;
+  assign active = counted & effective_valid;
+
+  // A source at or above F + 2048 is taken as F + 2047, both in the order below and in the
+  // compare registers. No source lies below F, so every clamped step lies in [F, F + 2047]
+  // and the signed order of any two of them is exact.
+  for (genvar j = 0; j < SOURCES; j++) begin : clamp
+    logic [STEP_W-1:0] margin;
+
+    assign margin = effective[j] - floor_step;
+    assign clamped[j] = floor_valid && margin[STEP_W-1] ? floor_top : effective[j];
+  end
 
   // signed differences between every pair of sources
   for (genvar i = 0; i < SOURCES; i++) begin : first
@@ -101,30 +126,33 @@ module top_watermark
     for (genvar k = i + 1; k < SOURCES; k++) begin : second
       logic [STEP_W-1:0] difference;
 
-      assign difference = effective[i] - effective[k];
+      assign difference = clamped[i] - clamped[k];
       assign below[i][k] = difference[STEP_W-1];
-      assign below[k][i] = !difference[STEP_W-1] && effective[i] != effective[k];
+      assign below[k][i] = !difference[STEP_W-1] && clamped[i] != clamped[k];
     end
   end
 
-  // a source is least when no counted source is below it
+  // A source is least when no source that has sent is below it. While a counted source has
+  // not sent, this gives the least over the others, which only the floor uses.
   for (genvar i = 0; i < SOURCES; i++) begin : lowest
     logic [SOURCES-1:0] under;
 
     for (genvar k = 0; k < SOURCES; k++) begin : other
-      assign under[k] = counted[k] && below[k][i];
+      assign under[k] = active[k] && below[k][i];
     end
 
-    assign least[i] = counted[i] && effective_valid[i] && !(|under);
+    assign least[i] = active[i] && !(|under);
 
     if (i < CLUSTER_PORTS) begin : cluster
-      assign least_cluster[i] = counted[i] && effective_valid[i] && !(|under[CLUSTER_PORTS-1:0]);
+      assign least_cluster[i] = active[i] && !(|under[CLUSTER_PORTS-1:0]);
     end
   end
 
   assign all_valid = |counted && &(~counted | effective_valid);
+  assign any_valid = |active;
   assign cluster_counted = counted[CLUSTER_PORTS-1:0];
   assign cluster_all_valid = |cluster_counted && &(~cluster_counted | effective_valid[CLUSTER_PORTS-1:0]);
+  assign cluster_none = !(|cluster_counted);
 
   // The compare registers hold while a late-enabled source is brought in, so that values
   // computed without it never reach the tiles, and W_c goes invalid for the link lanes.
@@ -135,23 +163,19 @@ module top_watermark
       least_q <= '0;
       cluster_least <= '0;
       all_valid_q <= 1'b0;
+      any_valid_q <= 1'b0;
       cluster_all_valid_q <= 1'b0;
+      cluster_none_q <= 1'b0;
+      clamp_valid <= 1'b0;
     end else if (capture) begin
       least_q <= least;
       cluster_least <= least_cluster & {CLUSTER_PORTS{cluster_all_valid}};
       all_valid_q <= all_valid;
+      any_valid_q <= any_valid;
       cluster_all_valid_q <= cluster_all_valid;
+      cluster_none_q <= cluster_none;
+      clamp_valid <= floor_valid;
     end
-  end
-
-  // A source at or above F + 2048 enters the compare registers as F + 2047, so W and W_c never
-  // run 2,048 steps past a step that the block still holds. The pick above still compares the
-  // sources' own steps.
-  for (genvar j = 0; j < SOURCES; j++) begin : clamp
-    logic [STEP_W-1:0] margin;
-
-    assign margin = effective[j] - floor_step;
-    assign clamped[j] = floor_valid && margin[STEP_W-1] ? floor_top : effective[j];
   end
 
   always_ff @(posedge clk) begin
@@ -173,18 +197,21 @@ module top_watermark
     end
   end
 
-  assign valid = all_valid_q;
+  // W and W_c are given out only from steps clamped against a valid F
+  assign valid = all_valid_q && clamp_valid;
 
+  // With no cluster port counted, W_c is W. A cluster port enabled later starts at W or above,
+  // so MARK(W) breaks no promise, and the markers keep last_sent inside the floor's window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cluster_valid <= 1'b0;
     end else begin
-      cluster_valid <= cluster_all_valid_q && !hold;
+      cluster_valid <= (cluster_none_q ? all_valid_q : cluster_all_valid_q) && clamp_valid && !hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    cluster_step <= least_cluster_step;
+    cluster_step <= cluster_none_q ? step : least_cluster_step;
   end
 
   // Late enable while running. Phase 0 and 1 take the signed greatest of W and each valid
@@ -264,9 +291,11 @@ module top_watermark
     if (!rst_n) begin
       arrived_valid <= '0;
       delayed_valid <= '0;
+      delayed_all <= '0;
     end else begin
       arrived_valid <= held_valid;
-      delayed_valid <= {delayed_valid[FLOOR_DELAY-2:0], valid};
+      delayed_valid <= {delayed_valid[FLOOR_DELAY-2:0], any_valid_q};
+      delayed_all <= {delayed_all[FLOOR_DELAY-2:0], valid};
     end
   end
 
@@ -275,9 +304,44 @@ module top_watermark
     delayed_step <= {delayed_step[FLOOR_DELAY-2:0], step};
   end
 
-  // A link's last step counts only while a cluster port is enabled, because without one no
-  // marker moves it and it would hold the floor for good.
-  assign link_counted = last_sent_valid & {LINK_PORTS{|source_mask[CLUSTER_PORTS-1:0]}};
+  // Bound for a source that has not sent. Its first step lies within 2,047 of the live step
+  // of every source that has, so at or above e_j - 2047 for each of them. The greatest e_j is
+  // taken from the offsets above F, which are exact because no e_j lies below F and every head
+  // lies below F + 4095. Before F is valid the offsets are taken above the registered least
+  // less 2047, which a first step cannot undercut.
+  assign origin = floor_valid ? floor_step : step - STEP_W'(2047);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SOURCES; j++) begin
+      offset_q[j] <= active[j] ? effective[j] - origin : '0;
+    end
+    offset_floor <= origin;
+  end
+
+  always_comb begin
+    greatest_offset = '0;
+    for (int j = 0; j < SOURCES; j++) begin
+      if (offset_q[j] > greatest_offset) begin
+        greatest_offset = offset_q[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_valid <= 1'b0;
+    end else begin
+      bound_valid <= any_valid && (floor_valid || any_valid_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bound_step <= offset_floor + greatest_offset - STEP_W'(2047);
+  end
+
+  // The bound stands in for W while W, now or delayed, is not valid. It counts only with the
+  // delayed least beside it, which keeps F at or below every source that has sent.
+  assign bound_counted = bound_valid && delayed_valid[FLOOR_DELAY-1] && !(valid && delayed_all[FLOOR_DELAY-1]);
 
   for (genvar t = 0; t < 8; t++) begin : arrival_group
     if (t < TILES) begin : tile
@@ -289,8 +353,8 @@ module top_watermark
     end
   end
 
-  assign group_step[2] = {STEP_W'(0), last_sent[1], last_sent[0], delayed_step[FLOOR_DELAY-1]};
-  assign group_present[2] = {1'b0, link_counted, delayed_valid[FLOOR_DELAY-1]};
+  assign group_step[2] = {bound_step, last_sent[1], last_sent[0], delayed_step[FLOOR_DELAY-1]};
+  assign group_present[2] = {bound_counted, last_sent_valid, delayed_valid[FLOOR_DELAY-1]};
 
   for (genvar g = 0; g < GROUPS; g++) begin : floor_group
     assign group_least[g] = least_of(group_step[g], group_present[g]);
@@ -308,6 +372,8 @@ module top_watermark
     end
   end
 
+  // F is valid only with the least of the sources in it. The held steps and last_sent arrive
+  // sooner, and a source that has just sent its first step may lie below them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       watermark_counted <= 1'b0;
@@ -316,9 +382,6 @@ module top_watermark
     end
   end
 
-  // The floor is kept only while W is counted in it. A source that has sent nothing yet may
-  // start below the steps held in the tiles, and a floor taken from those would gate it and
-  // clamp it out of W.
   assign floor_least = least_of({STEP_W'(0), part_step}, {1'b0, part_valid});
 
   always_ff @(posedge clk) begin
@@ -328,6 +391,10 @@ module top_watermark
       floor_valid <= watermark_counted;
     end
   end
+
+  // Once a source has sent, the ports hold every head until F is valid, because until then
+  // nothing bounds the next steps against those already taken.
+  assign floor_wait = |seen && !floor_valid;
 
   always_ff @(posedge clk) begin
     floor_step <= floor_least[STEP_W-1:0];
@@ -347,7 +414,16 @@ module top_watermark
   assign step_margin = step - floor_step;
 
   step_in_window: assert property (@(posedge clk) disable iff (!rst_n)
-    !(floor_valid && valid && step_margin[STEP_W-1]));
+    !(floor_valid && clamp_valid && any_valid_q && step_margin[STEP_W-1]));
+
+  for (genvar n = 0; n < LINK_PORTS; n++) begin : link_check
+    logic [STEP_W-1:0] link_margin;
+
+    assign link_margin = last_sent[n] - floor_step;
+
+    link_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+      !(floor_valid && last_sent_valid[n] && link_margin[STEP_W-1]));
+  end
 
   // signed least of up to four steps, with a valid bit on top
   function automatic logic [STEP_W:0] least_of(input logic [3:0][STEP_W-1:0] steps, input logic [3:0] present);
