@@ -82,9 +82,12 @@ module top_watermark
   logic [FLOOR_DELAY-1:0] delayed_all;
   logic [SOURCES-1:0][STEP_W-1:0] offset_q;
   logic [STEP_W-1:0] origin;
-  logic [STEP_W-1:0] offset_floor;
+  logic [2:0][STEP_W-1:0] offset_floor;
+  logic [SOURCES/2-1:0][STEP_W-1:0] pair_offset;
   logic [STEP_W-1:0] greatest_offset;
+  logic [STEP_W-1:0] greatest_q;
   logic [STEP_W-1:0] bound_step;
+  logic [3:0] bound_stage;
   logic bound_valid;
   logic bound_counted;
   logic [GROUPS-1:0][3:0][STEP_W-1:0] group_step;
@@ -311,32 +314,47 @@ module top_watermark
   // less 2047, which a first step cannot undercut.
   assign origin = floor_valid ? floor_step : step - STEP_W'(2047);
 
+  // The greatest is found in three register levels. An older bound is still a bound.
   always_ff @(posedge clk) begin
     for (int j = 0; j < SOURCES; j++) begin
       offset_q[j] <= active[j] ? effective[j] - origin : '0;
     end
-    offset_floor <= origin;
+    offset_floor[0] <= origin;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SOURCES / 2; k++) begin
+      pair_offset[k] <= offset_q[2 * k] > offset_q[2 * k + 1] ? offset_q[2 * k] : offset_q[2 * k + 1];
+    end
+    offset_floor[1] <= offset_floor[0];
   end
 
   always_comb begin
-    greatest_offset = '0;
-    for (int j = 0; j < SOURCES; j++) begin
-      if (offset_q[j] > greatest_offset) begin
-        greatest_offset = offset_q[j];
+    greatest_offset = pair_offset[0];
+    for (int k = 1; k < SOURCES / 2; k++) begin
+      if (pair_offset[k] > greatest_offset) begin
+        greatest_offset = pair_offset[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bound_valid <= 1'b0;
-    end else begin
-      bound_valid <= any_valid && (floor_valid || any_valid_q);
-    end
+    greatest_q <= greatest_offset;
+    offset_floor[2] <= offset_floor[1];
   end
 
   always_ff @(posedge clk) begin
-    bound_step <= offset_floor + greatest_offset - STEP_W'(2047);
+    if (!rst_n) begin
+      bound_stage <= '0;
+    end else begin
+      bound_stage <= {bound_stage[2:0], any_valid && (floor_valid || any_valid_q)};
+    end
+  end
+
+  assign bound_valid = bound_stage[3];
+
+  always_ff @(posedge clk) begin
+    bound_step <= offset_floor[2] + greatest_q - STEP_W'(2047);
   end
 
   // The bound stands in for W while W, now or delayed, is not valid. It counts only with the
