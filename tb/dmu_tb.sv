@@ -258,11 +258,14 @@ module dmu_tb;
   int far_release [2] = '{default: 0};
   bit far_credit_hold [2] = '{default: 0};
   bit far_reply_hold [2] = '{default: 0};
+  int far_req_entries [2] = '{default: 64};
+  int far_rsp_entries [2] = '{default: 64};
   reply_item_t held_replies [int][$];
   reply_item_t lrsp_q [int][$];
   int lrsp_rate = 100;
   bit up_seen [2] = '{default: 0};
   int lane_last12 [2] = '{default: 0};
+  int lane_last_step [2] = '{default: 0};
   bit lane_last_valid [2] = '{default: 0};
   int lane_marks [2] = '{default: 0};
   int lane_requests [2] = '{default: 0};
@@ -807,7 +810,9 @@ module dmu_tb;
     logic [111:0] word;
     item_t expected;
     int step;
+    int sent;
     int port;
+    string kind;
     reply_item_t reply;
     word = treq_data[lane];
     step = int'(word[STEP_LSB +: 12]);
@@ -822,10 +827,32 @@ module dmu_tb;
     far_req_got[lane]++;
     progress++;
     far_req[lane].push_back(word);
+
+    // The step is compared in the bench's own count, because a request that waited can leave more than 2,047
+    // steps below the cluster ports' last steps. A marker is counted on from the lane's last step.
+    port = int'(word[OPORT_LSB +: 2]);
+    if (word[OP_LSB +: 2] != OP_MARK && fwd_q[4 * lane + port].size() > 0) sent = fwd_q[4 * lane + port][0].step;
+    else if (lane_last_valid[lane]) sent = lane_last_step[lane] + sdiff(step, lane_last12[lane]);
+    else sent = top_step() + sdiff(step, top_step());
+    lane_last_step[lane] = sent;
     for (int k = 0; k < 4; k++) begin
       if (((reg_mask >> k) & 1) == 0) continue;
-      if (!floor_valid[k] || sdiff(floor_step[k], step) < 0)
+      if (!floor_valid[k] || floor_step[k] < sent)
         fail($sformatf("ltx%0d: step %0d sent before pc%0d passed it", lane, step, k));
+    end
+
+    // a cluster request still in the block keeps every lane at or below its step
+    kind = word[OP_LSB +: 2] == OP_MARK ? "MARK" : "request";
+    for (int l = 0; l < 2; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        foreach (fwd_q[4 * l + p][i]) begin
+          if (fwd_q[4 * l + p][i].step < sent) begin
+            fail($sformatf("ltx%0d: %s %0d sent while pc%0d's request of step %0d for ltx%0d waits in the block", lane,
+                           kind, step, p, fwd_q[4 * l + p][i].step % 4096, l));
+            break;
+          end
+        end
+      end
     end
     if (word[OP_LSB +: 2] == OP_MARK) begin
       lane_marks[lane]++;
@@ -835,7 +862,6 @@ module dmu_tb;
         fail($sformatf("ltx%0d: marker %0d not above the last step sent %0d", lane, step, lane_last12[lane]));
     end else begin
       lane_requests[lane]++;
-      port = int'(word[OPORT_LSB +: 2]);
       lane_order[lane].push_back(port);
       if (lane_last_valid[lane] && sdiff(step, lane_last12[lane]) < 0)
         fail($sformatf("ltx%0d: request step %0d below the last step sent %0d", lane, step, lane_last12[lane]));
@@ -1084,13 +1110,15 @@ module dmu_tb;
         lrsp_valid[l] <= 1'b0;
         lrsp_data[l] <= {$urandom, $urandom, $urandom};
       end
-      pulse = up_seen[l] && !far_credit_hold[l] && far_req_owed[l] > 0;
+      pulse = up_seen[l] && !far_credit_hold[l] && far_req_owed[l] > 0 &&
+              far_req_given[l] - far_req_got[l] + far_req[l].size() < far_req_entries[l];
       if (pulse) begin
         far_req_owed[l]--;
         far_req_given[l]++;
       end
       treq_credit[l] <= pulse;
-      pulse = up_seen[l] && !far_credit_hold[l] && far_rsp_owed[l] > 0;
+      pulse = up_seen[l] && !far_credit_hold[l] && far_rsp_owed[l] > 0 &&
+              far_rsp_given[l] - far_rsp_got[l] + far_rsp[l].size() < far_rsp_entries[l];
       if (pulse) begin
         far_rsp_owed[l]--;
         far_rsp_given[l]++;
@@ -3654,6 +3682,81 @@ module dmu_tb;
     drain("stale link steps");
   endtask
 
+  // ROUTE and the far ends of ltx0 change only while CTRL.enable is 0, and the lane counts restart at the rise
+  task automatic relink(int route, int request_entries, int reply_entries, string label);
+    reg_write(A_CTRL, 0);
+    wait_cycles(40);
+    reg_write(A_ROUTE, route);
+    far_req_entries[0] = request_entries;
+    far_rsp_entries[0] = reply_entries;
+    reg_write(A_CTRL, 1);
+    wait_links_up(label);
+  endtask
+
+  task automatic expect_status_w(int step, string label);
+    int value;
+    reg_read(A_STATUS, value);
+    if (value[1] !== 1'b1 || value[27:16] != 12'(step))
+      fail($sformatf("%s: STATUS gives W %0d with valid %0d, expected %0d", label, value[27:16], value[1],
+                     step % 4096));
+  endtask
+
+  // D: pc1's remote write waits for a credit while the other sources move 4,000 steps on
+  task automatic held_wait_case(int tile);
+    int s;
+    int route;
+    int waited;
+    logic [19:0] x;
+    drain("held steps D setup");
+    route = reg_route;
+    s = top_step() + 1;
+    s = s + ((3441 - s) % 4096 + 4096) % 4096;
+    advance_to(s - 1);
+    relink(0, 1, 64, "held steps D");
+
+    // ltx0's far end has one entry, whose credit returns after MARK(s) and not after MARK(s+1)
+    mark_all(s);
+    waited = 0;
+    while (!(lane_marker_at(0, s) && lane_marker_at(1, s) && far_req_given[0] > far_req_got[0]) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 100) fail("held steps D: MARK(s) not sent on both lanes with ltx0's credit returned");
+    wait_cycles(4);
+    far_credit_hold[0] = 1;
+    mark_all(s + 1);
+    waited = 0;
+    while (!(lane_marker_at(0, s + 1) && lane_marker_at(1, s + 1)) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 100) fail("held steps D: MARK(s+1) not sent on both lanes");
+
+    x = make_addr(reg_chip, word_index(tile, 1, 252));
+    pc_write(1, s + 2, make_addr(chip_on_lane(0), urange(0, 'hFFFF)), random64());
+    pc_write(2, s + 2, x, random64());
+    wait_cycles(40);
+    mark_all(s + 2000);
+    wait_cycles(60);
+    pc_read(0, s + 2000, x);
+    mark(5, s + 4000);
+    wait_cycles(20);
+    expect_status_w(s + 2, "held steps D, pc1's write of s+2 waiting and lrx1 at s+4000");
+    wait_cycles(150);
+    mark(0, s + 4000);
+    mark(2, s + 4000);
+    mark(3, s + 4000);
+    mark(4, s + 4000);
+    wait_cycles(20);
+    expect_status_w(s + 2, "held steps D, pc1's write of s+2 waiting and pc1 alone at s+2000");
+    wait_cycles(150);
+    if (fwd_q[1].size() != 1) fail("held steps D: pc1's remote write did not wait for ltx0's credit");
+    far_credit_hold[0] = 0;
+    mark_all(s + 4000);
+    drain("held steps D");
+    relink(route, 64, 64, "held steps D");
+  endtask
+
   // R4: whole local capacity, written and read back in index order
   task automatic test_capacity();
     int s;
@@ -3698,6 +3801,7 @@ module dmu_tb;
     held_credit_case(0);
     check_counters();
     check_status();
+    held_wait_case(1);
     stale_link_case(3);
   endtask
 
