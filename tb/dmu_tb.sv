@@ -3063,7 +3063,7 @@ module dmu_tb;
     logic [19:0] y;
     int first_status;
     reply_item_t moved_reply;
-    max_cycles = 8000;
+    max_cycles = 16000;
     start(6, 0, 'h9696, 1);
     err_reply_share = 10;
 
@@ -3332,6 +3332,7 @@ module dmu_tb;
     drain("core reset late pc1");
     check_counters();
     check_status();
+    held_unset_case(4);
   endtask
 
   // R5: AHB reset alone, at several points of an access, while traffic runs
@@ -3755,6 +3756,54 @@ module dmu_tb;
     mark_all(s + 4000);
     drain("held steps D");
     relink(route, 64, 64, "held steps D");
+  endtask
+
+  // E: a READ and a WRITE wait in a tile while lrx1 has sent nothing since the reset, so W is not valid
+  task automatic held_unset_case(int tile);
+    int b;
+    int waited;
+    bit placed;
+    logic [19:0] x;
+    restart(0, 'h3F);
+    b = 2500;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 5; j++) mark(j, b);
+    x = make_addr(reg_chip, word_index(tile, 3, 91));
+    pc_read(0, b + 1, x);
+    pc_write(1, b + 1, x, random64());
+    wait_cycles(40);
+    if (pending.num() != 1) fail("held steps E: pc0's READ of b+1 answered while lrx1 has sent nothing");
+
+    // the others mark every 100 steps up to b+2101, lrx1 then marks b+2101 first
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 21; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 5; j++) mark(j, b + 1 + 100 * k);
+      wait_cycles(40);
+    end
+    waited = 0;
+    do begin
+      placed = 1;
+      for (int j = 0; j < 5; j++) if (src_q[j].size() > 0 && src_q[j][0].step != b + 2101) placed = 0;
+      if (!placed) @(posedge core_clk);
+      waited++;
+    end while (!placed && waited < 3000);
+    mark(5, b + 2101);
+    waited = 0;
+    while (!sources_empty() && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!sources_empty()) fail("held steps E: the sources' MARK(b+2101) were not all taken");
+    waited = 0;
+    while (pending.num() > 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (pending.num() > 0)
+      fail($sformatf("held steps E: pc0's READ of step %0d not answered 3,000 cycles after every source marked %0d",
+                     (b + 1) % 4096, (b + 2101) % 4096));
+    drain("held steps E");
   endtask
 
   // R4: whole local capacity, written and read back in index order
