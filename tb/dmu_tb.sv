@@ -2811,6 +2811,7 @@ module dmu_tb;
     reply_burst();
     remote_stream();
     disable_under_traffic();
+    stale_start_case(1);
     check_counters();
     check_status();
   endtask
@@ -3804,6 +3805,88 @@ module dmu_tb;
       fail($sformatf("held steps E: pc0's READ of step %0d not answered 3,000 cycles after every source marked %0d",
                      (b + 1) % 4096, (b + 2101) % 4096));
     drain("held steps E");
+  endtask
+
+  // F: the links' last steps stay at L while no cluster port is enabled and W moves 2,100 on
+  task automatic stale_start_case(int tile);
+    int s;
+    int route;
+    int chip;
+    int waited;
+    int value;
+    int greatest;
+    int first;
+    logic [31:0] status;
+    logic [31:0] lanes;
+    bit valid;
+    logic [11:0] start;
+    logic [19:0] y;
+    drain("stale link steps F setup");
+    route = reg_route;
+    relink(0, 64, 1, "stale link steps F");
+    s = top_step() + 1;
+    mark_all(s);
+    waited = 0;
+    while (!(lane_marker_at(0, s) && lane_marker_at(1, s)) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 100) fail("stale link steps F: MARK(L) not sent on both lanes");
+
+    // only the link receive ports move, by 100 steps every 40 cycles
+    reg_write(A_SRC_MASK, 'h30);
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 20; k++) begin
+      mark(4, s + 100 * k);
+      mark(5, s + 100 * k);
+      wait_cycles(40);
+    end
+
+    // 16 READs of another chip wait for ltx0's reply credit
+    far_rsp_hold[0] = 1;
+    chip = chip_on_lane(0);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 16; n++)
+      lrx_read_from(0, chip, -1, s + 2000, make_addr(reg_chip, word_index(tile, n % 4, 220 + n / 4)));
+    wait_cycles(60);
+    mark(4, s + 2100);
+    mark(5, s + 2100);
+    wait_cycles(30);
+
+    // pc0 enabled, its start value found by software from STATUS and LINK_STEP
+    reg_write(A_SRC_MASK, 'h31);
+    reg_read(A_STATUS, value);
+    status = value;
+    reg_read(A_LINK_STEP, value);
+    lanes = value;
+    valid = status[1];
+    start = status[27:16];
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 2; l++) begin
+      if (!lanes[16 * l + 15]) continue;
+      if (!valid || sdiff(int'(lanes[16 * l +: 12]), int'(start)) > 0) start = lanes[16 * l +: 12];
+      valid = 1;
+    end
+    greatest = floor_step[4] < floor_step[5] ? floor_step[4] : floor_step[5];
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 2; l++) if (lane_last_valid[l] && lane_last_step[l] > greatest) greatest = lane_last_step[l];
+    if (!valid) fail("stale link steps F: STATUS and LINK_STEP give pc0 no start value");
+    else if (sdiff(int'(start), greatest) > 0)
+      fail({$sformatf("stale link steps F: W %0d and LINK_STEP %0d, %0d give pc0 the start %0d, ", status[27:16],
+                      lanes[11:0], lanes[27:16], start),
+            $sformatf("%0d above %0d, the greatest step of W and the links", sdiff(int'(start), greatest),
+                      greatest % 4096)});
+    first = greatest + sdiff(int'(start), greatest);
+
+    y = make_addr(reg_chip, word_index((tile + 1) % TILES, 2, 221));
+    pc_write(0, first, y, random64());
+    pc_read(0, first + 1, y);
+    wait_cycles(40);
+    far_rsp_hold[0] = 0;
+    drain("stale link steps F");
+    reg_write(A_SRC_MASK, 'h3F);
+    drain("stale link steps F, every port");
+    relink(route, 64, 64, "stale link steps F");
   endtask
 
   // R4: whole local capacity, written and read back in index order
