@@ -215,6 +215,7 @@ module dmu_tb;
   item_t src_q [int][$];
   int src_rate [6] = '{default: 100};
   bit src_pause = 0;
+  int spread_limit = 0;
   int src_last_push [6] = '{default: 0};
   bit floor_valid [6] = '{default: 0};
   int floor_step [6] = '{default: 0};
@@ -685,6 +686,17 @@ module dmu_tb;
     else add_pending(link_key(chip, port, slot), entry);
   endfunction
 
+  // With spread_limit set, a source presents its next item only while that keeps it within spread_limit steps
+  // of every other enabled source's last item taken, so the contract holds for the steps actually sent.
+  function automatic bit within_spread(int source);
+    if (spread_limit == 0 || src_q[source].size() == 0) return 1;
+    for (int k = 0; k < 6; k++) begin
+      if (k == source || ((reg_mask >> k) & 1) == 0 || !floor_valid[k]) continue;
+      if (src_q[source][0].step > floor_step[k] + spread_limit) return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic void on_accept(int source, item_t item);
     logic [111:0] word;
     logic [1:0] op;
@@ -1088,7 +1100,8 @@ module dmu_tb;
       if (src_pause) held = 0;
       if (held) begin
         src_valid[j] <= 1'b1;
-      end else if (!src_pause && src_q[j].size() > 0 && int'($urandom % 100) < src_rate[j]) begin
+      end else if (!src_pause && src_q[j].size() > 0 && within_spread(j) &&
+                   int'($urandom % 100) < src_rate[j]) begin
         src_valid[j] <= 1'b1;
         src_data[j] <= src_q[j][0].word;
       end else begin
@@ -1660,18 +1673,32 @@ module dmu_tb;
     return mask;
   endfunction
 
+  // With random_jump set, steps jump by up to random_jump and the sources spread up to 2,047 steps apart. Each
+  // source then goes on from its own step of the batch before.
+  int random_jump = 0;
+  int spread_step [6];
+
   function automatic void random_batch(command_t batch);
     int step [6];
+    int jump_share [6];
     int least;
     int roll;
     command_t command;
-    for (int j = 0; j < 6; j++) step[j] = top_step();
+    for (int j = 0; j < 6; j++) step[j] = random_jump > 0 ? spread_step[j] : top_step();
+    if (random_jump > 0) for (int j = 0; j < 6; j++) jump_share[j] = urange(0, 30);
     for (int n = 0; n < batch.count; n++) begin
       for (int j = 0; j < 6; j++) begin
         if (((reg_mask >> j) & 1) == 0) continue;
         least = 32'h7FFFFFFF;
         for (int k = 0; k < 6; k++) if (((reg_mask >> k) & 1) && step[k] < least) least = step[k];
-        if (urange(0, 99) < 12 && step[j] < least + 6) step[j]++;
+        if (random_jump > 0) begin
+          roll = urange(0, 99);
+          if (roll < jump_share[j]) step[j] = step[j] + urange(2, random_jump);
+          else if (roll < 25) step[j]++;
+          if (step[j] > least + 2047) step[j] = least + 2047;
+        end else if (urange(0, 99) < 12 && step[j] < least + 6) begin
+          step[j]++;
+        end
         command = new_command(OP_MARK, j, step[j]);
         if (urange(0, 99) >= batch.p_mark) begin
           roll = urange(0, 99);
@@ -1693,6 +1720,7 @@ module dmu_tb;
         emit(command);
       end
     end
+    for (int j = 0; j < 6; j++) spread_step[j] = step[j];
   endfunction
 
   function automatic void expand_commands();
@@ -1709,6 +1737,12 @@ module dmu_tb;
     top = 0;
     for (int j = 0; j < 6; j++) if (src_last_push[j] > top) top = src_last_push[j];
     return top;
+  endfunction
+
+  // the spread phase adds a batch as soon as any enabled source has sent all of its own
+  function automatic bit sources_busy();
+    for (int j = 0; j < 6; j++) if (((reg_mask >> j) & 1) && src_q[j].size() == 0) return 0;
+    return 1;
   endfunction
 
   function automatic bit sources_empty();
@@ -3939,7 +3973,10 @@ module dmu_tb;
 
   // everything at once, at random rates
   task automatic test_random();
-    max_cycles = 10000;
+    int seen;
+    int quiet;
+    int top;
+    max_cycles = 60000;
     start(urange(0, 15), urange(0, 7), urange(0, 'hFFFF) | 'h0101, urange(0, 3));
     err_reply_share = 10;
     /*verilator unroll_disable*/
@@ -3958,7 +3995,46 @@ module dmu_tb;
       drain("random");
       check_counters();
     end
+
+    // sources up to 2,047 steps apart, with jumps of up to 300 and credits held now and then
+    spread_limit = 2047;
+    random_jump = 300;
+    for (int j = 0; j < 6; j++) spread_step[j] = top_step();
+    random_rates(30);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(400, 40, 35, 20, 40, 2, 70);
+      seen = progress;
+      quiet = cycle;
+      while (sources_busy()) begin
+        wait_cycles(urange(20, 200));
+        far_credit_hold[urange(0, 1)] = 1;
+        wait_cycles(urange(20, 400));
+        far_credit_hold[0] = 0;
+        far_credit_hold[1] = 0;
+        if (progress != seen) begin
+          seen = progress;
+          quiet = cycle;
+        end else if (cycle - quiet > STALL_LIMIT) begin
+          fail("random spread: no progress");
+          report_pending();
+          finish_bench();
+        end
+      end
+    end
+
+    // every source climbs to the top step in hops of at most 300
+    top = top_step();
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 6; j++) begin
+      for (int step = src_last_push[j] + 300; step < top; step += 300) mark(j, step);
+      mark(j, top);
+    end
+    drain("random spread");
+    spread_limit = 0;
+    random_jump = 0;
     full_rates();
+    check_counters();
     check_status();
   endtask
 
