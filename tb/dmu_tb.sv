@@ -215,6 +215,7 @@ module dmu_tb;
   item_t src_q [int][$];
   int src_rate [6] = '{default: 100};
   bit src_pause = 0;
+  int spread_limit = 0;
   int src_last_push [6] = '{default: 0};
   bit floor_valid [6] = '{default: 0};
   int floor_step [6] = '{default: 0};
@@ -258,11 +259,14 @@ module dmu_tb;
   int far_release [2] = '{default: 0};
   bit far_credit_hold [2] = '{default: 0};
   bit far_reply_hold [2] = '{default: 0};
+  int far_req_entries [2] = '{default: 64};
+  int far_rsp_entries [2] = '{default: 64};
   reply_item_t held_replies [int][$];
   reply_item_t lrsp_q [int][$];
   int lrsp_rate = 100;
   bit up_seen [2] = '{default: 0};
   int lane_last12 [2] = '{default: 0};
+  int lane_last_step [2] = '{default: 0};
   bit lane_last_valid [2] = '{default: 0};
   int lane_marks [2] = '{default: 0};
   int lane_requests [2] = '{default: 0};
@@ -682,6 +686,17 @@ module dmu_tb;
     else add_pending(link_key(chip, port, slot), entry);
   endfunction
 
+  // With spread_limit set, a source presents its next item only while that keeps it within spread_limit steps
+  // of every other enabled source's last item taken, so the contract holds for the steps actually sent.
+  function automatic bit within_spread(int source);
+    if (spread_limit == 0 || src_q[source].size() == 0) return 1;
+    for (int k = 0; k < 6; k++) begin
+      if (k == source || ((reg_mask >> k) & 1) == 0 || !floor_valid[k]) continue;
+      if (src_q[source][0].step > floor_step[k] + spread_limit) return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic void on_accept(int source, item_t item);
     logic [111:0] word;
     logic [1:0] op;
@@ -807,7 +822,9 @@ module dmu_tb;
     logic [111:0] word;
     item_t expected;
     int step;
+    int sent;
     int port;
+    string kind;
     reply_item_t reply;
     word = treq_data[lane];
     step = int'(word[STEP_LSB +: 12]);
@@ -822,10 +839,32 @@ module dmu_tb;
     far_req_got[lane]++;
     progress++;
     far_req[lane].push_back(word);
+
+    // The step is compared in the bench's own count, because a request that waited can leave more than 2,047
+    // steps below the cluster ports' last steps. A marker is counted on from the lane's last step.
+    port = int'(word[OPORT_LSB +: 2]);
+    if (word[OP_LSB +: 2] != OP_MARK && fwd_q[4 * lane + port].size() > 0) sent = fwd_q[4 * lane + port][0].step;
+    else if (lane_last_valid[lane]) sent = lane_last_step[lane] + sdiff(step, lane_last12[lane]);
+    else sent = top_step() + sdiff(step, top_step());
+    lane_last_step[lane] = sent;
     for (int k = 0; k < 4; k++) begin
       if (((reg_mask >> k) & 1) == 0) continue;
-      if (!floor_valid[k] || sdiff(floor_step[k], step) < 0)
+      if (!floor_valid[k] || floor_step[k] < sent)
         fail($sformatf("ltx%0d: step %0d sent before pc%0d passed it", lane, step, k));
+    end
+
+    // a cluster request still in the block keeps every lane at or below its step
+    kind = word[OP_LSB +: 2] == OP_MARK ? "MARK" : "request";
+    for (int l = 0; l < 2; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        foreach (fwd_q[4 * l + p][i]) begin
+          if (fwd_q[4 * l + p][i].step < sent) begin
+            fail($sformatf("ltx%0d: %s %0d sent while pc%0d's request of step %0d for ltx%0d waits in the block", lane,
+                           kind, step, p, fwd_q[4 * l + p][i].step % 4096, l));
+            break;
+          end
+        end
+      end
     end
     if (word[OP_LSB +: 2] == OP_MARK) begin
       lane_marks[lane]++;
@@ -835,7 +874,6 @@ module dmu_tb;
         fail($sformatf("ltx%0d: marker %0d not above the last step sent %0d", lane, step, lane_last12[lane]));
     end else begin
       lane_requests[lane]++;
-      port = int'(word[OPORT_LSB +: 2]);
       lane_order[lane].push_back(port);
       if (lane_last_valid[lane] && sdiff(step, lane_last12[lane]) < 0)
         fail($sformatf("ltx%0d: request step %0d below the last step sent %0d", lane, step, lane_last12[lane]));
@@ -1062,7 +1100,8 @@ module dmu_tb;
       if (src_pause) held = 0;
       if (held) begin
         src_valid[j] <= 1'b1;
-      end else if (!src_pause && src_q[j].size() > 0 && int'($urandom % 100) < src_rate[j]) begin
+      end else if (!src_pause && src_q[j].size() > 0 && within_spread(j) &&
+                   int'($urandom % 100) < src_rate[j]) begin
         src_valid[j] <= 1'b1;
         src_data[j] <= src_q[j][0].word;
       end else begin
@@ -1084,13 +1123,15 @@ module dmu_tb;
         lrsp_valid[l] <= 1'b0;
         lrsp_data[l] <= {$urandom, $urandom, $urandom};
       end
-      pulse = up_seen[l] && !far_credit_hold[l] && far_req_owed[l] > 0;
+      pulse = up_seen[l] && !far_credit_hold[l] && far_req_owed[l] > 0 &&
+              far_req_given[l] - far_req_got[l] + far_req[l].size() < far_req_entries[l];
       if (pulse) begin
         far_req_owed[l]--;
         far_req_given[l]++;
       end
       treq_credit[l] <= pulse;
-      pulse = up_seen[l] && !far_credit_hold[l] && far_rsp_owed[l] > 0;
+      pulse = up_seen[l] && !far_credit_hold[l] && far_rsp_owed[l] > 0 &&
+              far_rsp_given[l] - far_rsp_got[l] + far_rsp[l].size() < far_rsp_entries[l];
       if (pulse) begin
         far_rsp_owed[l]--;
         far_rsp_given[l]++;
@@ -1632,18 +1673,32 @@ module dmu_tb;
     return mask;
   endfunction
 
+  // With random_jump set, steps jump by up to random_jump and the sources spread up to 2,047 steps apart. Each
+  // source then goes on from its own step of the batch before.
+  int random_jump = 0;
+  int spread_step [6];
+
   function automatic void random_batch(command_t batch);
     int step [6];
+    int jump_share [6];
     int least;
     int roll;
     command_t command;
-    for (int j = 0; j < 6; j++) step[j] = top_step();
+    for (int j = 0; j < 6; j++) step[j] = random_jump > 0 ? spread_step[j] : top_step();
+    if (random_jump > 0) for (int j = 0; j < 6; j++) jump_share[j] = urange(0, 30);
     for (int n = 0; n < batch.count; n++) begin
       for (int j = 0; j < 6; j++) begin
         if (((reg_mask >> j) & 1) == 0) continue;
         least = 32'h7FFFFFFF;
         for (int k = 0; k < 6; k++) if (((reg_mask >> k) & 1) && step[k] < least) least = step[k];
-        if (urange(0, 99) < 12 && step[j] < least + 6) step[j]++;
+        if (random_jump > 0) begin
+          roll = urange(0, 99);
+          if (roll < jump_share[j]) step[j] = step[j] + urange(2, random_jump);
+          else if (roll < 25) step[j]++;
+          if (step[j] > least + 2047) step[j] = least + 2047;
+        end else if (urange(0, 99) < 12 && step[j] < least + 6) begin
+          step[j]++;
+        end
         command = new_command(OP_MARK, j, step[j]);
         if (urange(0, 99) >= batch.p_mark) begin
           roll = urange(0, 99);
@@ -1665,6 +1720,7 @@ module dmu_tb;
         emit(command);
       end
     end
+    for (int j = 0; j < 6; j++) spread_step[j] = step[j];
   endfunction
 
   function automatic void expand_commands();
@@ -1681,6 +1737,12 @@ module dmu_tb;
     top = 0;
     for (int j = 0; j < 6; j++) if (src_last_push[j] > top) top = src_last_push[j];
     return top;
+  endfunction
+
+  // the spread phase adds a batch as soon as any enabled source has sent all of its own
+  function automatic bit sources_busy();
+    for (int j = 0; j < 6; j++) if (((reg_mask >> j) & 1) && src_q[j].size() == 0) return 0;
+    return 1;
   endfunction
 
   function automatic bit sources_empty();
@@ -2783,6 +2845,7 @@ module dmu_tb;
     reply_burst();
     remote_stream();
     disable_under_traffic();
+    stale_start_case(1);
     check_counters();
     check_status();
   endtask
@@ -3035,7 +3098,7 @@ module dmu_tb;
     logic [19:0] y;
     int first_status;
     reply_item_t moved_reply;
-    max_cycles = 8000;
+    max_cycles = 16000;
     start(6, 0, 'h9696, 1);
     err_reply_share = 10;
 
@@ -3304,6 +3367,7 @@ module dmu_tb;
     drain("core reset late pc1");
     check_counters();
     check_status();
+    held_unset_case(4);
   endtask
 
   // R5: AHB reset alone, at several points of an access, while traffic runs
@@ -3654,6 +3718,211 @@ module dmu_tb;
     drain("stale link steps");
   endtask
 
+  // ROUTE and the far ends of ltx0 change only while CTRL.enable is 0, and the lane counts restart at the rise
+  task automatic relink(int route, int request_entries, int reply_entries, string label);
+    reg_write(A_CTRL, 0);
+    wait_cycles(40);
+    reg_write(A_ROUTE, route);
+    far_req_entries[0] = request_entries;
+    far_rsp_entries[0] = reply_entries;
+    reg_write(A_CTRL, 1);
+    wait_links_up(label);
+  endtask
+
+  task automatic expect_status_w(int step, string label);
+    int value;
+    reg_read(A_STATUS, value);
+    if (value[1] !== 1'b1 || value[27:16] != 12'(step))
+      fail($sformatf("%s: STATUS gives W %0d with valid %0d, expected %0d", label, value[27:16], value[1],
+                     step % 4096));
+  endtask
+
+  // D: pc1's remote write waits for a credit while the other sources move 4,000 steps on
+  task automatic held_wait_case(int tile);
+    int s;
+    int route;
+    int waited;
+    logic [19:0] x;
+    drain("held steps D setup");
+    route = reg_route;
+    s = top_step() + 1;
+    s = s + ((3441 - s) % 4096 + 4096) % 4096;
+    advance_to(s - 1);
+    relink(0, 1, 64, "held steps D");
+
+    // ltx0's far end has one entry, whose credit returns after MARK(s) and not after MARK(s+1)
+    mark_all(s);
+    waited = 0;
+    while (!(lane_marker_at(0, s) && lane_marker_at(1, s) && far_req_given[0] > far_req_got[0]) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 100) fail("held steps D: MARK(s) not sent on both lanes with ltx0's credit returned");
+    wait_cycles(4);
+    far_credit_hold[0] = 1;
+    mark_all(s + 1);
+    waited = 0;
+    while (!(lane_marker_at(0, s + 1) && lane_marker_at(1, s + 1)) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 100) fail("held steps D: MARK(s+1) not sent on both lanes");
+
+    x = make_addr(reg_chip, word_index(tile, 1, 252));
+    pc_write(1, s + 2, make_addr(chip_on_lane(0), urange(0, 'hFFFF)), random64());
+    pc_write(2, s + 2, x, random64());
+    wait_cycles(40);
+    mark_all(s + 2000);
+    wait_cycles(60);
+    pc_read(0, s + 2000, x);
+    mark(5, s + 4000);
+    wait_cycles(20);
+    expect_status_w(s + 2, "held steps D, pc1's write of s+2 waiting and lrx1 at s+4000");
+    wait_cycles(150);
+    mark(0, s + 4000);
+    mark(2, s + 4000);
+    mark(3, s + 4000);
+    mark(4, s + 4000);
+    wait_cycles(20);
+    expect_status_w(s + 2, "held steps D, pc1's write of s+2 waiting and pc1 alone at s+2000");
+    wait_cycles(150);
+    if (fwd_q[1].size() != 1) fail("held steps D: pc1's remote write did not wait for ltx0's credit");
+    far_credit_hold[0] = 0;
+    mark_all(s + 4000);
+    drain("held steps D");
+    relink(route, 64, 64, "held steps D");
+  endtask
+
+  // E: a READ and a WRITE wait in a tile while lrx1 has sent nothing since the reset, so W is not valid
+  task automatic held_unset_case(int tile);
+    int b;
+    int waited;
+    bit placed;
+    logic [19:0] x;
+    restart(0, 'h3F);
+    b = 2500;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 5; j++) mark(j, b);
+    x = make_addr(reg_chip, word_index(tile, 3, 91));
+    pc_read(0, b + 1, x);
+    pc_write(1, b + 1, x, random64());
+    wait_cycles(40);
+    if (pending.num() != 1) fail("held steps E: pc0's READ of b+1 answered while lrx1 has sent nothing");
+
+    // the others mark every 100 steps up to b+2101, lrx1 then marks b+2101 first
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 21; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 5; j++) mark(j, b + 1 + 100 * k);
+      wait_cycles(40);
+    end
+    waited = 0;
+    do begin
+      placed = 1;
+      for (int j = 0; j < 5; j++) if (src_q[j].size() > 0 && src_q[j][0].step != b + 2101) placed = 0;
+      if (!placed) @(posedge core_clk);
+      waited++;
+    end while (!placed && waited < 3000);
+    mark(5, b + 2101);
+    waited = 0;
+    while (!sources_empty() && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!sources_empty()) fail("held steps E: the sources' MARK(b+2101) were not all taken");
+    waited = 0;
+    while (pending.num() > 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (pending.num() > 0)
+      fail($sformatf("held steps E: pc0's READ of step %0d not answered 3,000 cycles after every source marked %0d",
+                     (b + 1) % 4096, (b + 2101) % 4096));
+    drain("held steps E");
+  endtask
+
+  // F: the links' last steps stay at L while no cluster port is enabled and W moves 2,100 on
+  task automatic stale_start_case(int tile);
+    int s;
+    int route;
+    int chip;
+    int waited;
+    int value;
+    int greatest;
+    int first;
+    logic [31:0] status;
+    logic [31:0] lanes;
+    bit valid;
+    logic [11:0] start;
+    logic [19:0] y;
+    drain("stale link steps F setup");
+    route = reg_route;
+    relink(0, 64, 1, "stale link steps F");
+    s = top_step() + 1;
+    mark_all(s);
+    waited = 0;
+    while (!(lane_marker_at(0, s) && lane_marker_at(1, s)) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 100) fail("stale link steps F: MARK(L) not sent on both lanes");
+
+    // only the link receive ports move, by 100 steps every 40 cycles
+    reg_write(A_SRC_MASK, 'h30);
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 20; k++) begin
+      mark(4, s + 100 * k);
+      mark(5, s + 100 * k);
+      wait_cycles(40);
+    end
+
+    // 16 READs of another chip wait for ltx0's reply credit
+    far_rsp_hold[0] = 1;
+    chip = chip_on_lane(0);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 16; n++)
+      lrx_read_from(0, chip, -1, s + 2000, make_addr(reg_chip, word_index(tile, n % 4, 220 + n / 4)));
+    wait_cycles(60);
+    mark(4, s + 2100);
+    mark(5, s + 2100);
+    wait_cycles(30);
+
+    // pc0 enabled, its start value found by software from STATUS and LINK_STEP
+    reg_write(A_SRC_MASK, 'h31);
+    reg_read(A_STATUS, value);
+    status = value;
+    reg_read(A_LINK_STEP, value);
+    lanes = value;
+    valid = status[1];
+    start = status[27:16];
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 2; l++) begin
+      if (!lanes[16 * l + 15]) continue;
+      if (!valid || sdiff(int'(lanes[16 * l +: 12]), int'(start)) > 0) start = lanes[16 * l +: 12];
+      valid = 1;
+    end
+    greatest = floor_step[4] < floor_step[5] ? floor_step[4] : floor_step[5];
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 2; l++) if (lane_last_valid[l] && lane_last_step[l] > greatest) greatest = lane_last_step[l];
+    if (!valid) fail("stale link steps F: STATUS and LINK_STEP give pc0 no start value");
+    else if (sdiff(int'(start), greatest) > 0)
+      fail({$sformatf("stale link steps F: W %0d and LINK_STEP %0d, %0d give pc0 the start %0d, ", status[27:16],
+                      lanes[11:0], lanes[27:16], start),
+            $sformatf("%0d above %0d, the greatest step of W and the links", sdiff(int'(start), greatest),
+                      greatest % 4096)});
+    first = greatest + sdiff(int'(start), greatest);
+
+    y = make_addr(reg_chip, word_index((tile + 1) % TILES, 2, 221));
+    pc_write(0, first, y, random64());
+    pc_read(0, first + 1, y);
+    wait_cycles(40);
+    far_rsp_hold[0] = 0;
+    drain("stale link steps F");
+    reg_write(A_SRC_MASK, 'h3F);
+    drain("stale link steps F, every port");
+    relink(route, 64, 64, "stale link steps F");
+  endtask
+
   // R4: whole local capacity, written and read back in index order
   task automatic test_capacity();
     int s;
@@ -3698,12 +3967,16 @@ module dmu_tb;
     held_credit_case(0);
     check_counters();
     check_status();
+    held_wait_case(1);
     stale_link_case(3);
   endtask
 
   // everything at once, at random rates
   task automatic test_random();
-    max_cycles = 10000;
+    int seen;
+    int quiet;
+    int top;
+    max_cycles = 60000;
     start(urange(0, 15), urange(0, 7), urange(0, 'hFFFF) | 'h0101, urange(0, 3));
     err_reply_share = 10;
     /*verilator unroll_disable*/
@@ -3722,7 +3995,46 @@ module dmu_tb;
       drain("random");
       check_counters();
     end
+
+    // sources up to 2,047 steps apart, with jumps of up to 300 and credits held now and then
+    spread_limit = 2047;
+    random_jump = 300;
+    for (int j = 0; j < 6; j++) spread_step[j] = top_step();
+    random_rates(30);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(400, 40, 35, 20, 40, 2, 70);
+      seen = progress;
+      quiet = cycle;
+      while (sources_busy()) begin
+        wait_cycles(urange(20, 200));
+        far_credit_hold[urange(0, 1)] = 1;
+        wait_cycles(urange(20, 400));
+        far_credit_hold[0] = 0;
+        far_credit_hold[1] = 0;
+        if (progress != seen) begin
+          seen = progress;
+          quiet = cycle;
+        end else if (cycle - quiet > STALL_LIMIT) begin
+          fail("random spread: no progress");
+          report_pending();
+          finish_bench();
+        end
+      end
+    end
+
+    // every source climbs to the top step in hops of at most 300
+    top = top_step();
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 6; j++) begin
+      for (int step = src_last_push[j] + 300; step < top; step += 300) mark(j, step);
+      mark(j, top);
+    end
+    drain("random spread");
+    spread_limit = 0;
+    random_jump = 0;
     full_rates();
+    check_counters();
     check_status();
   endtask
 
