@@ -5,13 +5,14 @@ Urukan-DMU design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets. Findings R1
 to R13 come from that review, S1 to S4 from a second review of the plan, and
-M1 to M3 from model checking of the step-ordering protocol. F1 to F9 were
-found after the RTL freeze: F1, F3 and F9 by sign-off, F2 as a known weakness, F4
-to F6 by cases worked against the interface specification's link credit,
-reset and step-ordering rules, and F7 and F8 against the requirements and the
-flow's own settings. F1 to F6 were fixed by RTL changes that the plan lists
-under the freeze, F7 to F9 in the scripts. Every fix is now part of the plan
-or the interface specification. Rows O1 and O2 are open, with their reasons.
+M1 to M3 from model checking of the step-ordering protocol. F1 to F12 were
+found after the RTL freeze: F1, F3 and F9 by sign-off, F2 as a known weakness,
+F4 to F6 and F10 to F12 by cases worked against the interface specification's
+link credit, reset and step-ordering rules, and F7 and F8 against the
+requirements and the flow's own settings. F1 to F6 and F10 to F12 were fixed by
+RTL changes that the plan lists under the freeze, F7 to F9 in the scripts.
+Every fix is now part of the plan or the interface specification. Row O3 is
+open, with its reason.
 Testbench runs are named as the bench's +test argument.
 
 .. list-table::
@@ -177,9 +178,9 @@ Testbench runs are named as the bench's +test argument.
        credit. The signed comparison then no longer finds W_c above
        last_sent, and no marker leaves.
      - medium
-     - The step floor (F6) counts each merge's last_sent while a cluster port
-       is enabled and clamps W_c to F + 2047, so W_c stays within 2,047 of
-       last_sent. The contract no longer names the link transmit ports.
+     - The step floor (F6) counts each merge's last_sent and clamps W_c to
+       F + 2047, so W_c stays within 2,047 of last_sent. The contract does not
+       name the link transmit ports.
      - no run of its own. The assertion step_in_window checks W against F
        in every run, and held steps B in capacity has both lanes send
        markers while a READ waits.
@@ -302,23 +303,62 @@ Testbench runs are named as the bench's +test argument.
        reads the routed top back with it.
      - abstract-cover (the tile's metal must lie under the abstract's
        obstructions or pins), abstract-cover-bad
-   * - O1
-     - While W is not valid (an enabled source has sent nothing since reset,
-       or was enabled while running with no start value), F is not kept. The
-       tiles serve nothing then, but the other sources can move 2,048 steps
-       past a queued request with MARKs, and the pick then misreads it.
+   * - F10
+     - ROUTE 0, ltx0's request far end with one entry and no credit. pc1's
+       remote WRITE at s+2 waits in its input stage while every source moves
+       to s+2000 and lrx1 to s+4000, held at the floor (s = 3441). The
+       effective steps then read 1345, 3443, 1345, 1345, 1345 and 3345
+       modulo 4096, their signed order is cyclic, and W reads 0 with its
+       valid bit set. Once pc0, pc2 and pc3 reach s+4000 they read as below
+       pc1, W_c runs to the clamp s+2048 and ltx1 sends MARK(s+2048) while
+       pc1's WRITE of s+2 is still in its port.
+     - high
+     - The least source is picked from the clamped steps, which all lie in
+       [F, F + 2047], so their signed order is exact.
+     - capacity (held steps D: STATUS shows W at s+2 after both moves, no
+       link word above a step that a cluster port still holds, every request
+       served in order once credits return), random (a phase with sources up
+       to 2,047 apart and jumps of up to 300), and step_in_window in every
+       run
+   * - F11
+     - After a core reset lrx1 sends nothing, so W is not valid. pc0's READ
+       and pc1's WRITE at b+1 wait in a tile while the other sources move by
+       MARKs to b+2101. lrx1's first MARK at b+2101 makes W valid 2,100
+       above the two requests, the pick reads them as above W, and the READ
+       is never answered.
+     - high
+     - While W is not valid, F takes the delayed least over the sources that
+       have sent and the bound B, the greatest effective step less 2047,
+       which the contract's 2,047 rule keeps at or below the silent source's
+       first step. The ports hold every head behind the first steps until F
+       is valid.
+     - core_reset (held steps E: both requests served and the READ
+       answered; and the first steps on either side of the wrap after the
+       reset), and held_in_window in every run
+   * - F12
+     - SRC_MASK disables pc0 to pc3 while lrx0 and lrx1 move 2,100 steps by
+       MARKs and no link sends. Software then enables pc0 and reads W = L+2100
+       from STATUS and L on both links from LINK_STEP. The signed greatest
+       reads L as 1,996 above W, so pc0 must stay silent or jump 1,996 ahead,
+       and last_sent enters F outside its window.
      - medium
-     - Open. F cannot be taken from the held steps alone, because the silent
-       source may start below them, and a floor above its first step would
-       hold it at its port and clamp it out of W.
-     - none
-   * - O2
-     - All cluster ports are disabled while link receive traffic moves W
-       2,048 or more steps past a merge's last_sent. A cluster port is then
-       enabled while running. Its start value compares W with the stale
-       last_sent and reads it as up to 2,047 steps above W, and last_sent
-       enters F outside its window.
+     - last_sent counts in F whenever it is valid, and with no cluster port
+       counted W_c is W, so the merges keep sending MARK(W) and last_sent
+       stays within 2,047 of W.
+     - link (stale link steps F: the start value found from STATUS and
+       LINK_STEP is W, pc0's WRITE and READ from it are served, the link
+       streams stay in step order), capacity (stale link steps), and
+       link_in_window in every run
+   * - O3
+     - While W is not valid, every source that has sent holds a head held
+       at the floor and a skid entry above it, for example 2,100 and 4,000
+       steps above a READ that waits in a tile. The silent source may then
+       send its first step more than 4,095 above F, which the contract's
+       2,047 rule allows. The gate and the clamp read that step modulo 4096
+       as inside the window, and its requests would be served before
+       lower writes of the other sources.
      - medium
-     - Open. A mend needs a flag per merge that marks last_sent as passed
-       once W reaches it while no cluster port is enabled.
+     - Open. Placing such a step needs its distance from the steps that the
+       block holds in more than 12 bits, which the block does not keep.
+       Found by reasoning on the mend of F11.
      - none

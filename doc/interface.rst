@@ -490,7 +490,9 @@ Every source must keep these rules, and the DMU orders its service by them.
 
 * Each source sends its requests and MARKs in non-decreasing step order,
   compared as signed 12-bit differences.
-* The live steps of all sources lie within 2,047 of each other.
+* The live steps of all sources lie within 2,047 of each other. The live
+  step of a source is the step of its last request or MARK. A source that has
+  sent nothing since the last core reset has no live step.
 * An enabled source keeps its step advancing with requests or MARKs. While an
   enabled source sends nothing, no tile serves a step above its last one.
 * A source that SRC_MASK enables while CTRL.enable is 1 starts at a start
@@ -504,15 +506,19 @@ A READ therefore sees every write of a lower step, from every source and every
 chip, provided the board network keeps its contract.
 
 A request can wait in a tile for any time, for example a READ whose reply
-waits for a link reply credit. The block therefore keeps its own bound. The
-step floor is the oldest step that the block still holds or compares: the
-heads of the tile queues, requests on their way to a tile, W, W_c, and the
-last step of each link transmit port while SRC_MASK enables a cluster port.
-A port holds its next request or MARK while that step lies 2,048 or more
-steps above the step floor, and its ready falls once its skid entry is full.
-W and W_c never run more than 2,047 steps above the step floor, so the held
-requests become due, the floor rises and the port continues. The step floor
-is kept while W is valid.
+waits for a link reply credit, and a request or MARK can wait in its input
+stage. The block therefore keeps its own bound. The step floor is the oldest
+step that the block still holds or compares: the heads of the tile queues,
+requests on their way to a tile, the effective step of every source that has
+sent, W, W_c, and the last step of each link transmit port. While a source
+has not sent, the floor also lies at least 2,047 below the greatest effective
+step of the others, because its first step may lie that far below them. A
+port holds its next request or MARK while that step lies 2,048 or more steps
+above the step floor, and its ready falls once its skid entry is full. W and
+W_c never run more than 2,047 steps above the step floor, so the held
+requests become due, the floor rises and the port continues. After a core
+reset the first requests or MARKs leave at once, and the ports hold whatever
+follows them for the few cycles until the floor is valid.
 
 Sources enabled while running
 -----------------------------
@@ -583,10 +589,12 @@ it was 0. The far end then returns one credit pulse for each free entry of its
 buffer. When ltxN_up falls, the far end discards every word that it holds.
 
 A word is sent only while a credit is held, and each word uses one credit. A
-credit pulse in the same cycle as a send is counted. A link transmit port
-sends MARK(W_c) whenever the lane is free, a credit is held and W_c lies above
-the last step that the port sent (or the port has sent nothing since reset),
-so a marker delayed by a lack of credit leaves when a credit returns.
+credit pulse in the same cycle as a send is counted. W_c is the least step of
+the enabled cluster ports, or W while no cluster port is enabled. A link
+transmit port sends MARK(W_c) whenever the lane is free, a credit is held and
+W_c lies above the last step that the port sent (or the port has sent nothing
+since reset), so a marker delayed by a lack of credit leaves when a credit
+returns. Its markers therefore go on while only the link receive ports move W.
 
 A lane counts at most 63 credits. Pulses beyond that are dropped, so a far end
 with more than 63 entries is used to 63.

@@ -72,6 +72,12 @@ of every enabled source, every request in an input stage or a tile queue,
 every valid watermark and the last step that the far end of ltx0 has
 received. The far end frees its entry and returns the credit at any time.
 
+The model therefore checks a narrower board than the interface
+specification's step-ordering contract, which counts only the step of each
+source's last request or MARK as live. The steps that wait in the block are
+kept within the window by the block's step floor (plan, Step floor), which
+the model does not contain.
+
 A request moves from its input stage into the tile queue in one rule. That
 rule stands for the request path and the W pipeline, which are of equal
 length in the design, so the tile never sees a W that the request in flight
@@ -391,4 +397,5 @@ signed comparison no longer finds W_c above it, no marker leaves and the
 drain fails. In the design this happens if W_c runs 2,048 steps past the last
 step sent on a link transmit port. The window rule must therefore count that
 step as live, or the cluster ports must be held back before W_c gets that far.
-The step-ordering contract now counts it as live.
+The design does the second: the step floor counts each merge's last_sent and
+holds the ports, and W_c is clamped to F + 2047.

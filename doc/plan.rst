@@ -151,8 +151,8 @@ below the request's step forever.
 The global watermark W is the least e_j over the sources that SRC_MASK
 enables. It is valid only when the e_j of every enabled source is valid. The
 least is found from signed 12-bit differences between the sources' effective
-steps, with no earlier W as a reference, because after a reset no earlier value
-has a meaning. W reaches the tiles through a pipeline exactly as long as the
+steps, each clamped against the step floor, with no earlier W as a
+reference, because after a reset no earlier value has a meaning. W reaches the tiles through a pipeline exactly as long as the
 request path from the input stage to the tile queue, so no tile sees a
 watermark before the requests that it covers.
 
@@ -161,11 +161,12 @@ Step floor
 
 Every step that is compared as a signed 12-bit difference must lie within
 2,047 of every step that it is compared with. A request can wait in a tile
-without limit (a READ waiting for a link reply credit, or W held by a silent
-source), while the sources move on. The step floor F is the signed least of
-the steps that the block still holds or compares, and the block keeps all of
-them in [F, F + 2047] while W is valid, apart from the cases that the design
-review lists as open (O2).
+without limit (a READ waiting for a link reply credit, or W held by a source
+that has not sent), and a request or MARK can wait in its input stage (a
+remote request without a link credit, or a head held at the floor), while the
+other sources move on. The step floor F is the signed least of the steps that
+the block still holds or compares, and the block keeps all of them in
+[F, F + 2047].
 
 .. list-table::
    :header-rows: 1
@@ -176,54 +177,68 @@ review lists as open (O2).
    * - held_step of each tile, the least head over its six queues, MARKs
        included, registered in the tile and again on arrival at the hub
      - held_valid, some queue of the tile is not empty
-   * - W delayed by DW cycles
-     - W was valid
+   * - the least over the sources, delayed by DW cycles: W, or while W is not
+       valid the least e_j over the counted sources that have sent
+     - some counted source had a valid e_j
+   * - the bound B for a source that has not sent (below)
+     - W, now or DW cycles earlier, was not valid, and the delayed least is
+       counted
    * - last_sent of each merge
-     - last_sent is valid and SRC_MASK enables a cluster port
+     - last_sent is valid
 
-F is found in two register levels (tiles 0 to 3, tiles 4 to 7, and W with
-both last_sent values, each a four-input signed least, then the least of the
-three). F + 2047 is registered with it. F is valid only while its W term is
-valid.
+F is found in two register levels (tiles 0 to 3, tiles 4 to 7, and the
+delayed least with B and both last_sent values, each a four-input signed
+least, then the least of the three). F + 2047 is registered with it. F is
+valid once the delayed least has entered it. The held steps and last_sent
+arrive sooner, and a source that has just sent its first step may lie below
+them.
 
-F in cycle c is taken from the arrival registers of cycle c - 2 and the W of
-cycle c - 2 - DW. A word that leaves an input stage in cycle t is covered by
-the W of cycle t + 1 at the latest. It passes the request lane register and
-the tile's lane register, is the queue head or behind one from t + 3, is in
-the tile's held register at t + 4 and in the arrival register at t + 5, so it
-counts in F from t + 7. Up to t + 6 the W term must be from cycle t + 1 or
+F in cycle c is taken from the arrival registers of cycle c - 2 and the least
+of cycle c - 2 - DW. A word that leaves an input stage in cycle t is covered by
+the least of cycle t + 1 at the latest. It passes the request lane register
+and the tile's lane register, is the queue head or behind one from t + 3, is
+in the tile's held register at t + 4 and in the arrival register at t + 5, so
+it counts in F from t + 7. Up to t + 6 the least must be from cycle t + 1 or
 earlier, which needs DW >= 3. A word for a merge is in last_sent from t + 1
 and counts from t + 3. DW is 5, two cycles of margin. The assertions
-held_in_window and step_in_window in the watermark unit check every arrived
-held_step and W against F while F is valid. With DW = 1 held_in_window fires
-in the testbench (random, seed 11).
+held_in_window, step_in_window and link_in_window in the watermark unit check
+every arrived held_step, the least and each last_sent against F while F is
+valid. With DW = 1 held_in_window fires in the testbench (random, seed 11).
 
 The head of each port's input stage, request or MARK for any destination, may
-leave only while (step - F) mod 4096 < 2048 or F is not valid. A held head
-stays counted in the port's effective step, and the port's ready falls when
-its skid entry fills. Each effective step is clamped before the compare
-registers: a value with (e_j - F) mod 4096 >= 2048 is registered as F + 2047.
-The pick of the least source still uses the unclamped steps, which the
-sources' contract keeps within 2,047 of each other, and the least of the
-clamped values is the clamp of the least, so W and W_c never exceed F + 2047.
-W keeps moving while a head is held, the held requests become due, F rises,
-and the head leaves. Without the clamp W could pass a held request by 2,048
-again, and without the held head in W a source that jumps while it is the
-least would hold W for good.
+leave only while (step - F) mod 4096 < 2048. Before F is first valid after a
+reset, a head may leave only while no source has sent, so the first steps
+leave and the ports hold everything behind them for the few cycles that F
+takes. A held head stays counted in the port's effective step, and the port's
+ready falls when its skid entry fills. Each effective step is clamped before
+the pick of the least and before the compare registers: a value with
+(e_j - F) mod 4096 >= 2048 is taken as F + 2047. Every clamped step then lies
+in [F, F + 2047], so the signed order of any two is exact, and W and W_c never
+exceed F + 2047. The unclamped steps would not do for the pick, because a
+port whose head waits keeps its effective step while the others move on, and
+their order could then be cyclic. W keeps moving while a head is held, the
+held requests become due, F rises, and the head leaves. W and W_c are given
+out only from steps clamped against a valid F.
 
 The compare at the head is exact only while the head lies below F + 4096. By
 the contract's first rule a head lies at most 2,047 steps above its source's
 previous request or MARK, which left under this rule and so lay below
-F + 2048. F does not fall while W is valid, apart from case O2, so the head
-lies below F + 4095. A source that steps 4,094 past its previous step
-breaks the first rule, because that difference reads as -2.
+F + 2048. F does not fall while W is valid, so the head lies below F + 4095.
+A source that steps 4,094 past its previous step breaks the first rule,
+because that difference reads as -2.
 
-F is not kept while W is not valid, because a source that has sent nothing
-yet has no lower bound on its first step and may start below steps that the
-tiles hold. A floor taken from those steps would hold that source at its port
-and clamp it out of W. While W is not valid no tile serves a request, but the
-sources can still move on with MARKs, so the bound is not kept then (see the
-open rows of the design review).
+While W is not valid, an enabled source that has not sent has no live step,
+and its first step may lie below the steps that the tiles hold. The
+contract's second rule places that step within 2,047 of the live step of
+every source that has sent, so at or above e_j - 2047 for each of them,
+because e_j never lies above its source's live step. B is the greatest such
+e_j less 2047. The greatest is taken from the offsets (e_j - F) mod 4096,
+which are exact because no e_j lies below F (before F is valid, from the
+offsets above the registered least less 2047). F is therefore at or below the
+first step, which the gate and the clamp then place like any other, and the
+tiles' held requests become due as soon as it has sent. The first step is
+placed correctly only while it lies below F + 4096, which the contract does
+not ensure in one case (design review, row O3).
 
 Tile issue
 ----------
@@ -257,9 +272,10 @@ reset clears. It sends MARK(W_c) when W_c is valid, last_sent is not valid or
 lies below W_c, the lane is free and a credit is held. The rule is a
 comparison, not an event, so a marker that cannot leave for lack of a credit
 leaves as soon as a credit returns. Such a MARK carries op 0 and step W_c, and
-every other field is 0. With no cluster port enabled, W_c is not valid and the
-link transmit ports send no MARK, so the board network must not wait on their
-streams.
+every other field is 0. With no cluster port counted, W_c is W, so the link
+transmit ports keep sending markers while only the link receive ports move W.
+A cluster port enabled later starts at W or above, so such a marker promises
+nothing that it could break, and last_sent stays within the window of F.
 
 A MARK from a cluster port updates that port's watermark and is consumed in
 the top. A MARK from a link receive port updates that port's watermark only. No
@@ -278,15 +294,12 @@ port, because W stays not valid while a link receive port has sent nothing
 since reset, and the merges may have sent steps in that time.
 
 The watermark unit holds the merges for four cycles while it takes the start
-value, so that last_sent does not move meanwhile. While no cluster port is
-enabled, no marker moves last_sent, so it is left out of F and W can run past
-it. The start of a cluster port enabled then compares W with a last_sent that
-may lie 2,048 or more steps behind. The signed comparison then reads that
-last_sent as up to 2,047 steps above W, the port starts there, and that
-last_sent enters F as soon as SRC_MASK enables the port, outside the window
-of F. This case is open in the design review. Register LINK_STEP shows
-each merge's last_sent and its valid bit, and STATUS shows W, so that software
-can find the start value and keep the new source at or above it.
+value, so that last_sent does not move meanwhile. last_sent counts in F
+whenever it is valid, and while no cluster port is enabled the merges move it
+with MARK(W), so W and every valid last_sent lie in the window of F and their
+signed greatest is exact. Register LINK_STEP shows each merge's last_sent and
+its valid bit, and STATUS shows W, so that software can find the start value
+and keep the new source at or above it.
 
 Board network
 -------------
@@ -1277,6 +1290,23 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        as above W, and the tile stopped for good. The capacity run's held
        steps cases failed with 6 and 3 reads never answered before the change.
      - 814bc27, 2d5e02d
+   * - The watermark unit picks the least source from the clamped steps,
+       keeps F while W is not valid (the delayed least over the sources that
+       have sent and the bound B), counts last_sent in F whenever it is valid,
+       and makes W_c equal to W while no cluster port is counted. F is valid
+       only with the sources' least in it, W and W_c are given out only from
+       clamped steps, and the ports hold every head behind the first steps
+       until F is valid (see `Step floor`_).
+     - Three inputs that keep the step-ordering contract still put held or
+       compared steps 2,048 or more apart. A remote WRITE that waited in pc1
+       for a link credit made the sources' order cyclic, so W read 0 and ltx1
+       sent a MARK above that WRITE. With lrx1 silent after a reset, MARKs
+       carried the other sources 2,100 past a queued READ, which was never
+       answered. With no cluster port enabled, W ran 2,100 past the links'
+       last steps, and the start value read a stale last_sent as 1,996 above
+       W. Held steps D (capacity run), E (core_reset) and F (link) and the
+       random runs' wide-spread phase failed before the change.
+     - 62f9a26
 
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:
