@@ -3841,6 +3841,85 @@ module dmu_tb;
     drain("held steps E");
   endtask
 
+  function automatic bit read_waiting(int source, int step);
+    foreach (pending[key]) if (pending[key].source == source && pending[key].step == step) return 1;
+    return 0;
+  endfunction
+
+  // O3: lrx1's first step lies 4,199 above a READ that waits in a tile while W is not valid
+  task automatic far_first_case(int tile);
+    int b;
+    int waited;
+    int lrx1_count;
+    int taken;
+    int answered;
+    bit sent;
+    logic [19:0] x;
+    logic [19:0] y;
+    restart(0, 'h3F);
+    spread_limit = 2047;
+    b = 2500;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 5; j++) mark(j, b);
+    y = make_addr(reg_chip, word_index(tile, 3, 93));
+    pc_read(0, b + 1, y);
+    pc_write(1, b + 1, y, random64());
+    wait_cycles(40);
+    if (pending.num() != 1) fail("far first: pc0's READ of b+1 answered while lrx1 has sent nothing");
+
+    // the others mark every 100 steps up to b+2101, where their heads wait at the floor
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 21; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 5; j++) mark(j, b + 1 + 100 * k);
+      wait_cycles(40);
+    end
+
+    // one marker more each, which can only fill the skid entry
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 5; j++) mark(j, b + 4000);
+    waited = 0;
+    while (!sources_empty() && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!sources_empty()) fail("far first: the sources' MARK(b+4000) were not all taken");
+    wait_cycles(20);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 5; j++)
+      if (src_ready[j] !== 1'b0) fail($sformatf("far first: source %0d ready with MARK(b+4000) behind its head", j));
+    if (pending.num() != 1) fail("far first: pc0's READ of b+1 answered before lrx1 sent");
+
+    // lrx1's first items, then pc0's write of x below them as soon as pc0 takes it
+    x = make_addr(reg_chip, word_index((tile + 1) % TILES, 2, 94));
+    lrx1_count = accepted_source[5];
+    lrx_read_own(1, 2, b + 4200, x);
+    mark(5, b + 4200);
+    sent = 0;
+    taken = -1;
+    answered = -1;
+    waited = 0;
+    while (waited < 3000 && !(taken >= 0 && cycle - taken >= 300)) begin
+      @(posedge core_clk);
+      waited++;
+      if (!sent && commands.size() == 0 && src_q[5].size() == 0) begin
+        pc_write(0, b + 4100, x, random64());
+        sent = 1;
+      end else if (sent && taken < 0 && commands.size() == 0 && src_q[0].size() == 0) begin
+        taken = cycle;
+      end
+      if (answered < 0 && accepted_source[5] > lrx1_count && !read_waiting(5, b + 4200)) answered = cycle;
+    end
+    if (taken < 0) fail("far first: pc0 did not take its WRITE of b+4100 within 3,000 cycles of lrx1's first items");
+    if (answered >= 0)
+      fail($sformatf("far first: lrx1's READ of b+4200 (step %0d) answered at cycle %0d, before pc0 passed it (%s)",
+                     (b + 4200) % 4096, answered,
+                     taken < 0 ? "pc0's WRITE of b+4100 not taken" :
+                     $sformatf("pc0's WRITE of b+4100 taken at cycle %0d", taken)));
+    drain("far first");
+    spread_limit = 0;
+  endtask
+
   // F: the links' last steps stay at L while no cluster port is enabled and W moves 2,100 on
   task automatic stale_start_case(int tile);
     int s;
@@ -4038,6 +4117,15 @@ module dmu_tb;
     check_status();
   endtask
 
+  // O3 probe. It stays out of the sign-off runs, because the block cannot yet place a first step this far up.
+  task automatic test_far_first();
+    max_cycles = 12000;
+    start(6, 0, 'h9696, 1);
+    far_first_case(4);
+    check_counters();
+    check_status();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -4058,6 +4146,7 @@ module dmu_tb;
       "regs": test_regs();
       "capacity": test_capacity();
       "random": test_random();
+      "far_first": test_far_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
