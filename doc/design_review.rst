@@ -361,4 +361,7 @@ Testbench runs are named as the bench's +test argument.
      - Open. Placing such a step needs its distance from the steps that the
        block holds in more than 12 bits, which the block does not keep.
        Found by reasoning on the mend of F11.
-     - none
+     - far_first, a bench run outside sign-off's twelve (+test=far_first),
+       fails: lrx1's READ at b+4200 is read as 4,096 lower, passes the gate
+       and is answered before pc0's WRITE at b+4100, and W then follows
+       lrx1 alone, so the drain stops
