@@ -57,7 +57,7 @@ else
 TOP_STRIP_ARGS = DMU_EDGE_STRIPS=0
 endif
 TOP_CTS_INPUTS = flow/dmu_top/cts_pre.tcl flow/dmu_top/cts_post.tcl flow/dmu_top/clock_post.tcl flow/dmu_top/grt_pre.tcl flow/common/approved.tcl flow/dmu_top/tile_clock.tcl flow/dmu_top/gate_balance.tcl $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_CLOCK)
-TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_post.tcl flow/common/hold_cells.tcl flow/common/approved.tcl
+TOP_ROUTE_INPUTS = flow/dmu_top/grt_pre.tcl flow/dmu_top/grt_repair.tcl flow/dmu_top/grt_post.tcl flow/common/hold_cells.tcl flow/common/approved.tcl
 TOP_FINAL_INPUTS = flow/dmu_top/final_pre.tcl $(TOP_TILE_GDS)
 
 # NAND5xp2 and NOR5xp2 are the only listed cells with a fifth of a unit drive. In the top they
@@ -144,7 +144,7 @@ TOP_ROUTE_PASSES ?=
 # The global route with its repairs takes over an hour, so it keeps a stamp of its own and a
 # detailed route that is stopped starts again from its database.
 top-grt: top-cts
-	$(call top_stage,grt,cts,$(TOP_ROUTE_INPUTS),do-grt)
+	$(call top_stage,grt,cts,$(TOP_ROUTE_INPUTS),do-grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/dmu_top/grt_repair.tcl)
 
 top-route: top-grt
 	$(call top_stage,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb,$(if $(TOP_ROUTE_PASSES),passes=$(TOP_ROUTE_PASSES)))
