@@ -44,6 +44,15 @@ route repair at -319.7 ps (endpoint watermark.bound_step), so that layout was st
 route and B now takes three register levels (357c3ca). A bound from older steps is still a
 bound.
 
+The second layout (top-grt-17, at 357c3ca) stopped in the global route's hold repair. After 460
+iterations and 358 hold buffers the repair legalized its buffers itself, at the placer's default
+reach of 27 um and not through the top's detailed_placement, and three hold buffers at the
+link receive reply inputs on the north edge (lrx1_rsp_data[74], lrx0_rsp_data[66] and [27])
+found no free site. flow/dmu_top/grt_repair.tcl (4838f89) catches that stop, legalizes with the
+top's rules and runs the repair again. In top-grt-18 the same stop came after the same 358
+buffers; the top's legalization then placed every cell, at most 36.2 um from where it stood,
+and the repair went on.
+
 Tests
 =====
 
