@@ -18,10 +18,9 @@ commit 24b0b0e) and contains the tile of tile-route-7 in all eight places.
 top-route-4 was bounded at six detailed-route passes and left 5 router
 markers in the hub.
 
-dmu_top is not signed off. Its current layout is top-final-11 (RTL of
-cee13d6, flow of 798b5ef, signoff-top-13); the cell counts below are of it,
-and its views have not been written. The other views and tables below are of
-top-final-2. The top has since been built again twice: with the link reply change of
+dmu_top is not signed off. Its current layout is top-final-12 (RTL of
+357c3ca, flow of 4838f89, signoff-top-15); the cell counts and the views
+below are of it. The other tables below are of top-final-2. The top has since been built again twice: with the link reply change of
 de7877b (top-final-3, signoff-top-5), and with the corrected tile abstract at 4aecdec
 (top-final-4 without the timing ECO, signoff-top-6; top-final-5 through it, signoff-top-7). Their
 open rows are listed in `Known weaknesses and open items`_; their views have not been written.
@@ -362,15 +361,16 @@ flow and the committed files into build/views, and checks them (README,
 section Views). The folder holds a manifest (manifest.tsv) that names each
 file, the run and commit it comes from, how it was made and its sha256.
 
-The current views are views-5, made at commit 40bac9e from dmu_tile of
-tile-route-11 and dmu_top of top-final-11, after `make top-abstract` with the
-settings of top-final-11 (README, section Use)::
+The current views are views-6, made on the working tree of commit db2b60a
+from dmu_tile of tile-route-11 and dmu_top of top-final-12, after
+`make top-abstract` with the settings of top-final-12 (README, section
+Status)::
 
-   make views-write VIEWS_TILE_RUN=tile-route-11 VIEWS_TOP_RUN=top-final-11 \
-        VIEWS_TILE_COMMIT=f1d9651 VIEWS_TOP_COMMIT=798b5ef VIEWS_THREADS=4
+   make views-write VIEWS_TILE_RUN=tile-route-11 VIEWS_TOP_RUN=top-final-12 \
+        VIEWS_TILE_COMMIT=f1d9651 VIEWS_TOP_COMMIT=4838f89 VIEWS_THREADS=2
    make views-check
 
-views-check passes with 26 files in the manifest and no problem (4 min 50 s).
+views-check passes with 26 files in the manifest and no problem.
 The top's GDS places dmu_tile eight times, and that cell equals the delivered
 dmu_tile GDS (735,568 shapes and instances). The top in these views is not
 signed off. The pin, clock and LEF tables below that name views-2 were read
@@ -476,7 +476,7 @@ views are read by nothing in the project.
 
 The cell counts below are taken with scripts/cell_count.py against the
 approved list made from the installed Liberty. The tile's row counts the
-final netlists of tile-route-11 and top-final-11 against the list that
+final netlists of tile-route-11 and top-final-12 against the list that
 removes the weakest drive of every Liberty function. The block's row adds
 eight tiles to the top's own cells.
 
@@ -498,17 +498,17 @@ eight tiles to the top's own cells.
      - 9.8%
      - 0
    * - dmu_top, own cells
-     - 52,797
-     - 24,675
-     - 22,188
-     - 5,934
-     - 11.2%
+     - 54,250
+     - 25,292
+     - 23,003
+     - 5,955
+     - 11.0%
      - 0
    * - dmu_top with the tiles
-     - 234,981
-     - 111,075
-     - 100,132
-     - 23,774
+     - 236,434
+     - 111,692
+     - 100,947
+     - 23,795
      - 10.1%
      - 0
 

@@ -29,7 +29,7 @@ The block is closed in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) on the approved
 cell list. With eight tiles it has 32 SRAM macros and about 185,000 cells at
 synthesis (the tile's 18,999 and the top's own 32,733 at cee13d6, with the
 held-step compare and the step floor; 169,000 in runs tile-synth-1 and
-top-synth-2), and 234,746 routed (tile-route-11 and top-final-10), against the
+top-synth-2), and 236,434 routed (tile-route-11 and top-final-12), against the
 211,000 first planned. The ports, words, registers and the outcome of every collision are
 specified in the interface specification.
 

@@ -118,3 +118,69 @@ gate and the clamp read such a step modulo 4096. The probe far_first (854cab9, r
 With F at 2501 (b+1, held in tile 4), lrx1's head 2604 lies 103 above F in 12 bits, so it
 passes the gate unclamped, W becomes valid at 2604 and tile 5 serves the READ. pc0's head at
 b+4000 (2404) then reads as below F and is clamped, so W follows lrx1 alone and the drain stops.
+
+The top (top-final-12, signoff-top-15)
+======================================
+
+``make top-final TOP_TILE_LIB=... TOP_TILE_FAST_LIB=... TOP_TILE_ODB=<tile-route-11's database>
+TOP_ECO=0 TOP_THREADS=12`` from an empty dmu_top folder. The tile views came from tile-route-11's
+database, and the abstract that synthesis read is byte-identical to the tile's own
+(``cmp`` of the two LEF files), so the route needed no obstruction step and the top-master stage
+read it back unchanged. Synthesis to clock tree ran at 357c3ca (22 min), global route onward at
+4838f89: global route 30 min 16 s (583 hold buffers after the caught stop), detailed route 1 h 44
+min in 9 passes (32,537, 5,958, 4,492, 247, 33, 14, 9, 9 and 0 markers, 31.7 GB), then the final
+stage. The timing ECO was left out so that the layout and its sign-off could end within the
+session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - top-final-12 (no ECO)
+     - top-final-11 (ECO, RTL of cee13d6)
+   * - setup at SS (sign-off)
+     - -117.7 ps, 289 endpoints, 6.32 ns
+     - -62.7 ps, 140 endpoints, 4.05 ns
+   * - output setup
+     - -66.0 ps, 3 endpoints
+     - -21.2 ps, 3 endpoints
+   * - hold
+     - passes at every corner
+     - -18.2 ps at FF
+   * - slew pins at SS
+     - 315
+     - 342
+   * - port-register skew
+     - 48.7 ps, 74 registers
+     - 134.8 ps, 4 registers
+   * - clock slew at TT
+     - 75.0 ps, 22 pins
+     - 176.4 ps, 10 pins
+   * - the top's own cells, SLVT
+     - 54,250, 11.0%
+     - 52,797, 11.2%
+
+signoff-top-15 (-j 10, 35 min 8 s) reads SIGNOFF FAIL with 25 checks passed, LVS, DRC on 360
+windows, IR drop (0.905%), routing, gatesim and the function checks among them. levels fails
+because the tile's sign-off report names the top's RTL files among its inputs and predates their
+change, and record fails because the recorded figures are those of top-final-11. slack, clocks
+and electrical are open on their pending rows.
+
+The flow's own final report (flow SDC) read setup -184.1 ps from core_rst_n to pc0_ready, TNS
+-7.36 ns on 278 endpoints, no hold miss and 315 slew pins. Sign-off times that path by its own
+constraints and finds the worst setup at the link receive inputs instead::
+
+    fail setup/func/SS: -0.11765 ns (at least 0), lrx0_req_data[98] to port[4].port_in.filled[98]$_DFF_P_/D;
+      289 of 23777 endpoints miss, by 6.323 ns in all
+    fail output_setup/func/SS: -0.066042 ns (at least 0), rsp_xbar.slot_port[0].index[7]$_DFF_P_/QN to
+      sw0_slot[7]; 3 of 1171 endpoints miss, by 0.1012 ns in all
+    fail port_skew/func/SS/core_clk: 0.04866 ns (at most 0.04545), rsp_xbar.slot_port[2].index[5]$_DFF_P_/CLK
+      at 0.8703, mean 0.8216; 74 of 2977 port registers over
+
+The worse setup against top-final-10 (-55.3 ps without the ECO, signoff-top-12) was read from the
+reports only; its paths were not analysed in this session. Own checks on top-final-12:
+scan-shift-top-full passes on all 36 chains, count-cells 54,250 cells with 0 unapproved,
+routed-checks passes the channels (11.016 um) and the outline (2.027:1) and fails the tile's
+utilization (55.60% against 53%, tile-route-11 unchanged). Flat timing and the four-state check
+of the top's netlist were not run on it.

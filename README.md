@@ -18,40 +18,40 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 
 `dmu_tile` is signed off: `signoff run signoff/dmu_tile.toml` reads SIGNOFF PASS with 29 checks
 on tile-route-11 (signoff-tile-14 at a2ba0cd). `dmu_top` is **not signed off**. Its current
-layout, top-final-11, carries the RTL of cee13d6 and the timing ECO of 798b5ef, routed against
-the corrected tile abstract (runs/top_eco_4.rst). Sign-off reads SIGNOFF OPEN on it
-(signoff-top-14): 27 checks pass, LVS, DRC, levels, record and the function checks among them,
-and every miss is on the pending list: setup, hold, slew, and port-register skew and clock slew
-at link merge 1. Open items stand in `signoff/pending`, in doc/checks.rst
+layout, top-final-12, carries the step floor change of 62f9a26 and 357c3ca and was built from
+synthesis against the corrected tile abstract, without the timing ECO (runs/rtl_changes_4.rst).
+Sign-off (signoff-top-15) passes LVS, DRC, IR drop, the function checks and gatesim on it, and
+misses setup, slew, port-register skew and clock slew; its levels and record checks fail until the
+tile's report and the recorded figures are renewed for the changed top. Open items stand in `signoff/pending`, in doc/checks.rst
 (known weaknesses) and in the Open table below. Each figure names its run and the commit of the
 flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-14 on tile-route-11 | a2ba0cd (tile RTL of 814bc27, flow of f1d9651) |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass; open: slack (setup, hold), clocks (port skew, clock slew), electrical (slew) | signoff-top-14 on top-final-11 (signoff-top-13 with --record: 24 passed before the pending list was updated) | 2ec626d (flow of 798b5ef, RTL of cee13d6) |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks pass (LVS, DRC on 360 windows, IR, routing, gatesim, function checks among them); failed: levels (the tile's sign-off report predates the change of the top's RTL files) and record (the figures recorded for top-final-11); open: slack (setup, output setup), clocks (port skew, clock slew), electrical (slew) | signoff-top-15 on top-final-12 | db2b60a (flow of 4838f89, RTL of 357c3ca) |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-14 | a2ba0cd |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-14 | a2ba0cd |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | **-62.7 ps**, 140 endpoints, TNS -4.05 ns (configuration registers and port heads into the ports' head clock gates); output setup -21.2 ps (3 endpoints, ltx1_req_data). Without the ECO: -55.3 ps on 336 endpoints, output -53.4 ps (signoff-top-12) | signoff-top-13 | 798b5ef |
-| core_clk, top, hold | slack >= 0 | **-18.2 ps at FF** (9 scan paths inside link merge 1), -1.9 ps at SS (1). Without the ECO every corner passed (+7.2 ps at FF, signoff-top-12) | signoff-top-13 | 798b5ef |
-| flat timing across the hierarchy | no miss | **fails**: setup -71.9 ps at slow/func, hold -18.2 ps at fast/func; register pairs up to 71.7 ps apart between the request lanes and six tiles | flat-timing-10 on top-final-11 | 798b5ef |
-| port-register clock skew | 45.5 ps | tile 22.9 ps; top **134.8 ps** (4 of 2,978 registers, link merge 1; 39.8 ps without the ECO) | signoff-tile-14, signoff-top-13 | a2ba0cd, 798b5ef |
-| unloaded local read latency | at most 12 cycles | 11 | signoff-top-13 bench | 798b5ef |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-top-13 bench | 798b5ef |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | **-117.7 ps**, 289 endpoints, TNS -6.32 ns (worst lrx0_req_data[98] into port[4]'s port register); output setup **-66.0 ps** (3 endpoints, sw0_slot). top-final-11 with the ECO: -62.7 ps on 140 endpoints | signoff-top-15 | 4838f89 |
+| core_clk, top, hold | slack >= 0 | passes at every corner | signoff-top-15 | 4838f89 |
+| flat timing across the hierarchy | no miss | not run on top-final-12; on top-final-11 it **failed** (setup -71.9 ps, hold -18.2 ps, register pairs up to 71.7 ps apart between the request lanes and six tiles) | flat-timing-10 on top-final-11 | 798b5ef |
+| port-register clock skew | 45.5 ps | tile 22.9 ps; top **48.7 ps** at SS (74 of 2,977 registers, worst rsp_xbar.slot_port[2]) | signoff-tile-14, signoff-top-15 | a2ba0cd, 4838f89 |
+| unloaded local read latency | at most 12 cycles | 11 | signoff-top-15 bench | 357c3ca |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-top-15 bench | 357c3ca |
 | tile utilization (routed, no fill) | 53% | **55.60%, missed** (see Open) | routed-checks on tile-route-11 | 15ee73b |
-| outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.027:1) | routed-checks on top-final-11 | 798b5ef |
-| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-11 | 798b5ef |
-| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.302% on VSS; top 0.904% on VDD (bumps to the tile pins) | signoff-tile-14, signoff-top-13 | a2ba0cd, 798b5ef |
-| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, LVS clean, no marker beyond stock rules on 360 of 1,800 windows | signoff-tile-14, signoff-top-13 | a2ba0cd, 798b5ef |
+| outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.027:1) | routed-checks on top-final-12 | 4838f89 |
+| channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-12 | 4838f89 |
+| static IR drop per rail | 0.5% tile, 2.5% top | tile 0.302% on VSS; top 0.905% (6.3 mV) | signoff-tile-14, signoff-top-15 | a2ba0cd, 4838f89 |
+| DRC and LVS | clean | tile clean (deck on 36 of 140 windows, LVS whole); top: 0 router markers, LVS clean, no marker beyond stock rules on 360 of 1,800 windows | signoff-tile-14, signoff-top-15 | a2ba0cd, 4838f89 |
 | DRC on the whole die (own check) | no rule beyond a stock block's | tile: 1,509 markers in 6 rules beyond gcd's (fails, see Open) | tile-drc-full-1 | 58614c0 |
-| slew | at most 0.32 ns | tile 0.300 ns worst (signoff-tile-7); top **342 pins over** at SS, 289 at TT, 334 at FF (worst 0.474 ns); clock slew 176.4 ps at TT at 10 pins (link merge 1) | signoff-tile-7, signoff-top-13 | 8a62de0, 798b5ef |
-| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,740 flops each) and through all 36 chains of the top with the tiles' netlists (3,032 stages at most) | scan-shift-tile on tile-route-11, scan-shift-top-full on top-final-11 | 15ee73b, 798b5ef |
-| four-state check on final netlists | no control output unknown after reset | tile passes: the simulation's unknown samples (pick.candidate[4]) are settled by a two-copy proof (xcheck-tile-proof); **top fails** with 491 unknown samples of swN_valid from the same register, which the tile's proof does not cover at the top | xcheck-tile-netlist on tile-route-11, xcheck-top-netlist on top-final-11 | 0a6400a, 798b5ef |
+| slew | at most 0.32 ns | tile 0.300 ns worst (signoff-tile-7); top **315 pins over** at SS, 258 at TT, 327 at FF (worst 0.430 ns at SS); clock slew **75.0 ps** at TT at 22 pins (worst tile_reset[7].stage) | signoff-tile-7, signoff-top-15 | 8a62de0, 4838f89 |
+| scan chains | 4 per tile, 3 core_clk and 1 ahb_hclk in the top | shift passes through the tile's 4 chains (1,740 flops each) and through all 36 chains of the top with the tiles' netlists | scan-shift-tile on tile-route-11, scan-shift-top-full on top-final-12 | 15ee73b, 4838f89 |
+| four-state check on final netlists | no control output unknown after reset | tile passes: the simulation's unknown samples (pick.candidate[4]) are settled by a two-copy proof (xcheck-tile-proof); not run on top-final-12; on top-final-11 the top **failed** with 491 unknown samples of swN_valid from the same register, which the tile's proof does not cover | xcheck-tile-netlist on tile-route-11, xcheck-top-netlist on top-final-11 | 0a6400a, 798b5ef |
 | tile abstract covers the tile's metal (own check) | no metal outside obstructions and pins | passes on M1 to M5 (the abstract before a2ba0cd: 33 pieces on M5) | abstract-cover on tile-route-11 | a2ba0cd |
-| approved cells only | 0 unapproved | tile 0 and top 0 against the corrected list (tile 22,773 cells, top's own 52,797) | count-cells on tile-route-11 and top-final-11 | 15ee73b, 798b5ef |
-| SLVT share | at most 25% | tile 9.8%, top 11.2% | count-cells on tile-route-11 and top-final-11 | 15ee73b, 798b5ef |
-| function checks | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 control | top 99.3% / 98.5%, mutants 26 of 30 and 19 of 20; tile 100% / 100%, 30 of 30 and 19 of 20 | signoff-top-13, signoff-tile-14 | 798b5ef, a2ba0cd |
-| cells | about 211,000 (plan) | 234,981 with the eight tiles (tile 22,773, top's own 52,797), 11% above the plan's estimate; the tile's held-step compare and the top's step floor and hold cells are the growth | count-cells on tile-route-11 and top-final-11 | 15ee73b, 798b5ef |
+| approved cells only | 0 unapproved | tile 0 and top 0 against the corrected list (tile 22,773 cells, top's own 54,250) | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
+| SLVT share | at most 25% | tile 9.8%, top 11.0% | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
+| function checks | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 control | top 99.3% / 98.5%, mutants 26 of 30 and 19 of 20; tile 100% / 100%, 30 of 30 and 19 of 20 | fn-top-4 and signoff-top-15, signoff-tile-14 | 1034dba, a2ba0cd |
+| cells | about 211,000 (plan) | 236,434 with the eight tiles (tile 22,773, top's own 54,250), 12% above the plan's estimate; the tile's held-step compare and the top's step floor and hold cells are the growth | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
 
 ## Status
 
@@ -62,26 +62,29 @@ utilization is 55.60% against the specification's 53%, because the held-step com
 cell area by 8.2% (see Open). Its abstract now opens M5 only where the tile has a pin or a strap
 and no wire of another net, which `make abstract-cover` checks against the tile's GDS.
 
-**dmu_top: not signed off.** top-final-11 is top-route-9 (synthesis to route at cee13d6, 2 h 53
-min) after the timing ECO: repair on the extracted wires, then the whole top routed again to 0
-markers in 8 passes against the corrected tile abstract, and read back with that abstract so that
-the database's tile master equals it (1 h 48 min at 798b5ef, runs/top_eco_4.rst). The LVS shorts
-and M5 spacing markers of top-final-10 are gone. Setup at SS is -62.7 ps on 140 endpoints, with
-the configuration registers and port heads into the ports' head clock gates the worst class.
-Output setup improved to -21.2 ps. The ECO's clock step moved link merge 1's leaf buffer toward
-most of its registers, which left four of them 134.8 ps late (port skew), nine scan paths between
-them failing hold at FF by up to 18.2 ps, and their clock slew at 176.4 ps. The slew repair ran
-on wires that the reroute replaced, and 342 pins exceed 0.32 ns. This build's synthesis to route
-ran against the earlier abstract; a clean build reads the corrected one from synthesis on. The
-history of the top's layouts is in runs/README.rst and its records.
+**dmu_top: not signed off.** top-final-12 carries the step floor change (62f9a26, 357c3ca,
+runs/rtl_changes_4.rst) and was built from an empty dmu_top folder with `make top-final
+TOP_TILE_LIB=build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_slow.lib
+TOP_TILE_FAST_LIB=build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_fast.lib
+TOP_TILE_ODB=build/dmu_tile/results/asap7/dmu_tile/base/6_final.odb TOP_ECO=0 TOP_THREADS=12`
+(synthesis to clock tree at 357c3ca, global route onward at 4838f89). Its tile abstract is the
+corrected one from synthesis on, so the route needs no read-back. The detailed route ended with
+0 markers in 9 passes (1 h 44 min, 31.7 GB). Sign-off (signoff-top-15) passes LVS, IR drop,
+routing, the function checks and gatesim. Setup at SS is -117.7 ps on 289 endpoints (link
+receive inputs into the port registers the worst) and output setup -66.0 ps, with hold passing
+at every corner. 315 pins exceed the slew limit, port-register skew is 48.7 ps and clock slew
+75.0 ps. The timing ECO, whose repair on the extracted wires followed the route on earlier tops,
+was left out to end within the session (it takes about 1 h 50 min). The tile's RTL did not
+change, so tile-route-11 stands. The history of the top's layouts is in runs/README.rst and its
+records.
 
 ### Open
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -55.3 ps (no ECO, 336 endpoints) and -62.7 ps (ECO, 140 endpoints, TNS 4.05 ns); output -21.2 ps | signoff-top-12, signoff-top-13 | the whole reroute of the ECO replaces the wires that its repair timed, as on every earlier top (runs/top_eco_1.rst to runs/top_eco_4.rst); the worst class enters the ports' head clock gates, whose enable is checked against the gate's early clock (11 cells from regs.stripe_above[1]). Next: a register stage or a proven exception on the quasi-static configuration inputs of the head gates, and the reply crossbar's 67-load head-route net split at synthesis |
-| top hold, port skew and clock slew at link merge 1 | hold -18.2 ps at FF (9 paths), port skew 134.8 ps (4 registers), clock slew 176.4 ps at TT (10 pins) | signoff-top-13 | the ECO's clock step moves a leaf buffer toward its sink of worst slew; link merge 1's seven registers on clkbuf_3_0_0 span 65 by 40 um, and the 50 um move toward out_data[25] left the others late and on long wires. Next: flow/dmu_top/clock_eco.tcl gives a spread leaf a second buffer at its far registers instead of moving it |
-| top slew | 342 pins over 0.32 ns at SS (worst 0.474 ns); 259 without the ECO | signoff-top-13 | repaired on the route before the reroute; the second ECO stage (repair on the final wires, route of the touched nets) ran once before, in 2 h 58 min |
+| top setup | -117.7 ps (289 endpoints, TNS 6.32 ns), output -66.0 ps on top-final-12 without the ECO; -62.7 ps on top-final-11 with it | signoff-top-15, signoff-top-13 | top-final-12 has no repair after its detailed route; on the earlier tops the ECO's whole reroute replaced the wires that its repair timed (runs/top_eco_1.rst to runs/top_eco_4.rst). Next: the ECO on top-final-12, then a register stage or a proven exception on the quasi-static configuration inputs of the ports' head gates |
+| top port skew and clock slew | port skew 48.7 ps (74 registers), clock slew 75.0 ps at TT (22 pins) on top-final-12; hold passes | signoff-top-15 | not analysed on top-final-12; on top-final-11 the ECO's clock step, which moves a leaf buffer toward its sink of worst slew, made link merge 1's misses (hold -18.2 ps, skew 134.8 ps, slew 176.4 ps). Next: flow/dmu_top/clock_eco.tcl gives a spread leaf a second buffer instead of moving it |
+| top slew | 315 pins over 0.32 ns at SS (worst 0.430 ns) on top-final-12 | signoff-top-15 | no repair after the detailed route; the ECO's repair and its reroute left 342 on top-final-11, and the second ECO stage (repair on the final wires, route of the touched nets) ran once before, in 2 h 58 min |
 | flat timing | setup -71.9 ps (slow/func), hold -18.2 ps (fast/func) | flat-timing-10 on top-final-11 | the hold miss is link merge 1's (above); register pairs over 50 ps (up to 71.7 ps) run from the request lanes' tile_valid and lane registers into the tiles' lane inputs and from the tiles' credit registers back, with the tiles' registers 11 to 28 ps after the top's; the ECO's clock step balanced the means, not these pairs |
 | four-state check of the top's final netlist (own check) | 491 unknown samples of swN_valid | xcheck-top-netlist on top-final-11 | the unknown value of the tiles' pick.candidate[4], which the tile's two-copy proof settles only under the tile's own bench; the proof does not scale to the top as written |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
@@ -134,7 +137,10 @@ ECO out; the tile runs it only with `TILE_ECO=1`. A stage's settings from the co
 (pass limits, ECO options) enter its stamp with its input files. `TOP_TILE_ROUTE_LEF` names a tile
 abstract that differs from the one of synthesis: the ECO's reroute respects its obstructions
 (flow/dmu_top/tile_obs.tcl) and the stage top-master reads the routed top back with it
-(flow/dmu_top/tile_master.tcl). top-final-11 was made so, with
+(flow/dmu_top/tile_master.tcl). top-final-12 reads the corrected abstract from synthesis on, so it
+needs neither: its ECO stage did not run, and its top-master stage read the route back with the
+same abstract. Both steps stay in the tree for a top routed against an earlier abstract.
+top-final-11 was made so, at 798b5ef, with
 `make top-final TOP_TILE_LIB=build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_slow.lib
 TOP_TILE_FAST_LIB=build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_fast.lib
 TOP_TILE_ODB=build/dmu_tile/results/asap7/dmu_tile/base/6_final.odb
@@ -162,10 +168,10 @@ view and who reads it.
 
 ![dmu_top routed](doc/figures/dmu_top_final_routing.png)
 
-*dmu_top after the timing ECO (top-final-11, RTL of cee13d6, flow of 798b5ef): the eight tiles,
-the spine between the two rows with the trace stages at its ends, and the cluster and link port
-wires crossing the middle tiles. The router left no marker and sign-off's LVS is clean. Drawn by
-the flow's final report (OpenROAD-flow-scripts' final images).*
+*dmu_top after routing (top-final-12, RTL of 357c3ca, flow of 4838f89, no timing ECO): the eight
+tiles, the spine between the two rows with the trace stages at its ends, and the cluster and link
+port wires crossing the middle tiles. The router left no marker and sign-off's LVS is clean.
+Drawn by the flow's final report (OpenROAD-flow-scripts' final images).*
 
 ![dmu_top after placement](doc/figures/dmu_top_place.png)
 
@@ -176,11 +182,12 @@ Drawn by `make top-place-figure` (flow/dmu_top/place_report.tcl).*
 
 No release has been made. Release 1.0 is the run of `make signoff` from a clean checkout of the
 release commit, recorded in runs/, and the commit is tagged v1.0 only from that run. The hand-off
-views of tile-route-11 and top-final-11 pass their check (views-5, `make views-write views-check
-VIEWS_TILE_RUN=tile-route-11 VIEWS_TOP_RUN=top-final-11 VIEWS_TILE_COMMIT=f1d9651
-VIEWS_TOP_COMMIT=798b5ef VIEWS_THREADS=4` at 40bac9e after `make top-abstract` with the settings
-of top-final-11, 4 min 50 s: 26 files, block total 234,981 cells, 10.1% SLVT, 0 unapproved); the
-top in them is not signed off.
+views of tile-route-11 and top-final-12 pass their check (views-6, `make views-write views-check
+VIEWS_TILE_RUN=tile-route-11 VIEWS_TOP_RUN=top-final-12 VIEWS_TILE_COMMIT=f1d9651
+VIEWS_TOP_COMMIT=4838f89 VIEWS_THREADS=2` on the working tree of db2b60a after `make top-abstract`
+with the settings of top-final-12: 26 files, block 236,434 cells, 10.1% SLVT, 0 unapproved; the
+top's views read func setup -145.5 ps at slow and hold +1.1 ps at fast on its own SPEF); the top
+in them is not signed off.
 
 ## Layout
 
