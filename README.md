@@ -17,7 +17,8 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 ## Targets and results
 
 `dmu_tile` is signed off: `signoff run signoff/dmu_tile.toml` reads SIGNOFF PASS with 29 checks
-on tile-route-11 (signoff-tile-14 at a2ba0cd). `dmu_top` is **not signed off**. Its current
+on tile-route-11 (signoff-tile-14 at a2ba0cd, and signoff-tile-15 at c6f1337 after the top's RTL
+change). `dmu_top` is **not signed off**. Its current
 layout, top-final-12, carries the step floor change of 62f9a26 and 357c3ca and was built from
 synthesis against the corrected tile abstract, without the timing ECO (runs/rtl_changes_4.rst).
 Sign-off (signoff-top-15) passes LVS, DRC, IR drop, the function checks and gatesim on it, and
