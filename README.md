@@ -22,15 +22,15 @@ change). `dmu_top` is **not signed off**. Its current
 layout, top-final-12, carries the step floor change of 62f9a26 and 357c3ca and was built from
 synthesis against the corrected tile abstract, without the timing ECO (runs/rtl_changes_4.rst).
 Sign-off (signoff-top-15) passes LVS, DRC, IR drop, the function checks and gatesim on it, and
-misses setup, slew, port-register skew and clock slew; its levels and record checks fail until the
-tile's report and the recorded figures are renewed for the changed top. Open items stand in `signoff/pending`, in doc/checks.rst
+misses setup, slew, port-register skew and clock slew. signoff-top-16 recorded its figures; its
+levels check still fails until the tile's recorded run is renewed for the changed top. Open items stand in `signoff/pending`, in doc/checks.rst
 (known weaknesses) and in the Open table below. Each figure names its run and the commit of the
 flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-14 on tile-route-11 | a2ba0cd (tile RTL of 814bc27, flow of f1d9651) |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks pass (LVS, DRC on 360 windows, IR, routing, gatesim, function checks among them); failed: levels (the tile's sign-off report predates the change of the top's RTL files) and record (the figures recorded for top-final-11); open: slack (setup, output setup), clocks (port skew, clock slew), electrical (slew) | signoff-top-15 on top-final-12 | db2b60a (flow of 4838f89, RTL of 357c3ca) |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks pass (LVS, DRC on 360 windows, IR, routing, gatesim, function checks among them); failed: levels (it reads the tile's recorded run, signoff-tile-13, which predates the change of the top's RTL files; a tile run with --record is next); open: slack (setup, output setup), clocks (port skew, clock slew), electrical (slew) | signoff-top-16 (--record) on top-final-12; signoff-top-15 without --record also failed record | 909fd69 (flow of 4838f89, RTL of 357c3ca) |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-14 | a2ba0cd |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-14 | a2ba0cd |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | **-117.7 ps**, 289 endpoints, TNS -6.32 ns (worst lrx0_req_data[98] into port[4]'s port register); output setup **-66.0 ps** (3 endpoints, sw0_slot). top-final-11 with the ECO: -62.7 ps on 140 endpoints | signoff-top-15 | 4838f89 |
