@@ -125,6 +125,9 @@ module dmu_top
   logic [STEP_W-1:0] floor_step;
   logic floor_valid;
   logic floor_wait;
+  logic [SOURCES-1:0][STEP_W-1:0] live_step;
+  logic [SOURCES-1:0] live_valid;
+  logic [SOURCES-1:0] place_hold;
   logic [SOURCES-1:0] decode_error_event;
   logic [SOURCES-1:0] request_misroute_event;
 
@@ -294,6 +297,9 @@ module dmu_top
       .floor_step         (floor_step),
       .floor_valid        (floor_valid),
       .floor_wait         (floor_wait),
+      .place_hold         (place_hold[j]),
+      .live_step          (live_step[j]),
+      .live_valid         (live_valid[j]),
       .decode_error_event (decode_error_event[j]),
       .misroute_event     (request_misroute_event[j])
     );
@@ -315,6 +321,8 @@ module dmu_top
     .source_mask     (source_mask),
     .wait_valid      (wait_valid),
     .wait_step       (wait_step),
+    .live_step       (live_step),
+    .live_valid      (live_valid),
     .last_sent       (last_sent),
     .last_sent_valid (last_sent_valid),
     .held_step       (tile_held_step),
@@ -328,7 +336,8 @@ module dmu_top
     .valid           (watermark_valid),
     .floor_step      (floor_step),
     .floor_valid     (floor_valid),
-    .floor_wait      (floor_wait)
+    .floor_wait      (floor_wait),
+    .place_hold      (place_hold)
   );
 
   // link transmit request lanes

@@ -37,6 +37,9 @@ module top_port_in
   input  logic [STEP_W-1:0]     floor_step,
   input  logic                  floor_valid,
   input  logic                  floor_wait,
+  input  logic                  place_hold,
+  output logic [STEP_W-1:0]     live_step,
+  output logic                  live_valid,
 
   output logic                  decode_error_event,
   output logic                  misroute_event
@@ -59,6 +62,7 @@ module top_port_in
   logic head_leave;
   logic head_clk;
   logic skid_clk;
+  logic blocked;
 
   logic [1:0] op;
   logic [STEP_W-1:0] head_step;
@@ -99,8 +103,9 @@ module top_port_in
   logic drop;
 
   // Input stage. The port register (head) has a skid entry behind it, so that ready comes
-  // from flops.
-  assign in_ready = accept_enable && !skid_valid;
+  // from flops. Ready also stays low behind a first step until the watermark has placed it,
+  // because the placement relies on this source's live step being that first step.
+  assign in_ready = accept_enable && !skid_valid && !blocked;
   assign accept = in_valid && in_ready;
   assign load_head = head_leave || !head_valid;
 
@@ -131,7 +136,9 @@ module top_port_in
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      blocked <= 1'b0;
     end else begin
+      blocked <= place_hold && (blocked || accept);
       if (load_head) begin
         head_valid <= skid_valid || accept;
       end
@@ -183,7 +190,7 @@ module top_port_in
   // A head 2,048 or more steps above the floor waits here, and the skid entry and then ready
   // hold the port. The head still counts in W, which therefore keeps moving up to F + 2047.
   assign floor_margin = head_step - floor_step;
-  assign head_due = floor_valid ? !floor_margin[STEP_W-1] : !floor_wait;
+  assign head_due = (floor_valid ? !floor_margin[STEP_W-1] : !floor_wait) && !place_hold;
 
   // Decode stage. A request that does not leave from the head moves in here with its flags, so
   // the head is free for the next one. The watermark follows the older of the two requests, so
@@ -224,6 +231,10 @@ module top_port_in
 
   assign wait_valid = head_valid || decoded_valid;
   assign wait_step = decoded_valid ? decoded_step : head_step;
+
+  // live step, from the newest request or MARK in the port
+  assign live_valid = skid_valid || head_valid || decoded_valid;
+  assign live_step = skid_valid ? skid[STEP_LSB +: STEP_W] : head_valid ? head_step : decoded_step;
 
   // tile, bank and row
   if (TILES == 8) begin : eight

@@ -12,6 +12,8 @@ module top_watermark
 
   input  logic [SOURCES-1:0]                   wait_valid,
   input  logic [SOURCES-1:0][STEP_W-1:0]       wait_step,
+  input  logic [SOURCES-1:0][STEP_W-1:0]       live_step,
+  input  logic [SOURCES-1:0]                   live_valid,
   input  logic [LINK_PORTS-1:0][STEP_W-1:0]    last_sent,
   input  logic [LINK_PORTS-1:0]                last_sent_valid,
   input  logic [TILES-1:0][STEP_W-1:0]         held_step,
@@ -26,7 +28,8 @@ module top_watermark
   output logic                                 valid,
   output logic [STEP_W-1:0]                    floor_step,
   output logic                                 floor_valid,
-  output logic                                 floor_wait
+  output logic                                 floor_wait,
+  output logic [SOURCES-1:0]                   place_hold
 );
 
   // W enters the floor FLOOR_DELAY cycles late. A word that leaves an input stage in cycle t is
@@ -35,6 +38,7 @@ module top_watermark
   // register levels to both, so the delay must be at least 3. Two cycles of margin are added.
   localparam int FLOOR_DELAY = 5;
   localparam int GROUPS = 3;
+  localparam int AHEAD_W = STEP_W + 3;
 
   logic [SOURCES-1:0] enabled;
   logic [SOURCES-1:0] seen;
@@ -99,16 +103,46 @@ module top_watermark
   logic [STEP_W:0] floor_least;
   logic [STEP_W-1:0] floor_top;
   logic [STEP_W-1:0] step_margin;
+  logic [SOURCES-1:0][STEP_W-1:0] margin;
+
+  logic [SOURCES-1:0] fresh;
+  logic [SOURCES-1:0] unplaced;
+  logic [SOURCES-1:0] eligible;
+  logic [SOURCES-1:0] pick;
+  logic [SOURCES-1:0] place;
+  logic [SOURCES-1:0] placing;
+  logic [SOURCES-1:0] far;
+  logic [SOURCES-1:0][AHEAD_W-1:0] ahead;
+  logic [SOURCES-1:0][AHEAD_W-1:0] ahead_next;
+  logic [SOURCES-1:0][AHEAD_W-1:0] position;
+  logic [SOURCES-1:0][AHEAD_W-1:0] first_offset;
+  logic [SOURCES-1:0][STEP_W-1:0] live;
+  logic [SOURCES-1:0][STEP_W-1:0] gap_q;
+  logic [STEP_W-1:0] reference_live;
+  logic [STEP_W-1:0] reference_effective;
+  logic [AHEAD_W-1:0] reference_position;
+  logic [STEP_W-1:0] reference_live_q;
+  logic [STEP_W-1:0] reference_effective_q;
+  logic [AHEAD_W-1:0] reference_position_q;
+  logic [AHEAD_W-1:0] reference_offset;
+  logic referenced_q;
+  logic [STEP_W-1:0] floor_last;
+  logic [STEP_W-1:0] floor_change;
+  logic [STEP_W-1:0] reference_spread;
+  logic [AHEAD_W-1:0] rise;
 
   // The effective step is the step of the oldest request waiting in the input stage, else the
   // step of the last request or marker that left. mark follows that step, and the input stage
   // lets a request leave ahead of an older one only at the same step, so mark holds the step of
   // the last request or marker once the input stage is empty.
+  // A first step counts only once it is placed (see below).
+  assign unplaced = fresh & wait_valid;
+
   for (genvar j = 0; j < SOURCES; j++) begin : source
-    assign effective[j] = wait_valid[j] ? wait_step[j] : mark[j];
+    assign effective[j] = wait_valid[j] && !unplaced[j] ? wait_step[j] : mark[j];
   end
 
-  assign effective_valid = wait_valid | seen;
+  assign effective_valid = (wait_valid & ~unplaced) | seen;
   assign counted = enabled | wait_valid;
   assign active = counted & effective_valid;
 
@@ -116,10 +150,8 @@ module top_watermark
   // compare registers. No source lies below F, so every clamped step lies in [F, F + 2047]
   // and the signed order of any two of them is exact.
   for (genvar j = 0; j < SOURCES; j++) begin : clamp
-    logic [STEP_W-1:0] margin;
-
-    assign margin = effective[j] - floor_step;
-    assign clamped[j] = floor_valid && margin[STEP_W-1] ? floor_top : effective[j];
+    assign margin[j] = effective[j] - floor_step;
+    assign clamped[j] = floor_valid && (margin[j][STEP_W-1] || far[j]) ? floor_top : effective[j];
   end
 
   // signed differences between every pair of sources
@@ -273,20 +305,100 @@ module top_watermark
       accept_enable <= '0;
     end else begin
       enabled <= source_mask & (enabled | {SOURCES{!running}} | apply);
-      seen <= wait_valid | (apply & start_seen) | (~apply & seen & source_mask);
+      seen <= (wait_valid & ~unplaced) | (apply & start_seen) | (~apply & seen & source_mask);
       accept_enable <= {SOURCES{accepting}} & enabled;
     end
   end
 
   for (genvar j = 0; j < SOURCES; j++) begin : watermark
     always_ff @(posedge clk) begin
-      if (wait_valid[j]) begin
+      if (wait_valid[j] && !unplaced[j]) begin
         mark[j] <= wait_step[j];
       end else if (apply[j]) begin
         mark[j] <= j < CLUSTER_PORTS ? greatest : start_link;
       end
     end
   end
+
+  // First steps. A source's first request or MARK after a core reset or a start has no
+  // predecessor to bound it, and the other sources' live steps can lie up to about 6,100 above
+  // F behind heads held at the floor, so the first step can lie more than 4,095 above F and
+  // read wrong in 12 bits. The port holds it, and its ready stays low, while the distance is
+  // found in AHEAD_W bits from the live step of a source that has sent (the lowest numbered),
+  // which the contract keeps within 2,047 of it. A first step 4,096 or more above F stays held
+  // and clamped, and its distance follows F until it is less.
+  assign eligible = active & ~fresh;
+  assign pick = eligible & (~eligible + SOURCES'(1));
+  assign place = unplaced & ~placing & {SOURCES{floor_valid || !(|eligible)}};
+  assign floor_change = floor_step - floor_last;
+  assign rise = {{(AHEAD_W - STEP_W){floor_change[STEP_W-1]}}, floor_change};
+
+  for (genvar j = 0; j < SOURCES; j++) begin : first_place
+    assign live[j] = live_valid[j] ? live_step[j] : mark[j];
+    assign ahead_next[j] = ahead[j] - rise;
+    assign position[j] = far[j] ? ahead_next[j] : AHEAD_W'(margin[j]);
+  end
+
+  always_comb begin
+    reference_live = '0;
+    reference_effective = '0;
+    reference_position = '0;
+    for (int j = 0; j < SOURCES; j++) begin
+      reference_live = reference_live | (live[j] & {STEP_W{pick[j]}});
+      reference_effective = reference_effective | (effective[j] & {STEP_W{pick[j]}});
+      reference_position = reference_position | (position[j] & {AHEAD_W{pick[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reference_live_q <= reference_live;
+    reference_effective_q <= reference_effective;
+    reference_position_q <= reference_position;
+    floor_last <= floor_step;
+    for (int j = 0; j < SOURCES; j++) begin
+      gap_q[j] <= wait_step[j] - reference_live;
+    end
+  end
+
+  // distance of the first step above the previous cycle's F
+  assign reference_spread = reference_live_q - reference_effective_q;
+  assign reference_offset = reference_position_q + AHEAD_W'(reference_spread);
+
+  for (genvar j = 0; j < SOURCES; j++) begin : first_offset_sum
+    assign first_offset[j] = reference_offset + {{(AHEAD_W - STEP_W){gap_q[j][STEP_W-1]}}, gap_q[j]} - rise;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= '1;
+      placing <= '0;
+      far <= '0;
+      referenced_q <= 1'b0;
+    end else begin
+      fresh <= (fresh & ~placing) | (apply & ~wait_valid);
+      placing <= place;
+      referenced_q <= |eligible;
+      for (int j = 0; j < SOURCES; j++) begin
+        if (placing[j]) begin
+          far[j] <= referenced_q && first_offset[j] >= AHEAD_W'(4096);
+        end else begin
+          far[j] <= far[j] && ahead_next[j] >= AHEAD_W'(4096);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SOURCES; j++) begin
+      if (placing[j]) begin
+        ahead[j] <= first_offset[j];
+      end else if (far[j]) begin
+        ahead[j] <= ahead_next[j];
+      end
+    end
+  end
+
+  assign place_hold = fresh | far;
 
   // step floor
   // Held steps cross the spine, so they are registered on arrival.
@@ -317,7 +429,7 @@ module top_watermark
   // The greatest is found in three register levels. An older bound is still a bound.
   always_ff @(posedge clk) begin
     for (int j = 0; j < SOURCES; j++) begin
-      offset_q[j] <= active[j] ? effective[j] - origin : '0;
+      offset_q[j] <= !active[j] ? '0 : far[j] ? STEP_W'(4094) : effective[j] - origin;
     end
     offset_floor[0] <= origin;
   end
@@ -441,6 +553,11 @@ module top_watermark
 
     link_in_window: assert property (@(posedge clk) disable iff (!rst_n)
       !(floor_valid && last_sent_valid[n] && link_margin[STEP_W-1]));
+  end
+
+  for (genvar j = 0; j < SOURCES; j++) begin : first_check
+    first_above_floor: assert property (@(posedge clk) disable iff (!rst_n)
+      !(placing[j] && referenced_q && first_offset[j][AHEAD_W-1]));
   end
 
   // signed least of up to four steps, with a valid bit on top

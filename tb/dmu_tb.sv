@@ -3098,7 +3098,7 @@ module dmu_tb;
     logic [19:0] y;
     int first_status;
     reply_item_t moved_reply;
-    max_cycles = 16000;
+    max_cycles = 24000;
     start(6, 0, 'h9696, 1);
     err_reply_share = 10;
 
@@ -3368,6 +3368,9 @@ module dmu_tb;
     check_counters();
     check_status();
     held_unset_case(4);
+    far_first_case(4);
+    check_counters();
+    check_status();
   endtask
 
   // R5: AHB reset alone, at several points of an access, while traffic runs
@@ -3846,7 +3849,7 @@ module dmu_tb;
     return 0;
   endfunction
 
-  // O3: lrx1's first step lies 4,199 above a READ that waits in a tile while W is not valid
+  // G: lrx1's first step lies 4,199 above a READ that waits in a tile while W is not valid
   task automatic far_first_case(int tile);
     int b;
     int waited;
@@ -4117,15 +4120,6 @@ module dmu_tb;
     check_status();
   endtask
 
-  // O3 probe. It stays out of the sign-off runs, because the block cannot yet place a first step this far up.
-  task automatic test_far_first();
-    max_cycles = 12000;
-    start(6, 0, 'h9696, 1);
-    far_first_case(4);
-    check_counters();
-    check_status();
-  endtask
-
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -4146,7 +4140,6 @@ module dmu_tb;
       "regs": test_regs();
       "capacity": test_capacity();
       "random": test_random();
-      "far_first": test_far_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
