@@ -9,10 +9,10 @@ M1 to M3 from model checking of the step-ordering protocol. F1 to F12 were
 found after the RTL freeze: F1, F3 and F9 by sign-off, F2 as a known weakness,
 F4 to F6 and F10 to F12 by cases worked against the interface specification's
 link credit, reset and step-ordering rules, and F7 and F8 against the
-requirements and the flow's own settings. F1 to F6 and F10 to F12 were fixed by
-RTL changes that the plan lists under the freeze, F7 to F9 in the scripts.
-Every fix is now part of the plan or the interface specification. Row O3 is
-open, with its reason.
+requirements and the flow's own settings. O3 was found by reasoning on the
+mend of F11. F1 to F6, F10 to F12 and O3 were fixed by RTL changes that the
+plan lists under the freeze, F7 to F9 in the scripts. Every fix is now part of
+the plan or the interface specification.
 Testbench runs are named as the bench's +test argument.
 
 .. list-table::
@@ -355,13 +355,17 @@ Testbench runs are named as the bench's +test argument.
        steps above a READ that waits in a tile. The silent source may then
        send its first step more than 4,095 above F, which the contract's
        2,047 rule allows. The gate and the clamp read that step modulo 4096
-       as inside the window, and its requests would be served before
-       lower writes of the other sources.
-     - medium
-     - Open. Placing such a step needs its distance from the steps that the
-       block holds in more than 12 bits, which the block does not keep.
-       Found by reasoning on the mend of F11.
-     - far_first, a bench run outside sign-off's twelve (+test=far_first),
-       fails: lrx1's READ at b+4200 is read as 4,096 lower, passes the gate
-       and is answered before pc0's WRITE at b+4100, and W then follows
-       lrx1 alone, so the drain stops
+       as inside the window, so lrx1's READ at b+4200 was answered before
+       pc0's WRITE at b+4100, and W then followed lrx1 alone and the block
+       stopped.
+     - high
+     - A first step after a core reset or a start is held in its port, with
+       ready low, until the watermark unit has placed it. Its distance above
+       F is found in 15 bits from the live step of a source that has sent,
+       which the contract keeps within 2,047 of it. A step 4,096 or more
+       above F stays held and clamped, and its distance follows F until it
+       is less.
+     - core_reset (held steps G after a reset, and H with lrx1 enabled
+       while running and starting not valid: lrx1's READ of b+4200 waits
+       until pc0 has passed it, and every request is served in order), and
+       first_above_floor in every run

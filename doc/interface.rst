@@ -516,9 +516,16 @@ step of the others, because its first step may lie that far below them. A
 port holds its next request or MARK while that step lies 2,048 or more steps
 above the step floor, and its ready falls once its skid entry is full. W and
 W_c never run more than 2,047 steps above the step floor, so the held
-requests become due, the floor rises and the port continues. After a core
-reset the first requests or MARKs leave at once, and the ports hold whatever
-follows them for the few cycles until the floor is valid.
+requests become due, the floor rises and the port continues.
+
+A source's first request or MARK after a core reset or a start has no earlier
+step to bound it, and can lie up to about 8,000 steps above the step floor.
+The port holds it for two cycles, and takes nothing behind it, while the DMU
+places it against the live step of a source that has sent. It then leaves
+under the rule above, like any other head. After a core reset the first
+requests or MARKs therefore leave two cycles later than later ones would,
+and the ports hold whatever follows them for the few cycles until the floor
+is valid.
 
 Sources enabled while running
 -----------------------------

@@ -208,8 +208,8 @@ valid. With DW = 1 held_in_window fires in the testbench (random, seed 11).
 The head of each port's input stage, request or MARK for any destination, may
 leave only while (step - F) mod 4096 < 2048. Before F is first valid after a
 reset, a head may leave only while no source has sent, so the first steps
-leave and the ports hold everything behind them for the few cycles that F
-takes. A held head stays counted in the port's effective step, and the port's
+leave once placed and the ports hold everything behind them for the few
+cycles that F takes. A held head stays counted in the port's effective step, and the port's
 ready falls when its skid entry fills. Each effective step is clamped before
 the pick of the least and before the compare registers: a value with
 (e_j - F) mod 4096 >= 2048 is taken as F + 2047. Every clamped step then lies
@@ -225,7 +225,8 @@ the contract's first rule a head lies at most 2,047 steps above its source's
 previous request or MARK, which left under this rule and so lay below
 F + 2048. F does not fall while W is valid, so the head lies below F + 4095.
 A source that steps 4,094 past its previous step breaks the first rule,
-because that difference reads as -2.
+because that difference reads as -2. A first step has no previous step and is
+placed as described under `First steps`_ before the compare is used.
 
 While W is not valid, an enabled source that has not sent has no live step,
 and its first step may lie below the steps that the tiles hold. The
@@ -235,10 +236,42 @@ because e_j never lies above its source's live step. B is the greatest such
 e_j less 2047. The greatest is taken from the offsets (e_j - F) mod 4096,
 which are exact because no e_j lies below F (before F is valid, from the
 offsets above the registered least less 2047). F is therefore at or below the
-first step, which the gate and the clamp then place like any other, and the
-tiles' held requests become due as soon as it has sent. The first step is
-placed correctly only while it lies below F + 4096, which the contract does
-not ensure in one case (design review, row O3).
+first step, and the tiles' held requests become due as soon as it has sent
+and been placed.
+
+First steps
+^^^^^^^^^^^
+
+A first step is a source's first request or MARK after a core reset, or after
+a start while its port is empty. Behind heads held at the floor the other
+sources' live steps can lie in skid entries up to 6,141 above F, and the
+contract's second rule lets the first step lie 2,047 above those, so up to
+8,188 above F, where a 12-bit difference reads it wrong.
+
+The watermark unit marks a source fresh from a core reset or such a start
+until its first step is placed. The port holds a fresh source's head and keeps
+its ready low behind it, so the source's live step stays that first step, and
+the unit leaves the step out of e_j. Placement takes two cycles:
+
+1. Once F is valid, the unit picks as reference r the lowest numbered counted
+   source that has sent and is not fresh. It registers the reference's
+   position p = e_r - F (15 bits), its live step L_r (the newest entry in its
+   port, else its last step), e_r, and the gap (s - L_r) mod 4096 of every
+   fresh source.
+2. It forms d = p + ((L_r - e_r) mod 4096) + gap - (F - F'), with the gap
+   taken as signed and F' the previous cycle's F. L_r - e_r lies in [0, 4094],
+   because a port holds at most three entries in step order, and the contract
+   keeps the gap within 2,047, so d is the first step's exact distance above
+   the current F.
+
+A step with d < 4096 then counts like any other, and the 12-bit compare is
+exact for it. A step with d >= 4096 is far: it stays held, it is clamped to
+F + 2047, and B takes 4094 as its offset. Its distance follows F (d less
+F - F' every cycle) until it is below 4096. F rises by at most 2,047 a cycle,
+because the delayed least counts in it and lies in [F, F + 2047], so a far
+flag that is one cycle late still marks a step at least 2,049 above F. With no
+reference, when no other source has sent, the step is placed as it reads. The
+assertion first_above_floor checks that no placed first step lies below F.
 
 Tile issue
 ----------
@@ -1307,6 +1340,17 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        W. Held steps D (capacity run), E (core_reset) and F (link) and the
        random runs' wide-spread phase failed before the change.
      - 62f9a26
+   * - A source's first request or MARK after a core reset or a start waits
+       two cycles in its port, with ready low, while the watermark unit places
+       it against the live step of a source that has sent. A first step
+       4,096 or more above F stays held and clamped until F is within reach
+       (see `First steps`_). The ports report their live steps.
+     - While W was not valid, the other sources' skid entries could lie
+       4,000 above a READ queued in a tile, and lrx1's first step 200 above
+       them read modulo 4096 as 103 above F. It passed the gate, lrx1's READ
+       was answered before a lower WRITE of pc0, and the block stopped. Held
+       steps G and H (core_reset run) failed before the change at both TILES.
+     - 4dbb75b
 
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:

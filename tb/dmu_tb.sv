@@ -3369,6 +3369,7 @@ module dmu_tb;
     check_status();
     held_unset_case(4);
     far_first_case(4);
+    late_far_first_case(5);
     check_counters();
     check_status();
   endtask
@@ -3920,6 +3921,75 @@ module dmu_tb;
                      taken < 0 ? "pc0's WRITE of b+4100 not taken" :
                      $sformatf("pc0's WRITE of b+4100 taken at cycle %0d", taken)));
     drain("far first");
+    spread_limit = 0;
+  endtask
+
+  // H: lrx1 is enabled while running and starts not valid, because lrx0 has sent nothing, and its
+  // first step lies 4,199 above a READ that waits in a tile
+  task automatic late_far_first_case(int tile);
+    int b;
+    int waited;
+    int lrx1_count;
+    int taken;
+    int answered;
+    bit sent;
+    logic [19:0] x;
+    logic [19:0] y;
+    restart(0, 'h1F);
+    spread_limit = 2047;
+    b = 2500;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) mark(j, b);
+    y = make_addr(reg_chip, word_index(tile, 1, 95));
+    pc_read(0, b + 1, y);
+    pc_write(1, b + 1, y, random64());
+    wait_cycles(40);
+    if (pending.num() != 1) fail("late far first: pc0's READ of b+1 answered while lrx0 has sent nothing");
+
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 21; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 4; j++) mark(j, b + 1 + 100 * k);
+      wait_cycles(40);
+    end
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) mark(j, b + 4000);
+    waited = 0;
+    while (!sources_empty() && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!sources_empty()) fail("late far first: the cluster ports' MARK(b+4000) were not all taken");
+    wait_cycles(20);
+
+    // lrx1 starts not valid, then sends first, and lrx0's first MARK makes W valid
+    reg_write(A_SRC_MASK, 'h3F);
+    wait_cycles(20);
+    x = make_addr(reg_chip, word_index((tile + 1) % TILES, 0, 96));
+    lrx1_count = accepted_source[5];
+    lrx_read_own(1, 2, b + 4200, x);
+    mark(5, b + 4200);
+    mark(4, b + 4000);
+    sent = 0;
+    taken = -1;
+    answered = -1;
+    waited = 0;
+    while (waited < 3000 && !(taken >= 0 && cycle - taken >= 300)) begin
+      @(posedge core_clk);
+      waited++;
+      if (!sent && commands.size() == 0 && src_q[5].size() == 0) begin
+        pc_write(0, b + 4100, x, random64());
+        sent = 1;
+      end else if (sent && taken < 0 && commands.size() == 0 && src_q[0].size() == 0) begin
+        taken = cycle;
+      end
+      if (answered < 0 && accepted_source[5] > lrx1_count && !read_waiting(5, b + 4200)) answered = cycle;
+    end
+    if (taken < 0) fail("late far first: pc0 did not take its WRITE of b+4100 within 3,000 cycles of lrx1's first items");
+    if (answered >= 0)
+      fail($sformatf("late far first: lrx1's READ of b+4200 (step %0d) answered at cycle %0d, before pc0 passed it",
+                     (b + 4200) % 4096, answered));
+    drain("late far first");
     spread_limit = 0;
   endtask
 
