@@ -90,7 +90,6 @@ records.
 | four-state check of the top's final netlist (own check) | 491 unknown samples of swN_valid | xcheck-top-netlist on top-final-11 | the unknown value of the tiles' pick.candidate[4], which the tile's two-copy proof settles only under the tile's own bench; the proof does not scale to the top as written |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
 | tile utilization | 55.60% against 53% | routed-checks on tile-route-11 | the held-step compare (15 pairwise 12-bit subtractions) and the BUFx4 hold cells grew the cell area from 3,869.1 to 4,186.9 um2; 53% would need about 13,700 um2 of die against the 13,340 um2 limit. Next: a tree of five compares in place of the pairwise matrix, then the tile and the top laid out again |
-| a silent source's first step more than 4,095 above the step floor (review O3) | the probe far_first fails: a READ served before a lower WRITE, then the drain stops | far_first (bench run outside sign-off's twelve), runs/rtl_changes_4.rst | while W is not valid the contract lets the other sources hold heads and skid entries up to about 6,000 steps above a request queued in a tile, and a first step placed against them reads modulo 4096 inside the floor's window; placing it needs its distance from the held steps in more than 12 bits |
 | release 1.0 | not made | | needs both levels signed off, or a release run of their best routed databases with listed misses |
 
 ### RTL freeze
@@ -98,8 +97,9 @@ records.
 The RTL is frozen at commit 56717d0. A later RTL change needs a reason from a report, a review or
 a failing test, and is recorded with that reason in doc/plan.rst's change list, with the case in
 doc/design_review.rst. The changes since the freeze (65409fc, 7e6d00b, de7877b, 814bc27,
-2d5e02d, 6c65e0f, e80a55b, cee13d6, and 62f9a26, 357c3ca) are recorded in runs/rtl_changes_1.rst
-to runs/rtl_changes_4.rst. tile-route-11 carries all of them (the last two change only the top).
+2d5e02d, 6c65e0f, e80a55b, cee13d6, 62f9a26, 357c3ca and 4dbb75b) are recorded in
+runs/rtl_changes_1.rst to runs/rtl_changes_5.rst. tile-route-11 carries all of them (the last
+three change only the top).
 CI runs the testbench, coverage and mutants on every landing.
 
 ## Tools
