@@ -69,43 +69,132 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_TCL] } {
   }
 }
 
+# Every net whose pins changed or moved since the load keeps its placement estimate: the extracted
+# wires are read again without those nets (scripts/spef_drop_nets.py), since a net read back from
+# the old extraction kept its old wire after its cells had moved (a probe on top-route-4's database
+# timed the moved link 0 reply gate path at -80.0 ps before and after). read_spef drops every
+# parasitic it does not read, estimates included, so the changed nets' estimates go into the file in
+# place of their extracted sections (runs/top_eco_post_1.rst: a net left out of the file was timed
+# with no wire).
+proc dmu_eco_estimate_changed { block before } {
+  set now [net_signatures $block]
+  set changed [open $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt w]
+  dict for {name pins} $now {
+    if { [[$block findNet $name] isSpecial] } {
+      continue
+    }
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      puts $changed $name
+    }
+  }
+  close $changed
+  estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_4_eco_estimate.spef
+  foreach corner $::env(CORNERS) {
+    exec python3 $::env(DMU_ROOT)/scripts/spef_drop_nets.py $::env(RESULTS_DIR)/5_4_eco_before.spef \
+      $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef \
+      --insert $::env(RESULTS_DIR)/5_4_eco_estimate_$corner.spef >@ stdout
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Hold buffers on failing setup paths that the fast corner's hold slack no longer needs. The repairs
+# after the tree and at global route place hold buffers against estimated wires, and on the routed
+# top some of them leave far more hold slack than the margin: in top-final-12 the link receive
+# input lrx0_req_data[98] passed three shared hold buffers (121 ps at FF, 250 ps at SS) and still
+# had 110.9 ps of hold slack at FF, while its setup missed by 117.7 ps at SS. A buffer goes only
+# where the worst hold path through its output, less the buffer's own fast delay on that path,
+# keeps the margin. The buffer is taken out in the database, its sinks moved to its input net,
+# because remove_buffers refused every one of them (RSZ-0097). The caller estimates the changed
+# nets again.
+proc ::dmu_trim_hold_buffers { margin max_endpoints prefix } {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $max_endpoints \
+                      -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { [string match "${prefix}*" $name] && [lsearch -exact $names $name] < 0 } {
+        lappend names $name
+      }
+    }
+  }
+
+  set removed 0
+  foreach name $names {
+    set output [get_pins -quiet $name/Y]
+    set input [get_pins -quiet $name/A]
+    if { [llength $output] != 1 || [llength $input] != 1 } {
+      continue
+    }
+    set paths [find_timing_paths -path_delay min -corner fast -through $output -group_path_count 1 \
+                 -endpoint_path_count 1]
+    if { [llength $paths] == 0 } {
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set before ""
+    set after ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { $pin eq $input } {
+        set before [get_property $point arrival]
+      } elseif { $pin eq $output } {
+        set after [get_property $point arrival]
+      }
+    }
+    if { $before eq "" || $after eq "" } {
+      continue
+    }
+    set delay [expr { $after - $before }]
+    if { $slack - $delay < $margin } {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set from [[$inst findITerm A] getNet]
+    set to [[$inst findITerm Y] getNet]
+    if { $from eq "NULL" || $to eq "NULL" || [llength [$to getBTerms]] > 0 || [$to isSpecial] } {
+      continue
+    }
+    puts [format "hold trim: %s, hold slack %.1f ps at FF, delay %.1f ps" $name $slack $delay]
+    foreach iterm [$to getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        $iterm disconnect
+        $iterm connect $from
+      }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $to
+    incr removed
+  }
+  puts "hold trim: $removed of [llength $names] hold buffers on failing setup paths removed"
+  return $removed
+}
+
 # slew and capacitance first, from the extracted wires
 repair_design -verbose
+
+# hold buffers that the routed wires no longer need, with a margin for the estimates of their nets
+if { [dmu_trim_hold_buffers 30.0 1000 hold] > 0 } {
+  dmu_eco_estimate_changed $block $before
+}
 
 # Setup first, then hold with the setup slack kept. The setup repair may not take out buffers:
 # those on the input paths are hold buffers, and without them the hold repair had 274 endpoints to fix.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
 # Paths that still fail are straightened (flow/common/eco_paths.tcl, ECO_STRAIGHTEN endpoints at most)
-# and repaired once more. Every net whose pins changed or moved since the load then keeps its
-# placement estimate: the extracted wires are read again without those nets
-# (scripts/spef_drop_nets.py), since a net read back from the old extraction kept its old wire
-# after its cells had moved (a probe on top-route-4's database timed the moved link 0 reply gate path
-# at -80.0 ps before and after).
+# and repaired once more, with the changed nets estimated again.
 if { [env_var_exists_and_non_empty ECO_STRAIGHTEN] && $::env(ECO_STRAIGHTEN) > 0 } {
   source [file join [file dirname [info script]] eco_paths.tcl]
   if { [dmu_straighten_paths $::env(ECO_STRAIGHTEN) 10] > 0 } {
-    set now [net_signatures $block]
-    set changed [open $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt w]
-    dict for {name pins} $now {
-      if { [[$block findNet $name] isSpecial] } {
-        continue
-      }
-      if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-        puts $changed $name
-      }
-    }
-    close $changed
-    # read_spef drops every parasitic it does not read, estimates included, so the changed nets'
-    # estimates go into the file in place of their extracted sections (runs/top_eco_post_1.rst: a
-    # net left out of the file was timed with no wire)
-    estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_4_eco_estimate.spef
-    foreach corner $::env(CORNERS) {
-      exec python3 $::env(DMU_ROOT)/scripts/spef_drop_nets.py $::env(RESULTS_DIR)/5_4_eco_before.spef \
-        $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef \
-        --insert $::env(RESULTS_DIR)/5_4_eco_estimate_$corner.spef >@ stdout
-      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef
-    }
-    report_worst_slack -max -digits 1
+    dmu_eco_estimate_changed $block $before
     report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 1
     repair_design -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
