@@ -1,7 +1,7 @@
 name,figure,value
 dmu_tile,bench_ahb_reset_to_ready_cycles,4
 dmu_tile,bench_core_reset_to_register_cycles,44
-dmu_tile,bench_cycles,2901
+dmu_tile,bench_cycles,2909
 dmu_tile,bench_enable_to_link_up_cycles,4
 dmu_tile,bench_enable_to_ready_cycles,4
 dmu_tile,bench_link_read_latency_cycles,10
@@ -15,7 +15,7 @@ dmu_tile,excepted_endpoints,0
 dmu_tile,exceptions,4
 dmu_tile,hold_slack_ns,0.007931
 dmu_tile,period_ns,0.909
-dmu_tile,power_mw,29.7531
+dmu_tile,power_mw,29.7417
 dmu_tile,setup_slack_ns,0.013833
 dmu_tile,synth_cells,18999
 dmu_tile,timed_endpoints,28782
