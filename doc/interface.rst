@@ -442,8 +442,9 @@ payload[13:12], and it is routed like any reply. A dropped or failed request
 still counts as having left its source's input stage for step ordering.
 
 While a request port is enabled, its ready falls only when the port register
-and its skid entry both hold a request. A port whose SRC_MASK bit is 0 holds
-ready low. A port therefore takes one request per cycle, local or remote, while
+and its skid entry both hold a request, and for three cycles after it takes
+its source's first request or MARK after a core reset or a start (see `Step
+ordering contract`_). A port whose SRC_MASK bit is 0 holds ready low. A port therefore takes one request per cycle, local or remote, while
 its requests can leave. A local request needs a credit for its tile's queue, a
 remote request a credit of its link transmit port and W_c at its own step, and
 a failed READ an entry in the error-reply unit. Any request or MARK also waits
@@ -520,9 +521,11 @@ requests become due, the floor rises and the port continues.
 
 A source's first request or MARK after a core reset or a start has no earlier
 step to bound it, and can lie up to about 8,000 steps above the step floor.
-The port holds it for two cycles, and takes nothing behind it, while the DMU
-places it against the live step of a source that has sent. It then leaves
-under the rule above, like any other head. After a core reset the first
+The port holds it for two cycles, and takes nothing behind it for three,
+while the DMU places it against the live step of a source that has sent. It
+then leaves under the rule above, like any other head. A first step that lies
+4,096 or more steps above the floor keeps ready low until the floor has come
+within 4,095 steps of it. After a core reset the first
 requests or MARKs therefore leave two cycles later than later ones would,
 and the ports hold whatever follows them for the few cycles until the floor
 is valid.
