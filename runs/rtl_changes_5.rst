@@ -87,3 +87,34 @@ and top with the count edited, outside the repository.
 Not tested: a start of a source whose port still holds entries (fresh is then not set, and its
 next step is bounded by the entries before it), and a far first step while F falls, which the
 plan's argument excludes while W is valid.
+
+Function checks
+===============
+
+fn-top-5 (``signoff run signoff/dmu_top.toml --only design,bench,coverage,mutants -j 3`` on
+93a6275) fails on mutants: lines 99.33%, branches 98.61%, mutants 25 of 30 against a bar of 26,
+and control 19 of 20. The survivors of fn-top-4 (6, 17, 24, 29 and 107) survive again. The new
+survivor 11 holds far[3] at 0 where B takes a far step's offset as 4094, so pc3's far step counts
+in B at its 12-bit reading, which is lower. B then holds F lower while W is not valid, and the
+far step is released later. By reasoning nothing else changes: a lower B never makes F fall, and
+every step in the block keeps the bound that the plan derives against the lower F. The function
+checks time no rise of F, so the miss stays listed, with no test written for it.
+
+Layout
+======
+
+The tile's RTL did not change, so tile-route-11 stands. signoff-tile-17 (--record, 93a6275)
+passes with 28 checks and is the report that the top's levels check reads.
+
+On top-final-12 the failing setup paths at SS are the link receive inputs into the port
+registers. The worst, lrx0_req_data[98] into port[4]'s head, passes four hold buffers, three of
+them on the input net ahead of its split to the head and the skid entry. A probe on the final
+database and SPEF (hold-probe-1) reads the worst hold path from that input at +110.9 ps at FF,
+through 121.4 ps of those three buffers. The repairs after the tree and at global route placed
+them against estimated wires (4,677 hold buffers after the tree, 583 at global route), and the
+routed wires left them unneeded. The timing ECO (b7a261e) therefore first takes out each hold
+buffer on a failing setup path whose worst hold path through it, less the buffer's fast delay,
+keeps 30 ps. On top-final-12's database the probe removed 32 of 383 such buffers and TNS went
+from -7,355.9 to -5,874.1 ps under the flow's constraints. The stock hold repair then fixed 7
+endpoints with 4 buffers (-6,036.9 ps). The worst path there, in the reply crossbar, did not
+change.
