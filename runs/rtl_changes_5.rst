@@ -97,8 +97,21 @@ and control 19 of 20. The survivors of fn-top-4 (6, 17, 24, 29 and 107) survive 
 survivor 11 holds far[3] at 0 where B takes a far step's offset as 4094, so pc3's far step counts
 in B at its 12-bit reading, which is lower. B then holds F lower while W is not valid, and the
 far step is released later. By reasoning nothing else changes: a lower B never makes F fall, and
-every step in the block keeps the bound that the plan derives against the lower F. The function
-checks time no rise of F, so the miss stays listed, with no test written for it.
+every step in the block keeps the bound that the plan derives against the lower F. It can only
+be seen in time, so the core_reset run gained held steps I: pc0's remote WRITE at e waits for
+W_c while pc3 has sent nothing, with MARK(e+2047) held at the floor and MARK(e+4094) in its skid
+entry, and pc3's first MARK at e+4200 lies 6,247 above F. With B taking that step at 4094, F
+reaches e before the WRITE leaves, and pc0 takes its next MARK 5 cycles after the WRITE reaches
+ltx0's far end. The run fails above 5. With the mutant built by hand into a copy of the RTL the
+run reads 7 cycles and fails. The bound is the latency that the correct RTL shows, not a figure
+of the specification.
+
+The case sent ltx1's first marker at e while the cluster ports' last steps stood 4,100 higher,
+and the bench, which counted a lane's first marker from the sources' top step, read it as 6,596
+and failed it ("ltx1: step 2500 sent before pc0 passed it"). The bench now counts a lane's first
+marker from the least of the cluster requests still in the block and the other lane's last step.
+The twelve runs pass at both TILES with both changes, and so do 160 seeded runs at each TILES
+(core_reset, random, capacity, link, order, workload, errors and masked, seeds 13 to 32).
 
 Layout
 ======

@@ -841,11 +841,12 @@ module dmu_tb;
     far_req[lane].push_back(word);
 
     // The step is compared in the bench's own count, because a request that waited can leave more than 2,047
-    // steps below the cluster ports' last steps. A marker is counted on from the lane's last step.
+    // steps below the cluster ports' last steps. A marker is counted on from the lane's last step, and a lane's
+    // first marker from the least of the cluster requests still in the block and the other lane's last step.
     port = int'(word[OPORT_LSB +: 2]);
     if (word[OP_LSB +: 2] != OP_MARK && fwd_q[4 * lane + port].size() > 0) sent = fwd_q[4 * lane + port][0].step;
     else if (lane_last_valid[lane]) sent = lane_last_step[lane] + sdiff(step, lane_last12[lane]);
-    else sent = top_step() + sdiff(step, top_step());
+    else sent = first_lane_step(lane, step);
     lane_last_step[lane] = sent;
     for (int k = 0; k < 4; k++) begin
       if (((reg_mask >> k) & 1) == 0) continue;
@@ -1730,6 +1731,14 @@ module dmu_tb;
       if (command.kind == CMD_RANDOM) random_batch(command);
       else emit(command);
     end
+  endfunction
+
+  function automatic int first_lane_step(int lane, int step);
+    int least;
+    least = top_step();
+    foreach (fwd_q[key]) foreach (fwd_q[key][i]) if (fwd_q[key][i].step < least) least = fwd_q[key][i].step;
+    if (lane_last_valid[1 - lane] && lane_last_step[1 - lane] < least) least = lane_last_step[1 - lane];
+    return least + sdiff(step, least);
   endfunction
 
   function automatic int top_step();
@@ -3370,6 +3379,7 @@ module dmu_tb;
     held_unset_case(4);
     far_first_case(4);
     late_far_first_case(5);
+    far_bound_case();
     check_counters();
     check_status();
   endtask
@@ -3990,6 +4000,49 @@ module dmu_tb;
       fail($sformatf("late far first: lrx1's READ of b+4200 (step %0d) answered at cycle %0d, before pc0 passed it",
                      (b + 4200) % 4096, answered));
     drain("late far first");
+    spread_limit = 0;
+  endtask
+
+  // I: pc0's remote WRITE at e waits for W_c, because pc3 has sent nothing, with MARK(e+2047) held at
+  // the floor behind it and MARK(e+4094) in its skid entry. pc3's first MARK at e+4200 lies 6,247 above
+  // F (e-2047), and B takes it at 4094 above F, so F reaches e before the WRITE leaves and the MARK
+  // behind it is due at once. pc0 then takes its next MARK 5 cycles after the WRITE reaches ltx0's far
+  // end. A floor that is still below e when the WRITE leaves has to rise first, which takes longer.
+  task automatic far_bound_case();
+    int e;
+    int waited;
+    int got;
+    int left;
+    restart(0, 'h29);
+    spread_limit = 2047;
+    e = 2500;
+    pc_write(0, e, make_addr(chip_on_lane(0), urange(0, 'hFFFF)), random64());
+    mark(0, e + 2047);
+    mark(0, e + 4094);
+    mark(0, e + 4100);
+    waited = 0;
+    while (src_q[0].size() > 1 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (src_q[0].size() != 1) fail("far bound: pc0 did not hold MARK(e+4100) behind its skid entry");
+    got = far_req_got[0];
+    mark(3, e + 4200);
+    waited = 0;
+    while (far_req_got[0] == got && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (far_req_got[0] == got) fail("far bound: pc0's remote WRITE did not leave after pc3's first MARK");
+    left = 0;
+    while (src_q[0].size() > 0 && left < 40) begin
+      @(posedge core_clk);
+      left++;
+    end
+    if (left > 5)
+      fail($sformatf("far bound: pc0 took MARK(e+4100) %0d cycles after its WRITE reached ltx0, not within 5", left));
+    drain("far bound");
     spread_limit = 0;
   endtask
 
