@@ -367,5 +367,7 @@ Testbench runs are named as the bench's +test argument.
        is less.
      - core_reset (held steps G after a reset, and H with lrx1 enabled
        while running and starting not valid: lrx1's READ of b+4200 waits
-       until pc0 has passed it, and every request is served in order), and
-       first_above_floor in every run
+       until pc0 has passed it, and every request is served in order; I,
+       pc3's far first step while B binds F, with the MARK behind pc0's
+       remote WRITE taken within 5 cycles of it), and first_above_floor in
+       every run
