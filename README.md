@@ -29,16 +29,16 @@ flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **PASS**, 29 checks | signoff-tile-14 on tile-route-11 | a2ba0cd (tile RTL of 814bc27, flow of f1d9651) |
+| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-18 (--record) on tile-route-11 | f0f1deb (tile RTL of 814bc27, flow of f1d9651) |
 | top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks pass (LVS, DRC on 360 windows, IR, routing, gatesim, function checks among them); failed: levels (it reads the tile's recorded run, signoff-tile-13, which predates the change of the top's RTL files; a tile run with --record is next); open: slack (setup, output setup), clocks (port skew, clock slew), electrical (slew) | signoff-top-16 (--record) on top-final-12; signoff-top-15 without --record also failed record | 909fd69 (flow of 4838f89, RTL of 357c3ca) |
-| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-14 | a2ba0cd |
-| core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-14 | a2ba0cd |
+| core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-18 | f0f1deb |
+| core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-18 | f0f1deb |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | **-117.7 ps**, 289 endpoints, TNS -6.32 ns (worst lrx0_req_data[98] into port[4]'s port register); output setup **-66.0 ps** (3 endpoints, sw0_slot). top-final-11 with the ECO: -62.7 ps on 140 endpoints | signoff-top-15 | 4838f89 |
 | core_clk, top, hold | slack >= 0 | passes at every corner | signoff-top-15 | 4838f89 |
 | flat timing across the hierarchy | no miss | not run on top-final-12; on top-final-11 it **failed** (setup -71.9 ps, hold -18.2 ps, register pairs up to 71.7 ps apart between the request lanes and six tiles) | flat-timing-10 on top-final-11 | 798b5ef |
 | port-register clock skew | 45.5 ps | tile 22.9 ps; top **48.7 ps** at SS (74 of 2,977 registers, worst rsp_xbar.slot_port[2]) | signoff-tile-14, signoff-top-15 | a2ba0cd, 4838f89 |
-| unloaded local read latency | at most 12 cycles | 11 | signoff-top-15 bench | 357c3ca |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | signoff-top-15 bench | 357c3ca |
+| unloaded local read latency | at most 12 cycles | 11 | fn-top-6 bench | 22c7639 |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | fn-top-6 bench | 22c7639 |
 | tile utilization (routed, no fill) | 53% | **55.60%, missed** (see Open) | routed-checks on tile-route-11 | 15ee73b |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.027:1) | routed-checks on top-final-12 | 4838f89 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-12 | 4838f89 |
@@ -51,7 +51,7 @@ flow that made it; runs/README.rst lists every run.
 | tile abstract covers the tile's metal (own check) | no metal outside obstructions and pins | passes on M1 to M5 (the abstract before a2ba0cd: 33 pieces on M5) | abstract-cover on tile-route-11 | a2ba0cd |
 | approved cells only | 0 unapproved | tile 0 and top 0 against the corrected list (tile 22,773 cells, top's own 54,250) | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
 | SLVT share | at most 25% | tile 9.8%, top 11.0% | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
-| function checks | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 control | top 99.3% / 98.5%, mutants 26 of 30 and 19 of 20; tile 100% / 100%, 30 of 30 and 19 of 20 | fn-top-4 and signoff-top-15, signoff-tile-14 | 1034dba, a2ba0cd |
+| function checks | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 control | top 99.3% / 98.6%, mutants 26 of 30 and 19 of 20; tile 100% / 100%, 30 of 30 and 19 of 20 | fn-top-6, signoff-tile-18 | 22c7639, f0f1deb |
 | cells | about 211,000 (plan) | 236,434 with the eight tiles (tile 22,773, top's own 54,250), 12% above the plan's estimate; the tile's held-step compare and the top's step floor and hold cells are the growth | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
 
 ## Status
