@@ -18,9 +18,10 @@ commit 24b0b0e) and contains the tile of tile-route-7 in all eight places.
 top-route-4 was bounded at six detailed-route passes and left 5 router
 markers in the hub.
 
-dmu_top is not signed off. Its current layout is top-final-12 (RTL of
-357c3ca, flow of 4838f89, signoff-top-15); the cell counts and the views
-below are of it. The other tables below are of top-final-2. The top has since been built again twice: with the link reply change of
+dmu_top is not signed off. Its newest layout is top-final-13 (RTL of
+4dbb75b, with the first-step placement), which no sign-off run has read.
+The cell counts and the views below are of top-final-12 (RTL of 357c3ca,
+flow of 4838f89, signoff-top-15), which lacks that change. The other tables below are of top-final-2. The top has since been built again twice: with the link reply change of
 de7877b (top-final-3, signoff-top-5), and with the corrected tile abstract at 4aecdec
 (top-final-4 without the timing ECO, signoff-top-6; top-final-5 through it, signoff-top-7). Their
 open rows are listed in `Known weaknesses and open items`_; their views have not been written.
