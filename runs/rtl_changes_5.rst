@@ -131,3 +131,41 @@ keeps 30 ps. On top-final-12's database the probe removed 32 of 383 such buffers
 from -7,355.9 to -5,874.1 ps under the flow's constraints. The stock hold repair then fixed 7
 endpoints with 4 buffers (-6,036.9 ps). The worst path there, in the reply crossbar, did not
 change.
+
+top-final-13 carries the change. It was built from an empty dmu_top folder with the timing ECO
+(``make top-final ... TOP_ECO=1 TOP_THREADS=12``). Synthesis to the detailed route ran with the
+flow of 4dbb75b and the ECO with that of b7a261e, whose eco.tcl changed before the stage started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-final-12 (357c3ca, no ECO)
+     - top-final-13 (4dbb75b)
+   * - global route's repair, setup WNS / TNS
+     - -156.4 ps / -2.69 ns
+     - -189.3 ps / -1.84 ns (lrx0_rsp_ready)
+   * - global route's repair, hold WNS
+     - -56.4 ps
+     - -18.0 ps
+   * - detailed route
+     - 0 markers, 9 passes, 1 h 44 min
+     - 0 markers, 8 passes, 2 h 20 min
+   * - extracted wires, flow constraints
+     - \-
+     - -164.6 ps, TNS -19.2 ns, hold +7.9 ps
+   * - after the ECO's repair
+     - \-
+     - -84.3 ps on 11 endpoints (lrx0_req_ready), hold -41.8 ps on 13 trace inputs
+   * - sign-off at SS
+     - -117.7 ps, 289 endpoints (signoff-top-15)
+     - not run
+
+In the ECO the trim took out 63 of the 2,332 hold buffers on failing setup paths. The stock hold
+repair then added 83 buffers, and the delay cells left 13 trace inputs (trace_pipe.first[128] to
+[198]) at up to -41.8 ps, because the cells would take more than their setup slack of 16.5 to
+23.0 ps. The ECO's whole reroute had not written its database when this record was made, so
+top-final-13 has no final GDS, no sign-off run and no picture. Its sign-off with --record, which
+the top's levels check needs beside signoff-tile-18, is the next step. The worst setup endpoint
+after the repair, the output lrx0_req_ready, was read from the log only.
+

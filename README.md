@@ -16,25 +16,26 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 
 ## Targets and results
 
-`dmu_tile` is signed off: `signoff run signoff/dmu_tile.toml` reads SIGNOFF PASS with 29 checks
-on tile-route-11 (signoff-tile-14 at a2ba0cd, and signoff-tile-15 at c6f1337 after the top's RTL
-change). `dmu_top` is **not signed off**. Its current
-layout, top-final-12, carries the step floor change of 62f9a26 and 357c3ca and was built from
-synthesis against the corrected tile abstract, without the timing ECO (runs/rtl_changes_4.rst).
-Sign-off (signoff-top-15) passes LVS, DRC, IR drop, the function checks and gatesim on it, and
-misses setup, slew, port-register skew and clock slew. signoff-top-16 recorded its figures; its
-levels check still fails until the tile's recorded run is renewed for the changed top. Open items stand in `signoff/pending`, in doc/checks.rst
+`dmu_tile` is signed off: `signoff run signoff/dmu_tile.toml` reads SIGNOFF PASS with 28 checks
+on tile-route-11 (signoff-tile-18, with --record, at f0f1deb). `dmu_top` is **not signed off**.
+The first-step placement of 4dbb75b (runs/rtl_changes_5.rst) changes only the top. Its layout with
+that RTL, top-final-13, is routed (0 markers), and its timing ECO has repaired it but has not yet
+written the rerouted database, so top-final-13 has no final GDS and no sign-off run has read it.
+Its figures below are the flow's own. The top's sign-off figures are those of top-final-12, whose
+RTL (357c3ca) lacks the first-step placement and whose route had no ECO: signoff-top-15 and -16
+pass LVS, DRC, IR drop, the function checks and gatesim on it, and miss setup, slew,
+port-register skew and clock slew. Open items stand in `signoff/pending`, in doc/checks.rst
 (known weaknesses) and in the Open table below. Each figure names its run and the commit of the
 flow that made it; runs/README.rst lists every run.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-18 (--record) on tile-route-11 | f0f1deb (tile RTL of 814bc27, flow of f1d9651) |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks pass (LVS, DRC on 360 windows, IR, routing, gatesim, function checks among them); failed: levels (it reads the tile's recorded run, signoff-tile-13, which predates the change of the top's RTL files; a tile run with --record is next); open: slack (setup, output setup), clocks (port skew, clock slew), electrical (slew) | signoff-top-16 (--record) on top-final-12; signoff-top-15 without --record also failed record | 909fd69 (flow of 4838f89, RTL of 357c3ca) |
+| top sign-off | SIGNOFF PASS | **not signed off**: top-final-13 (RTL of 4dbb75b) has no final GDS yet. top-final-12 (RTL of 357c3ca) read **SIGNOFF FAIL**, 25 checks passing (LVS, DRC on 360 windows, IR, routing, gatesim, function checks among them); failed: levels (its tile record then predated the top's RTL; signoff-tile-18 is now current); open: slack (setup, output setup), clocks (port skew, clock slew), electrical (slew) | signoff-top-16 (--record) on top-final-12 | 909fd69 (flow of 4838f89, RTL of 357c3ca) |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-18 | f0f1deb |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-18 | f0f1deb |
-| core_clk, top, setup at SS | 909 ps, slack >= 0 | **-117.7 ps**, 289 endpoints, TNS -6.32 ns (worst lrx0_req_data[98] into port[4]'s port register); output setup **-66.0 ps** (3 endpoints, sw0_slot). top-final-11 with the ECO: -62.7 ps on 140 endpoints | signoff-top-15 | 4838f89 |
-| core_clk, top, hold | slack >= 0 | passes at every corner | signoff-top-15 | 4838f89 |
+| core_clk, top, setup at SS | 909 ps, slack >= 0 | top-final-13 in the flow: -164.6 ps on its routed wires, **-84.3 ps** on 11 endpoints (output lrx0_req_ready the worst) after the ECO's repair, before its reroute (flow constraints, extracted and estimated wires). top-final-12 sign-off: **-117.7 ps**, 289 endpoints, TNS -6.32 ns (worst lrx0_req_data[98] into port[4]'s port register); output setup **-66.0 ps** (3 endpoints, sw0_slot). top-final-11 with the ECO: -62.7 ps on 140 endpoints | top-final-13's 5_4_eco.log; signoff-top-15 | b7a261e; 4838f89 |
+| core_clk, top, hold | slack >= 0 | top-final-13 in the flow, after the ECO's hold repair: 13 trace inputs left at up to **-41.8 ps**, where the delay cells would break their setup. top-final-12 sign-off: passes at every corner | top-final-13's 5_4_eco.log; signoff-top-15 | b7a261e; 4838f89 |
 | flat timing across the hierarchy | no miss | not run on top-final-12; on top-final-11 it **failed** (setup -71.9 ps, hold -18.2 ps, register pairs up to 71.7 ps apart between the request lanes and six tiles) | flat-timing-10 on top-final-11 | 798b5ef |
 | port-register clock skew | 45.5 ps | tile 22.9 ps; top **48.7 ps** at SS (74 of 2,977 registers, worst rsp_xbar.slot_port[2]) | signoff-tile-14, signoff-top-15 | a2ba0cd, 4838f89 |
 | unloaded local read latency | at most 12 cycles | 11 | fn-top-6 bench | 22c7639 |
@@ -63,29 +64,36 @@ utilization is 55.60% against the specification's 53%, because the held-step com
 cell area by 8.2% (see Open). Its abstract now opens M5 only where the tile has a pin or a strap
 and no wire of another net, which `make abstract-cover` checks against the tile's GDS.
 
-**dmu_top: not signed off.** top-final-12 carries the step floor change (62f9a26, 357c3ca,
-runs/rtl_changes_4.rst) and was built from an empty dmu_top folder with `make top-final
+**dmu_top: not signed off.** top-final-13 carries the first-step placement (4dbb75b,
+runs/rtl_changes_5.rst) and is built from an empty dmu_top folder with `make top-final
 TOP_TILE_LIB=build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_slow.lib
 TOP_TILE_FAST_LIB=build/dmu_tile/results/asap7/dmu_tile/base/dmu_tile_fast.lib
-TOP_TILE_ODB=build/dmu_tile/results/asap7/dmu_tile/base/6_final.odb TOP_ECO=0 TOP_THREADS=12`
-(synthesis to clock tree at 357c3ca, global route onward at 4838f89). Its tile abstract is the
-corrected one from synthesis on, so the route needs no read-back. The detailed route ended with
-0 markers in 9 passes (1 h 44 min, 31.7 GB). Sign-off (signoff-top-15) passes LVS, IR drop,
-routing, the function checks and gatesim. Setup at SS is -117.7 ps on 289 endpoints (link
-receive inputs into the port registers the worst) and output setup -66.0 ps, with hold passing
-at every corner. 315 pins exceed the slew limit, port-register skew is 48.7 ps and clock slew
-75.0 ps. The timing ECO, whose repair on the extracted wires followed the route on earlier tops,
-was left out to end within the session (it takes about 1 h 50 min). The tile's RTL did not
-change, so tile-route-11 stands. The history of the top's layouts is in runs/README.rst and its
-records.
+TOP_TILE_ODB=build/dmu_tile/results/asap7/dmu_tile/base/6_final.odb TOP_ECO=1 TOP_THREADS=12`
+(synthesis to the detailed route with the flow of 4dbb75b, the timing ECO with that of b7a261e).
+Its detailed route ended with 0 markers in 8 passes (2 h 20 min). On the extracted wires the
+flow then read setup -164.6 ps (TNS -19.2 ns) and hold +7.9 ps. The timing ECO took out 63 of
+the 2,332 hold buffers on failing setup paths, whose hold slack at FF no longer needed them,
+repaired setup to -84.3 ps on 11 endpoints (the output lrx0_req_ready the worst) and hold with
+83 buffers, leaving 13 trace inputs at up to -41.8 ps where delay cells would break their setup
+(top-final-13's 5_4_eco.log). The ECO's whole reroute has not written its database, so
+top-final-13 has no final GDS and no sign-off run. Its sign-off with --record, which the top's
+levels check needs beside signoff-tile-18, follows it.
+
+top-final-12 (RTL of 357c3ca, flow of 4838f89, without the ECO) reads in signoff-top-15: setup
+-117.7 ps at SS on 289 endpoints, output setup -66.0 ps, hold passing at every corner, 315 pins
+over the slew limit, port-register skew 48.7 ps and clock slew 75.0 ps. Its worst setup paths,
+link receive inputs into the port registers, pass hold buffers that its hold slack at FF no
+longer needs (hold-probe-1), which is the cause that the ECO's trim above answers. The tile's RTL
+did not change, so tile-route-11 stands. The history of the top's layouts is in runs/README.rst
+and its records.
 
 ### Open
 
 | item | best figure | run | cause and next step |
 |---|---|---|---|
-| top setup | -117.7 ps (289 endpoints, TNS 6.32 ns), output -66.0 ps on top-final-12 without the ECO; -62.7 ps on top-final-11 with it | signoff-top-15, signoff-top-13 | top-final-12 has no repair after its detailed route; on the earlier tops the ECO's whole reroute replaced the wires that its repair timed (runs/top_eco_1.rst to runs/top_eco_4.rst). Next: the ECO on top-final-12, then a register stage or a proven exception on the quasi-static configuration inputs of the ports' head gates |
-| top port skew and clock slew | port skew 48.7 ps (74 registers), clock slew 75.0 ps at TT (22 pins) on top-final-12; hold passes | signoff-top-15 | not analysed on top-final-12; on top-final-11 the ECO's clock step, which moves a leaf buffer toward its sink of worst slew, made link merge 1's misses (hold -18.2 ps, skew 134.8 ps, slew 176.4 ps). Next: flow/dmu_top/clock_eco.tcl gives a spread leaf a second buffer instead of moving it |
-| top slew | 315 pins over 0.32 ns at SS (worst 0.430 ns) on top-final-12 | signoff-top-15 | no repair after the detailed route; the ECO's repair and its reroute left 342 on top-final-11, and the second ECO stage (repair on the final wires, route of the touched nets) ran once before, in 2 h 58 min |
+| top setup | sign-off: -117.7 ps (289 endpoints, TNS 6.32 ns), output -66.0 ps on top-final-12 without the ECO; -62.7 ps on top-final-11 with it. Flow: -84.3 ps on 11 endpoints on top-final-13 after the ECO's repair | signoff-top-15, signoff-top-13, top-final-13's 5_4_eco.log | the link receive inputs carry hold buffers placed against estimated wires that the routed wires no longer need (hold-probe-1); the ECO now takes them out where the hold slack at FF allows. On the earlier tops the ECO's whole reroute replaced the wires that its repair timed (runs/top_eco_1.rst to runs/top_eco_4.rst). Next: the sign-off of top-final-13 |
+| top port skew and clock slew | port skew 48.7 ps (74 registers), clock slew 75.0 ps at TT (22 pins) on top-final-12; hold passes | signoff-top-15 | the tree of top-final-12 is not analysed; on top-final-13 the ECO's clock step added 5 delay chains and moved 25 leaf buffers; on top-final-11 the same step, which moves a leaf buffer toward its sink of worst slew, made link merge 1's misses (hold -18.2 ps, skew 134.8 ps, slew 176.4 ps). Next: flow/dmu_top/clock_eco.tcl gives a spread leaf a second buffer instead of moving it |
+| top slew | 315 pins over 0.32 ns at SS (worst 0.430 ns) on top-final-12 | signoff-top-15 | no repair after the detailed route on top-final-12 (top-final-13 has the ECO's); the ECO's repair and its reroute left 342 on top-final-11, and the second ECO stage (repair on the final wires, route of the touched nets) ran once before, in 2 h 58 min |
 | flat timing | setup -71.9 ps (slow/func), hold -18.2 ps (fast/func) | flat-timing-10 on top-final-11 | the hold miss is link merge 1's (above); register pairs over 50 ps (up to 71.7 ps) run from the request lanes' tile_valid and lane registers into the tiles' lane inputs and from the tiles' credit registers back, with the tiles' registers 11 to 28 ps after the top's; the ECO's clock step balanced the means, not these pairs |
 | four-state check of the top's final netlist (own check) | 491 unknown samples of swN_valid | xcheck-top-netlist on top-final-11 | the unknown value of the tiles' pick.candidate[4], which the tile's two-copy proof settles only under the tile's own bench; the proof does not scale to the top as written |
 | whole-die DRC (own check) | tile fails: 1,509 markers in 6 rules beyond the gcd baseline; five of them (M4.S.5, V0.S.1, M4.S.3, M4.S.4, M1.S.6) sign-off's drc lists as rules that stock blocks break, and LIG.LISD.S.7 (4) lies inside the kit's TIELOx1 | tile-drc-full-1, tile-drc-full-2 | the router's technology LEF lacks the M4 parallel-run and M1 corner rules of the deck, and ICGx2 and TIELOx1 break V0.S.1 and LIG.LISD.S.7 on their own; the top's run would take 7 to 13 hours on two CPUs and has not been made; sign-off's drc notes that `--seed` draws other windows than its 360 |
