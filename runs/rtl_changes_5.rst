@@ -164,8 +164,8 @@ flow of 4dbb75b and the ECO with that of b7a261e, whose eco.tcl changed before t
 In the ECO the trim took out 63 of the 2,332 hold buffers on failing setup paths. The stock hold
 repair then added 83 buffers, and the delay cells left 13 trace inputs (trace_pipe.first[128] to
 [198]) at up to -41.8 ps, because the cells would take more than their setup slack of 16.5 to
-23.0 ps. The ECO's whole reroute has written no database, so top-final-13 has no final GDS, no
-sign-off run and no picture. Its sign-off with --record, which
+23.0 ps. The ECO's rerouted database, the final GDS and a picture of top-final-13 are not yet
+recorded, and no sign-off run has read it. Its sign-off with --record, which
 the top's levels check needs beside signoff-tile-18, is the next step. The worst setup endpoint
 after the repair, the output lrx0_req_ready, was read from the log only.
 

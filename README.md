@@ -19,9 +19,9 @@ with their pins facing the logic, and the tile pins along the south edge. Drawn 
 `dmu_tile` is signed off: `signoff run signoff/dmu_tile.toml` reads SIGNOFF PASS with 28 checks
 on tile-route-11 (signoff-tile-18, with --record, at f0f1deb). `dmu_top` is **not signed off**.
 The first-step placement of 4dbb75b (runs/rtl_changes_5.rst) changes only the top. Its layout with
-that RTL, top-final-13, is routed (0 markers), and its timing ECO has repaired it but has not yet
-written the rerouted database, so top-final-13 has no final GDS and no sign-off run has read it.
-Its figures below are the flow's own. The top's sign-off figures are those of top-final-12, whose
+that RTL, top-final-13, is routed (0 markers) and repaired by its timing ECO. The ECO's rerouted
+database and the final GDS are not yet recorded, and no sign-off run has read top-final-13, so its
+figures below are the flow's own. The top's sign-off figures are those of top-final-12, whose
 RTL (357c3ca) lacks the first-step placement and whose route had no ECO: signoff-top-15 and -16
 pass LVS, DRC, IR drop, the function checks and gatesim on it, and miss setup, slew,
 port-register skew and clock slew. Open items stand in `signoff/pending`, in doc/checks.rst
@@ -31,7 +31,7 @@ flow that made it; runs/README.rst lists every run.
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | signoff-tile-18 (--record) on tile-route-11 | f0f1deb (tile RTL of 814bc27, flow of f1d9651) |
-| top sign-off | SIGNOFF PASS | **not signed off**: top-final-13 (RTL of 4dbb75b) has no final GDS yet. top-final-12 (RTL of 357c3ca) read **SIGNOFF FAIL**, 25 checks passing (LVS, DRC on 360 windows, IR, routing, gatesim, function checks among them); failed: levels (its tile record then predated the top's RTL; signoff-tile-18 is now current); open: slack (setup, output setup), clocks (port skew, clock slew), electrical (slew) | signoff-top-16 (--record) on top-final-12 | 909fd69 (flow of 4838f89, RTL of 357c3ca) |
+| top sign-off | SIGNOFF PASS | **not signed off**: no sign-off run has read top-final-13 (RTL of 4dbb75b). top-final-12 (RTL of 357c3ca) read **SIGNOFF FAIL**, 25 checks passing (LVS, DRC on 360 windows, IR, routing, gatesim, function checks among them); failed: levels (its tile record then predated the top's RTL; signoff-tile-18 is now current); open: slack (setup, output setup), clocks (port skew, clock slew), electrical (slew) | signoff-top-16 (--record) on top-final-12 | 909fd69 (flow of 4838f89, RTL of 357c3ca) |
 | core_clk, tile, setup at SS with 5% OCV | 909 ps, slack >= 0 | +13.8 ps (TT +93.5) | signoff-tile-18 | f0f1deb |
 | core_clk, tile, hold | slack >= 0 | +7.9 ps at FF, +13.9 at TT, +20.0 at SS | signoff-tile-18 | f0f1deb |
 | core_clk, top, setup at SS | 909 ps, slack >= 0 | top-final-13 in the flow: -164.6 ps on its routed wires, **-84.3 ps** on 11 endpoints (output lrx0_req_ready the worst) after the ECO's repair, before its reroute (flow constraints, extracted and estimated wires). top-final-12 sign-off: **-117.7 ps**, 289 endpoints, TNS -6.32 ns (worst lrx0_req_data[98] into port[4]'s port register); output setup **-66.0 ps** (3 endpoints, sw0_slot). top-final-11 with the ECO: -62.7 ps on 140 endpoints | top-final-13's 5_4_eco.log; signoff-top-15 | b7a261e; 4838f89 |
@@ -75,9 +75,9 @@ flow then read setup -164.6 ps (TNS -19.2 ns) and hold +7.9 ps. The timing ECO t
 the 2,332 hold buffers on failing setup paths, whose hold slack at FF no longer needed them,
 repaired setup to -84.3 ps on 11 endpoints (the output lrx0_req_ready the worst) and hold with
 83 buffers, leaving 13 trace inputs at up to -41.8 ps where delay cells would break their setup
-(top-final-13's 5_4_eco.log). The ECO's whole reroute has not written its database, so
-top-final-13 has no final GDS and no sign-off run. Its sign-off with --record, which the top's
-levels check needs beside signoff-tile-18, follows it.
+(top-final-13's 5_4_eco.log). Its rerouted database and final GDS are not yet recorded, and no
+sign-off run has read it. Its sign-off with --record, which the top's levels check needs beside
+signoff-tile-18, is the next step.
 
 top-final-12 (RTL of 357c3ca, flow of 4838f89, without the ECO) reads in signoff-top-15: setup
 -117.7 ps at SS on 289 endpoints, output setup -66.0 ps, hold passing at every corner, 315 pins
