@@ -1,9 +1,9 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 14
 
-# CI runs two lanes side by side: sign-off's function checks on half of SIGNOFF_CORES, and the
-# tile's flow with the checks that read it on half of THREADS. Steps that the flow lane runs
-# side by side take one thread each, so neither lane goes over its share.
+# CI runs two lanes side by side: sign-off's function checks and the bench at six tiles on half of
+# SIGNOFF_CORES, and the tile's flow with the checks that read it on half of THREADS. Steps that the
+# flow lane runs side by side take one thread each, so neither lane goes over its share.
 CI_FUNCTION_CORES := $(shell echo $$(( $(SIGNOFF_CORES) > 1 ? $(SIGNOFF_CORES) / 2 : 1 )))
 CI_FLOW_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 CI_ONE_THREAD := THREADS=1 TOP_THREADS=1 SCAN_THREADS=1 SIGNOFF_CORES=1
@@ -19,6 +19,7 @@ test:
 
 ci-function-lane:
 	$(MAKE) --no-print-directory test-function SIGNOFF_CORES=$(CI_FUNCTION_CORES)
+	$(MAKE) --no-print-directory test-bench-tiles BENCH_TILES_JOBS=$(CI_FUNCTION_CORES)
 
 # the short checks beside the tile's synthesis, then floorplan and global placement on the lane's
 # threads, then the steps that read the placed tile

@@ -3380,6 +3380,7 @@ module dmu_tb;
     far_first_case(4);
     late_far_first_case(5);
     far_bound_case();
+    full_queue_reset_case(0);
     check_counters();
     check_status();
   endtask
@@ -4044,6 +4045,40 @@ module dmu_tb;
       fail($sformatf("far bound: pc0 took MARK(e+4100) %0d cycles after its WRITE reached ltx0, not within 5", left));
     drain("far bound");
     spread_limit = 0;
+  endtask
+
+  // J: core reset with a tile's reply queue full of replies that wait for ltx0's credit
+  task automatic full_queue_reset_case(int tile);
+    int s;
+    int chip;
+    int taken;
+    logic [19:0] y;
+    restart(0, 'h3F);
+    relink(reg_route, 64, 1, "full reply queue J");
+    far_rsp_hold[0] = 1;
+    s = 300;
+    mark_all(s);
+    chip = chip_on_lane(0);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 24; n++)
+      lrx_read_from(0, chip, -1, s + 1, make_addr(reg_chip, word_index(tile, n % 4, 140 + n / 4)));
+    mark_all(s + 2);
+    y = make_addr(reg_chip, word_index(tile, 1, 170));
+    pc_read(0, s + 2, y);
+    wait_cycles(200);
+    // ltx0 takes one reply, and 12 more fill the crossbar buffer (4) and the queue (8)
+    taken = far_rsp_got[0];
+    foreach (pending[key]) if (pending[key].source == 4) taken++;
+    if (far_rsp_got[0] != 1 || !read_waiting(0, s + 2) || taken < 16)
+      fail($sformatf("bench J: %0d replies on ltx0, %0d of lrx0's reads taken and pc0's read waiting %0d, %s",
+                     far_rsp_got[0], taken, read_waiting(0, s + 2), "expected 1, at least 16 and 1"));
+    far_rsp_hold[0] = 0;
+    far_rsp_entries[0] = 64;
+    restart(1, 'h3F);
+    s = 400;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 20; n++) pc_read(n % 4, s, make_addr(reg_chip, word_index(tile, n % 4, 180 + n / 4)));
+    drain("full reply queue J, after the core reset");
   endtask
 
   // F: the links' last steps stay at L while no cluster port is enabled and W moves 2,100 on
