@@ -2,7 +2,7 @@
 Checks
 ======
 
-Seven checks of the project stand beside sign-off. The scan-shift check
+The project's own checks stand beside sign-off. The scan-shift check
 simulates the scan chains of a laid-out netlist, since sign-off does not trace
 chains. The X check simulates the RTL and the final netlists from an unknown
 state and requires every control output to be known once reset has been
@@ -13,7 +13,8 @@ utilization, the channels and the outline. The scan-input proof backs the one
 multicycle path of the functional mode. The views check reads the hand-off
 views, and the whole-die DRC runs the kit's deck on the whole layout where
 sign-off samples windows. The abstract check compares the tile's LEF with the
-metal of its GDS.
+metal of its GDS. The six-tile bench runs the testbench on the RTL with
+TILES = 6, which sign-off's bench does not build.
 
 Scan shift
 ==========
@@ -804,6 +805,39 @@ rtl-changes-1).
      - That tile leaves reset one core_clk edge before the others. In that
        cycle every input from the top still holds its reset value, so the
        tile only raises tile_up early, and tiles_up waits for the others.
+
+Six-tile bench
+==============
+
+Sign-off's bench builds the design as it stands, with TILES = 8, and a bench
+may not override a parameter of the design. At six tiles the top's decode is
+another circuit (the tile is the index modulo 6 and the quotient gives bank
+and row). make test-bench-tiles (scripts/bench_tiles.py) therefore copies the
+RTL and the testbench into the build folder, sets TILES to 6 in the top's
+parameter and in the testbench's localparam, and builds the copies with
+Verilator as sign-off does. The build fails unless each copy sets the count in
+exactly one place. The kit's clock gate and reset flop are simulated with
+tests/xcheck/cells.v. Every run of design.json's bench must then end with
+BENCH PASS, with no BENCH FAIL or %Error, within 300 s.
+
+The same target runs the bench on two bad inputs, patches of the RTL copy, and
+requires the named run to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch (tests/cases)
+     - TILES
+     - Run that must fail
+   * - bank_bit_lost.patch, bank bit 0 lost in the six-tile decode
+     - 6
+     - capacity
+   * - reply_queue_reserved_unreset.patch, the reply queue's reservation
+       count kept through a core reset
+     - 8
+     - core_reset (held steps J)
+
+CI runs the target in its function lane.
 
 Register run
 ============

@@ -53,7 +53,8 @@ Testbench runs are named as the bench's +test argument.
      - medium
      - With six tiles the tile is the index modulo 6 and the quotient gives
        bank and row.
-     - capacity, on the eight-tile map only, because TILES = 8 was chosen
+     - capacity, at both tile counts (make test-bench-tiles builds the
+       bench with TILES = 6)
    * - R5
      - ahb_hresetn pulses alone on a running chip 5. The core takes the
        register defaults, and replies for chip 5 are dropped as misrouted.

@@ -1400,6 +1400,9 @@ the model.
      - sign-off command
      - mutants in CI from the first passing testbench, coverage from RTL
        freeze, all in make signoff
+   * - the same runs with TILES = 6, and on two bad inputs
+     - project script, Verilator
+     - CI
    * - step-ordering message model and tile pipeline model
      - rumur (Murphi)
      - make model, outside CI
@@ -1434,7 +1437,7 @@ hazards, cross-source step order, link traffic with credits, markers and
 ltxN_up, a burst of link replies against busy slot-write ports, a remote
 stream from one cluster port at full rate, decode errors,
 each reset alone in mid-traffic with an access in the first cycle after it
-ends, register access across the crossing, a walk over the whole local
+ends, a core reset with a tile's reply queue full, register access across the crossing, a walk over the whole local
 capacity, and random mixed traffic. Every
 counterexample found by the models becomes a test. Figures that rest on the
 SRAM's typical-only view or on an abstract are marked as estimates.

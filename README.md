@@ -38,8 +38,8 @@ flow that made it; runs/README.rst lists every run.
 | core_clk, top, hold | slack >= 0 | top-final-13 in the flow, after the ECO's hold repair: 13 trace inputs left at up to **-41.8 ps**, where the delay cells would break their setup. top-final-12 sign-off: passes at every corner | top-final-13's 5_4_eco.log; signoff-top-15 | b7a261e; 4838f89 |
 | flat timing across the hierarchy | no miss | not run on top-final-12; on top-final-11 it **failed** (setup -71.9 ps, hold -18.2 ps, register pairs up to 71.7 ps apart between the request lanes and six tiles) | flat-timing-10 on top-final-11 | 798b5ef |
 | port-register clock skew | 45.5 ps | tile 22.9 ps; top **48.7 ps** at SS (74 of 2,977 registers, worst rsp_xbar.slot_port[2]) | signoff-tile-14, signoff-top-15 | a2ba0cd, 4838f89 |
-| unloaded local read latency | at most 12 cycles | 11 | fn-top-6 bench | 22c7639 |
-| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | fn-top-6 bench | 22c7639 |
+| unloaded local read latency | at most 12 cycles | 11 | fn-top-7 bench | 85385fa |
+| sustained throughput | at least 5,400 requests per 1,000 cycles | 6,000; one cluster port streaming remote requests 984 | fn-top-7 bench | 85385fa |
 | tile utilization (routed, no fill) | 53% | **55.60%, missed** (see Open) | routed-checks on tile-route-11 | 15ee73b |
 | outline | about 2:1, tile at most 13,340 um2, top at most 174,600 um2 | tile 137.16 x 95.85 um (13,147 um2); top 592.056 x 292.14 um (172,963 um2, 2.027:1) | routed-checks on top-final-12 | 4838f89 |
 | channels between tiles | at most 12 um | 11.016 um | routed-checks on top-final-12 | 4838f89 |
@@ -52,7 +52,8 @@ flow that made it; runs/README.rst lists every run.
 | tile abstract covers the tile's metal (own check) | no metal outside obstructions and pins | passes on M1 to M5 (the abstract before a2ba0cd: 33 pieces on M5) | abstract-cover on tile-route-11 | a2ba0cd |
 | approved cells only | 0 unapproved | tile 0 and top 0 against the corrected list (tile 22,773 cells, top's own 54,250) | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
 | SLVT share | at most 25% | tile 9.8%, top 11.0% | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
-| function checks | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 control | top 99.3% / 98.6%, mutants 26 of 30 and 19 of 20; tile 100% / 100%, 30 of 30 and 19 of 20 | fn-top-6, signoff-tile-18 | 22c7639, f0f1deb |
+| function checks | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 control | top 99.3% / 98.6%, mutants 26 of 30 and 19 of 20; tile 100% / 100%, 30 of 30 and 19 of 20 | fn-top-7, fn-tile-1 | 85385fa |
+| testbench at TILES = 6 (own check) | every run passes | 12 of 12 runs pass; the two bad inputs of tests/cases fail their runs (capacity, core_reset) | bench-tiles-1 | 85385fa |
 | cells | about 211,000 (plan) | 236,434 with the eight tiles (tile 22,773, top's own 54,250), 12% above the plan's estimate; the tile's held-step compare and the top's step floor and hold cells are the growth | count-cells on tile-route-11 and top-final-12 | 15ee73b, 4838f89 |
 
 ## Status
@@ -108,7 +109,8 @@ doc/design_review.rst. The changes since the freeze (65409fc, 7e6d00b, de7877b, 
 2d5e02d, 6c65e0f, e80a55b, cee13d6, 62f9a26, 357c3ca and 4dbb75b) are recorded in
 runs/rtl_changes_1.rst to runs/rtl_changes_5.rst. tile-route-11 carries all of them (the last
 three change only the top).
-CI runs the testbench, coverage and mutants on every landing.
+CI runs the testbench, coverage and mutants, and the testbench at six tiles with its two bad inputs
+(doc/checks.rst, six-tile bench), on every landing.
 
 ## Tools
 
@@ -119,6 +121,7 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Pyth
 ## Use
 
     make test                 # the CI test: function checks, tile through placement, early sign-off
+    make test-bench-tiles     # the testbench at TILES = 6, and on two bad inputs (part of make test)
     make model                # Murphi models (outside CI)
     make tile-abstract        # tile to GDS, then its LEF and a timing view per corner
     make top-final            # top to GDS with the eight tiles
