@@ -40,6 +40,7 @@ module top_port_in
   input  logic                  place_hold,
   output logic [STEP_W-1:0]     live_step,
   output logic                  live_valid,
+  output logic                  live_moved,
 
   output logic                  decode_error_event,
   output logic                  misroute_event
@@ -137,8 +138,10 @@ module top_port_in
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       blocked <= 1'b0;
+      live_moved <= 1'b0;
     end else begin
       blocked <= place_hold && (blocked || accept);
+      live_moved <= accept;
       if (load_head) begin
         head_valid <= skid_valid || accept;
       end

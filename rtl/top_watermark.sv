@@ -14,6 +14,7 @@ module top_watermark
   input  logic [SOURCES-1:0][STEP_W-1:0]       wait_step,
   input  logic [SOURCES-1:0][STEP_W-1:0]       live_step,
   input  logic [SOURCES-1:0]                   live_valid,
+  input  logic [SOURCES-1:0]                   live_moved,
   input  logic [LINK_PORTS-1:0][STEP_W-1:0]    last_sent,
   input  logic [LINK_PORTS-1:0]                last_sent_valid,
   input  logic [TILES-1:0][STEP_W-1:0]         held_step,
@@ -112,6 +113,11 @@ module top_watermark
   logic [SOURCES-1:0] place;
   logic [SOURCES-1:0] placing;
   logic [SOURCES-1:0] far;
+  logic [SOURCES-1:0] near;
+  logic [SOURCES-1:0] close;
+  logic [SOURCES-1:0][STEP_W-1:0] spread;
+  logic [SOURCES-1:0][AHEAD_W-1:0] live_distance;
+  logic floor_fell;
   logic [SOURCES-1:0][AHEAD_W-1:0] ahead;
   logic [SOURCES-1:0][AHEAD_W-1:0] ahead_next;
   logic [SOURCES-1:0][AHEAD_W-1:0] position;
@@ -135,8 +141,8 @@ module top_watermark
   // step of the last request or marker that left. mark follows that step, and the input stage
   // lets a request leave ahead of an older one only at the same step, so mark holds the step of
   // the last request or marker once the input stage is empty.
-  // A first step counts only once it is placed (see below).
-  assign unplaced = fresh & wait_valid;
+  // A first step counts only once it is placed or known to be near (see below).
+  assign unplaced = fresh & wait_valid & ~near;
 
   for (genvar j = 0; j < SOURCES; j++) begin : source
     assign effective[j] = wait_valid[j] && !unplaced[j] ? wait_step[j] : mark[j];
@@ -323,11 +329,11 @@ module top_watermark
   // First steps. A source's first request or MARK after a core reset or a start has no
   // predecessor to bound it, and the other sources' live steps can lie up to about 6,100 above
   // F behind heads held at the floor, so the first step can lie more than 4,095 above F and
-  // read wrong in 12 bits. The port holds it, and its ready stays low, while the distance is
-  // found in AHEAD_W bits from the live step of a source that has sent (the lowest numbered),
-  // which the contract keeps within 2,047 of it. A first step 4,096 or more above F stays held
-  // and clamped, and its distance follows F until it is less.
-  assign eligible = active & ~fresh;
+  // read wrong in 12 bits. Unless it is near (below), the port holds it, and its ready stays
+  // low, while the distance is found in AHEAD_W bits from the live step of a source that has
+  // sent (the lowest numbered), which the contract keeps within 2,047 of it. A first step 4,096
+  // or more above F stays held and clamped, and its distance follows F until it is less.
+  assign eligible = counted & (wait_valid | seen) & ~fresh;
   assign pick = eligible & (~eligible + SOURCES'(1));
   assign place = unplaced & ~placing & {SOURCES{floor_valid || !(|eligible)}};
   assign floor_change = floor_step - floor_last;
@@ -337,6 +343,33 @@ module top_watermark
     assign live[j] = live_valid[j] ? live_step[j] : mark[j];
     assign ahead_next[j] = ahead[j] - rise;
     assign position[j] = far[j] ? ahead_next[j] : AHEAD_W'(margin[j]);
+  end
+
+  // Near first steps. The contract keeps a first step within 2,047 of the live step that each
+  // source which has sent had when the step was sent, or has at any later cycle. If one such
+  // live step lay less than 2,048 above F in the previous cycle and F has not fallen since, the
+  // first step lies less than 4,096 above F, reads right in 12 bits and needs no placement. A
+  // live step taken in the same cycle as the first step is newer than the registered distance,
+  // so that source does not count then.
+  for (genvar j = 0; j < SOURCES; j++) begin : near_first
+    logic [SOURCES-1:0] bound;
+
+    assign spread[j] = live[j] - effective[j];
+    assign live_distance[j] = position[j] + AHEAD_W'(spread[j]);
+    assign bound = eligible & close & ~(live_moved & {SOURCES{live_moved[j]}});
+    assign near[j] = !(|eligible) || (floor_valid && !floor_fell && |bound);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close <= '0;
+      floor_fell <= 1'b0;
+    end else begin
+      for (int j = 0; j < SOURCES; j++) begin
+        close[j] <= floor_valid && live_distance[j] < AHEAD_W'(2048);
+      end
+      floor_fell <= greater(floor_step, floor_least[STEP_W-1:0]);
+    end
   end
 
   always_comb begin
@@ -375,7 +408,7 @@ module top_watermark
       far <= '0;
       referenced_q <= 1'b0;
     end else begin
-      fresh <= (fresh & ~placing) | (apply & ~wait_valid);
+      fresh <= (fresh & ~placing & ~(wait_valid & near)) | (apply & ~wait_valid);
       placing <= place;
       referenced_q <= |eligible;
       for (int j = 0; j < SOURCES; j++) begin
@@ -398,7 +431,7 @@ module top_watermark
     end
   end
 
-  assign place_hold = fresh | far;
+  assign place_hold = (fresh & ~(wait_valid & near)) | far;
 
   // step floor
   // Held steps cross the spine, so they are registered on arrival.
@@ -558,6 +591,11 @@ module top_watermark
   for (genvar j = 0; j < SOURCES; j++) begin : first_check
     first_above_floor: assert property (@(posedge clk) disable iff (!rst_n)
       !(placing[j] && referenced_q && first_offset[j][AHEAD_W-1]));
+
+    // the placement's own distance, one cycle on, confirms a near first step
+    first_near: assert property (@(posedge clk) disable iff (!rst_n)
+      !($past(unplaced[j] == 1'b0 && fresh[j] && wait_valid[j] && |eligible && !placing[j]) && referenced_q &&
+        (first_offset[j][AHEAD_W-1] || first_offset[j] >= AHEAD_W'(4096))));
   end
 
   // signed least of up to four steps, with a valid bit on top

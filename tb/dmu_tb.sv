@@ -285,6 +285,9 @@ module dmu_tb;
   int enable_edges = 0;
   int enable_edge = -1;
   int ready_first [6] = '{default: -1};
+  bit watch_first = 0;
+  int first_taken [6] = '{default: -1};
+  int ready_back [6] = '{default: -1};
   int up_first [2] = '{default: -1};
 
   // trace
@@ -1042,6 +1045,13 @@ module dmu_tb;
     if (measure_enable) begin
       for (int j = 0; j < 6; j++) if (ready_first[j] < 0 && src_ready[j] === 1'b1) ready_first[j] = cycle;
       for (int l = 0; l < 2; l++) if (up_first[l] < 0 && tx_up[l] === 1'b1) up_first[l] = cycle;
+    end
+
+    if (watch_first) begin
+      for (int j = 0; j < 6; j++) begin
+        if (first_taken[j] >= 0 && ready_back[j] < 0 && src_ready[j] === 1'b1) ready_back[j] = cycle;
+        if (first_taken[j] < 0 && src_valid[j] && src_ready[j] === 1'b1) first_taken[j] = cycle;
+      end
     end
 
     expand_commands();
@@ -2120,13 +2130,68 @@ module dmu_tb;
 
   // Loops of the test sequences are kept rolled, because each unrolled call would be inlined in full.
 
+  // one unloaded local read, measured alone
+  task automatic first_read_latency(int port, int step, int index, output int cycles);
+    latency_min = 1000000;
+    latency_max = 0;
+    latency_count = 0;
+    latency_probe = 1;
+    pc_read(port, step, make_addr(reg_chip, index));
+    wait_cycles(40);
+    latency_probe = 0;
+    if (latency_count != 1) fail($sformatf("latency: pc%0d's first read not measured", port));
+    cycles = latency_max;
+    latency_min = 1000000;
+    latency_max = 0;
+    latency_count = 0;
+  endtask
+
   // latency: unloaded local reads on every cluster port, one at a time
   task automatic test_latency();
     int step;
     int index;
+    int after_reset;
+    int after_start;
     max_cycles = 5000;
     start(2, 3, 'h5A3C, 1);
     step = 10;
+
+    // first items after the core reset: pc2 and pc3 at edge e, lrx0 at e + 2, then pc1 and lrx1
+    watch_first = 1;
+    @(negedge core_clk);
+    mark(2, step);
+    mark(3, step);
+    @(negedge core_clk);
+    @(negedge core_clk);
+    mark(4, step);
+    wait_cycles(30);
+    watch_first = 0;
+    if (first_taken[3] != first_taken[2] || first_taken[4] != first_taken[2] + 2)
+      fail($sformatf("bench: first items taken at edges %0d, %0d and %0d", first_taken[2], first_taken[3],
+                     first_taken[4]));
+    $display("FIGURE first_item_ready_edges %0d", ready_back[4] - first_taken[2]);
+    if (ready_back[4] < 0 || ready_back[4] - first_taken[2] > 11)
+      fail($sformatf("lrx0's ready back %0d edges after the first items, limit 11", ready_back[4] - first_taken[2]));
+    if (ready_back[2] != first_taken[2] + 2)
+      fail($sformatf("pc2's ready back %0d edges after its first MARK", ready_back[2] - first_taken[2]));
+    mark(1, step);
+    mark(5, step);
+
+    // a source's first read after the core reset, the other sources having sent
+    wait_cycles(80);
+    first_read_latency(0, step, word_index(3, 1, 17), after_reset);
+
+    // a source's first read after SRC_MASK starts it while running
+    reg_write(A_SRC_MASK, 'h37);
+    step = step + 10;
+    mark_all(step);
+    wait_cycles(40);
+    reg_write(A_SRC_MASK, 'h3F);
+    check_start(3);
+    if (!floor_valid[3] || floor_step[3] != step) fail($sformatf("bench: pc3 start step %0d", floor_step[3]));
+    wait_cycles(20);
+    first_read_latency(3, step, word_index(3, 2, 18), after_start);
+
     mark_all(step);
     wait_cycles(40);
     latency_probe = 1;
@@ -2152,6 +2217,12 @@ module dmu_tb;
     if (latency_min != latency_max) $display("note: unloaded read latency ranged from %0d to %0d cycles", latency_min,
                                              latency_max);
     if (latency_max > 12) fail($sformatf("local read latency %0d cycles, limit 12", latency_max));
+    $display("FIGURE first_read_latency_cycles %0d", after_reset > after_start ? after_reset : after_start);
+    if (after_reset > latency_max)
+      fail($sformatf("pc0's first read after the core reset took %0d cycles, a later read %0d", after_reset,
+                     latency_max));
+    if (after_start > latency_max)
+      fail($sformatf("pc3's first read after its start took %0d cycles, a later read %0d", after_start, latency_max));
 
     // remote read, a read of an unwritten word and a written one from another port
     pc_read(2, step, make_addr(remote_chip(), 77));
