@@ -129,6 +129,7 @@ module dmu_top
   logic [SOURCES-1:0] live_valid;
   logic [SOURCES-1:0] live_moved;
   logic [SOURCES-1:0] place_hold;
+  logic [SOURCES-1:0] place_far;
   logic [SOURCES-1:0] decode_error_event;
   logic [SOURCES-1:0] request_misroute_event;
 
@@ -299,6 +300,7 @@ module dmu_top
       .floor_valid        (floor_valid),
       .floor_wait         (floor_wait),
       .place_hold         (place_hold[j]),
+      .place_far          (place_far[j]),
       .live_step          (live_step[j]),
       .live_valid         (live_valid[j]),
       .live_moved         (live_moved[j]),
@@ -340,7 +342,8 @@ module dmu_top
     .floor_step      (floor_step),
     .floor_valid     (floor_valid),
     .floor_wait      (floor_wait),
-    .place_hold      (place_hold)
+    .place_hold      (place_hold),
+    .place_far       (place_far)
   );
 
   // link transmit request lanes

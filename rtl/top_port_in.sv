@@ -38,6 +38,7 @@ module top_port_in
   input  logic                  floor_valid,
   input  logic                  floor_wait,
   input  logic                  place_hold,
+  input  logic                  place_far,
   output logic [STEP_W-1:0]     live_step,
   output logic                  live_valid,
   output logic                  live_moved,
@@ -72,7 +73,10 @@ module top_port_in
   logic is_read;
   logic [REQ_W-1:0] filled;
   logic [STEP_W-1:0] floor_margin;
+  logic floor_due;
   logic head_due;
+  logic head_move;
+  logic decoded_due;
 
   logic home;
   logic [INDEX_W-1:0] index;
@@ -193,7 +197,8 @@ module top_port_in
   // A head 2,048 or more steps above the floor waits here, and the skid entry and then ready
   // hold the port. The head still counts in W, which therefore keeps moving up to F + 2047.
   assign floor_margin = head_step - floor_step;
-  assign head_due = (floor_valid ? !floor_margin[STEP_W-1] : !floor_wait) && !place_hold;
+  assign floor_due = floor_valid ? !floor_margin[STEP_W-1] : !floor_wait;
+  assign head_due = floor_due && !place_hold;
 
   // Decode stage. A request that does not leave from the head moves in here with its flags, so
   // the head is free for the next one. The watermark follows the older of the two requests, so
@@ -202,7 +207,7 @@ module top_port_in
   assign decoded_step = decoded[STEP_LSB +: STEP_W];
   assign decoded_read = decoded[OP_LSB +: 2] == OP_READ;
   assign head_pass = !decoded_valid || decoded_step == head_step;
-  assign to_decode = head_valid && head_due && !is_mark && !head_local && (!decoded_valid || decoded_leave);
+  assign to_decode = head_valid && head_move && !is_mark && !head_local && (!decoded_valid || decoded_leave);
   assign head_leave = head_send || (head_valid && head_due && is_mark && head_pass) || to_decode;
 
   dmu_clock_gate decoded_gate (
@@ -243,6 +248,11 @@ module top_port_in
   if (TILES == 8) begin : eight
     // Local requests leave in their first cycle here, straight from the head, to keep the
     // read latency at 11 cycles.
+    logic unused_far;
+
+    assign unused_far = place_far;
+    assign head_move = head_due;
+    assign decoded_due = 1'b1;
     assign decode_error = |index[15:13];
     assign head_local = home && !decode_error;
     assign local_ok = head_valid && head_due && !is_mark && head_local && head_pass;
@@ -271,9 +281,23 @@ module top_port_in
     logic [TILES-1:0] tile_q;
     logic [9:0] quotient;
 
+    logic decoded_first;
+    logic [STEP_W-1:0] decoded_margin;
+
     assign decode_error = |index[15:13] || (index[12] && index[11]);
     assign half = index[12:1];
     assign head_local = 1'b0;
+
+    // Requests leave from the decode stage here, so a first step that is not yet placed moves
+    // in without waiting and the stage holds it instead. A far step moves in only as its 12 bits
+    // read, so once placed it still waits until it lies less than 2,048 above F.
+    assign head_move = floor_due && !place_far;
+    assign decoded_margin = decoded_step - floor_step;
+    assign decoded_due = !place_hold && (!decoded_first || (floor_valid ? !decoded_margin[STEP_W-1] : !floor_wait));
+
+    always_ff @(posedge decoded_clk) begin
+      decoded_first <= place_hold;
+    end
 
     // bit k of half weighs 2^k, which is 1 or 2 modulo 3
     for (genvar k = 0; k < HALF_W; k++) begin : weight
@@ -318,7 +342,7 @@ module top_port_in
       assign quotient[k] = residue_q[k + 1] == 2'd2 || (residue_q[k + 1] == 2'd1 && half_q[k]);
     end
 
-    assign local_ok = decoded_valid && !decoded_remote && !decoded_error;
+    assign local_ok = decoded_valid && !decoded_remote && !decoded_error && decoded_due;
     assign local_word = decoded;
     assign tile_select = tile_q;
     assign bank = quotient[1:0];
@@ -349,7 +373,7 @@ module top_port_in
       link_q <= route[owner];
     end
 
-    assign link_ready = decoded_valid && !decoded_early && decoded_remote;
+    assign link_ready = decoded_valid && !decoded_early && decoded_remote && decoded_due;
     assign link_request[0] = link_ready && !link_q;
     assign link_request[1] = link_ready && link_q;
   end else begin : no_link
@@ -364,9 +388,9 @@ module top_port_in
   // A read that fails decode or is misrouted waits in the decode stage for an error reply
   // entry, and such a write is dropped.
   if (CLUSTER) begin : cluster_error
-    assign error_case = decoded_valid && !decoded_remote && decoded_error;
+    assign error_case = decoded_valid && !decoded_remote && decoded_error && decoded_due;
   end else begin : link_error
-    assign error_case = decoded_valid && (decoded_remote || decoded_error);
+    assign error_case = decoded_valid && (decoded_remote || decoded_error) && decoded_due;
   end
 
   assign error_request = error_case && decoded_read;

@@ -30,7 +30,8 @@ module top_watermark
   output logic [STEP_W-1:0]                    floor_step,
   output logic                                 floor_valid,
   output logic                                 floor_wait,
-  output logic [SOURCES-1:0]                   place_hold
+  output logic [SOURCES-1:0]                   place_hold,
+  output logic [SOURCES-1:0]                   place_far
 );
 
   // W enters the floor FLOOR_DELAY cycles late. A word that leaves an input stage in cycle t is
@@ -432,6 +433,7 @@ module top_watermark
   end
 
   assign place_hold = (fresh & ~(wait_valid & near)) | far;
+  assign place_far = far;
 
   // step floor
   // Held steps cross the spine, so they are registered on arrival.

@@ -2152,6 +2152,7 @@ module dmu_tb;
     int index;
     int after_reset;
     int after_start;
+    int after_busy;
     max_cycles = 5000;
     start(2, 3, 'h5A3C, 1);
     step = 10;
@@ -2192,6 +2193,20 @@ module dmu_tb;
     wait_cycles(20);
     first_read_latency(3, step, word_index(3, 2, 18), after_start);
 
+    // the same after a start of pc1, with every other source taking a MARK in the READ's cycle
+    reg_write(A_SRC_MASK, 'h3D);
+    step = step + 10;
+    mark_all(step);
+    wait_cycles(40);
+    reg_write(A_SRC_MASK, 'h3F);
+    check_start(1);
+    if (!floor_valid[1] || floor_step[1] != step) fail($sformatf("bench: pc1 start step %0d", floor_step[1]));
+    wait_cycles(20);
+    @(negedge core_clk);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 6; j++) if (j != 1) mark(j, step);
+    first_read_latency(1, step, word_index(3, 3, 19), after_busy);
+
     mark_all(step);
     wait_cycles(40);
     latency_probe = 1;
@@ -2223,6 +2238,8 @@ module dmu_tb;
                      latency_max));
     if (after_start > latency_max)
       fail($sformatf("pc3's first read after its start took %0d cycles, a later read %0d", after_start, latency_max));
+    $display("FIGURE first_read_busy_latency_cycles %0d", after_busy);
+    if (after_busy > 12) fail($sformatf("pc1's first read beside five MARKs took %0d cycles, limit 12", after_busy));
 
     // remote read, a read of an unwritten word and a written one from another port
     pc_read(2, step, make_addr(remote_chip(), 77));
