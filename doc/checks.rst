@@ -864,11 +864,6 @@ Known weaknesses
 
 The following are known and open:
 
-* With core_clk at 24 ns or slower (six times the ahb_hclk period or more)
-  the first AHB access after a core reset never completes, because the bus
-  side sees the core alive before the core's own reset has released. The
-  specification states no minimum clock ratio, and the specified clocks are
-  far from this one.
 * The link run's check that both far buffers fill after CTRL.enable is set
   again takes reads for both lanes from every tile. A reply that waits for a
   credit of one lane holds back the later replies of its tile, so a seed can

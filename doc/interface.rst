@@ -442,9 +442,11 @@ payload[13:12], and it is routed like any reply. A dropped or failed request
 still counts as having left its source's input stage for step ordering.
 
 While a request port is enabled, its ready falls only when the port register
-and its skid entry both hold a request, and for three cycles after it takes
-its source's first request or MARK after a core reset or a start (see `Step
-ordering contract`_). A port whose SRC_MASK bit is 0 holds ready low. A port therefore takes one request per cycle, local or remote, while
+and its skid entry both hold a request, and after it takes its source's first
+request or MARK after a core reset or a start: for one cycle, for up to three
+while the DMU places that step, and after a core reset for up to 10 cycles
+after the block takes its first request or MARK (see `Step ordering
+contract`_). A port whose SRC_MASK bit is 0 holds ready low. A port therefore takes one request per cycle, local or remote, while
 its requests can leave. A local request needs a credit for its tile's queue, a
 remote request a credit of its link transmit port and W_c at its own step, and
 a failed READ an entry in the error-reply unit. Any request or MARK also waits
@@ -521,14 +523,23 @@ requests become due, the floor rises and the port continues.
 
 A source's first request or MARK after a core reset or a start has no earlier
 step to bound it, and can lie up to about 8,000 steps above the step floor.
-The port holds it for two cycles, and takes nothing behind it for three,
-while the DMU places it against the live step of a source that has sent. It
-then leaves under the rule above, like any other head. A first step that lies
-4,096 or more steps above the floor keeps ready low until the floor has come
-within 4,095 steps of it. After a core reset the first
-requests or MARKs therefore leave two cycles later than later ones would,
-and the ports hold whatever follows them for the few cycles until the floor
-is valid.
+It leaves under the rule above, like any other head, and a first READ has the
+latency of any other, when a source that has sent had its live step less than
+2,048 steps above the floor in the cycle before and took nothing in the cycle
+in which the port took the first step. If every such source took a request or
+MARK in that cycle, the first step leaves a cycle later with eight tiles, and
+a first READ takes 12 cycles at both tile counts. If none lies that close, the port holds the first step for two cycles while the DMU places it
+against the live step of a source that has sent, and takes nothing behind it
+for three. A first step that lies 4,096 or more steps above the floor keeps
+ready low until the floor has come within 4,095 steps of it.
+
+After a core reset the step floor becomes valid a few cycles after the block
+takes its first request or MARK. Until then, once one source has sent, every
+port holds its next request or MARK, and a port that has taken its source's
+first one keeps ready low up to 10 cycles after the block took its first. For
+example, if pc2 and pc3 send their first MARKs at edge e and lrx0 at e + 2,
+lrx0's ready is low from e + 3 to e + 10 and high at e + 11. The same holds
+with six tiles.
 
 Sources enabled while running
 -----------------------------
@@ -752,6 +763,11 @@ AHB-Lite behaviour
 Every access to a register is extended with wait states (ahb_hreadyout low)
 until the core domain has acknowledged it, so the number of wait states
 depends on the phase of the two clocks.
+
+core_clk's period must not exceed ahb_hclk's. With a slower core_clk the core
+domain can acknowledge an access that an AHB reset alone has aborted after
+the slave has moved on, and the next access then ends with that acknowledge
+and its data.
 
 ahb_hreadyout is low from the first ahb_hclk edge at which ahb_hresetn is low
 until the AHB side's reset synchronizer releases. No transfer is lost at that

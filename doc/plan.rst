@@ -249,9 +249,25 @@ contract's second rule lets the first step lie 2,047 above those, so up to
 8,188 above F, where a 12-bit difference reads it wrong.
 
 The watermark unit marks a source fresh from a core reset or such a start
-until its first step is placed. The port holds a fresh source's head and keeps
-its ready low behind it, so the source's live step stays that first step, and
-the unit leaves the step out of e_j. Placement takes two cycles:
+until its first step is near or placed. Most first steps are near. Each cycle
+the unit registers, for every source, whether its live step lies less than
+2,048 above F, from the distance p + ((L - e) mod 4096) below. A first step
+lies within 2,047 of the live step that every source which has sent had when
+it was sent, and of any later one, so if such a source was that close in the
+previous cycle and F has not fallen since, the first step lies less than
+4,096 above F and its 12-bit difference is exact. It then counts in e_j and
+leaves like any other head, in its first cycle. A source whose live step
+changed in the cycle in which the port took the first step does not count
+for it in that cycle, because the registered distance is older than the
+first step.
+
+A first step that is not near is placed. The port holds a fresh source's head
+and keeps its ready low behind it, so the source's live step stays that first
+step, and the unit leaves the step out of e_j. With six tiles, where requests
+leave from the decode stage, a first request that is not yet near or placed
+moves into that stage as its 12 bits read, unless it is already known far,
+and the stage holds it instead until it is near or placed and lies less than
+2,048 above F. Placement takes two cycles:
 
 1. Once F is valid, the unit picks as reference r the lowest numbered counted
    source that has sent and is not fresh. It registers the reference's
@@ -270,8 +286,10 @@ F + 2047, and B takes 4094 as its offset. Its distance follows F (d less
 F - F' every cycle) until it is below 4096. F rises by at most 2,047 a cycle,
 because the delayed least counts in it and lies in [F, F + 2047], so a far
 flag that is one cycle late still marks a step at least 2,049 above F. With no
-reference, when no other source has sent, the step is placed as it reads. The
-assertion first_above_floor checks that no placed first step lies below F.
+reference, when no other source has sent, the step is near as it reads. The
+assertion first_above_floor checks that no placed first step lies below F,
+and first_near that the placement's distance, one cycle on, keeps every near
+step in [F, F + 4095].
 
 Tile issue
 ----------
@@ -549,6 +567,18 @@ The latency is 11 cycles, within the specification's limit of 12. With six
 tiles the decode stage adds a cycle, so the latency is 12. With eight tiles the
 spare cycle may buy one retiming stage if placed timing needs it. The testbench
 prints it as FIGURE read_latency_cycles.
+
+A source's first READ after a core reset or a start has the same latency when
+its step is near (see `First steps`_), which the latency run measures after a
+core reset and after a start (FIGURE first_read_latency_cycles). When every
+source that lies near the floor took a request or MARK in the cycle in which
+the port took the READ, the READ is known near a cycle later. With eight tiles
+it then leaves a cycle later, in 12 cycles. With six tiles it has moved into
+the decode stage meanwhile, so it still takes 12 (FIGURE
+first_read_busy_latency_cycles). When no source that has sent lies near, as
+when the other sources' requests wait at the floor, placement adds two
+cycles. After a core reset, a READ that comes before the step floor is valid
+waits for it.
 
 Throughput
 ==========
@@ -1351,6 +1381,15 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        was answered before a lower WRITE of pc0, and the block stopped. Held
        steps G and H (core_reset run) failed before the change at both TILES.
      - 4dbb75b
+   * - A first step that a source near the floor bounds is near: it counts
+       and leaves in its first cycle, and only the others are placed. The
+       ports report when their live step moves. With six tiles a first
+       request waits in the decode stage rather than at the head.
+     - The placement's two cycles added to every first READ: 13 cycles with
+       eight tiles and 14 with six, against the limit of 12. The latency run's
+       first READs after the core reset and after a start failed before the
+       change, and with six tiles a first READ beside five MARKs took 13.
+     - e546199, c0876ed
 
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:
@@ -1432,7 +1471,8 @@ the model.
      - sign-off command
      - make signoff
 
-The testbench runs cover the latency, the sustained workload, masked-write
+The testbench runs cover the latency, of later READs and of first ones after
+a core reset and after a start, the sustained workload, masked-write
 hazards, cross-source step order, link traffic with credits, markers and
 ltxN_up, a burst of link replies against busy slot-write ports, a remote
 stream from one cluster port at full rate, decode errors,
