@@ -360,15 +360,17 @@ Testbench runs are named as the bench's +test argument.
        pc0's WRITE at b+4100, and W then followed lrx1 alone and the block
        stopped.
      - high
-     - A first step after a core reset or a start is held in its port, with
-       ready low, until the watermark unit has placed it. Its distance above
-       F is found in 15 bits from the live step of a source that has sent,
-       which the contract keeps within 2,047 of it. A step 4,096 or more
-       above F stays held and clamped, and its distance follows F until it
-       is less.
+     - A first step after a core reset or a start counts only once it is
+       near or placed. It is near when a source that has sent had its live
+       step less than 2,048 above F in the cycle before. Otherwise it is held
+       in its port, with ready low, until the watermark unit has placed it.
+       Its distance above F is found in 15 bits from the live step of a
+       source that has sent, which the contract keeps within 2,047 of it. A
+       step 4,096 or more above F stays held and clamped, and its distance
+       follows F until it is less.
      - core_reset (held steps G after a reset, and H with lrx1 enabled
        while running and starting not valid: lrx1's READ of b+4200 waits
        until pc0 has passed it, and every request is served in order; I,
        pc3's far first step while B binds F, with the MARK behind pc0's
-       remote WRITE taken within 5 cycles of it), and first_above_floor in
-       every run
+       remote WRITE taken within 5 cycles of it), latency (near first
+       READs), and first_above_floor and first_near in every run

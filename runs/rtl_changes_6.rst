@@ -1,0 +1,110 @@
+=======================================
+First READ latency after a first step
+=======================================
+
+The first-step placement of 4dbb75b held every first request or MARK after a core reset or a
+start in its port for two cycles before it could count in W or leave. A first READ paid those two
+cycles on top of the unloaded path, so it returned at the 13th core_clk edge with eight tiles and
+the 14th with six, against the specification's 12. The change is in the top's watermark unit and
+input ports. The tile is unchanged.
+
+Cause
+=====
+
+The latency run now measures two inputs from the specification's latency rule. After the core
+reset pc1, pc2, pc3, lrx0 and lrx1 send MARK(10), and 80 cycles later pc0's first request is a
+READ of step 10 to tile 3. Later, SRC_MASK clears pc3's bit, the others move 10 steps on, the
+bit is set again, the bench reads pc3's start value from STATUS and LINK_STEP, and pc3's first
+request is a READ at that value. Both READs read 13 cycles with the RTL of 8dae64e, against 11
+for a later READ:
+
+.. code-block:: text
+
+   FIGURE first_read_latency_cycles 13
+   FAIL cycle 1082: pc0's first read after the core reset took 13 cycles, a later read 11
+   FAIL cycle 1082: pc3's first read after its start took 13 cycles, a later read 11
+
+In both inputs the other sources' live steps lie at or near the floor, so the first step cannot
+lie far above it, but the unit placed it all the same.
+
+Mend
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - top_watermark (e546199)
+     - Each cycle registers, for every source, whether its live step lies less than 2,048 above
+       F, from its position above F plus its live step less its effective step, and whether F
+       fell. A first step is near when a source that has sent was that close in the previous
+       cycle and F has not fallen, leaving out, in the cycle in which the port took the first
+       step, a source whose live step moved in that cycle. A near step counts in e_j at once and
+       its port does not hold it. Other first steps are placed as before. The assertion
+       first_near checks, one cycle on, that the placement's exact distance of every near step
+       lies in [0, 4095].
+   * - top_port_in (e546199)
+     - Reports when its live step moves (a registered copy of its accept).
+   * - top_port_in, six tiles (c0876ed)
+     - A first request that is not yet near or placed moves into the decode stage as its 12 bits
+       read, unless it is already far, and the stage's exits wait until it is near or placed and,
+       for such a request, until it lies less than 2,048 above F. Eight tiles are unchanged.
+
+The first version computed the live step's distance with the 12-bit difference widened before
+the subtraction, so a live step below the effective step in 12 bits (held steps I, e+4094 behind
+a head at e) read 2,045 above F in place of 6,141. The core_reset run failed on first_near at
+cycle 8,433, and the difference is now taken in 12 bits first, as the placement takes it.
+
+Tests
+=====
+
+The latency run gained three inputs and a ready window, all in a run that sign-off executes:
+
+* pc0's first READ after the core reset and pc3's after its start, each of which must take no
+  longer than a later READ (FIGURE first_read_latency_cycles)
+* pc1's first READ after its start in the same cycle as a MARK from each of the other five
+  sources, which must take at most 12 cycles (FIGURE first_read_busy_latency_cycles)
+* after the core reset, pc2 and pc3 send their first MARKs at edge e and lrx0 at e + 2. lrx0's
+  ready must be back by e + 11 (FIGURE first_item_ready_edges), and pc2's at e + 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - TILES
+     - first READ
+     - beside five MARKs
+     - lrx0 ready back
+   * - 8dae64e
+     - 8
+     - 13, fails
+     - not run
+     - e + 14, fails, and pc2's at e + 4
+   * - e546199
+     - 6
+     - 12
+     - 13, fails
+     - e + 11
+   * - c0876ed
+     - 8
+     - 11
+     - 12
+     - e + 11
+   * - c0876ed
+     - 6
+     - 12
+     - 12
+     - e + 11
+
+The 8dae64e row comes from the bench of e546199 before its ready limit was written, and the
+e546199 row from the bench of c0876ed, each run by scripts/bench_tiles.py with the RTL patched
+back by a reversed diff that is not kept. The eight-tile logic of e546199 and c0876ed is the
+same. All twelve runs of design.json pass at both TILES on c0876ed, as do 180 seeded runs at each
+TILES (core_reset, random, order, link, workload, capacity, masked, errors and latency, seeds 13
+to 32), in which first_near never fired.
+
+Not tested: a first READ while no source that has sent lies within 2,047 of the floor, which
+takes the two cycles of placement as before, and the window after a core reset with a first
+item at e + 1.
