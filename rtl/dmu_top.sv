@@ -127,7 +127,7 @@ module dmu_top
   logic floor_wait;
   logic [SOURCES-1:0][STEP_W-1:0] live_step;
   logic [SOURCES-1:0] live_valid;
-  logic [SOURCES-1:0] live_moved;
+  logic [SOURCES-1:0] taking;
   logic [SOURCES-1:0] place_hold;
   logic [SOURCES-1:0] place_far;
   logic [SOURCES-1:0] decode_error_event;
@@ -303,7 +303,7 @@ module dmu_top
       .place_far          (place_far[j]),
       .live_step          (live_step[j]),
       .live_valid         (live_valid[j]),
-      .live_moved         (live_moved[j]),
+      .taking             (taking[j]),
       .decode_error_event (decode_error_event[j]),
       .misroute_event     (request_misroute_event[j])
     );
@@ -327,7 +327,7 @@ module dmu_top
     .wait_step       (wait_step),
     .live_step       (live_step),
     .live_valid      (live_valid),
-    .live_moved      (live_moved),
+    .taking          (taking),
     .last_sent       (last_sent),
     .last_sent_valid (last_sent_valid),
     .held_step       (tile_held_step),

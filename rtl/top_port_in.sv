@@ -41,7 +41,7 @@ module top_port_in
   input  logic                  place_far,
   output logic [STEP_W-1:0]     live_step,
   output logic                  live_valid,
-  output logic                  live_moved,
+  output logic                  taking,
 
   output logic                  decode_error_event,
   output logic                  misroute_event
@@ -112,6 +112,7 @@ module top_port_in
   // because the placement relies on this source's live step being that first step.
   assign in_ready = accept_enable && !skid_valid && !blocked;
   assign accept = in_valid && in_ready;
+  assign taking = accept;
   assign load_head = head_leave || !head_valid;
 
   // the head is clocked only when a word is there to load
@@ -142,10 +143,8 @@ module top_port_in
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       blocked <= 1'b0;
-      live_moved <= 1'b0;
     end else begin
       blocked <= place_hold && (blocked || accept);
-      live_moved <= accept;
       if (load_head) begin
         head_valid <= skid_valid || accept;
       end

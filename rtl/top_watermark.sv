@@ -14,7 +14,7 @@ module top_watermark
   input  logic [SOURCES-1:0][STEP_W-1:0]       wait_step,
   input  logic [SOURCES-1:0][STEP_W-1:0]       live_step,
   input  logic [SOURCES-1:0]                   live_valid,
-  input  logic [SOURCES-1:0]                   live_moved,
+  input  logic [SOURCES-1:0]                   taking,
   input  logic [LINK_PORTS-1:0][STEP_W-1:0]    last_sent,
   input  logic [LINK_PORTS-1:0]                last_sent_valid,
   input  logic [TILES-1:0][STEP_W-1:0]         held_step,
@@ -116,8 +116,12 @@ module top_watermark
   logic [SOURCES-1:0] far;
   logic [SOURCES-1:0] near;
   logic [SOURCES-1:0] close;
+  logic [SOURCES-1:0] moved;
   logic [SOURCES-1:0][STEP_W-1:0] spread;
   logic [SOURCES-1:0][AHEAD_W-1:0] live_distance;
+  logic anchored;
+  logic anchored_still;
+  logic unanchored;
   logic floor_fell;
   logic [SOURCES-1:0][AHEAD_W-1:0] ahead;
   logic [SOURCES-1:0][AHEAD_W-1:0] ahead_next;
@@ -351,24 +355,26 @@ module top_watermark
   // live step lay less than 2,048 above F in the previous cycle and F has not fallen since, the
   // first step lies less than 4,096 above F, reads right in 12 bits and needs no placement. A
   // live step taken in the same cycle as the first step is newer than the registered distance,
-  // so that source does not count then.
+  // so that source does not count then. The sets are registered, because near selects e_j.
   for (genvar j = 0; j < SOURCES; j++) begin : near_first
-    logic [SOURCES-1:0] bound;
-
     assign spread[j] = live[j] - effective[j];
     assign live_distance[j] = position[j] + AHEAD_W'(spread[j]);
-    assign bound = eligible & close & ~(live_moved & {SOURCES{live_moved[j]}});
-    assign near[j] = !(|eligible) || (floor_valid && !floor_fell && |bound);
+    assign close[j] = eligible[j] && live_distance[j] < AHEAD_W'(2048);
+    assign near[j] = unanchored || (floor_valid && !floor_fell && (moved[j] ? anchored_still : anchored));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      close <= '0;
+      moved <= '0;
+      anchored <= 1'b0;
+      anchored_still <= 1'b0;
+      unanchored <= 1'b0;
       floor_fell <= 1'b0;
     end else begin
-      for (int j = 0; j < SOURCES; j++) begin
-        close[j] <= floor_valid && live_distance[j] < AHEAD_W'(2048);
-      end
+      moved <= taking;
+      anchored <= floor_valid && |close;
+      anchored_still <= floor_valid && |(close & ~taking);
+      unanchored <= !(|eligible);
       floor_fell <= greater(floor_step, floor_least[STEP_W-1:0]);
     end
   end
@@ -596,7 +602,7 @@ module top_watermark
 
     // the placement's own distance, one cycle on, confirms a near first step
     first_near: assert property (@(posedge clk) disable iff (!rst_n)
-      !($past(unplaced[j] == 1'b0 && fresh[j] && wait_valid[j] && |eligible && !placing[j]) && referenced_q &&
+      !($past(unplaced[j] == 1'b0 && fresh[j] && wait_valid[j] && |eligible && !placing[j] && floor_valid) && referenced_q &&
         (first_offset[j][AHEAD_W-1] || first_offset[j] >= AHEAD_W'(4096))));
   end
 
