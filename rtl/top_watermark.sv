@@ -122,7 +122,7 @@ module top_watermark
   logic anchored;
   logic anchored_still;
   logic unanchored;
-  logic floor_fell;
+  logic floor_steady;
   logic [SOURCES-1:0][AHEAD_W-1:0] ahead;
   logic [SOURCES-1:0][AHEAD_W-1:0] ahead_next;
   logic [SOURCES-1:0][AHEAD_W-1:0] position;
@@ -355,12 +355,13 @@ module top_watermark
   // live step lay less than 2,048 above F in the previous cycle and F has not fallen since, the
   // first step lies less than 4,096 above F, reads right in 12 bits and needs no placement. A
   // live step taken in the same cycle as the first step is newer than the registered distance,
-  // so that source does not count then. The sets are registered, because near selects e_j.
+  // so that source does not count then. The sets are registered with F's validity and rise in
+  // the next cycle, because near selects e_j.
   for (genvar j = 0; j < SOURCES; j++) begin : near_first
     assign spread[j] = live[j] - effective[j];
     assign live_distance[j] = position[j] + AHEAD_W'(spread[j]);
     assign close[j] = eligible[j] && live_distance[j] < AHEAD_W'(2048);
-    assign near[j] = unanchored || (floor_valid && !floor_fell && (moved[j] ? anchored_still : anchored));
+    assign near[j] = unanchored || (moved[j] ? anchored_still : anchored);
   end
 
   always_ff @(posedge clk) begin
@@ -369,13 +370,11 @@ module top_watermark
       anchored <= 1'b0;
       anchored_still <= 1'b0;
       unanchored <= 1'b0;
-      floor_fell <= 1'b0;
     end else begin
       moved <= taking;
-      anchored <= floor_valid && |close;
-      anchored_still <= floor_valid && |(close & ~taking);
+      anchored <= floor_steady && |close;
+      anchored_still <= floor_steady && |(close & ~taking);
       unanchored <= !(|eligible);
-      floor_fell <= greater(floor_step, floor_least[STEP_W-1:0]);
     end
   end
 
@@ -554,6 +553,9 @@ module top_watermark
   end
 
   assign floor_least = least_of({STEP_W'(0), part_step}, {1'b0, part_valid});
+
+  // F valid now and in the next cycle, and not falling at the next edge
+  assign floor_steady = floor_valid && watermark_counted && !greater(floor_step, floor_least[STEP_W-1:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
