@@ -250,8 +250,9 @@ contract's second rule lets the first step lie 2,047 above those, so up to
 
 The watermark unit marks a source fresh from a core reset or such a start
 until its first step is near or placed. Most first steps are near. Each cycle
-the unit registers, for every source, whether its live step lies less than
-2,048 above F, from the distance p + ((L - e) mod 4096) below. A first step
+the unit registers whether a source that has sent has its live step less than
+2,048 above F, from the distance p + ((L - e) mod 4096) below, and whether
+such a source took nothing in that cycle. A first step
 lies within 2,047 of the live step that every source which has sent had when
 it was sent, and of any later one, so if such a source was that close in the
 previous cycle and F has not fallen since, the first step lies less than
@@ -1389,7 +1390,7 @@ reason and its commit. The testbench, coverage and mutants run in CI on every la
        eight tiles and 14 with six, against the limit of 12. The latency run's
        first READs after the core reset and after a start failed before the
        change, and with six tiles a first READ beside five MARKs took 13.
-     - e546199, c0876ed
+     - e546199, c0876ed, f1f1d63, fc20a63
 
 The outline that joins the specification's limits at freeze follows from the tile sized for 53%
 utilization and the floorplan of the top:

@@ -36,21 +36,32 @@ Mend
 
    * - Part
      - Change
-   * - top_watermark (e546199)
-     - Each cycle registers, for every source, whether its live step lies less than 2,048 above
-       F, from its position above F plus its live step less its effective step, and whether F
-       fell. A first step is near when a source that has sent was that close in the previous
-       cycle and F has not fallen, leaving out, in the cycle in which the port took the first
-       step, a source whose live step moved in that cycle. A near step counts in e_j at once and
-       its port does not hold it. Other first steps are placed as before. The assertion
-       first_near checks, one cycle on, that the placement's exact distance of every near step
-       lies in [0, 4095].
+   * - top_watermark (e546199, f1f1d63, fc20a63)
+     - Each cycle registers whether a source that has sent has its live step less than 2,048
+       above F, from its position above F plus its live step less its effective step, whether
+       such a source took nothing in that cycle, whether no source has sent, and whether F fell.
+       A first step is near when a source that has sent was that close in the previous cycle and
+       F has not fallen, leaving out, in the cycle in which the port took the first step, a
+       source whose live step moved at the same edge. A near step counts in e_j at once and its
+       port does not hold it. Other first steps are placed as before. The assertion first_near
+       checks, one cycle on, that the placement's exact distance of every near step lies in
+       [0, 4095].
    * - top_port_in (e546199)
-     - Reports when its live step moves (a registered copy of its accept).
+     - Reports when it takes a request or MARK.
    * - top_port_in, six tiles (c0876ed)
      - A first request that is not yet near or placed moves into the decode stage as its 12 bits
        read, unless it is already far, and the stage's exits wait until it is near or placed and,
        for such a request, until it lies less than 2,048 above F. Eight tiles are unchanged.
+
+In e546199 the unit formed the sets in the same cycle from every source's state. At the top's
+placement that put the near logic, fed by every port's decode stage, ahead of the e_j select
+and the W compare, and port[3]'s decoded_valid into watermark.least_q[0] read -267.2 ps. The
+sets are registered since f1f1d63. The next placement read -170.6 ps from floor_valid through
+the near gate into least_q[5], so fc20a63 registers with the sets that F will be valid and not
+falling in the cycle they serve, and near is a mux and an OR of flops. The placement of the top
+of fc20a63 then read its worst register path, -198.2 ps, from port[0]'s port register through
+the 12-bit floor compare into its clock gate's enable, a path that the near logic does not
+touch.
 
 The first version computed the live step's distance with the 12-bit difference widened before
 the subtraction, so a live step below the effective step in 12 bits (held steps I, e+4094 behind
@@ -87,12 +98,12 @@ The latency run gained three inputs and a ready window, all in a run that sign-o
      - 12
      - 13, fails
      - e + 11
-   * - c0876ed
+   * - c0876ed, fc20a63
      - 8
      - 11
      - 12
      - e + 11
-   * - c0876ed
+   * - c0876ed, fc20a63
      - 6
      - 12
      - 12
@@ -101,7 +112,7 @@ The latency run gained three inputs and a ready window, all in a run that sign-o
 The 8dae64e row comes from the bench of e546199 before its ready limit was written, and the
 e546199 row from the bench of c0876ed, each run by scripts/bench_tiles.py with the RTL patched
 back by a reversed diff that is not kept. The eight-tile logic of e546199 and c0876ed is the
-same. All twelve runs of design.json pass at both TILES on c0876ed, as do 180 seeded runs at each
+same. All twelve runs of design.json pass at both TILES on c0876ed, f1f1d63 and fc20a63, as do 180 seeded runs at each
 TILES (core_reset, random, order, link, workload, capacity, masked, errors and latency, seeds 13
 to 32), in which first_near never fired.
 

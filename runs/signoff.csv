@@ -1,9 +1,12 @@
 name,figure,value
 dmu_tile,bench_ahb_reset_to_ready_cycles,4
 dmu_tile,bench_core_reset_to_register_cycles,44
-dmu_tile,bench_cycles,2909
+dmu_tile,bench_cycles,2905
 dmu_tile,bench_enable_to_link_up_cycles,4
 dmu_tile,bench_enable_to_ready_cycles,4
+dmu_tile,bench_first_item_ready_edges,11
+dmu_tile,bench_first_read_busy_latency_cycles,12
+dmu_tile,bench_first_read_latency_cycles,11
 dmu_tile,bench_link_read_latency_cycles,10
 dmu_tile,bench_read_latency_cycles,11
 dmu_tile,bench_remote_req_per_kcycle,984
@@ -15,7 +18,7 @@ dmu_tile,excepted_endpoints,0
 dmu_tile,exceptions,4
 dmu_tile,hold_slack_ns,0.007931
 dmu_tile,period_ns,0.909
-dmu_tile,power_mw,29.7417
+dmu_tile,power_mw,29.7463
 dmu_tile,setup_slack_ns,0.013833
 dmu_tile,synth_cells,18999
 dmu_tile,timed_endpoints,28782
