@@ -522,24 +522,24 @@ W_c never run more than 2,047 steps above the step floor, so the held
 requests become due, the floor rises and the port continues.
 
 A source's first request or MARK after a core reset or a start has no earlier
-step to bound it, and can lie up to about 8,000 steps above the step floor.
-It leaves under the rule above, like any other head, and a first READ has the
+step to bound it, and can lie up to about 8,000 steps above the step floor. It
+leaves under the rule above, like any other head, and a first READ has the
 latency of any other, when a source that has sent had its live step less than
 2,048 steps above the floor in the cycle before and took nothing in the cycle
 in which the port took the first step. If every such source took a request or
 MARK in that cycle, the first step leaves a cycle later with eight tiles, and
-a first READ takes 12 cycles at both tile counts. If none lies that close, the port holds the first step for two cycles while the DMU places it
-against the live step of a source that has sent, and takes nothing behind it
-for three. A first step that lies 4,096 or more steps above the floor keeps
-ready low until the floor has come within 4,095 steps of it.
+a first READ takes 12 cycles at both tile counts. If none lies that close, the
+port holds the first step for two cycles while the DMU places it against the
+live step of a source that has sent, and takes nothing behind it for three. A
+first step that lies 4,096 or more steps above the floor keeps ready low until
+the floor has come within 4,095 steps of it.
 
-After a core reset the step floor becomes valid a few cycles after the block
-takes its first request or MARK. Until then, once one source has sent, every
-port holds its next request or MARK, and a port that has taken its source's
-first one keeps ready low up to 10 cycles after the block took its first. For
-example, if pc2 and pc3 send their first MARKs at edge e and lrx0 at e + 2,
-lrx0's ready is low from e + 3 to e + 10 and high at e + 11. The same holds
-with six tiles.
+After a core reset, once one source has sent, every port holds its next
+request or MARK until the step floor is valid, and a port that has taken its
+source's first one keeps ready low for up to 10 cycles after the block took
+its first request or MARK. For example, if pc2 and pc3 send their first MARKs
+at edge e and lrx0 at e + 2, lrx0's ready is low from e + 3 to e + 10 and high
+at e + 11. The same holds with six tiles.
 
 Sources enabled while running
 -----------------------------
