@@ -2153,6 +2153,8 @@ module dmu_tb;
     int after_reset;
     int after_start;
     int after_busy;
+    int after_link_start;
+    int cycles;
     max_cycles = 5000;
     start(2, 3, 'h5A3C, 1);
     step = 10;
@@ -2182,16 +2184,33 @@ module dmu_tb;
     wait_cycles(80);
     first_read_latency(0, step, word_index(3, 1, 17), after_reset);
 
-    // a source's first read after SRC_MASK starts it while running
-    reg_write(A_SRC_MASK, 'h37);
-    step = step + 10;
-    mark_all(step);
-    wait_cycles(40);
-    reg_write(A_SRC_MASK, 'h3F);
-    check_start(3);
-    if (!floor_valid[3] || floor_step[3] != step) fail($sformatf("bench: pc3 start step %0d", floor_step[3]));
-    wait_cycles(20);
-    first_read_latency(3, step, word_index(3, 2, 18), after_start);
+    // each source's first read after SRC_MASK starts it while running
+    after_start = 0;
+    after_link_start = 0;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 6; j++) begin
+      reg_write(A_SRC_MASK, 'h3F & ~(1 << j));
+      step = step + 10;
+      mark_all(step);
+      wait_cycles(40);
+      reg_write(A_SRC_MASK, 'h3F);
+      check_start(j);
+      if (!floor_valid[j] || floor_step[j] != step) fail($sformatf("bench: source %0d start step %0d", j, floor_step[j]));
+      wait_cycles(20);
+      if (j < 4) begin
+        first_read_latency(j, step, word_index(3, 2, 18 + j), cycles);
+        if (cycles > after_start) after_start = cycles;
+      end else begin
+        link_latency_max = 0;
+        latency_probe = 1;
+        lrx_read(j - 4, step, make_addr(reg_chip, word_index(5, 1, 30 + j)));
+        wait_cycles(40);
+        latency_probe = 0;
+        if (link_latency_max == 0) fail($sformatf("latency: lrx%0d's first read not measured", j - 4));
+        if (link_latency_max > after_link_start) after_link_start = link_latency_max;
+        link_latency_max = 0;
+      end
+    end
 
     // the same after a start of pc1, with every other source taking a MARK in the READ's cycle
     reg_write(A_SRC_MASK, 'h3D);
@@ -2237,7 +2256,11 @@ module dmu_tb;
       fail($sformatf("pc0's first read after the core reset took %0d cycles, a later read %0d", after_reset,
                      latency_max));
     if (after_start > latency_max)
-      fail($sformatf("pc3's first read after its start took %0d cycles, a later read %0d", after_start, latency_max));
+      fail($sformatf("a cluster port's first read after its start took %0d cycles, a later read %0d", after_start,
+                     latency_max));
+    if (after_link_start > link_latency_max)
+      fail($sformatf("a link port's first read after its start took %0d cycles, a later one %0d", after_link_start,
+                     link_latency_max));
     $display("FIGURE first_read_busy_latency_cycles %0d", after_busy);
     if (after_busy > 12) fail($sformatf("pc1's first read beside five MARKs took %0d cycles, limit 12", after_busy));
 
