@@ -73,8 +73,9 @@ Tests
 
 The latency run gained three inputs and a ready window, all in a run that sign-off executes:
 
-* pc0's first READ after the core reset and pc3's after its start, each of which must take no
-  longer than a later READ (FIGURE first_read_latency_cycles)
+* pc0's first READ after the core reset, and each source's first READ after SRC_MASK has
+  started it alone, each of which must take no longer than a later READ of its kind, local or
+  from a link (FIGURE first_read_latency_cycles)
 * pc1's first READ after its start in the same cycle as a MARK from each of the other five
   sources, which must take at most 12 cycles (FIGURE first_read_busy_latency_cycles)
 * after the core reset, pc2 and pc3 send their first MARKs at edge e and lrx0 at e + 2. lrx0's
@@ -115,6 +116,17 @@ back by a reversed diff that is not kept. The eight-tile logic of e546199 and c0
 same. All twelve runs of design.json pass at both TILES on c0876ed, f1f1d63 and fc20a63, as do 180 seeded runs at each
 TILES (core_reset, random, order, link, workload, capacity, masked, errors and latency, seeds 13
 to 32), in which first_near never fired.
+
+The CI run on f60ece2 failed on mutants, 25 of 30 against a bar of 26. The new survivor 11 held
+anchored_still at 0 in pc1's near gate, so a first step of pc1 that no moved source bounds waits
+a cycle. At that commit only pc0's and pc3's first READs were timed, and pc1's READ was the one
+beside five MARKs, where that set is empty anyway. The run now starts each source in turn
+(b06fd26). The same fault built by hand into a copy of the RTL, on pc1 and on lrx0, fails it:
+
+.. code-block:: text
+
+   FAIL cycle 2286: a cluster port's first read after its start took 12 cycles, a later read 11
+   FAIL cycle 2286: a link port's first read after its start took 11 cycles, a later one 10
 
 Not tested: a first READ while no source that has sent lies within 2,047 of the floor, which
 takes the two cycles of placement as before, and the window after a core reset with a first
