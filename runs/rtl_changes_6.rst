@@ -131,3 +131,64 @@ beside five MARKs, where that set is empty anyway. The run now starts each sourc
 Not tested: a first READ while no source that has sent lies within 2,047 of the floor, which
 takes the two cycles of placement as before, and the window after a core reset with a first
 item at e + 1.
+
+Layout
+======
+
+The tile's RTL did not change. The build cache was empty, so tile-route-12 was built again with
+the committed flow and repeats tile-route-11's figures (22,773 cells, setup +13.8 ps, hold
++7.9 ps). signoff-tile-20 (--record, b00c686) passes with 28 checks.
+
+The top of e546199 and of f1f1d63 was placed and stopped, because the near logic lay on the W
+compare (see Mend). top-final-14 carries fc20a63. It was built from an empty dmu_top folder with
+``make top-final top-abstract ... TOP_ECO=1 TOP_THREADS=14`` up to the detailed route, and then
+finished with ``TOP_ECO=0``. The timing ECO and its whole reroute, 1 h 48 min on top-final-11,
+did not fit in the time that was left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-final-12 (357c3ca, no ECO)
+     - top-final-14 (fc20a63, no ECO)
+   * - placement, worst register path
+     - \-
+     - -198.2 ps, port[0]'s port register into its clock-gate enable
+   * - global route's repair, setup WNS / TNS
+     - -156.4 ps / -2.69 ns
+     - -203.5 ps / -3.79 ns (floor_step[0] into port[0]'s clock-gate enable)
+   * - global route's repair, hold WNS
+     - -56.4 ps
+     - +3.2 ps
+   * - detailed route
+     - 0 markers, 9 passes, 1 h 44 min
+     - 0 markers, 7 passes (37,343, 6,416, 4,750, 92, 23, 23, 0), 1 h 57 min, 36.0 GB
+   * - final report, flow constraints
+     - \-
+     - -223.9 ps, TNS -7.10 ns
+   * - sign-off at SS
+     - -117.7 ps, 289 endpoints (signoff-top-15)
+     - -223.9 ps, 542 endpoints, TNS 10.59 ns (signoff-top-17)
+   * - output setup
+     - -66.0 ps
+     - -96.3 ps (lrx0_rsp_ready)
+   * - slew pins at SS
+     - 315
+     - 228
+   * - port-register skew / clock slew
+     - 48.7 ps / 75.0 ps
+     - 122.9 ps / 152.2 ps
+   * - top's own cells, SLVT share
+     - 54,250, 11.0%
+     - 61,780, 15.5%
+
+The six worst endpoints are the port registers' clock-gate enables. Each depends on the head's
+12-bit floor compare, a ripple subtraction from watermark.floor_step, then on the lane select
+and head_leave. That logic is as it was in 4dbb75b for eight tiles, so the miss comes from this
+placement and its repair, not from the near gate, which feeds place_hold from flops. The link
+receive inputs, top-final-12's worst class, now miss by at most 8.8 ps, and 382 trace inputs
+by at most 34.3 ps. The port skew and clock slew are port[3]'s skid register, whose clock
+arrives at 0.854 ns against a mean of 0.731 ns. That branch of the tree has not been read.
+
+Not run on top-final-14: the timing ECO, the four-state check of the top's netlist and the
+whole-die DRC.
