@@ -143,7 +143,7 @@ The top of e546199 and of f1f1d63 was placed and stopped, because the near logic
 compare (see Mend). top-final-14 carries fc20a63. It was built from an empty dmu_top folder with
 ``make top-final top-abstract ... TOP_ECO=1 TOP_THREADS=14`` up to the detailed route, and then
 finished with ``TOP_ECO=0``. The timing ECO and its whole reroute, 1 h 48 min on top-final-11,
-did not fit in the time that was left.
+have not been run on it.
 
 .. list-table::
    :header-rows: 1

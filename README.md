@@ -73,8 +73,8 @@ TOP_TILE_ODB=build/dmu_tile/results/asap7/dmu_tile/base/6_final.odb TOP_ECO=1 TO
 up to the detailed route (3 h 14 min from synthesis, 1 h 57 min of it in the detailed route:
 7 passes, 0 markers, 36.0 GB peak), then finished with the same command and `TOP_ECO=0`, so its
 final stage reads the route without the timing ECO. The ECO's repair on the extracted wires and
-its whole reroute, which took 1 h 48 min on top-final-11, did not fit in the time left, and the
-route database is kept for it. signoff-top-17 (with --record, 2a0b3f5) reads SIGNOFF OPEN: every check that fails is on the pending list.
+its whole reroute, which took 1 h 48 min on top-final-11, have not been run on it, and the route
+database is kept for them. signoff-top-17 (with --record, 2a0b3f5) reads SIGNOFF OPEN: every check that fails is on the pending list.
 
 The worst setup paths are new: watermark.floor_step through each port's 12-bit floor compare
 (a ripple subtraction) and the lane select into the port register's clock-gate enable, up to
